@@ -1,0 +1,106 @@
+Brioude-FSE design review
+=========================
+
+The block plan was reviewed before any design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below was shown with a failing case, and the plan was fixed before the RTL was written. A second reading of the plan against the requirements gave findings S1 to S5, which were also settled in the specification before the RTL. No requirement was eased.
+
+Bench runs are named as the bench's plusargs (``test=workload``). The bench is tb/fse_tb.sv, the reference model model/fse_model.py and the flow runs are recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The step between windows is 2 - N. At 28 or 36 taps it is a multiple of 4, so one macro is read on consecutive cycles (N = 18, s = 100: word 108, then word 92, both in macro 0). The second read changes the data out before the two-cycle capture, and the multicycle exception would hide it.
+     - serious
+     - Word 0 of window s+1 comes from a register loaded in window s, so there is no read at a window boundary. Jumps read their first word, and their step is odd.
+     - formal proof of the read spacing rule at TAPS 24, 28, 32, 36 (formal/); assertion in ``fse_sequencer``, live in every bench run
+   * - R2
+     - The loop bound L + M <= N - 1 is one cycle too strict. With it, 24 taps (L + M = N = 12) does not elaborate.
+     - serious
+     - The write-back may land in the head register in the cycle the filter reads it, so the bound is L + M <= N.
+     - elaboration at TAPS 24, 28, 32, 36; bench against the model at the chosen TAPS
+   * - R3
+     - A stall at a symbol boundary splits symbols in flight. With the tap bank and the tracker on separate gates, a 3-cycle stall updates the wrong pairs and the output departs from the model.
+     - serious
+     - One registered advance enable freezes the whole engine, and the engine clock gate follows it.
+     - ``test=stall,seed=1``, ``test=stall,seed=2``: random ``llr_ready``, bit for bit
+   * - R4
+     - A core reset breaks the terrestrial bus: with a word every cycle and ``rst_n`` low for 10 cycles, 14 words are lost. Asynchronous assertion also drops ``llr_valid`` mid-cycle.
+     - serious
+     - The pass-through has no reset. Resets are synchronized on both edges and act synchronously (see S2).
+     - ``test=passthrough``, ``test=core_reset``; four-state reset simulation
+   * - R5
+     - Configuration is not atomic, and a ring reset tears it. A pilot word rewritten byte by byte is refused after the first byte for up to 23,893 cycles, and a ring reset during a transfer changes the data under the core's capture.
+     - serious
+     - Ring registers are always writable. Commit copies them into a holding set that ``ring_rst_n`` does not clear and opens the transfer. The core stages the set and applies it at a slot start. A commit while busy is refused, the frame says so, and a busy bit can be read.
+     - ``test=ring``, ``test=ring_reset``
+   * - R6
+     - There is no slot alignment. After a core reset in mid-stream the writer restarts at an arbitrary sample (sample 517, pairing off by one) and trains on data forever.
+     - serious
+     - The upstream starts a slot at the first valid sample after the enable (an integration requirement). A pilot mismatch counter makes misalignment visible.
+     - ``test=misaligned``; integration notes in the interface specification
+   * - R7
+     - The platform's track grid has the Metal4 and Metal5 pitches swapped, so blockages and straps miss the router's tracks, and a 75 um bus band holds only 117 free tracks for 129 nets.
+     - serious
+     - Own track grid at the LEF pitches, every script reads period and offset from the database, bus band of at least 90 um, sample band of at least 17 um.
+     - placed-design check in CI; manufacturability count on the routed database (open until routing)
+   * - R8
+     - Padding narrowed to signal pins would leave nand2_1 (five LEF pins with supplies) unpadded, so the count would see abutting padded cells.
+     - minor
+     - Pad every cell with five or more LEF pins, supplies counted. Padding and count share one query.
+     - placed-design check in CI; manufacturability count (open until routing)
+   * - R9
+     - With the platform's 40 um halo an 80 um pin channel has no rows, and one tie per pin would need about 490 tracks against 291.
+     - minor
+     - Pin-side halo of about 10 um, ties shared up to fanout 8, control registers and leaf buffers in the channel.
+     - global route overflow of the placement-stage run
+   * - R10
+     - The NCO phase at the start of the tracking pass is 65 symbols of frequency ahead (0.14 rad at 2 kHz), and the transient enters the noise estimate.
+     - minor
+     - Superseded by S1: the tracking pass starts from the trained phase wound back by 64 symbols of frequency.
+     - ``test=cfo``; model self-check
+   * - R11
+     - The register that keeps word 0 of a window for the LMS lanes is overwritten before cycle L of the next window.
+     - minor
+     - Its own register, loaded so that it holds the word at cycle L.
+     - every bench run against the model
+   * - R12
+     - Status is stale after a core reset, since no slot ends while disabled. A frame cut by a node's ring reset misparses, because frames have no start marker.
+     - minor
+     - Snapshot with the enabled flag cleared when the core reset ends. A cycle without a strobe ends a frame, and short frames are passed on unchanged and not executed.
+     - ``test=core_reset``, ``test=ring_reset``
+   * - R13
+     - Slot cycle figures left out the flush windows and the reciprocal (19,674 at N = 18, not 19,584).
+     - minor
+     - Figures corrected.
+     - ``FIGURE slot_cycles`` from ``test=workload``
+   * - S1
+     - Clearing the NCO at the start of each pass discards the phase that the taps were trained with. At a 1.465 kHz offset (90 degrees a slot) each pass restarts 90 degrees out, and the pull-in adds about 0.155 to the mean pilot error power. With a true noise power of 0.05 the estimate is four times too high and every LLR a quarter of its size. A model written from that plan agrees with the RTL, so a bit-exact bench alone would pass.
+     - serious
+     - The training pass starts from the previous slot's final phase, the tracking pass from the trained phase minus 64 times the loop frequency, and the data pass continues from the tracking pass. Phase and frequency are cleared only at reset and enable.
+     - model self-check of the noise estimate and LLR size at 1.465 kHz against no offset; ``test=cfo``
+   * - S2
+     - Asynchronous reset assertion reaches ``llr_valid`` and ``ring_out_strobe`` through their data inputs. When ``rst_n`` falls just before a clk edge, the FIFO state clears and the ``llr_valid`` flop's input changes inside its setup window, and a mid-cycle reset changes ``llr_data`` under a valid pair. Recovery and removal checks cover only the release.
+     - serious
+     - Both edges of each reset pass through a two-flop synchronizer, and the result resets the whole domain synchronously, with the clock gates open during reset.
+     - ``test=core_reset``, ``test=ring_reset``; four-state reset simulation; crossings check (raw resets reach only synchronizers)
+   * - S3
+     - A stall leaves a read word on an SRAM output that the writer may disturb. The advance enable drops after a read and before its capture for 100 cycles, and the writer, barred only in the cycle after the read, writes that macro while the word is uncaptured.
+     - serious
+     - A read is issued only in a cycle in which the engine advances. Every issued read is captured two cycles later whatever the stall and held in a two-entry queue. The writer never takes a macro in the cycle of its read or the cycle after.
+     - ``test=stall,seed=1``, ``test=stall,seed=2``
+   * - S4
+     - An overrun can stop the engine with the tap bank partly rotated (frozen in window cycle 5), and the next slot then starts at window cycle 0 with its taps displaced by five symbols.
+     - serious
+     - After an overrun the engine finishes the window in progress and one flush window without waiting for the FIFO, then starts the next slot.
+     - ``test=overrun``: pair count, erasures, counter and recovery of the following slots
+   * - S5
+     - A short core reset can lose the status snapshot that reports the engine as disabled. The ring samples the status request high before and after the reset without seeing it low, so it never copies the reset snapshot, and FLAGS still shows the engine enabled.
+     - minor
+     - After a core reset the core holds the status request low for 40 clk cycles and then until the synchronized acknowledge is low, then sends the reset snapshot.
+     - ``test=core_reset`` (reset pulsed right after a snapshot)
