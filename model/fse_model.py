@@ -1,6 +1,5 @@
-import argparse
 import os
-from dataclasses import dataclass, field, replace
+from dataclasses import dataclass, field
 
 from fse_tables import sine_cosine
 
@@ -338,26 +337,3 @@ def run(samples, slots, configs, taps=DEFAULT_TAPS, overruns=None, phase_rule="p
             raise ValueError("clearing the enable is not modelled")
         results.append(engine.run_slot(words, k, config, (overruns or {}).get(k)))
     return results
-
-
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--taps", type=int, default=taps_from_environment())
-    parser.add_argument("samples", help="samples.hex")
-    parser.add_argument("--slots", type=int, required=True)
-    args = parser.parse_args()
-    samples = []
-    with open(args.samples) as handle:
-        for line in handle:
-            value = int(line, 16)
-            i = (value >> 12) & 0xFFF
-            q = value & 0xFFF
-            samples.append((i - 4096 if i & 2048 else i, q - 4096 if q & 2048 else q))
-    results = run(samples, args.slots, {0: replace(Config(), enable=1)}, args.taps)
-    for k, result in enumerate(results):
-        status = result.status
-        print(f"slot {k}: noise {status.noise} f {status.frequency} mismatch {status.mismatch_count}")
-
-
-if __name__ == "__main__":
-    main()

@@ -1,7 +1,7 @@
 import cmath
 import math
 import random
-from dataclasses import dataclass, field
+from dataclasses import dataclass
 
 from fse_model import PILOT_SYMBOLS, SLOT_SYMBOLS
 
@@ -20,7 +20,6 @@ class Stream:
     cfo_hz: float
     noise_power: float
     channel: tuple = CHANNEL
-    clean: list = field(default_factory=list)
 
 
 def random_pilot(seed):
@@ -69,7 +68,6 @@ def make_stream(slots, pilots, seed, cfo_hz=0.0, noise_power=0.0, offset=0,
             bit_pairs.append((bit_i << 1) | bit_q)
 
     samples = []
-    clean = []
     sigma = math.sqrt(noise_power / 2)
     for m in range(offset, last_sample):
         x = 0j
@@ -77,7 +75,6 @@ def make_stream(slots, pilots, seed, cfo_hz=0.0, noise_power=0.0, offset=0,
             if (m - i) % 2 == 0 and m - i >= 0:
                 x += h * symbols[(m - i) // 2]
         x *= cmath.exp(2j * math.pi * cfo_hz * m / SAMPLE_RATE)
-        clean.append(x)
         if noise_power > 0:
             u1 = 1.0 - noise_generator.random()
             u2 = noise_generator.random()
@@ -90,7 +87,7 @@ def make_stream(slots, pilots, seed, cfo_hz=0.0, noise_power=0.0, offset=0,
     first_symbol = (offset + 1) // 2
     for k in range(slots):
         bits.append([bit_pairs[first_symbol + k * SLOT_SYMBOLS + s] for s in range(PILOT_SYMBOLS, SLOT_SYMBOLS)])
-    return Stream(samples, bits, symbols, offset, cfo_hz, noise_power, channel, clean)
+    return Stream(samples, bits, symbols, offset, cfo_hz, noise_power, channel)
 
 
 def pack_sample(sample):
