@@ -187,7 +187,7 @@ These criteria judge the arithmetic itself, not agreement with another model. Ea
      - erasures to the end of slot 1, 960 pairs a slot, OVERRUN_COUNT 1, bit errors within the limit in slots 2 to 4
      - bits of the wrong slot
    * - committed vectors
-     - every file in tests/cases equals a fresh run of the model at TAPS
+     - every file in tests/cases and rtl/fse_sine_table.sv equals a fresh run of the model at TAPS
      - a case built from another seed
 
 Figures at TAPS 32:

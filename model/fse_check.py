@@ -8,6 +8,7 @@ from dataclasses import replace
 import fse_cases as cases
 import fse_ideal as ideal
 import fse_model as model
+import fse_tables as tables
 
 CHECK_FAILED = 3
 
@@ -157,9 +158,12 @@ class Checker:
                     if not os.path.exists(committed) or not filecmp.cmp(
                             committed, os.path.join(directory, case.name, name), shallow=False):
                         mismatched.append(f"{case.name}/{name}")
+        with open(os.path.join("rtl", "fse_sine_table.sv")) as handle:
+            if handle.read() != tables.sine_package():
+                mismatched.append("rtl/fse_sine_table.sv")
         self.verdict("committed vectors", not mismatched,
                      f"TAPS {self.taps}, differing or missing {mismatched}" if mismatched
-                     else f"TAPS {self.taps}, every case file matches the model")
+                     else f"TAPS {self.taps}, every case file and the sine table match the model")
 
 
 CHECKS = {
