@@ -202,7 +202,7 @@ The read data of a macro is stable for two cycles after its read, and the captur
 
 The writer works in the other half. The first windows of slot k read the last N/2 words of slot k-1, which sit in the writer's half. The reader always has the port. The writer holds one word and retries. It never takes a macro in the cycle after that macro's read, nor in the cycle of a read, so a read word is never disturbed before its capture. A word arrives every 23.3 cycles and a macro is read at most every other cycle, so a held word is written within four cycles and none is lost.
 
-An overrun is the writer starting word 0 of slot k+2 while the engine is still in slot k. The engine then stops slot k. It finishes the window in progress and one flush window without waiting for the FIFO, so that the bank is back at pair 0 and the last update is applied, and starts slot k+1. Every data symbol of slot k that has not entered the output FIFO is delivered as an erasure, so every slot delivers exactly 960 pairs, in order, before any pair of the next slot. The overrun counter increments.
+An overrun is the writer starting word 0 of slot k+2 while the engine is still in slot k. The engine then stops slot k. It finishes the window in progress and one flush window without waiting for the FIFO, so that the bank is back at pair 0 and the last update is applied, and starts slot k+1. The symbol whose window was in progress still updates the loop and the taps, and the next slot's training pass starts from the phase that results. The stopped slot counts as completed in the slot count. Every data symbol of slot k that has not entered the output FIFO is delivered as an erasure, so every slot delivers exactly 960 pairs, in order, before any pair of the next slot. The overrun counter increments.
 
 Configuration and status
 ------------------------
