@@ -1,0 +1,84 @@
+FSE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FSE_FLOW := $(FSE_ROOT)/flow
+
+# DESIGN
+export DESIGN_NAME = fse
+export DESIGN_NICKNAME = fse
+export PLATFORM = ihp-sg13g2
+
+FSE_VERILOG_FILES ?= $(addprefix $(FSE_ROOT)/,$(shell grep -v '^\s*\(#\|$$\)' $(FSE_ROOT)/rtl/files.f 2>/dev/null))
+export VERILOG_FILES = $(FSE_VERILOG_FILES)
+export SDC_FILE = $(FSE_FLOW)/fse_func.sdc
+export FSE_SDC = $(FSE_FLOW)/fse_func.sdc
+
+FSE_SRAM = RM_IHPSG13_1P_256x48_c2_bm_bist
+FSE_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
+export ADDITIONAL_LEFS = $(FSE_KIT)/lef/$(FSE_SRAM).lef
+export ADDITIONAL_GDS = $(FSE_KIT)/gds/$(FSE_SRAM).gds
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(FSE_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(FSE_KIT)/lib/$(FSE_SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(FSE_KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(FSE_KIT)/lib/$(FSE_SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(FSE_KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(FSE_KIT)/lib/$(FSE_SRAM)_typ_1p20V_25C.lib
+# Yosys and ABC map against the slow corner, where the clock has to close.
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(FSE_FLOW)/synth.tcl
+export SYNTH_HIERARCHICAL = 0
+# The kit's default ABC script missed 7 ns where the area script met it.
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export FSE_CLOCK_GATE_MIN_FLOPS = 8
+export ABC_CLOCK_PERIOD_IN_PS = 7140
+
+# FLOORPLAN
+ifneq ($(wildcard $(FSE_OUTLINE)),)
+include $(FSE_OUTLINE)
+endif
+export FLOORPLAN_DEF =
+export MAKE_TRACKS = $(FSE_FLOW)/make_tracks.tcl
+export FASTROUTE_TCL = $(FSE_FLOW)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FSE_FLOW)/floorplan.tcl
+export TAPCELL_TCL = $(FSE_FLOW)/tapcell.tcl
+export PDN_TCL = $(if $(wildcard $(FSE_FLOW)/pdn.tcl),$(FSE_FLOW)/pdn.tcl,$(FSE_PDN_STAND_IN))
+export SKIP_REPAIR_TIE_FANOUT = 1
+export FSE_TIE_FANOUT = 8
+export FSE_PIN_HALO = 10
+export FSE_SIDE_HALO = 10
+export FSE_CHANNEL = 80
+export FSE_BUS_BAND = 90
+export FSE_SAMPLE_BAND = 17
+export FSE_BAND_GAP = 10
+export FSE_UTILIZATION = 50
+export FSE_ASPECT = 1.6
+
+# PLACEMENT
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FSE_FLOW)/padding.tcl
+export PRE_IO_PLACEMENT_TCL = $(FSE_FLOW)/pin_sides.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FSE_FLOW)/padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(FSE_FLOW)/ties.tcl
+export PRE_RESIZE_TCL = $(FSE_FLOW)/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(FSE_FLOW)/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(FSE_FLOW)/placed_report.tcl
+export PLACE_DENSITY = 0.60
+# Timing-driven placement runs the resizer on the scan netlist, which stalls on this kit.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(FSE_FLOW)/padding.tcl
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.03
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FSE_FLOW)/padding.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,97 @@
+source $::env(FSE_FLOW)/tracks.tcl
+source $::env(FSE_FLOW)/column.tcl
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# SCAN FLOPS
+# Flops become scan flops here, ahead of the power grid: scan_replace crashes on this kit once
+# the grid is built. Chains are stitched after placement.
+set_dft_config -max_chains 8 -clock_mixing no_mix
+scan_replace
+
+# SRAM COLUMN
+# Four mirrored pairs on the west edge, centred in height. The pins of a pair face a shared
+# channel and the pairs are back to back. Pair p holds macro p of each half.
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set srams [slot_buffer_srams]
+set sram_height [[[lindex $srams 0] getMaster] getHeight]
+set channel [ord::microns_to_dbu $::env(FSE_CHANNEL)]
+set column_height [expr { 8 * $sram_height + 4 * $channel }]
+
+proc snap_to_rows { y } {
+  upvar core core row_height row_height
+  set rows [expr { int(ceil(double($y - [$core yMin]) / $row_height)) }]
+  return [expr { [$core yMin] + $rows * $row_height }]
+}
+
+set y [snap_to_rows [expr { [$core yMin] + ([$core dy] - $column_height) / 2 }]]
+for { set pair 0 } { $pair < 4 } { incr pair } {
+  set lower [lindex $srams $pair]
+  $lower setOrient MX
+  $lower setLocation [$core xMin] $y
+  $lower setPlacementStatus FIRM
+  set y [snap_to_rows [expr { $y + $sram_height + $channel }]]
+  set upper [lindex $srams [expr { $pair + 4 }]]
+  $upper setOrient R0
+  $upper setLocation [$core xMin] $y
+  $upper setPlacementStatus FIRM
+  set y [snap_to_rows [expr { $y + $sram_height }]]
+}
+
+# RESERVED TRACKS
+foreach layer_name $::reserved_layers {
+  set layer [$tech findLayer $layer_name]
+  set half [expr { [$layer getWidth] / 2 }]
+  set die [$block getDieArea]
+  foreach track [reserved_track_lines $layer_name] {
+    if { [$layer getDirection] eq "VERTICAL" } {
+      odb::dbObstruction_create $block $layer \
+        [expr { $track - $half }] [$die yMin] [expr { $track + $half }] [$die yMax]
+    } else {
+      odb::dbObstruction_create $block $layer \
+        [$die xMin] [expr { $track - $half }] [$die xMax] [expr { $track + $half }]
+    }
+  }
+}
+
+# BAND PINS
+# The bus and the samples cross the column on Metal5, one net to a free track, spread evenly
+# over their band. Bit i of the bus leaves on the east edge on the track it entered on.
+proc place_band { names band edges } {
+  set free [free_track_lines Metal5 {*}$band]
+  set count [llength $names]
+  if { $count > [llength $free] } {
+    error "$count pins do not fit on [llength $free] free Metal5 tracks"
+  }
+  set die [[ord::get_db_block] getDieArea]
+  set length 1.0
+  set width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer Metal5] getWidth]]
+  for { set index 0 } { $index < $count } { incr index } {
+    set track [lindex $free [expr { int(($index + 0.5) * [llength $free] / $count) }]]
+    foreach edge $edges {
+      set pin [string map [list @ $edge] [lindex $names $index]]
+      set x [expr { $edge eq "in" ? [$die xMin] : [$die xMax] }]
+      place_pin -pin_name $pin -layer Metal5 -force_to_die_boundary \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $track]] \
+        -pin_size [list $length $width]
+    }
+  }
+}
+
+# The bands are kept in the database for the power grid and the checks, in microns.
+set bands [column_bands]
+foreach {name property} {bus fse_bus_band samples fse_sample_band} {
+  odb::dbStringProperty_create $block $property \
+    [join [lmap y [dict get $bands $name] { ord::dbu_to_microns $y }]]
+}
+set bus_pins [list tbus_@_valid]
+for { set bit 0 } { $bit < 128 } { incr bit } {
+  lappend bus_pins "tbus_@_data\[$bit\]"
+}
+place_band $bus_pins [dict get $bands bus] {in out}
+set sample_pins [list smp_valid]
+for { set bit 0 } { $bit < 24 } { incr bit } {
+  lappend sample_pins "smp_data\[$bit\]"
+}
+place_band $sample_pins [dict get $bands samples] {in}

@@ -1,0 +1,62 @@
+FSE_WORK ?= $(CURDIR)/build/flow
+FSE_VARIANT ?= base
+FSE_RESULTS = $(FSE_WORK)/results/ihp-sg13g2/fse/$(FSE_VARIANT)
+FSE_LOGS = $(FSE_WORK)/logs/ihp-sg13g2/fse/$(FSE_VARIANT)
+FSE_REPORTS = $(FSE_WORK)/reports/ihp-sg13g2/fse/$(FSE_VARIANT)
+FSE_OUTLINE = $(FSE_WORK)/outline-$(FSE_VARIANT).mk
+FSE_EARLY_OUT ?= build/signoff/fse.early
+FSE_PLACED ?= $(FSE_RESULTS)/3_5_place_dp.odb
+FSE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FSE_WORK) FLOW_VARIANT=$(FSE_VARIANT) \
+  NUM_CORES=8 FSE_OUTLINE=$(FSE_OUTLINE) FSE_ROOT=$(CURDIR)
+FSE_RUN = $(FSE_ORFS) run
+
+.PHONY: flow-synth flow-outline flow-floorplan flow-global-place flow-place flow-image
+.PHONY: flow-checks flow-ci flow-early check-placed check-placed-bad flow-clean
+
+# STAGES
+flow-synth:
+	$(FSE_ORFS) synth
+
+flow-outline: flow-synth
+	$(FSE_RUN) RUN_SCRIPT=$(CURDIR)/flow/outline.tcl RUN_LOG_NAME_STEM=1_9_outline
+
+flow-floorplan: flow-outline
+	$(FSE_ORFS) floorplan
+
+flow-global-place: flow-floorplan
+	$(FSE_ORFS) $(FSE_RESULTS)/3_3_place_gp.odb
+
+flow-place: flow-floorplan
+	$(FSE_ORFS) place
+
+flow-image:
+	QT_QPA_PLATFORM=offscreen $(FSE_RUN) RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl RUN_LOG_NAME_STEM=3_9_image \
+	  FSE_IMAGE_DB=$(FSE_PLACED) FSE_IMAGE=$(FSE_REPORTS)/fse_placed.png
+
+# CHECKS
+flow-checks:
+	$(FSE_RUN) RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=3_8_checks \
+	  FSE_CHECK_DB=$(FSE_PLACED)
+
+check-placed:
+	$(FSE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_placed.tcl RUN_LOG_NAME_STEM=3_9_check_placed \
+	  FSE_CHECK_DB=$(FSE_PLACED)
+
+# The damaged copy of the placed design must be refused, with the fault named.
+check-placed-bad:
+	$(FSE_RUN) RUN_SCRIPT=$(CURDIR)/tests/cases/check_placed_bad/damage.tcl RUN_LOG_NAME_STEM=3_9_damage \
+	  FSE_CHECK_DB=$(FSE_PLACED) FSE_DAMAGED_DB=$(FSE_WORK)/check_placed_bad.odb
+	! $(FSE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_placed.tcl RUN_LOG_NAME_STEM=3_9_check_placed_bad \
+	  FSE_CHECK_DB=$(FSE_WORK)/check_placed_bad.odb > $(FSE_WORK)/check_placed_bad.log 2>&1
+	@grep -f tests/cases/check_placed_bad/expected.txt $(FSE_WORK)/check_placed_bad.log
+	@echo "check_placed refused the damaged placement"
+
+flow-early:
+	signoff run signoff/fse.toml --early $(FSE_PLACED) --out $(FSE_EARLY_OUT)
+
+flow-ci: flow-place
+	$(MAKE) --no-print-directory flow-checks check-placed check-placed-bad flow-early
+
+flow-clean:
+	rm -rf $(FSE_WORK)/results $(FSE_WORK)/logs $(FSE_WORK)/reports $(FSE_WORK)/objects $(FSE_OUTLINE)

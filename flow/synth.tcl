@@ -1,0 +1,59 @@
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# COARSE
+set adder_map [list -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+synth -flatten -run :fine {*}$adder_map
+json -o $::env(RESULTS_DIR)/mem.json
+exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
+  --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
+synth -top $::env(DESIGN_NAME) -run fine: {*}$adder_map
+chformal -remove
+delete t:\$print
+renames -wire
+opt -purge
+
+# ADDERS AND LATCHES
+if { [env_var_exists_and_non_empty ADDER_MAP_FILE] } {
+  extract_fa
+  techmap -map $::env(ADDER_MAP_FILE)
+  techmap
+  opt -fast -purge
+}
+techmap -map $::env(LATCH_MAP_FILE)
+
+# CLOCK GATES
+# Flops that share an enable get one kit gate. Its test pin goes to scan_en, so that
+# shift clocks every flop whatever the enables hold.
+clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -min_net_size $::env(FSE_CLOCK_GATE_MIN_FLOPS)
+set inferred_gates [tee -q -s result.string select -list t:sg13g2_slgcp_1 n:*clockgate* %i]
+yosys cd $::env(DESIGN_NAME)
+foreach gate [split [string trim $inferred_gates] "\n"] {
+  if { $gate ne "" } {
+    connect -port [lindex [split $gate /] end] SCE scan_en
+  }
+}
+yosys cd ..
+tee -o $::env(REPORTS_DIR)/synth_clock_gates.txt select -count t:sg13g2_slgcp_1
+
+# FLOPS
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+
+# GATES
+log_cmd abc {*}$abc_args
+splitnets
+opt_clean -purge
+hilomap -singleton \
+  -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
+  -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# REPORTS
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
+exec cp $::env(SDC_FILE) $::env(RESULTS_DIR)/1_synth.sdc
