@@ -176,10 +176,15 @@ foreach net_name {VDD VSS} {
 # SRAM STRAPS
 # Over each SRAM a VDD and a VSS strap take turns every third clear Metal5
 # position. VDD! (periphery) and VDDARRAY! (array) are separate shapes on
-# the same Metal4 columns, and each shape needs its own Via4.
+# the same Metal4 columns, so a band can leave one of them without a strap.
+# Such a shape gets an extra strap on a free position inside its own span.
 set macro_step 3
 set margin [dbu 1.0]
+set ::pdn_strap_half $strap_half
+set ::pdn_pad_half $pad_half
+set ::pdn_via4_macro $via4_macro
 set macro_straps 0
+set extra_straps 0
 set macro_vias 0
 set macro_topvias 0
 set macro_band_skips 0
@@ -187,6 +192,22 @@ set macro_pins 0
 set lonely_pins 0
 foreach inst $srams {
   set bbox [$inst getBBox]
+  set x0 [$bbox xMin]
+  set x1 [$bbox xMax]
+  set low [expr { [$bbox yMin] + $margin + $strap_half }]
+  set high [expr { [$bbox yMax] - $margin - $strap_half }]
+  set positions {}
+  for { set y [nearest_clear_y $low] } { $y <= $high } { incr y $m5_period } {
+    if { $y < $low } {
+      continue
+    }
+    if { [in_band $x0 [expr { $y - $strap_half }] $x1 [expr { $y + $strap_half }]] } {
+      incr macro_band_skips
+      continue
+    }
+    lappend positions $y
+  }
+  array unset joined
   foreach net_name {VDD VSS} {
     set pins($net_name) [macro_pin_boxes $inst $net_name $m4]
     incr macro_pins [llength $pins($net_name)]
@@ -194,52 +215,46 @@ foreach inst $srams {
       set joined($pin) 0
     }
   }
-  set y [nearest_clear_y [expr { [$bbox yMin] + $margin + $strap_half }]]
-  if { $y - $strap_half < [$bbox yMin] + $margin } {
-    incr y $m5_period
-  }
-  for { set position 0 } { $y + $strap_half <= [$bbox yMax] - $margin } { incr position ; incr y $m5_period } {
-    switch [expr { $position % (2 * $macro_step) }] {
-      0 { set net_name VDD }
-      3 { set net_name VSS }
-      default { continue }
-    }
-    set x0 [$bbox xMin]
-    set x1 [$bbox xMax]
-    set y0 [expr { $y - $strap_half }]
-    set y1 [expr { $y + $strap_half }]
-    if { [in_band $x0 $y0 $x1 $y1] } {
-      incr macro_band_skips
+  set taken {}
+  foreach y $positions {
+    set slot [expr { (($y - $::pdn_m5_clear) / $m5_period) % (2 * $macro_step) }]
+    if { $slot == 0 } {
+      set net_name VDD
+    } elseif { $slot == $macro_step } {
+      set net_name VSS
+    } else {
       continue
     }
-    odb::dbSBox_create $swire($net_name) $m5 $x0 $y0 $x1 $y1 STRIPE
+    lassign [place_macro_strap $swire($net_name) $x0 $x1 $y $pins($net_name) joined $straps($net_name)] vias topvias
     incr macro_straps
-    foreach pin $pins($net_name) {
-      lassign $pin pin_x0 pin_y0 pin_x1 pin_y1
-      if { $pin_y0 > $y0 || $pin_y1 < $y1 } {
-        continue
-      }
-      foreach x [clear_columns [expr { $pin_x0 + $pad_half }] [expr { $pin_x1 - $pad_half }]] {
-        odb::dbSBox_create $swire($net_name) $via4_macro $x $y STRIPE
-        incr macro_vias
-        incr joined($pin)
-      }
-    }
-    foreach strap $straps($net_name) {
-      if { [place_topvia1 $swire($net_name) {*}$strap $x0 $x1 $y] > 0 } {
-        incr macro_topvias
-      }
-    }
+    incr macro_vias $vias
+    incr macro_topvias $topvias
+    lappend taken $y
   }
   foreach net_name {VDD VSS} {
     foreach pin $pins($net_name) {
+      if { $joined($pin) > 0 } {
+        continue
+      }
+      lassign $pin pin_x0 pin_y0 pin_x1 pin_y1
+      foreach y $positions {
+        if { $y - $strap_half >= $pin_y0 && $y + $strap_half <= $pin_y1 && $y ni $taken } {
+          lassign [place_macro_strap $swire($net_name) $x0 $x1 $y $pins($net_name) joined $straps($net_name)] vias topvias
+          incr extra_straps
+          incr macro_vias $vias
+          incr macro_topvias $topvias
+          lappend taken $y
+          break
+        }
+      }
+    }
+    foreach pin $pins($net_name) {
       if { $joined($pin) == 0 } {
         incr lonely_pins
-        puts "pdn: [$inst getName] $net_name pin at x [microns [lindex $pin 0]] has no Via4"
+        puts "pdn: [$inst getName] $net_name pin at x [microns [lindex $pin 0]] y [microns [lindex $pin 1]] has no Via4"
       }
     }
   }
-  array unset joined
 }
 
 # SUMMARY
@@ -247,7 +262,7 @@ puts "pdn: reserved Metal4 x = [microns $m4_reserved] + k * [microns $m4_period]
 puts "pdn: TopMetal1 straps VDD [llength $straps(VDD)] VSS [llength $straps(VSS)], [microns $tm1_width] um at [microns $tm1_pitch] um"
 puts "pdn: rails $rail_count, Metal5 rail straps $rail_straps, via stacks $stack_count, Metal4 jogs $jog_count"
 puts "pdn: rail positions skipped in bands $rail_band_skips, without room $rail_short_skips"
-puts "pdn: SRAMs [llength $srams], Metal5 straps $macro_straps, Via4 arrays $macro_vias, TopVia1 rows $macro_topvias, positions skipped in bands $macro_band_skips"
+puts "pdn: SRAMs [llength $srams], Metal5 straps $macro_straps and $extra_straps extra, Via4 arrays $macro_vias, TopVia1 rows $macro_topvias, positions skipped in bands $macro_band_skips"
 puts "pdn: unjoined rails $lonely_rails, unjoined SRAM supply pin shapes $lonely_pins of $macro_pins"
 
 # check_power_grid does not see an SRAM supply pin without a via, so the step

@@ -136,6 +136,36 @@ proc macro_pin_boxes { inst net_name layer } {
   return [lsort -unique $boxes]
 }
 
+# Metal5 strap across an SRAM at y, with Via4 on every pin shape of the net
+# that spans it, off the reserved Metal4 tracks, and TopVia1 under the net's
+# TopMetal1 straps; returns the via array counts
+proc place_macro_strap { swire x0 x1 y pins joined_name straps } {
+  upvar $joined_name joined
+  set y0 [expr { $y - $::pdn_strap_half }]
+  set y1 [expr { $y + $::pdn_strap_half }]
+  set metal5 [[ord::get_db_tech] findLayer Metal5]
+  odb::dbSBox_create $swire $metal5 $x0 $y0 $x1 $y1 STRIPE
+  set vias 0
+  foreach pin $pins {
+    lassign $pin pin_x0 pin_y0 pin_x1 pin_y1
+    if { $pin_y0 > $y0 || $pin_y1 < $y1 } {
+      continue
+    }
+    foreach x [clear_columns [expr { $pin_x0 + $::pdn_pad_half }] [expr { $pin_x1 - $::pdn_pad_half }]] {
+      odb::dbSBox_create $swire $::pdn_via4_macro $x $y STRIPE
+      incr vias
+      incr joined($pin)
+    }
+  }
+  set topvias 0
+  foreach strap $straps {
+    if { [place_topvia1 $swire {*}$strap $x0 $x1 $y] > 0 } {
+      incr topvias
+    }
+  }
+  return [list $vias $topvias]
+}
+
 proc microns { value } {
   return [format %.2f [expr { $value / double($::pdn_dbu) }]]
 }
