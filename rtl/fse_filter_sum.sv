@@ -1,0 +1,116 @@
+// Sum of the two filter lanes, rounded and saturated to the filter output y.
+module fse_filter_sum (
+  input  logic               clk,              // engine clock
+  input  logic               clear,            // core reset or enable change
+  input  logic               last,             // window cycle N-1 at the multiplier inputs
+  input  logic               symbol_valid,     // tags of the window, steady through it
+  input  logic               symbol_pilot,
+  input  logic               symbol_tracking,
+  input  logic               symbol_first,
+  input  logic               symbol_last,
+  input  logic [1:0]         symbol_reference,
+  input  logic signed [31:0] even_re,          // lane sums
+  input  logic signed [31:0] even_im,
+  input  logic signed [31:0] odd_re,
+  input  logic signed [31:0] odd_im,
+  output logic               y_strobe,         // first step in which y holds this window's result
+  output logic signed [15:0] y_re,
+  output logic signed [15:0] y_im,
+  output logic               y_valid,          // y belongs to a symbol
+  output logic               y_pilot,
+  output logic               y_tracking,
+  output logic               y_first,
+  output logic               y_last,
+  output logic [1:0]         y_reference
+);
+
+  // LAST PRODUCT THROUGH MULTIPLIER AND ACCUMULATOR
+  logic [2:0] last_delay;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      last_delay <= '0;
+      y_strobe <= 1'b0;
+    end else begin
+      last_delay <= {last_delay[1:0], last};
+      y_strobe <= last_delay[2];
+    end
+  end
+
+  // WINDOW TAGS
+  // The tags change at the next window's cycle 0, before y is formed, so they are held here.
+  logic       hold_valid;
+  logic       hold_pilot;
+  logic       hold_tracking;
+  logic       hold_first;
+  logic       hold_last;
+  logic [1:0] hold_reference;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      hold_valid <= 1'b0;
+    end else if (last) begin
+      hold_valid <= symbol_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (last) begin
+      hold_pilot <= symbol_pilot;
+      hold_tracking <= symbol_tracking;
+      hold_first <= symbol_first;
+      hold_last <= symbol_last;
+      hold_reference <= symbol_reference;
+    end
+  end
+
+  // LANE SUM AND ROUNDING
+  logic signed [21:0] rounded_re;
+  logic signed [21:0] rounded_im;
+  logic signed [15:0] saturated_re;
+  logic signed [15:0] saturated_im;
+
+  always_comb begin
+    rounded_re = 22'((34'(even_re) + 34'(odd_re) + 34'sd2048) >>> 12);
+    rounded_im = 22'((34'(even_im) + 34'(odd_im) + 34'sd2048) >>> 12);
+  end
+
+  always_comb begin
+    if (rounded_re > 22'sd32767) begin
+      saturated_re = 16'sh7FFF;
+    end else if (rounded_re < -22'sd32768) begin
+      saturated_re = 16'sh8000;
+    end else begin
+      saturated_re = rounded_re[15:0];
+    end
+    if (rounded_im > 22'sd32767) begin
+      saturated_im = 16'sh7FFF;
+    end else if (rounded_im < -22'sd32768) begin
+      saturated_im = 16'sh8000;
+    end else begin
+      saturated_im = rounded_im[15:0];
+    end
+  end
+
+  // OUTPUT REGISTER
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      y_valid <= 1'b0;
+    end else if (last_delay[2]) begin
+      y_valid <= hold_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (last_delay[2]) begin
+      y_re <= saturated_re;
+      y_im <= saturated_im;
+      y_pilot <= hold_pilot;
+      y_tracking <= hold_tracking;
+      y_first <= hold_first;
+      y_last <= hold_last;
+      y_reference <= hold_reference;
+    end
+  end
+
+endmodule

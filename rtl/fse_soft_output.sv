@@ -1,0 +1,331 @@
+// Soft output: noise estimate, reciprocal, LLRs, erasures and the output FIFO.
+module fse_soft_output #(
+  parameter int DEPTH = 4    // output FIFO entries
+) (
+  input  logic               clk,            // soft output clock
+  input  logic               core_reset,
+  input  logic               clear,          // enable change: symbols in flight and erasures dropped
+  input  logic               advance,        // engine step
+  input  logic [4:0]         llr_shift,
+  input  logic [15:0]        threshold,
+  input  logic               slot_start,     // the engine takes up the next slot
+  input  logic               overrun,        // the engine leaves the slot early
+  input  logic               z_strobe,
+  input  logic signed [15:0] z_re,
+  input  logic signed [15:0] z_im,
+  input  logic               z_data,
+  input  logic               e_strobe,
+  input  logic signed [13:0] e_re,
+  input  logic signed [13:0] e_im,
+  input  logic               e_tracking,
+  input  logic               e_first,
+  input  logic               e_last,
+  input  logic               llr_ready,
+  output logic               llr_valid,
+  output logic [11:0]        llr_data,
+  output logic               hold,           // the FIFO could not take the next pair
+  output logic               active,         // the FIFO or the erasures need the clock
+  output logic [15:0]        noise,
+  output logic               mismatch        // pulse: noise above the threshold
+);
+
+  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
+  localparam logic [10:0] DATA_SYMBOLS = 11'd960;
+
+  logic engine_clear;
+
+  assign engine_clear = core_reset | clear;
+
+  // NOISE ESTIMATE
+  logic signed [28:0] power;
+  logic [2:0]         power_stage;    // squares, sum, accumulate
+  logic               power_first;
+  logic               power_last;
+  logic               power_tracking;
+  logic [33:0]        energy;
+
+  // The imaginary part of e * conj(e) is zero and is left open.
+  /* verilator lint_off PINCONNECTEMPTY */
+  fse_complex_multiplier #(
+    .A_WIDTH   (14),
+    .B_WIDTH   (14),
+    .CONJUGATE (1'b1),
+    .SHIFT     (0),
+    .OUT_WIDTH (29)
+  ) u_squares (
+    .clk        (clk),
+    .load       (advance & power_stage[0]),
+    .a_re       (e_re),
+    .a_im       (e_im),
+    .b_re       (e_re),
+    .b_im       (e_im),
+    .product_re (power),
+    .product_im ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  always_ff @(posedge clk) begin
+    if (engine_clear) begin
+      power_stage <= '0;
+    end else if (advance) begin
+      power_stage <= {power_stage[1:0], e_strobe & e_tracking};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && e_strobe) begin
+      power_first <= e_first;
+      power_last <= e_last;
+      power_tracking <= e_tracking;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && power_stage[1]) begin
+      if (power_first) begin
+        energy <= 34'(power);
+      end else begin
+        energy <= energy + 34'(power);
+      end
+    end
+  end
+
+  logic [21:0] energy_scaled;
+  logic        noise_strobe;
+
+  assign energy_scaled = energy[33:12];
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      noise <= 16'd0;
+    end else if (advance && power_stage[2] && power_last) begin
+      if (energy_scaled > 22'd65535) begin
+        noise <= 16'd65535;
+      end else if (energy_scaled == 22'd0) begin
+        noise <= 16'd1;
+      end else begin
+        noise <= energy_scaled[15:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine_clear) begin
+      noise_strobe <= 1'b0;
+    end else if (advance) begin
+      noise_strobe <= power_stage[2] & power_last & power_tracking;
+    end
+  end
+
+  assign mismatch = advance & noise_strobe & (noise > threshold);
+
+  // RECIPROCAL
+  // recip = min(65535, floor(2^24 / noise)). Below 257 the quotient is 65536 or more; above, the
+  // quotient has 16 bits and the remainder starts at 2^24 / 2^16 = 256.
+  logic        dividing;
+  logic        reciprocal_ready;
+  logic [4:0]  divide_count;
+  logic [16:0] remainder;
+  logic [14:0] quotient;
+  logic [15:0] reciprocal;
+  logic [17:0] remainder_doubled;
+  logic [17:0] remainder_less;
+
+  assign remainder_doubled = {remainder, 1'b0};
+  assign remainder_less = remainder_doubled - {2'b00, noise};
+
+  always_ff @(posedge clk) begin
+    if (engine_clear) begin
+      dividing <= 1'b0;
+      reciprocal_ready <= 1'b0;
+    end else if (advance) begin
+      if (noise_strobe) begin
+        dividing <= (noise > 16'd256);
+        reciprocal_ready <= (noise <= 16'd256);
+      end else if (dividing && divide_count == 5'd1) begin
+        dividing <= 1'b0;
+        reciprocal_ready <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      if (noise_strobe) begin
+        divide_count <= 5'd16;
+        remainder <= 17'd256;
+        quotient <= 15'd0;
+      end else if (dividing) begin
+        divide_count <= divide_count - 5'd1;
+        if (remainder_less[17]) begin
+          remainder <= remainder_doubled[16:0];
+          quotient <= {quotient[13:0], 1'b0};
+        end else begin
+          remainder <= remainder_less[16:0];
+          quotient <= {quotient[13:0], 1'b1};
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      reciprocal <= 16'd65535;
+    end else if (advance) begin
+      if (noise_strobe && noise <= 16'd256) begin
+        reciprocal <= 16'd65535;
+      end else if (dividing && divide_count == 5'd1) begin
+        reciprocal <= {quotient, !remainder_less[17]};
+      end
+    end
+  end
+
+  // LLRS
+  logic signed [33:0] scaled_re;
+  logic signed [33:0] scaled_im;
+  logic [1:0]         llr_stage;      // product, shift and clamp
+
+  fse_complex_multiplier #(
+    .A_WIDTH   (16),
+    .B_WIDTH   (17),
+    .CONJUGATE (1'b0),
+    .SHIFT     (0),
+    .OUT_WIDTH (34)
+  ) u_scaler (
+    .clk        (clk),
+    .load       (advance & llr_stage[0]),
+    .a_re       (z_re),
+    .a_im       (z_im),
+    .b_re       ({1'b0, reciprocal}),
+    .b_im       (17'sd0),
+    .product_re (scaled_re),
+    .product_im (scaled_im)
+  );
+
+  always_ff @(posedge clk) begin
+    if (engine_clear) begin
+      llr_stage <= '0;
+    end else if (advance) begin
+      llr_stage <= {llr_stage[0], z_strobe & z_data};
+    end
+  end
+
+  logic signed [33:0] shifted_re;
+  logic signed [33:0] shifted_im;
+  logic signed [5:0]  llr_i;
+  logic signed [5:0]  llr_q;
+
+  always_comb begin
+    shifted_re = scaled_re >>> llr_shift;
+    shifted_im = scaled_im >>> llr_shift;
+    if (shifted_re > 34'sd31) begin
+      llr_i = 6'sd31;
+    end else if (shifted_re < -34'sd31) begin
+      llr_i = -6'sd31;
+    end else begin
+      llr_i = shifted_re[5:0];
+    end
+    if (shifted_im > 34'sd31) begin
+      llr_q = 6'sd31;
+    end else if (shifted_im < -34'sd31) begin
+      llr_q = -6'sd31;
+    end else begin
+      llr_q = shifted_im[5:0];
+    end
+  end
+
+  // SLOT ACCOUNTING
+  // After an overrun the pairs of the slot that never entered the FIFO follow as erasures, ahead of
+  // every pair of the next slot.
+  logic [COUNT_WIDTH-1:0] count;
+  logic        discard;
+  logic [10:0] pushed;
+  logic [15:0] erasures;
+  logic        push_pair;
+  logic        push_erasure;
+  logic        pop;
+  logic        room;
+  logic [10:0] pushed_next;
+  logic [16:0] erasures_added;
+  logic [15:0] erasures_next;
+
+  assign pop = llr_valid & llr_ready;
+  assign push_pair = advance & llr_stage[1] & !discard;
+  assign room = (count != COUNT_WIDTH'(DEPTH)) | pop;
+  assign push_erasure = (erasures != 16'd0) & !push_pair & room;
+  assign pushed_next = slot_start ? 11'd0 : pushed + 11'(push_pair);
+
+  always_comb begin
+    erasures_added = 17'(erasures) - 17'(push_erasure);
+    if (overrun) begin
+      erasures_added = erasures_added + 17'(DATA_SYMBOLS - pushed_next);
+    end
+    erasures_next = erasures_added[16] ? 16'hFFFF : erasures_added[15:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine_clear) begin
+      discard <= 1'b0;
+      pushed <= 11'd0;
+      erasures <= 16'd0;
+    end else begin
+      pushed <= pushed_next;
+      erasures <= erasures_next;
+      if (overrun) begin
+        discard <= 1'b1;
+      end else if (slot_start) begin
+        discard <= 1'b0;
+      end
+    end
+  end
+
+  // OUTPUT FIFO
+  // Entry 0 drives llr_data, so the port holds its pair until it is taken.
+  logic [11:0]            entry [DEPTH];
+  logic [COUNT_WIDTH-1:0] count_next;
+  logic                   push;
+  logic [11:0]            push_value;
+
+  assign push = push_pair | push_erasure;
+  assign push_value = push_pair ? {llr_i, llr_q} : 12'd0;
+  assign count_next = count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      count <= '0;
+      llr_valid <= 1'b0;
+    end else begin
+      count <= count_next;
+      llr_valid <= (count_next != '0);
+    end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (pop) begin
+        if (push && count == COUNT_WIDTH'(i + 1)) begin
+          entry[i] <= push_value;
+        end else if (i < DEPTH - 1) begin
+          entry[i] <= entry[(i + 1) % DEPTH];
+        end
+      end else if (push && count == COUNT_WIDTH'(i)) begin
+        entry[i] <= push_value;
+      end
+    end
+  end
+
+  assign llr_data = entry[0];
+
+  // ENGINE HOLD
+  assign hold = (count_next == COUNT_WIDTH'(DEPTH)) | (erasures_next != 16'd0);
+  assign active = llr_valid | (erasures != 16'd0);
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      assert (!(push_pair && count == COUNT_WIDTH'(DEPTH) && !pop));
+      assert (!(advance && llr_stage[1] && !reciprocal_ready));
+    end
+  end
+
+endmodule
