@@ -12,11 +12,22 @@ include model/model.mk
 include flow/flow.mk
 
 # RTL LINT
-RTL_FILES = $(shell grep -v '^\s*\#' rtl/files.f 2>/dev/null)
+# Kit cells and the SRAM enter lint as black boxes read from their Liberty, so only our RTL is judged.
+KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+RTL_FILES = $(shell grep -v '^\s*\#' rtl/files.f)
+LINT_DIR = build/lint
 
-lint:
+$(LINT_DIR)/kit_cells.v:
+	mkdir -p $(LINT_DIR)
+	yosys -q -p "read_liberty -lib $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib; \
+	  read_liberty -lib $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib; \
+	  write_verilog -blackboxes $@"
+	printf '`verilator_config\nlint_off -file "*kit_cells.v"\n' > $(LINT_DIR)/waiver.vlt
+
+lint: $(LINT_DIR)/kit_cells.v
 	@test -n "$(RTL_FILES)" || { echo "lint: rtl/files.f lists no file"; exit 1; }
-	verilator --lint-only -Wall -Wno-MULTITOP --top-module fse $(RTL_FILES)
+	verilator --lint-only -Wall -Wno-MULTITOP --top-module fse $(LINT_DIR)/waiver.vlt $(LINT_DIR)/kit_cells.v $(RTL_FILES)
+	@echo "lint: clean"
 
 # SIGN-OFF FUNCTION CHECKS
 bench:
