@@ -102,9 +102,9 @@ foreach net_name {VDD VSS} type {POWER GROUND} shift [list 0 [expr { $tm1_pitch 
 # clear Metal5 position, and reaches each TopMetal1 strap of its net through
 # a 1.0 um Metal5 strap beneath it.
 set strap_half [dbu 0.5]
-set pad_half [dbu 0.385]
+set pad_half [dbu 0.385] ;# two-cut pad, 0.77 um
 set jog_end [dbu 0.1]
-set stacks_per_strap 2
+set stacks_per_strap 2 ;# each stack blocks three Metal2 tracks at the rail
 set rail_count 0
 set rail_straps 0
 set stack_count 0
