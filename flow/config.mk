@@ -18,9 +18,11 @@ export ADDITIONAL_GDS = $(FSE_KIT)/gds/$(FSE_SRAM).gds
 
 # CORNERS
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(FSE_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(FSE_KIT)/lib/$(FSE_SRAM)_slow_1p08V_125C.lib
-export FAST_LIB_FILES = $(FSE_KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(FSE_KIT)/lib/$(FSE_SRAM)_fast_1p32V_m55C.lib
-export TYP_LIB_FILES = $(FSE_KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(FSE_KIT)/lib/$(FSE_SRAM)_typ_1p20V_25C.lib
+# The SRAM views are run-time copies made by flow.mk.
+FSE_SRAM_LIBS = $(WORK_HOME)/kit
+export SLOW_LIB_FILES = $(FSE_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(FSE_SRAM_LIBS)/$(FSE_SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(FSE_KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(FSE_SRAM_LIBS)/$(FSE_SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(FSE_KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(FSE_SRAM_LIBS)/$(FSE_SRAM)_typ_1p20V_25C.lib
 # Yosys and ABC map against the slow corner, where the clock has to close.
 export LIB_FILES = $(SLOW_LIB_FILES)
 
@@ -46,6 +48,7 @@ export TAPCELL_TCL = $(FSE_FLOW)/tapcell.tcl
 export PDN_TCL = $(if $(wildcard $(FSE_FLOW)/pdn.tcl),$(FSE_FLOW)/pdn.tcl,$(FSE_PDN_STAND_IN))
 export SKIP_REPAIR_TIE_FANOUT = 1
 export FSE_TIE_FANOUT = 8
+export FSE_TIE_CELLS = $(TIELO_CELL_AND_PORT) $(TIEHI_CELL_AND_PORT)
 export FSE_PIN_HALO = 10
 export FSE_SIDE_HALO = 10
 export FSE_CHANNEL = 80
@@ -67,7 +70,9 @@ export PLACE_DENSITY = 0.60
 # Timing-driven placement runs the resizer on the scan netlist, which stalls on this kit.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+# The global placer takes no padding by master, so it pads every cell by one site. Legalization
+# pads only the masters of padding.tcl.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export TNS_END_PERCENT = 100
 

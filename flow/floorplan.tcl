@@ -17,26 +17,31 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set srams [slot_buffer_srams]
 set sram_height [[[lindex $srams 0] getMaster] getHeight]
 set channel [ord::microns_to_dbu $::env(FSE_CHANNEL)]
-set column_height [expr { 8 * $sram_height + 4 * $channel }]
 
-proc snap_to_rows { y } {
-  upvar core core row_height row_height
-  set rows [expr { int(ceil(double($y - [$core yMin]) / $row_height)) }]
-  return [expr { [$core yMin] + $rows * $row_height }]
+# Offsets from the column's foot, in whole rows
+proc rows_above { height } {
+  upvar row_height row_height
+  return [expr { int(ceil(double($height) / $row_height)) * $row_height }]
 }
 
-set y [snap_to_rows [expr { [$core yMin] + ([$core dy] - $column_height) / 2 }]]
+set offsets {}
+set cursor 0
 for { set pair 0 } { $pair < 4 } { incr pair } {
-  set lower [lindex $srams $pair]
-  $lower setOrient MX
-  $lower setLocation [$core xMin] $y
-  $lower setPlacementStatus FIRM
-  set y [snap_to_rows [expr { $y + $sram_height + $channel }]]
-  set upper [lindex $srams [expr { $pair + 4 }]]
-  $upper setOrient R0
-  $upper setLocation [$core xMin] $y
-  $upper setPlacementStatus FIRM
-  set y [snap_to_rows [expr { $y + $sram_height }]]
+  set upper [rows_above [expr { $cursor + $sram_height + $channel }]]
+  lappend offsets $cursor $upper
+  set cursor [rows_above [expr { $upper + $sram_height }]]
+}
+set column_height [expr { [lindex $offsets end] + $sram_height }]
+set rows_below [expr { round(double([$core dy] - $column_height) / 2 / $row_height) }]
+set foot [expr { [$core yMin] + $rows_below * $row_height }]
+
+for { set pair 0 } { $pair < 4 } { incr pair } {
+  foreach {index orient} [list $pair MX [expr { $pair + 4 }] R0] offset [lrange $offsets [expr { 2 * $pair }] [expr { 2 * $pair + 1 }]] {
+    set inst [lindex $srams $index]
+    $inst setOrient $orient
+    $inst setLocation [$core xMin] [expr { $foot + $offset }]
+    $inst setPlacementStatus FIRM
+  }
 }
 
 # RESERVED TRACKS

@@ -14,8 +14,19 @@ FSE_RUN = $(FSE_ORFS) run
 .PHONY: flow-synth flow-outline flow-floorplan flow-global-place flow-place flow-image
 .PHONY: flow-checks flow-ci flow-early check-placed check-placed-bad flow-clean
 
+# SRAM VIEWS
+# The kit's SRAM views give data out a max_capacitance of 6.4e-14 in pF units, a figure in
+# farads, and repair_design stops on it (RSZ-0169). The flow reads copies at 0.064 pF.
+FSE_SRAM = RM_IHPSG13_1P_256x48_c2_bm_bist
+FSE_SRAM_VIEWS = $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(FSE_WORK)/kit/$(FSE_SRAM)_$(corner).lib)
+
+$(FSE_WORK)/kit/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	mkdir -p $(@D)
+	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
+	grep -q 'max_capacitance : 0.064' $@
+
 # STAGES
-flow-synth:
+flow-synth: $(FSE_SRAM_VIEWS)
 	$(FSE_ORFS) synth
 
 flow-outline: flow-synth
@@ -36,8 +47,10 @@ flow-image:
 
 # CHECKS
 flow-checks:
-	$(FSE_RUN) RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=3_8_checks \
-	  FSE_CHECK_DB=$(FSE_PLACED)
+	$(FSE_RUN) RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=3_8_checks_func \
+	  FSE_CHECK_DB=$(FSE_PLACED) FSE_CHECK_SDC=$(CURDIR)/flow/fse_func.sdc
+	$(FSE_RUN) RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=3_8_checks_shift \
+	  FSE_CHECK_DB=$(FSE_PLACED) FSE_CHECK_SDC=$(CURDIR)/flow/fse_shift.sdc
 
 check-placed:
 	$(FSE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_placed.tcl RUN_LOG_NAME_STEM=3_9_check_placed \
@@ -49,7 +62,9 @@ check-placed-bad:
 	  FSE_CHECK_DB=$(FSE_PLACED) FSE_DAMAGED_DB=$(FSE_WORK)/check_placed_bad.odb
 	! $(FSE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_placed.tcl RUN_LOG_NAME_STEM=3_9_check_placed_bad \
 	  FSE_CHECK_DB=$(FSE_WORK)/check_placed_bad.odb > $(FSE_WORK)/check_placed_bad.log 2>&1
-	@grep -f tests/cases/check_placed_bad/expected.txt $(FSE_WORK)/check_placed_bad.log
+	@while read -r pattern; do \
+	  grep -q -e "$$pattern" $(FSE_WORK)/check_placed_bad.log || { echo "not caught: $$pattern"; exit 1; }; \
+	done < tests/cases/check_placed_bad/expected.txt
 	@echo "check_placed refused the damaged placement"
 
 flow-early:

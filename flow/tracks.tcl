@@ -3,38 +3,46 @@
 set ::reserved_layers {Metal4 Metal5}
 set ::reserved_every 4
 
-proc track_coordinates { layer_name } {
+# {coordinate index}: each track of the layer with its index from the die edge
+proc indexed_tracks { layer_name } {
+  set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer $layer_name]
-  set grid [[ord::get_db_block] findTrackGrid $layer]
+  set grid [$block findTrackGrid $layer]
   if { $grid eq "NULL" } {
     error "no track grid on $layer_name"
   }
   if { [$layer getDirection] eq "VERTICAL" } {
-    return [$grid getGridX]
+    lassign [$grid getGridPatternX 0] origin count step
+    set edge [[$block getDieArea] xMin]
+    set coordinates [$grid getGridX]
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+    set edge [[$block getDieArea] yMin]
+    set coordinates [$grid getGridY]
   }
-  return [$grid getGridY]
+  return [lmap coordinate $coordinates {
+    list $coordinate [expr { round(double($coordinate - $edge) / $step) }]
+  }]
 }
 
 proc reserved_track_lines { layer_name } {
   set reserved {}
-  set index 0
-  foreach coordinate [track_coordinates $layer_name] {
+  foreach track [indexed_tracks $layer_name] {
+    lassign $track coordinate index
     if { $index % $::reserved_every == 0 } {
       lappend reserved $coordinate
     }
-    incr index
   }
   return $reserved
 }
 
 proc free_track_lines { layer_name low high } {
   set free {}
-  set index 0
-  foreach coordinate [track_coordinates $layer_name] {
+  foreach track [indexed_tracks $layer_name] {
+    lassign $track coordinate index
     if { $index % $::reserved_every != 0 && $coordinate >= $low && $coordinate <= $high } {
       lappend free $coordinate
     }
-    incr index
   }
   return $free
 }
