@@ -331,12 +331,13 @@ module fse_sequencer #(
   assign jump_next = ((kind_next == KIND_TRAINING) | (kind_next == KIND_TRACKING)) & (symbol_next == 10'd0);
   assign reads_next = symbol_window_next ? ((cycle_next != '0) | jump_next) : (flush_window_next & flush_reads_next & (cycle_next != '0) & (cycle_next != LAST_CYCLE));
 
+  // Reset gives the read of the reset position, the first word of slot 0, which lies before the slot.
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      rd_en <= 1'b0;
-      rd_zero <= 1'b0;
-      rd_half <= 1'b0;
-      rd_word <= 10'd0;
+      rd_en <= 1'b1;
+      rd_zero <= 1'b1;
+      rd_half <= 1'b1;
+      rd_word <= FIRST_WORD[9:0];
     end else begin
       rd_en <= reads_next;
       rd_zero <= first_slot_next & word_next[11];
@@ -445,6 +446,30 @@ module fse_sequencer #(
   end
 
   assign status_snapshot = {enable, frequency, noise, mismatch_count, overrun_count, slot_count};
+
+  // POSITION CHECKS
+  // The registered read matches the position, and the word follows from symbol and cycle.
+  logic signed [11:0] expected_word;
+
+  assign expected_word = 12'(symbol) - 12'(HALF) + 12'(cycle) + (symbol_window ? 12'sd0 : 12'sd1);
+
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      assert (cycle <= LAST_CYCLE);
+      assert (word == expected_word);
+      assert (rd_en == reads);
+      assert (rd_word == word[9:0]);
+      assert (rd_zero == (first_slot & word[11]));
+      assert (rd_half == (engine_slot[0] ^ (word[11] | word[10])));
+      assert (!pilot_window || symbol <= LAST_PILOT);
+      assert (kind != KIND_DATA || symbol >= FIRST_DATA);
+      assert (!(kind == KIND_TRAINING_FLUSH || kind == KIND_TRACKING_FLUSH || kind == KIND_RECIPROCAL) || symbol == LAST_PILOT);
+      assert (kind != KIND_DATA_FLUSH || symbol == LAST_DATA);
+      assert (!(mode == MODE_WAIT || mode == MODE_IDLE) || !advance);
+      assert (mode != MODE_WAIT || (kind == KIND_TRAINING && symbol == 10'd0 && cycle == '0));
+      assert (mode != 2'd3);
+    end
+  end
 
   // READ SPACING RULE
   // No macro is read in two consecutive cycles, so every read word holds for its two-cycle capture.
