@@ -295,7 +295,7 @@ module fse #(
 
   fse_clock_gate u_soft_output_gate (
     .clk         (clk),
-    .enable      (advance | overrun | soft_active | engine_init),
+    .enable      ((advance & soft_active) | engine_init),
     .test_enable (scan_en),
     .gated_clk   (soft_clk)
   );
@@ -508,7 +508,8 @@ module fse #(
 
   // SOFT OUTPUT
   fse_soft_output u_soft_output (
-    .clk              (soft_clk),
+    .clk              (clk),
+    .engine_clk       (soft_clk),
     .core_reset       (core_reset),
     .clear            (engine_clear),
     .advance          (advance),

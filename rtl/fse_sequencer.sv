@@ -455,7 +455,6 @@ module fse_sequencer #(
 
   always_ff @(posedge clk) begin
     if (!core_reset) begin
-      assert (cycle <= LAST_CYCLE);
       assert (word == expected_word);
       assert (rd_en == reads);
       assert (rd_word == word[9:0]);
@@ -468,6 +467,15 @@ module fse_sequencer #(
       assert (!(mode == MODE_WAIT || mode == MODE_IDLE) || !advance);
       assert (mode != MODE_WAIT || (kind == KIND_TRAINING && symbol == 10'd0 && cycle == '0));
       assert (mode != 2'd3);
+    end
+  end
+
+  // Cycle counts past N-1 exist only when N is not a power of two.
+  if ((1 << CYCLE_WIDTH) != N) begin : g_cycle_check
+    always_ff @(posedge clk) begin
+      if (!core_reset) begin
+        assert (cycle <= LAST_CYCLE);
+      end
     end
   end
 

@@ -2,7 +2,8 @@
 module fse_soft_output #(
   parameter int DEPTH = 4    // output FIFO entries
 ) (
-  input  logic               clk,            // soft output clock
+  input  logic               clk,            // core clock: FIFO and slot accounting
+  input  logic               engine_clk,     // soft output clock: noise, reciprocal and LLR pipeline
   input  logic               core_reset,
   input  logic               clear,          // enable change: symbols in flight and erasures dropped
   input  logic               advance,        // engine step
@@ -24,7 +25,7 @@ module fse_soft_output #(
   output logic               llr_valid,
   output logic [11:0]        llr_data,
   output logic               hold,           // the FIFO could not take the next pair
-  output logic               active,         // the FIFO or the erasures need the clock
+  output logic               active,         // the pipeline needs its clock
   output logic [15:0]        noise,
   output logic               mismatch        // pulse: noise above the threshold
 );
@@ -53,7 +54,7 @@ module fse_soft_output #(
     .SHIFT     (0),
     .OUT_WIDTH (29)
   ) u_squares (
-    .clk        (clk),
+    .clk        (engine_clk),
     .load       (advance & power_stage[0]),
     .a_re       (e_re),
     .a_im       (e_im),
@@ -64,7 +65,7 @@ module fse_soft_output #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (engine_clear) begin
       power_stage <= '0;
     end else if (advance) begin
@@ -72,7 +73,7 @@ module fse_soft_output #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (advance && e_strobe) begin
       power_first <= e_first;
       power_last <= e_last;
@@ -80,7 +81,7 @@ module fse_soft_output #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (advance && power_stage[1]) begin
       if (power_first) begin
         energy <= 34'(power);
@@ -95,7 +96,7 @@ module fse_soft_output #(
 
   assign energy_scaled = energy[33:12];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (core_reset) begin
       noise <= 16'd0;
     end else if (advance && power_stage[2] && power_last) begin
@@ -109,7 +110,7 @@ module fse_soft_output #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (engine_clear) begin
       noise_strobe <= 1'b0;
     end else if (advance) begin
@@ -134,7 +135,7 @@ module fse_soft_output #(
   assign remainder_doubled = {remainder, 1'b0};
   assign remainder_less = remainder_doubled - {2'b00, noise};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (engine_clear) begin
       dividing <= 1'b0;
       reciprocal_ready <= 1'b0;
@@ -149,7 +150,7 @@ module fse_soft_output #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (advance) begin
       if (noise_strobe) begin
         divide_count <= 5'd16;
@@ -168,7 +169,7 @@ module fse_soft_output #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (core_reset) begin
       reciprocal <= 16'd65535;
     end else if (advance) begin
@@ -192,7 +193,7 @@ module fse_soft_output #(
     .SHIFT     (0),
     .OUT_WIDTH (34)
   ) u_scaler (
-    .clk        (clk),
+    .clk        (engine_clk),
     .load       (advance & llr_stage[0]),
     .a_re       (z_re),
     .a_im       (z_im),
@@ -202,7 +203,7 @@ module fse_soft_output #(
     .product_im (scaled_im)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (engine_clear) begin
       llr_stage <= '0;
     end else if (advance) begin
@@ -318,7 +319,7 @@ module fse_soft_output #(
 
   // ENGINE HOLD
   assign hold = (count_next == COUNT_WIDTH'(DEPTH)) | (erasures_next != 16'd0);
-  assign active = llr_valid | (erasures != 16'd0);
+  assign active = z_strobe | e_strobe | (|llr_stage) | (|power_stage) | noise_strobe | dividing;
 
   // CHECKS
   always_ff @(posedge clk) begin
