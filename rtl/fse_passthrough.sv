@@ -30,10 +30,9 @@ module fse_passthrough (
     .gated_clk   (stage1_clk)
   );
 
+  // The gate is the load enable of the data stage.
   always_ff @(posedge stage1_clk) begin
-    if (in_valid) begin
-      stage1_data <= in_data;
-    end
+    stage1_data <= in_data;
   end
 
   // STAGE 2
@@ -45,9 +44,7 @@ module fse_passthrough (
   );
 
   always_ff @(posedge stage2_clk) begin
-    if (stage1_valid) begin
-      stage2_data <= stage1_data;
-    end
+    stage2_data <= stage1_data;
   end
 
   assign out_valid = stage2_valid;

@@ -44,26 +44,17 @@ module fse_ring_regs (
   logic         busy;
   logic         commit_write;
   logic         commit_accept;
-  logic         register_enable;
-  logic         register_clk;
+  logic         holding_clk;
+  logic         status_enable;
+  logic         status_clk;
 
   assign busy          = commit_request || commit_ack;
   assign commit_write  = reg_write && reg_address == COMMIT;
   assign commit_accept = commit_write && !busy;
   assign reg_refused   = commit_write && busy;
 
-  // REGISTER CLOCK GATE
-  assign register_enable = reg_write || status_load || ring_reset;
-
-  fse_clock_gate u_register_gate (
-    .clk         (ring_clk),
-    .enable      (register_enable),
-    .test_enable (scan_en),
-    .gated_clk   (register_clk)
-  );
-
   // RING REGISTERS
-  always_ff @(posedge register_clk) begin
+  always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       enable    <= 1'b0;
       mu        <= 4'h6;
@@ -94,11 +85,16 @@ module fse_ring_regs (
 
   // HOLDING SET
   // Kept through a ring reset, so an open transfer carries either the whole set
-  // or nothing to the core.
-  always_ff @(posedge register_clk) begin
-    if (commit_accept) begin
-      holding_config <= {pilot, threshold, llr_shift, ki, kp, leak, mu, enable};
-    end
+  // or nothing to the core. The gate is the load enable.
+  fse_clock_gate u_holding_gate (
+    .clk         (ring_clk),
+    .enable      (commit_accept),
+    .test_enable (scan_en),
+    .gated_clk   (holding_clk)
+  );
+
+  always_ff @(posedge holding_clk) begin
+    holding_config <= {pilot, threshold, llr_shift, ki, kp, leak, mu, enable};
   end
 
   // COMMIT REQUEST
@@ -113,10 +109,19 @@ module fse_ring_regs (
   end
 
   // STATUS COPY
-  always_ff @(posedge register_clk) begin
+  assign status_enable = status_load || ring_reset;
+
+  fse_clock_gate u_status_gate (
+    .clk         (ring_clk),
+    .enable      (status_enable),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
     if (ring_reset) begin
       status_copy <= 73'h0;
-    end else if (status_load) begin
+    end else begin
       status_copy <= status_data;
     end
   end

@@ -22,8 +22,10 @@ module fse_sample_writer (
   logic [9:0]  word_index;           // word being formed
   logic        word_half;            // half of the word being formed
   logic [23:0] even_sample;
-  logic        data_enable;
-  logic        data_clk;
+  logic        even_enable;
+  logic        even_clk;
+  logic        word_enable;
+  logic        word_clk;
 
   assign take      = smp_valid && enable;
   assign take_even = take && !sample_odd;
@@ -59,22 +61,30 @@ module fse_sample_writer (
   end
 
   // WORD DATA
-  assign data_enable = take || core_reset;
+  // Each gate is the load enable of its register.
+  assign even_enable = take_even || core_reset;
+  assign word_enable = take_odd || core_reset;
 
-  fse_clock_gate u_data_gate (
+  fse_clock_gate u_even_gate (
     .clk         (clk),
-    .enable      (data_enable),
+    .enable      (even_enable),
     .test_enable (scan_en),
-    .gated_clk   (data_clk)
+    .gated_clk   (even_clk)
   );
 
-  always_ff @(posedge data_clk) begin
-    if (take_even) begin
-      even_sample <= smp_data;
-    end
-    if (take_odd) begin
-      wr_data <= {even_sample, smp_data};
-    end
+  fse_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_enable),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge even_clk) begin
+    even_sample <= smp_data;
+  end
+
+  always_ff @(posedge word_clk) begin
+    wr_data <= {even_sample, smp_data};
   end
 
   // WRITTEN COUNT

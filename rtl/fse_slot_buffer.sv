@@ -100,14 +100,25 @@ module fse_slot_buffer (
   // CAPTURE
   // Multicycle path of two cycles from the macro clock pins: the macro output is
   // stable from about 5.4 ns after the read edge until after the next edge but one.
+  // Only the read mux lies on that path, so a zero word is marked by a flag.
   logic [47:0] capture;
+  logic        capture_zero;
+  logic [47:0] capture_word;
   logic        capture_full;         // capture holds a word not yet delivered
 
   always_ff @(posedge clk) begin
-    if (issued2) begin
-      capture <= zero2 ? 48'h0 : macro_data[macro2];
+    if (issued2 && !zero2) begin
+      capture <= macro_data[macro2];
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (issued2) begin
+      capture_zero <= zero2;
+    end
+  end
+
+  assign capture_word = capture_zero ? 48'h0 : capture;
 
   // DELIVERY STEPS
   // Step-timed: a token moves only when the engine advances and is delivered in
@@ -142,7 +153,7 @@ module fse_slot_buffer (
 
   assign from_queue = queue_count != 2'd0;
   assign move       = capture_full && issued2 && !(deliver && !from_queue);
-  assign rd_data    = from_queue ? queue0 : capture;
+  assign rd_data    = from_queue ? queue0 : capture_word;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -160,15 +171,15 @@ module fse_slot_buffer (
 
   always_ff @(posedge clk) begin
     if (deliver && from_queue) begin
-      queue0 <= (move && queue_count == 2'd1) ? capture : queue1;
+      queue0 <= (move && queue_count == 2'd1) ? capture_word : queue1;
       if (move) begin
-        queue1 <= capture;
+        queue1 <= capture_word;
       end
     end else if (move) begin
       if (queue_count == 2'd0) begin
-        queue0 <= capture;
+        queue0 <= capture_word;
       end else begin
-        queue1 <= capture;
+        queue1 <= capture_word;
       end
     end
   end
