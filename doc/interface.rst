@@ -163,7 +163,7 @@ The ring carries frames of three bytes on consecutive strobes: hop, address, dat
      - 7:0
      - write data, or read data on the way back
 
-Every byte and strobe sampled on ``ring_in`` at edge n appears on ``ring_out`` after edge n+4, so the node delays the ring by exactly four cycles and never adds or drops a strobe. The node changes a frame only if it has exactly three bytes and done is 0:
+Every byte and strobe sampled on ``ring_in`` at edge n is driven on ``ring_out`` from edge n+3, so that the next node samples it at edge n+4. The node delays the ring by exactly four cycles and, outside a ring reset, never adds or drops a strobe. The node changes a frame only if it has exactly three bytes and done is 0:
 
 - hop count 0: the node executes the frame. The hop byte leaves as ``{1, refused, 000000}``. A write updates the register. A read replaces the data byte with the register's value.
 - hop count not 0: the hop count leaves decremented by one, and the frame is not executed.
@@ -269,7 +269,7 @@ Registers 0x00 to 0x1F are the ring registers, always writable. A write to COMMI
 
 Setting the enable (0 to 1) clears the taps, phase and frequency to their starting values, and the next valid sample is sample 0 of a slot. Clearing it stops the engine and the writer at once; the slot in progress delivers no more pairs, and pairs already in the FIFO are still delivered.
 
-A commit takes about seven ring cycles to reach the core, and the transfer closes about seven ring cycles later. A pilot word written byte by byte between two commits takes effect whole at one slot start.
+The core sees a commit within three clk cycles. The transfer closes, and busy clears, five to seven ring cycles after the commit executes, so a commit in the next frame (sent after one idle cycle) is refused, and one sent ten or more ring cycles later is accepted. A pilot word written byte by byte between two commits takes effect whole at one slot start.
 
 Status
 ------
