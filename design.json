@@ -51,6 +51,7 @@
   "bench": {
     "top": "fse_tb",
     "files": [
+      "tb/fse_tb_bus.sv",
       "tb/fse_tb.sv"
     ],
     "inc": [],
@@ -59,7 +60,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stall +seed=1",
+      "+test=stall +seed=2",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring",
+      "+test=overrun",
+      "+test=misaligned",
+      "+test=cfo",
+      "+test=config_alt",
+      "+test=passthrough"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,0 +1,94 @@
+Brioude-FSE testbench plan
+==========================
+
+The top-level testbench (``fse_tb`` in tb/fse_tb.sv, with the terrestrial bus driver and checker in tb/fse_tb_bus.sv) drives the block only at its ports and checks it against "Brioude-FSE interface specification" and the vectors of the reference model in tests/cases/. It was written from the specification, not from the RTL. The sign-off command builds it with Verilator and runs it once for each entry of the bench's plusargs in design.json. A run passes when its last line is ``BENCH PASS``.
+
+Clocks and drivers
+------------------
+
+- ``clk`` has the period of ``+period_ns``, and ``ring_clk`` runs at 50 ns from a start offset of 13.7291 ns, so the phase between the two clocks keeps moving.
+- Inputs change on the falling edge of their clock, and monitors sample on the rising edge, so a value read at an edge is the one set at the edge before.
+- Samples come one every 12, 12 and 11 cycles (11.67 on average), with random data on ``smp_data`` between them. The stream starts at sample 0 once FLAGS.enabled reads 1 after the commit.
+- The terrestrial bus gets a random word every cycle, valid in random bursts (long bursts in ``passthrough`` and ``core_reset``).
+- Ring frames go out one byte per strobe with one idle cycle between frames. Several tests send frames back to back to reach the node while a transfer is open.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - soft output
+     - every transferred pair against llr.hex, reported with slot, pair, expected and actual value; no pair beyond the expected count or with no stream running; a valid pair stays on the port unchanged until its transfer; ``llr_valid`` is low after every edge at which the core is in reset
+   * - status
+     - after each slot, SLOT_COUNT is polled until it reaches the slot number, then FLAGS and 0x30 to 0x38 are read until two passes agree and compared with status.hex
+   * - ring
+     - the checker rebuilds the frames that the node took and predicts every output strobe and byte: four cycles of delay, hop count decremented, done set on execution, read data replaced, short, long and done frames unchanged, nothing out while the node is in reset
+   * - terrestrial bus
+     - ``tbus_out_valid`` sampled at edge n+2 equals ``tbus_in_valid`` sampled at edge n, the data of a valid word likewise, and the data holds without a valid word
+   * - resets
+     - the core and ring domains are taken as cleared at the third edge at which the pin is sampled low, and running again at the third edge at which it is sampled high
+   * - watchdog
+     - 200,000 cycles (280,000 in ``core_reset``)
+
+A run fails when a vector file is missing or short, or when a test compares fewer items than it expects (pairs, status snapshots, bus words, stall events).
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - drives
+     - checks
+     - covers
+   * - ``test=workload``
+     - ``workload`` case, 4 slots at the nominal rate, ``llr_ready`` high
+     - every pair, status after every slot, ``FIGURE slot_cycles`` (largest of the per-slot figures, which are printed too)
+     - R11, R13, sustained workload
+   * - ``test=stall +seed=1``, ``+seed=2``
+     - ``workload``, 4 slots, ``llr_ready`` in random short patterns, long lows of 300 to 2,100 cycles and trickles of one transfer every 17 to 40 cycles
+     - every pair and status; at least two long stalls, two trickles and 3,000 cycles with a pair held
+     - R3, S3 (stall between a read and its capture)
+   * - ``test=core_reset``
+     - ``workload``: a reset in slot 1's data pass while slot 2 comes in; three 2-cycle resets at 2, 12 and 22 cycles after a slot's last pair; a reset with a commit executed during it
+     - pairs before the reset, ``llr_valid`` low after it, a sample, ``llr_ready`` and a bus word at the first edge after it; FLAGS.enabled 0 and every status field 0 after the reset snapshot; the commit open across the reset applied; each fresh slot bit for bit; bus words through every reset
+     - R4, R12, S2, S5
+   * - ``test=ring_reset``
+     - ``config_alt``: ring reset at the edge after a commit executes; ring resets in traffic cutting a write, and ending one edge into a frame
+     - registers back to defaults, a refused commit while busy after the reset, the set applied whole (3 slots bit for bit) or not at all (no pair, then a second commit); status copy zero after the reset; a read in the first ring cycle after the reset executed; the cut frame passed on as two bytes and not executed; the core's output unaffected
+     - R5, R12, S2
+   * - ``test=ring``
+     - register map, then ``pilot_rewrite`` with the slot 2 set written byte by byte after the first pair of slot 1
+     - defaults, writes and reads of every ring register, read-only and unlisted addresses, hop counts 1 to 63, done frames, frames of 1, 2, 4, 5 and 6 bytes, busy in FLAGS and COMMIT after a commit, refused commits; 4 slots bit for bit with the new pilot and MU from slot 2
+     - R5
+   * - ``test=overrun``
+     - ``overrun``, 5 slots, ``llr_ready`` low from the first pair of slot 1 until the writer has started slot 3
+     - slot 0 bit for bit, slot 1 as the model up to its first erasure and zero to its 960th pair, SLOT_COUNT 2 and OVERRUN_COUNT 1 after slot 1, slots 2 to 4 within the allowed bit errors against bits.hex, SLOT_COUNT 5 at the end
+     - S4
+   * - ``test=misaligned``
+     - ``misaligned``, 4 slots
+     - every pair and status; MISMATCH_COUNT 1 to 4
+     - R6
+   * - ``test=cfo``
+     - ``cfo``, 5 slots at 1,465 Hz
+     - every pair; NOISE in every snapshot equal to the model's, which the model's own check holds within 30% of the stream without offset
+     - R10, S1
+   * - ``test=config_alt``
+     - ``config_alt``, 4 slots, every field away from its default
+     - every pair and status
+     - R5 (every field reaches the core)
+   * - ``test=passthrough``
+     - 40 core resets of 1 to 16 cycles in long bursts of bus words, no stream
+     - every word exactly two cycles, at least 20 words around a reset
+     - R4
+
+Observations
+------------
+
+- The configuration transfer closes within eight ring cycles of the commit (FLAGS.busy reads 1 four cycles after the commit and 0 eight cycles after it), well short of the roughly fourteen that the interface specification states. The bench therefore sends the refused commit and the busy reads back to back with the commit.
+- After a ring reset during a transfer the core took the set in every run so far, so the branch for a set not applied has not run.
+- Register bits outside a field are not written by the bench, because the register map does not say whether they read back.

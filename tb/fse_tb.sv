@@ -1,0 +1,1559 @@
+`timescale 1ns/1ps
+
+module fse_tb;
+
+  localparam int SLOT_SAMPLES = 2048;
+  localparam int SLOT_PAIRS = 960;
+  localparam int SLOT_CYCLES_GOAL = 22700;
+  localparam logic [6:0] CONTROL = 7'h00;
+  localparam logic [6:0] MU = 7'h01;
+  localparam logic [6:0] LEAK = 7'h02;
+  localparam logic [6:0] KP = 7'h03;
+  localparam logic [6:0] KI = 7'h04;
+  localparam logic [6:0] LLR_SHIFT = 7'h05;
+  localparam logic [6:0] COMMIT = 7'h20;
+  localparam logic [6:0] FLAGS = 7'h21;
+  localparam logic [6:0] SLOT_COUNT = 7'h30;
+  localparam int RING_WAIT = 16;              // ring edges before a frame must be back
+  localparam int RING_DELAY = 4;              // node delay, sampled at n, sampled downstream at n+4
+
+  typedef struct packed {
+    int enabled;
+    int slot_count;
+    int overrun_count;
+    int mismatch_count;
+    int noise;
+    int frequency;
+  } status_t;
+
+  typedef struct {
+    int slot;
+    logic [6:0] address;
+    logic [7:0] data;
+  } config_write_t;
+
+  typedef struct {
+    int length;
+    logic [7:0] bytes [8];
+  } ring_frame_t;
+
+  // PLUSARGS
+  string test_name = "";
+  int seed = 1;
+  real clk_period = 7.14;
+
+  // CLOCKS
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // Started off the core grid by a fraction of no simple ratio, so the phase keeps moving.
+  initial begin
+    #13.7291;
+    forever #25.0 ring_clk = ~ring_clk;
+  end
+
+  // DEVICE UNDER TEST
+  logic         rst_n = 1'b0;
+  logic         ring_rst_n = 1'b0;
+  logic         smp_valid = 1'b0;
+  logic [23:0]  smp_data = '0;
+  logic         llr_valid;
+  logic         llr_ready = 1'b0;
+  logic [11:0]  llr_data;
+  logic         tbus_in_valid;
+  logic [127:0] tbus_in_data;
+  logic         tbus_out_valid;
+  logic [127:0] tbus_out_data;
+  logic         ring_in_strobe = 1'b0;
+  logic [7:0]   ring_in_data = '0;
+  logic         ring_out_strobe;
+  logic [7:0]   ring_out_data;
+  logic [7:0]   scan_out;
+
+  fse dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .smp_valid       (smp_valid),
+    .smp_data        (smp_data),
+    .llr_valid       (llr_valid),
+    .llr_ready       (llr_ready),
+    .llr_data        (llr_data),
+    .tbus_in_valid   (tbus_in_valid),
+    .tbus_in_data    (tbus_in_data),
+    .tbus_out_valid  (tbus_out_valid),
+    .tbus_out_data   (tbus_out_data),
+    .ring_in_strobe  (ring_in_strobe),
+    .ring_in_data    (ring_in_data),
+    .ring_out_strobe (ring_out_strobe),
+    .ring_out_data   (ring_out_data),
+    .scan_mode       (1'b0),
+    .scan_en         (1'b0),
+    .scan_in         (8'h00),
+    .scan_out        (scan_out)
+  );
+
+  // RESULT BOOKKEEPING
+  int errors = 0;
+  int reported = 0;
+
+  task automatic fail(input string message);
+    errors = errors + 1;
+    if (reported < 40) begin
+      reported = reported + 1;
+      $display("ERROR at %0.1f ns, cycle %0d, ring edge %0d: %s", $realtime, cycle, ring_edge, message);
+    end
+  endtask
+
+  task automatic finish_bench();
+    if (bus_mismatches != 0)
+      fail($sformatf("%0d terrestrial bus mismatches", bus_mismatches));
+    if (bus_checked < 100)
+      fail($sformatf("only %0d terrestrial bus words checked", bus_checked));
+    $display("summary: %0d LLR pairs compared, %0d ring bytes checked, %0d bus words checked, %0d errors",
+             pairs_compared, ring_bytes_checked, bus_checked, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // CORE RESET TRACKING
+  // The domain is cleared at an edge when the pin was sampled low two edges before. The soft
+  // output monitor keeps this state in its own block, so both see the same edge.
+  int   cycle = 0;
+  logic rst_sample_1 = 1'b0;
+  logic rst_sample_2 = 1'b0;
+  logic core_in_reset = 1'b1;
+  logic core_seen_reset = 1'b0;
+
+  // TERRESTRIAL BUS
+  logic bus_dense = 1'b0;
+  int   bus_checked;
+  int   bus_checked_in_reset;
+  int   bus_mismatches;
+
+  fse_tb_bus u_bus (
+    .clk              (clk),
+    .core_in_reset    (core_in_reset),
+    .dense            (bus_dense),
+    .tbus_in_valid    (tbus_in_valid),
+    .tbus_in_data     (tbus_in_data),
+    .tbus_out_valid   (tbus_out_valid),
+    .tbus_out_data    (tbus_out_data),
+    .checked          (bus_checked),
+    .checked_in_reset (bus_checked_in_reset),
+    .mismatches       (bus_mismatches)
+  );
+
+  // VECTORS
+  string         case_name = "";
+  logic [23:0]   samples [$];
+  logic [11:0]   expected_llr [$];
+  logic [1:0]    sent_bits [$];
+  status_t       expected_status [$];
+  config_write_t config_writes [$];
+  int            case_slots = 0;
+  int            case_taps = 0;
+  int            error_limit = 0;
+
+  task automatic read_hex_file(input string path, input int digits, ref logic [79:0] values [$]);
+    int file;
+    int code;
+    string line;
+    logic [79:0] value;
+
+    values.delete();
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    while (!$feof(file)) begin
+      line = "";
+      code = $fgets(line, file);
+      if (code <= 0)
+        break;
+      if (line.len() < digits)
+        continue;
+      code = $sscanf(line, "%h", value);
+      if (code == 1)
+        values.push_back(value);
+    end
+    $fclose(file);
+  endtask
+
+  task automatic load_case(input string name);
+    string folder;
+    logic [79:0] values [$];
+    int counts [$];
+
+    case_name = name;
+    folder = {"tests/cases/", name, "/"};
+
+    read_hex_file({folder, "counts.hex"}, 8, values);
+    foreach (values[i])
+      counts.push_back(int'(values[i]));
+    if (counts.size() != 6) begin
+      fail($sformatf("%scounts.hex holds %0d values, not 6", folder, counts.size()));
+      finish_bench();
+    end
+    case_slots = counts[0];
+    case_taps = counts[4];
+    error_limit = counts[5];
+
+    read_hex_file({folder, "samples.hex"}, 6, values);
+    samples.delete();
+    foreach (values[i])
+      samples.push_back(values[i][23:0]);
+
+    read_hex_file({folder, "llr.hex"}, 3, values);
+    expected_llr.delete();
+    foreach (values[i])
+      expected_llr.push_back(values[i][11:0]);
+
+    read_hex_file({folder, "bits.hex"}, 1, values);
+    sent_bits.delete();
+    foreach (values[i])
+      sent_bits.push_back(values[i][1:0]);
+
+    read_hex_file({folder, "status.hex"}, 20, values);
+    expected_status.delete();
+    foreach (values[i]) begin
+      status_t status;
+      status.enabled = int'(values[i][79:72]);
+      status.slot_count = int'(values[i][71:56]);
+      status.overrun_count = int'(values[i][55:48]);
+      status.mismatch_count = int'(values[i][47:40]);
+      status.noise = int'(values[i][39:24]);
+      status.frequency = int'(values[i][23:0]);
+      expected_status.push_back(status);
+    end
+
+    read_hex_file({folder, "config.hex"}, 6, values);
+    config_writes.delete();
+    foreach (values[i]) begin
+      config_write_t write;
+      write.slot = int'(values[i][23:16]);
+      write.address = values[i][14:8];
+      write.data = values[i][7:0];
+      config_writes.push_back(write);
+    end
+
+    if (samples.size() != counts[1] || samples.size() < case_slots * SLOT_SAMPLES)
+      fail($sformatf("%s: %0d samples, counts say %0d", name, samples.size(), counts[1]));
+    if (expected_llr.size() != counts[2] || expected_llr.size() != case_slots * SLOT_PAIRS)
+      fail($sformatf("%s: %0d LLR pairs, counts say %0d", name, expected_llr.size(), counts[2]));
+    if (sent_bits.size() != case_slots * SLOT_PAIRS)
+      fail($sformatf("%s: %0d bit pairs for %0d slots", name, sent_bits.size(), case_slots));
+    if (expected_status.size() != case_slots)
+      fail($sformatf("%s: %0d status lines for %0d slots", name, expected_status.size(), case_slots));
+    if (config_writes.size() != counts[3] || config_writes.size() == 0)
+      fail($sformatf("%s: %0d configuration writes, counts say %0d", name, config_writes.size(), counts[3]));
+    if (errors != 0)
+      finish_bench();
+    $display("case %s: %0d slots, %0d samples, %0d pairs, %0d configuration writes, TAPS %0d",
+             name, case_slots, samples.size(), expected_llr.size(), config_writes.size(), case_taps);
+  endtask
+
+  // SAMPLE DRIVER
+  // One sample every 12, 12 and 11 cycles, 11.67 on average. Data between samples is random.
+  int  sample_edge [$];
+  int  samples_sent = 0;
+  bit  stream_stop = 1'b0;
+  bit  stream_running = 1'b0;
+
+  task automatic drive_samples(input int first, input int count);
+    int gaps [3] = '{12, 12, 11};
+    int gap = 0;
+
+    stream_running = 1'b1;
+    for (int i = first; i < first + count && !stream_stop; i++) begin
+      @(negedge clk);
+      smp_valid = 1'b1;
+      smp_data = samples[i];
+      sample_edge[i] = cycle + 1;
+      samples_sent = i + 1;
+      for (int k = 1; k < gaps[gap]; k++) begin
+        @(negedge clk);
+        smp_valid = 1'b0;
+        smp_data = 24'($urandom);
+      end
+      gap = (gap + 1) % 3;
+    end
+    @(negedge clk);
+    smp_valid = 1'b0;
+    stream_running = 1'b0;
+  endtask
+
+  task automatic start_stream(input int count);
+    stream_stop = 1'b0;
+    samples_sent = 0;
+    sample_edge.delete();
+    for (int i = 0; i < samples.size(); i++)
+      sample_edge.push_back(0);
+    fork
+      drive_samples(0, count);
+    join_none
+    wait (stream_running);
+  endtask
+
+  task automatic stop_stream();
+    stream_stop = 1'b1;
+    wait (!stream_running);
+  endtask
+
+  // SOFT OUTPUT MONITOR
+  // Values read at an edge are those set at the edge before.
+  localparam int CHECK_NONE = 0;             // no pair may be transferred
+  localparam int CHECK_EXACT = 1;            // every pair against the model
+  localparam int CHECK_RECORD = 2;           // kept for a later check
+
+  int          llr_mode = CHECK_NONE;
+  int          pairs_received = 0;
+  int          pairs_compared = 0;
+  int          pairs_expected = 0;
+  int          pair_errors = 0;
+  logic [11:0] received [$];
+  int          pair_edge [$];
+  int          slots_received = 0;
+  logic        last_valid = 1'b0;
+  logic        last_ready = 1'b0;
+  logic [11:0] last_data = '0;
+  logic        last_in_reset = 1'b1;
+  int          valid_in_reset = 0;
+  int          held_cycles = 0;            // llr_valid high, llr_ready low
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    core_in_reset = !rst_sample_2;
+    if (core_in_reset)
+      core_seen_reset = 1'b1;
+    rst_sample_2 = rst_sample_1;
+    rst_sample_1 = rst_n;
+
+    if (core_seen_reset) begin
+      if (last_in_reset && llr_valid !== 1'b0) begin
+        valid_in_reset = valid_in_reset + 1;
+        fail($sformatf("llr_valid is %b at edge %0d, after an edge at which the core was in reset",
+                       llr_valid, cycle));
+      end else if (last_valid === 1'b1 && last_ready !== 1'b1
+                   && (llr_valid !== 1'b1 || llr_data !== last_data)) begin
+        fail($sformatf("pair %h withdrawn or changed to %b/%h at edge %0d before its transfer",
+                       last_data, llr_valid, llr_data, cycle));
+      end
+      if (llr_valid === 1'b1 && llr_ready === 1'b1)
+        take_pair();
+      else if (llr_valid === 1'b1)
+        held_cycles = held_cycles + 1;
+    end
+    last_valid = llr_valid;
+    last_ready = llr_ready;
+    last_data = llr_data;
+    last_in_reset = core_in_reset;
+  end
+
+  task automatic take_pair();
+    int index = pairs_received;
+    int slot = index / SLOT_PAIRS;
+    int pair = index % SLOT_PAIRS;
+
+    if (llr_mode == CHECK_NONE) begin
+      fail($sformatf("pair %h transferred at cycle %0d with no stream running", llr_data, cycle));
+    end else if (index >= pairs_expected) begin
+      fail($sformatf("pair %h transferred at cycle %0d beyond the %0d pairs expected",
+                     llr_data, cycle, pairs_expected));
+    end else if (llr_mode == CHECK_EXACT) begin
+      pairs_compared = pairs_compared + 1;
+      if (llr_data !== expected_llr[index]) begin
+        pair_errors = pair_errors + 1;
+        fail($sformatf("slot %0d pair %0d: expected %h (I %0d Q %0d), got %h (I %0d Q %0d)",
+                       slot, pair, expected_llr[index], $signed(expected_llr[index][11:6]),
+                       $signed(expected_llr[index][5:0]), llr_data, $signed(llr_data[11:6]),
+                       $signed(llr_data[5:0])));
+      end
+    end
+    received.push_back(llr_data);
+    pair_edge.push_back(cycle);
+    pairs_received = index + 1;
+    if (pair == SLOT_PAIRS - 1)
+      slots_received = slot + 1;
+  endtask
+
+  task automatic expect_pairs(input int mode, input int count);
+    received.delete();
+    pair_edge.delete();
+    pairs_received = 0;
+    slots_received = 0;
+    pairs_expected = count;
+    llr_mode = mode;
+  endtask
+
+  task automatic wait_pairs(input int count, input int timeout_cycles);
+    int start = cycle;
+    while (pairs_received < count && cycle - start < timeout_cycles)
+      @(posedge clk);
+    if (pairs_received < count)
+      fail($sformatf("%0d of %0d pairs received after %0d cycles", pairs_received, count, timeout_cycles));
+  endtask
+
+  // LLR_READY PATTERNS
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+
+  int ready_mode = READY_HIGH;
+  int ready_low_cycles = 0;
+  int ready_long_stalls = 0;
+  int ready_trickles = 0;
+
+  task automatic ready_for(input logic value, input int length);
+    for (int i = 0; i < length && ready_mode == READY_RANDOM; i++) begin
+      @(negedge clk);
+      llr_ready = value;
+      if (!value)
+        ready_low_cycles = ready_low_cycles + 1;
+    end
+  endtask
+
+  // The slow patterns, long stalls and trickles in turn, draw on a budget of one cycle in ten,
+  // at most 2,500 at a time, so the engine loses well under the 6,000 cycles of slack in a slot
+  // and never overruns. Short random patterns fill the time between them.
+  task automatic ready_random_pattern();
+    int budget = 0;
+    int last = cycle;
+    bit trickle_next = 1'b0;
+    int length = 300 + $urandom % 1800;
+    int period = 17 + $urandom % 24;
+    int cost = length;
+
+    while (ready_mode == READY_RANDOM) begin
+      budget = budget + (cycle - last) / 10;
+      last = cycle;
+      if (budget > 2500)
+        budget = 2500;
+      if (budget >= cost) begin
+        budget = budget - cost;
+        if (trickle_next) begin
+          ready_trickles = ready_trickles + 1;
+          for (int i = 0; i < length / period && ready_mode == READY_RANDOM; i++) begin
+            ready_for(1'b1, 1);
+            ready_for(1'b0, period - 1);
+          end
+        end else begin
+          ready_long_stalls = ready_long_stalls + 1;
+          ready_for(1'b0, length);
+        end
+        trickle_next = !trickle_next;
+        length = trickle_next ? 200 + $urandom % 1800 : 300 + $urandom % 1800;
+        period = 17 + $urandom % 24;
+        cost = trickle_next ? length * (period - 16) / period : length;
+      end else if ($urandom % 2 == 0) begin
+        ready_for(1'($urandom), 1 + $urandom % 6);
+      end else begin
+        ready_for(1'b1, 1 + $urandom % 300);
+      end
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (ready_mode == READY_HIGH)
+      llr_ready = 1'b1;
+    else if (ready_mode == READY_LOW)
+      llr_ready = 1'b0;
+  end
+
+  task automatic set_ready(input int mode);
+    ready_mode = mode;
+    if (mode == READY_RANDOM)
+      fork
+        ready_random_pattern();
+      join_none
+  endtask
+
+  // RING RESET TRACKING
+  int   ring_edge = 0;
+  logic ring_sample_1 = 1'b0;
+  logic ring_sample_2 = 1'b0;
+  logic ring_in_reset = 1'b1;
+  int   ring_check_from = 1 << 30;
+
+  // RING OUTPUT CHECKER
+  // Each byte taken at edge b is on ring_out from edge b+3 to b+4, for the next node to sample at
+  // b+4, unless the node is cleared in between. The checker rebuilds the frames from what the node
+  // took and predicts every output byte.
+  localparam int HISTORY = 16;
+
+  logic        taken_history [HISTORY];
+  logic [7:0]  byte_history [HISTORY];
+  logic        clear_history [HISTORY];
+  logic        expect_strobe [HISTORY];
+  logic [7:0]  expect_data [HISTORY];
+  logic [7:0]  expect_mask [HISTORY];
+  logic        expect_known [HISTORY];
+  int          ring_bytes_checked = 0;
+  int          ring_frames_executed = 0;
+  logic        out_in_frame = 1'b0;
+  int          out_start = 0;
+  ring_frame_t out_frame;
+  ring_frame_t returned [int];
+
+  function automatic int slot_of(input int edge_index);
+    return ((edge_index % HISTORY) + HISTORY) % HISTORY;
+  endfunction
+
+  function automatic logic taken_at(input int edge_index);
+    return taken_history[slot_of(edge_index)];
+  endfunction
+
+  // Expected ring_out after edge m, from the byte taken at m-3.
+  task automatic predict_ring(input int m);
+    int b = m - (RING_DELAY - 1);
+    int start;
+    int position;
+    logic three;
+    logic [7:0] hop;
+    logic [7:0] address;
+    logic [7:0] value;
+    logic [7:0] mask;
+    logic lost = 1'b0;
+
+    for (int k = b; k <= m; k++)
+      if (clear_history[slot_of(k)])
+        lost = 1'b1;
+    expect_known[slot_of(m)] = (m >= ring_check_from);
+    expect_strobe[slot_of(m)] = !lost && taken_at(b);
+    expect_mask[slot_of(m)] = 8'hFF;
+    expect_data[slot_of(m)] = byte_history[slot_of(b)];
+    if (lost || !taken_at(b))
+      return;
+
+    start = b;
+    while (start > b - 3 && taken_at(start - 1))
+      start = start - 1;
+    position = b - start;
+    three = !taken_at(start - 1) && taken_at(start) && taken_at(start + 1) && taken_at(start + 2)
+            && !taken_at(start + 3);
+    if (!three)
+      return;
+
+    hop = byte_history[slot_of(start)];
+    address = byte_history[slot_of(start + 1)];
+    value = byte_history[slot_of(start + 2)];
+    mask = 8'hFF;
+    if (hop[7])
+      return;
+    if (hop[5:0] != 0) begin
+      if (position == 0)
+        expect_data[slot_of(m)] = {hop[7:6], hop[5:0] - 6'd1};
+      return;
+    end
+    if (position == 0) begin
+      expect_data[slot_of(m)] = 8'h80;
+      if (address[7] && address[6:0] == COMMIT)
+        expect_mask[slot_of(m)] = 8'hBF;
+      ring_frames_executed = ring_frames_executed + 1;
+    end else if (position == 2 && !address[7]) begin
+      expect_mask[slot_of(m)] = 8'h00;
+    end
+  endtask
+
+  always @(posedge ring_clk) begin
+    int m;
+    int last;
+
+    ring_edge = ring_edge + 1;
+    m = ring_edge;
+    last = slot_of(m - 1);
+
+    if (expect_known[last]) begin
+      if (ring_out_strobe !== expect_strobe[last]) begin
+        fail($sformatf("ring_out_strobe %b after ring edge %0d, expected %b", ring_out_strobe, m - 1,
+                       expect_strobe[last]));
+      end else if (expect_strobe[last]) begin
+        ring_bytes_checked = ring_bytes_checked + 1;
+        if ((ring_out_data & expect_mask[last]) !== (expect_data[last] & expect_mask[last]))
+          fail($sformatf("ring_out_data %h after ring edge %0d, expected %h (mask %h)", ring_out_data,
+                         m - 1, expect_data[last], expect_mask[last]));
+      end
+    end
+
+    if (ring_out_strobe === 1'b1) begin
+      if (!out_in_frame) begin
+        out_in_frame = 1'b1;
+        out_start = m - 1;
+        out_frame.length = 0;
+      end
+      if (out_frame.length < 8)
+        out_frame.bytes[out_frame.length] = ring_out_data;
+      out_frame.length = out_frame.length + 1;
+    end else if (out_in_frame) begin
+      out_in_frame = 1'b0;
+      returned[out_start] = out_frame;
+    end
+
+    ring_in_reset = !ring_sample_2;
+    if (ring_in_reset && ring_check_from == (1 << 30) && m > 2)
+      ring_check_from = m + 8;
+    ring_sample_2 = ring_sample_1;
+    ring_sample_1 = ring_rst_n;
+    clear_history[slot_of(m)] = ring_in_reset;
+    taken_history[slot_of(m)] = (ring_in_strobe === 1'b1) && !ring_in_reset;
+    byte_history[slot_of(m)] = ring_in_data;
+    predict_ring(m);
+  end
+
+  initial begin
+    for (int i = 0; i < HISTORY; i++) begin
+      taken_history[i] = 1'b0;
+      clear_history[i] = 1'b1;
+      expect_known[i] = 1'b0;
+      expect_strobe[i] = 1'b0;
+      byte_history[i] = '0;
+      expect_data[i] = '0;
+      expect_mask[i] = '0;
+    end
+  end
+
+  // RING MASTER
+  bit ring_lock = 1'b0;
+
+  task automatic ring_acquire();
+    while (ring_lock)
+      @(negedge ring_clk);
+    ring_lock = 1'b1;
+  endtask
+
+  task automatic ring_release();
+    ring_lock = 1'b0;
+  endtask
+
+  // Bytes go out on consecutive strobes from the next falling edge, followed by one idle cycle.
+  // first_edge is the ring edge that samples the first byte.
+  task automatic ring_send(input logic [7:0] frame_bytes [$], output int first_edge);
+    foreach (frame_bytes[i]) begin
+      @(negedge ring_clk);
+      if (i == 0)
+        first_edge = ring_edge + 1;
+      ring_in_strobe = 1'b1;
+      ring_in_data = frame_bytes[i];
+    end
+    @(negedge ring_clk);
+    ring_in_strobe = 1'b0;
+    ring_in_data = 8'($urandom);
+  endtask
+
+  task automatic ring_collect(input int first_edge, output ring_frame_t frame);
+    int key = first_edge + RING_DELAY - 1;
+    int start = ring_edge;
+
+    while (!returned.exists(key) && ring_edge - start < RING_WAIT)
+      @(negedge ring_clk);
+    if (!returned.exists(key)) begin
+      fail($sformatf("no frame returned after ring edge %0d", key));
+      frame.length = 0;
+      return;
+    end
+    frame = returned[key];
+    returned.delete(key);
+  endtask
+
+  task automatic ring_transaction(input logic [7:0] hop, input logic [7:0] address,
+                                  input logic [7:0] data, output ring_frame_t frame);
+    logic [7:0] frame_bytes [$];
+    int first_edge;
+
+    frame_bytes = '{hop, address, data};
+    ring_acquire();
+    ring_send(frame_bytes, first_edge);
+    ring_release();
+    ring_collect(first_edge, frame);
+    if (frame.length != 3)
+      fail($sformatf("frame %h %h %h came back with %0d bytes", hop, address, data, frame.length));
+  endtask
+
+  // Frames back to back, one idle cycle apart, each {hop, address, data}.
+  task automatic ring_burst(input logic [23:0] frames [$], output ring_frame_t back [$]);
+    logic [7:0] frame_bytes [$];
+    int first_edge [$];
+    int edge_index;
+    ring_frame_t frame;
+
+    ring_acquire();
+    foreach (frames[i]) begin
+      frame_bytes = '{frames[i][23:16], frames[i][15:8], frames[i][7:0]};
+      ring_send(frame_bytes, edge_index);
+      first_edge.push_back(edge_index);
+    end
+    ring_release();
+    back.delete();
+    foreach (first_edge[i]) begin
+      ring_collect(first_edge[i], frame);
+      back.push_back(frame);
+    end
+  endtask
+
+  task automatic ring_read(input logic [6:0] address, output logic [7:0] value);
+    ring_frame_t frame;
+
+    ring_transaction(8'h00, {1'b0, address}, 8'($urandom), frame);
+    value = frame.bytes[2];
+  endtask
+
+  task automatic ring_write(input logic [6:0] address, input logic [7:0] value);
+    ring_frame_t frame;
+
+    ring_transaction(8'h00, {1'b1, address}, value, frame);
+  endtask
+
+  task automatic ring_commit(output logic refused);
+    ring_frame_t frame;
+
+    ring_transaction(8'h00, {1'b1, COMMIT}, 8'h01, frame);
+    refused = frame.bytes[0][6];
+  endtask
+
+  task automatic expect_register(input logic [6:0] address, input logic [7:0] value, input string what);
+    logic [7:0] actual;
+
+    ring_read(address, actual);
+    if (actual !== value)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, actual, value));
+  endtask
+
+  task automatic ring_idle(input int edges);
+    repeat (edges) @(negedge ring_clk);
+  endtask
+
+  // STATUS
+  task automatic read_status_once(output status_t status);
+    logic [7:0] value [10];
+
+    ring_read(FLAGS, value[0]);
+    for (int i = 0; i < 9; i++)
+      ring_read(SLOT_COUNT + 7'(i), value[i + 1]);
+    status.enabled = int'(value[0][1]);
+    status.slot_count = int'({value[2], value[1]});
+    status.overrun_count = int'(value[3]);
+    status.mismatch_count = int'(value[4]);
+    status.noise = int'({value[6], value[5]});
+    status.frequency = int'({value[9], value[8], value[7]});
+  endtask
+
+  // A multi-byte field read in several frames can straddle two snapshots, so we read until
+  // two passes agree.
+  task automatic read_status(output status_t status);
+    status_t again;
+
+    read_status_once(status);
+    for (int tries = 0; tries < 4; tries++) begin
+      read_status_once(again);
+      if (again == status)
+        return;
+      status = again;
+    end
+    fail("status did not settle over five reads");
+  endtask
+
+  function automatic string status_text(input status_t status);
+    return $sformatf("enabled %0d slots %0d overruns %0d mismatches %0d noise %0d frequency %0d",
+                     status.enabled, status.slot_count, status.overrun_count, status.mismatch_count,
+                     status.noise, $signed(24'(status.frequency)));
+  endfunction
+
+  // Waits for the snapshot of the given slot count, then compares every field.
+  task automatic check_status(input int slot, input status_t expected, input string what);
+    status_t actual;
+    logic [7:0] low;
+    int start = ring_edge;
+
+    do begin
+      ring_read(SLOT_COUNT, low);
+    end while (low != 8'(expected.slot_count) && ring_edge - start < 400);
+    read_status(actual);
+    $display("status after slot %0d: %s", slot, status_text(actual));
+    if (actual != expected)
+      fail($sformatf("%s, slot %0d: status %s, expected %s", what, slot, status_text(actual),
+                     status_text(expected)));
+  endtask
+
+  int statuses_checked = 0;
+  bit status_follow = 1'b0;
+
+  // Status after every slot of the stream, while the stream runs.
+  task automatic follow_status(input int slots, input int first_checked);
+    status_follow = 1'b1;
+    for (int slot = 0; slot < slots && status_follow; slot++) begin
+      while (slots_received <= slot && status_follow)
+        @(posedge clk);
+      if (!status_follow)
+        break;
+      if (slot >= first_checked) begin
+        check_status(slot, expected_status[slot], case_name);
+        statuses_checked = statuses_checked + 1;
+      end
+    end
+    status_follow = 1'b0;
+  endtask
+
+  // CONFIGURATION
+  task automatic wait_not_busy(input string what);
+    logic [7:0] flags;
+    int start = ring_edge;
+
+    do begin
+      ring_read(FLAGS, flags);
+    end while (flags[0] && ring_edge - start < 300);
+    if (flags[0])
+      fail($sformatf("%s: FLAGS.busy still set after 300 ring cycles", what));
+  endtask
+
+  task automatic wait_enabled(input logic value, input string what);
+    logic [7:0] flags;
+    int start = ring_edge;
+
+    do begin
+      ring_read(FLAGS, flags);
+    end while (flags[1] != value && ring_edge - start < 300);
+    if (flags[1] != value)
+      fail($sformatf("%s: FLAGS.enabled does not read %b after 300 ring cycles", what, value));
+  endtask
+
+  task automatic write_config(input int slot, input bit with_commit);
+    logic refused;
+
+    foreach (config_writes[i]) begin
+      if (config_writes[i].slot != slot)
+        continue;
+      if (config_writes[i].address == COMMIT) begin
+        if (with_commit) begin
+          ring_commit(refused);
+          if (refused)
+            fail($sformatf("commit of the slot %0d configuration refused", slot));
+        end
+      end else begin
+        ring_write(config_writes[i].address, config_writes[i].data);
+      end
+    end
+  endtask
+
+  task automatic enable_case(input string what);
+    write_config(0, 1'b1);
+    wait_not_busy(what);
+    wait_enabled(1'b1, what);
+  endtask
+
+  // RESETS
+  task automatic reset_both();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (6) @(negedge ring_clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (4) @(negedge ring_clk);
+  endtask
+
+  // Pin low at the falling edge before the edge that samples it, for a number of edges.
+  task automatic pulse_core_reset(input int edges);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (edges) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // WATCHDOG
+  int watchdog_cycles = 200000;
+
+  initial begin
+    @(posedge clk);
+    while (cycle < watchdog_cycles)
+      @(posedge clk);
+    fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+    finish_bench();
+  end
+
+  // STREAM CHECK
+  // Runs a whole case from the enable, every pair against the model and status after each slot.
+  task automatic run_case_exact(input int slots, input string what);
+    int count = slots * SLOT_PAIRS;
+
+    expect_pairs(CHECK_EXACT, count);
+    start_stream(slots * SLOT_SAMPLES + (samples.size() - case_slots * SLOT_SAMPLES));
+    fork
+      follow_status(slots, 0);
+    join_none
+    wait_pairs(count, (slots + 1) * 24000);
+    while (status_follow)
+      @(posedge clk);
+    stop_stream();
+    if (pairs_compared < count)
+      fail($sformatf("%s: %0d pairs compared, %0d expected", what, pairs_compared, count));
+  endtask
+
+  function automatic int slot_cycles(input int slot);
+    return pair_edge[slot * SLOT_PAIRS + SLOT_PAIRS - 1] - sample_edge[slot * SLOT_SAMPLES + SLOT_SAMPLES - 1];
+  endfunction
+
+  function automatic logic [1:0] decision(input logic [11:0] pair);
+    logic [1:0] bits;
+
+    bits[1] = pair[11];
+    bits[0] = pair[5];
+    return bits;
+  endfunction
+
+  // TESTS
+  task automatic test_workload();
+    int largest = 0;
+
+    load_case("workload");
+    reset_both();
+    enable_case("workload");
+    run_case_exact(case_slots, "workload");
+    for (int slot = 0; slot < case_slots; slot++) begin
+      int figure = slot_cycles(slot);
+
+      $display("slot %0d: last sample at cycle %0d, last pair at cycle %0d, %0d cycles", slot,
+               sample_edge[slot * SLOT_SAMPLES + SLOT_SAMPLES - 1], pair_edge[slot * SLOT_PAIRS + SLOT_PAIRS - 1],
+               figure);
+      if (figure > largest)
+        largest = figure;
+    end
+    $display("FIGURE slot_cycles %0d", largest);
+    $display("FIGURE stream_start_ns %0d", int'(real'(sample_edge[0]) * clk_period));
+    $display("FIGURE stream_end_ns %0d", int'(real'(pair_edge[pair_edge.size() - 1]) * clk_period));
+    if (statuses_checked != case_slots)
+      fail($sformatf("%0d of %0d status snapshots checked", statuses_checked, case_slots));
+  endtask
+
+  task automatic test_stall();
+    load_case("workload");
+    reset_both();
+    enable_case("stall");
+    set_ready(READY_RANDOM);
+    run_case_exact(case_slots, "stall");
+    set_ready(READY_HIGH);
+    $display("llr_ready low for %0d cycles, %0d long stalls, %0d trickles, a pair held for %0d cycles",
+             ready_low_cycles, ready_long_stalls, ready_trickles, held_cycles);
+    if (ready_long_stalls < 2 || ready_trickles < 2 || held_cycles < 3000)
+      fail("the random pattern gave too little backpressure");
+    if (statuses_checked != case_slots)
+      fail($sformatf("%0d of %0d status snapshots checked", statuses_checked, case_slots));
+  endtask
+
+  task automatic test_passthrough();
+    bus_dense = 1'b1;
+    reset_both();
+    repeat (300) @(negedge clk);
+    for (int i = 0; i < 40; i++) begin
+      repeat (50 + $urandom % 400) @(negedge clk);
+      pulse_core_reset(1 + $urandom % 16);
+    end
+    repeat (300) @(negedge clk);
+    $display("%0d bus words checked, %0d of them around a core reset", bus_checked, bus_checked_in_reset);
+    if (bus_checked_in_reset < 20)
+      fail($sformatf("only %0d bus words checked through a core reset", bus_checked_in_reset));
+  endtask
+
+  task automatic check_defaults(input string what);
+    logic [6:0] unlisted [10] = '{7'h08, 7'h0F, 7'h22, 7'h2F, 7'h39, 7'h3F, 7'h40, 7'h55, 7'h6A, 7'h7F};
+
+    for (int i = 0; i < 32; i++)
+      if (i < 8 || i >= 16)
+        expect_register(7'(i), default_value(7'(i)), what);
+    foreach (unlisted[i])
+      expect_register(unlisted[i], 8'h00, what);
+  endtask
+
+  function automatic logic [7:0] default_value(input logic [6:0] address);
+    case (address)
+      MU:        return 8'h06;
+      LEAK:      return 8'h0C;
+      KP:        return 8'h01;
+      KI:        return 8'h06;
+      LLR_SHIFT: return 8'h12;
+      7'h07:     return 8'h40;
+      default:   return 8'h00;
+    endcase
+  endfunction
+
+  // Values that stay inside each field, since the map gives no rule for bits outside it.
+  function automatic logic [7:0] field_mask(input logic [6:0] address);
+    case (address)
+      CONTROL:   return 8'h01;
+      MU, LEAK, KP, KI: return 8'h0F;
+      LLR_SHIFT: return 8'h1F;
+      default:   return 8'hFF;
+    endcase
+  endfunction
+
+  task automatic check_status_registers(input status_t expected, input string what);
+    status_t actual;
+
+    read_status(actual);
+    if (actual != expected)
+      fail($sformatf("%s: status %s, expected %s", what, status_text(actual), status_text(expected)));
+  endtask
+
+  task automatic send_raw(input logic [7:0] frame_bytes [$], output ring_frame_t frame);
+    int first_edge;
+
+    ring_acquire();
+    ring_send(frame_bytes, first_edge);
+    ring_release();
+    ring_collect(first_edge, frame);
+    if (frame.length != frame_bytes.size())
+      fail($sformatf("a frame of %0d bytes came back with %0d", frame_bytes.size(), frame.length));
+  endtask
+
+  task automatic test_ring_registers();
+    logic [7:0] pattern [32];
+    logic [6:0] read_only [10] = '{7'h20, FLAGS, 7'h30, 7'h31, 7'h32, 7'h33, 7'h34, 7'h35, 7'h36, 7'h37};
+    logic [7:0] value;
+    ring_frame_t frame;
+    ring_frame_t back [$];
+    status_t zero = '0;
+
+    // DEFAULTS
+    check_defaults("default");
+    expect_register(COMMIT, 8'h00, "default");
+    expect_register(FLAGS, 8'h00, "default");
+    check_status_registers(zero, "default");
+
+    // WRITES AND READS
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < 32; i++)
+        if (i < 8 || i >= 16) begin
+          pattern[i] = 8'($urandom) & field_mask(7'(i));
+          if (pass == 1 && i == 0)
+            pattern[i] = 8'h00;
+          ring_write(7'(i), pattern[i]);
+        end
+      for (int i = 0; i < 32; i++)
+        if (i < 8 || i >= 16)
+          expect_register(7'(i), pattern[i], "written");
+    end
+
+    // READ-ONLY AND UNLISTED
+    foreach (read_only[i])
+      if (read_only[i] != COMMIT)
+        ring_write(read_only[i], 8'hFF);
+    ring_write(7'h38, 8'hFF);
+    for (int i = 8; i < 16; i++)
+      ring_write(7'(i), 8'hA5);
+    ring_write(7'h7F, 8'h5A);
+    expect_register(FLAGS, 8'h00, "read-only");
+    check_status_registers(zero, "read-only");
+    for (int i = 8; i < 16; i++)
+      expect_register(7'(i), 8'h00, "unlisted");
+    expect_register(7'h7F, 8'h00, "unlisted");
+
+    // HOP COUNTS
+    // A frame for a later node comes back one hop nearer and leaves the registers alone.
+    ring_transaction(8'h01, {1'b1, MU}, ~pattern[MU] & 8'h0F, frame);
+    ring_transaction(8'h02, {1'b1, LEAK}, ~pattern[LEAK] & 8'h0F, frame);
+    ring_transaction(8'h11, {1'b0, KP}, 8'h3C, frame);
+    ring_transaction(8'h3F, {1'b1, KI}, ~pattern[KI] & 8'h0F, frame);
+    ring_transaction(8'h05, {1'b1, COMMIT}, 8'h01, frame);
+    expect_register(MU, pattern[MU], "hop count not 0");
+    expect_register(LEAK, pattern[LEAK], "hop count not 0");
+    expect_register(KI, pattern[KI], "hop count not 0");
+    expect_register(FLAGS, 8'h00, "commit with hop count not 0");
+
+    // DONE FRAMES
+    ring_transaction(8'h80, {1'b1, MU}, ~pattern[MU] & 8'h0F, frame);
+    ring_transaction(8'hC0, {1'b1, LEAK}, ~pattern[LEAK] & 8'h0F, frame);
+    ring_transaction(8'h83, {1'b1, KI}, ~pattern[KI] & 8'h0F, frame);
+    ring_transaction(8'h80, {1'b0, KP}, 8'h77, frame);
+    ring_transaction(8'h80, {1'b1, COMMIT}, 8'h01, frame);
+    expect_register(MU, pattern[MU], "done frame");
+    expect_register(LEAK, pattern[LEAK], "done frame");
+    expect_register(KI, pattern[KI], "done frame");
+    expect_register(FLAGS, 8'h00, "done commit frame");
+
+    // SHORT AND LONG FRAMES
+    send_raw('{8'h00}, frame);
+    send_raw('{8'h00, {1'b1, MU}}, frame);
+    send_raw('{8'h00, {1'b1, MU}, 8'h0F, 8'h00}, frame);
+    send_raw('{8'h00, {1'b1, LEAK}, 8'h0F, 8'h00, {1'b1, LEAK}, 8'h0F}, frame);
+    send_raw('{8'h00, {1'b1, COMMIT}, 8'h01, 8'h00}, frame);
+    send_raw('{8'h00, {1'b1, COMMIT}}, frame);
+    send_raw('{8'h00, {1'b0, KP}, 8'h00, 8'h00, {1'b0, KP}}, frame);
+    expect_register(MU, pattern[MU], "short or long frame");
+    expect_register(LEAK, pattern[LEAK], "short or long frame");
+    expect_register(FLAGS, 8'h00, "short or long commit frame");
+
+    // Back to the defaults for the stream that follows.
+    for (int i = 0; i < 32; i++)
+      if (i < 8 || i >= 16)
+        ring_write(7'(i), default_value(7'(i)));
+    check_defaults("rewritten");
+
+    // BUSY FLAG
+    // Each side of the transfer synchronizes the other's edges, so it is still open four ring
+    // cycles after the commit.
+    ring_burst('{{8'h00, 1'b1, COMMIT, 8'h01}, {8'h00, 1'b0, FLAGS, 8'h00}}, back);
+    if (back[0].bytes[0] !== 8'h80 || back[1].bytes[2][0] !== 1'b1)
+      fail($sformatf("commit returned hop byte %h, FLAGS after it %h, busy expected", back[0].bytes[0],
+                     back[1].bytes[2]));
+    wait_not_busy("commit of the defaults");
+    ring_burst('{{8'h00, 1'b1, COMMIT, 8'h01}, {8'h00, 1'b0, COMMIT, 8'h00}}, back);
+    if (back[0].bytes[0] !== 8'h80 || back[1].bytes[2] !== 8'h01)
+      fail($sformatf("commit returned hop byte %h, COMMIT after it %h, busy expected", back[0].bytes[0],
+                     back[1].bytes[2]));
+    wait_not_busy("commit of the defaults");
+    ring_burst('{{8'h00, 1'b1, COMMIT, 8'h01}, {8'h00, 1'b1, COMMIT, 8'h01}}, back);
+    if (back[0].bytes[0] !== 8'h80 || back[1].bytes[0] !== 8'hC0)
+      fail($sformatf("commits returned hop bytes %h and %h, the second refused expected", back[0].bytes[0],
+                     back[1].bytes[0]));
+    wait_not_busy("commit of the defaults");
+    expect_register(FLAGS, 8'h00, "after the commits of the defaults");
+  endtask
+
+  // Writes a later slot's set byte by byte in traffic, while the slot before it runs, then
+  // commits it and tries a second commit while the first is still in transfer.
+  int refused_commits = 0;
+  int later_sets = 0;
+
+  task automatic write_later_sets();
+    int last_slot = 0;
+
+    foreach (config_writes[i])
+      if (config_writes[i].slot > last_slot)
+        last_slot = config_writes[i].slot;
+    for (int slot = 1; slot <= last_slot; slot++) begin
+      ring_frame_t back [$];
+
+      while (pairs_received <= (slot - 1) * SLOT_PAIRS && stream_running)
+        @(posedge clk);
+      write_config(slot, 1'b0);
+      ring_burst('{{8'h00, 1'b1, COMMIT, 8'h01}, {8'h00, 1'b1, COMMIT, 8'h01}}, back);
+      if (back[0].bytes[0] !== 8'h80)
+        fail($sformatf("commit of the slot %0d set returned hop byte %h", slot, back[0].bytes[0]));
+      if (back[1].bytes[0] !== 8'hC0)
+        fail($sformatf("commit while the slot %0d set was in transfer returned hop byte %h, refused expected",
+                       slot, back[1].bytes[0]));
+      else
+        refused_commits = refused_commits + 1;
+      wait_not_busy("later set");
+      foreach (config_writes[i])
+        if (config_writes[i].slot == slot && config_writes[i].address != COMMIT)
+          expect_register(config_writes[i].address, config_writes[i].data, "later set");
+      later_sets = later_sets + 1;
+      if (samples_sent >= (slot + 1) * SLOT_SAMPLES)
+        fail($sformatf("the slot %0d set was committed late, at sample %0d", slot, samples_sent));
+    end
+  endtask
+
+  task automatic test_ring();
+    reset_both();
+    test_ring_registers();
+    load_case("pilot_rewrite");
+    enable_case("pilot_rewrite");
+    fork
+      write_later_sets();
+    join_none
+    run_case_exact(case_slots, "pilot_rewrite");
+    if (later_sets == 0 || refused_commits == 0)
+      fail("no later set written or no refused commit");
+    if (statuses_checked != case_slots)
+      fail($sformatf("%0d of %0d status snapshots checked", statuses_checked, case_slots));
+    $display("%0d frames executed by the node, %0d ring bytes checked", ring_frames_executed,
+             ring_bytes_checked);
+  endtask
+
+  task automatic test_case(input string name, input int slots);
+    load_case(name);
+    reset_both();
+    enable_case(name);
+    run_case_exact(slots, name);
+    if (statuses_checked != slots)
+      fail($sformatf("%0d of %0d status snapshots checked", statuses_checked, slots));
+  endtask
+
+  task automatic test_misaligned();
+    test_case("misaligned", 4);
+    foreach (expected_status[i])
+      if (expected_status[i].mismatch_count != i + 1)
+        fail($sformatf("misaligned vectors: mismatch count %0d after slot %0d", expected_status[i].mismatch_count, i));
+  endtask
+
+  task automatic test_cfo();
+    int largest = 0;
+
+    test_case("cfo", 5);
+    for (int slot = 0; slot < 5; slot++)
+      if (expected_status[slot].noise > largest)
+        largest = expected_status[slot].noise;
+    $display("cfo: largest noise estimate %0d (2^-16 units), checked against the model in every slot", largest);
+  endtask
+
+  // OVERRUN
+  // llr_ready is held low from the first pair of slot 1 until the writer has started slot 3, so
+  // slot 1 overruns and no other slot does.
+  task automatic test_overrun();
+    int slots = 5;
+    int prefix = 0;
+    int tail_errors = 0;
+    int base = SLOT_PAIRS;
+    status_t actual;
+
+    load_case("overrun");
+    reset_both();
+    enable_case("overrun");
+    expect_pairs(CHECK_RECORD, slots * SLOT_PAIRS);
+    start_stream(slots * SLOT_SAMPLES + 36);
+    wait_pairs(SLOT_PAIRS, 3 * 24000);
+    check_status(0, expected_status[0], "overrun");
+    wait_pairs(SLOT_PAIRS + 1, 24000);
+    ready_mode = READY_LOW;
+    while (samples_sent < 3 * SLOT_SAMPLES + 60)
+      @(posedge clk);
+    ready_mode = READY_HIGH;
+    wait_pairs(2 * SLOT_PAIRS, 4000);
+    check_overrun_count(1, 2, "after the overrun slot");
+    wait_pairs(slots * SLOT_PAIRS, slots * 24000);
+    stop_stream();
+
+    // Slot 0 against the model
+    for (int i = 0; i < SLOT_PAIRS; i++) begin
+      pairs_compared = pairs_compared + 1;
+      if (received[i] !== expected_llr[i])
+        fail($sformatf("overrun slot 0 pair %0d: expected %h, got %h", i, expected_llr[i], received[i]));
+    end
+
+    // Slot 1: the model's pairs up to the overrun, then erasures only
+    while (prefix < SLOT_PAIRS && received[base + prefix] === expected_llr[base + prefix])
+      prefix = prefix + 1;
+    for (int i = prefix; i < SLOT_PAIRS; i++)
+      if (received[base + i] !== 12'h000) begin
+        tail_errors = tail_errors + 1;
+        if (tail_errors < 8)
+          fail($sformatf("overrun slot 1 pair %0d: expected an erasure after %0d model pairs, got %h", i,
+                         prefix, received[base + i]));
+      end
+    pairs_compared = pairs_compared + prefix;
+    $display("overrun: slot 1 delivered %0d model pairs, then %0d erasures", prefix, SLOT_PAIRS - prefix);
+    if (prefix == 0)
+      fail("overrun slot 1: no pair agrees with the model before the stall");
+    if (prefix == SLOT_PAIRS)
+      fail("overrun slot 1: no erasure, the stall did not overrun");
+
+    // Later slots: hard decisions against the transmitted bits
+    for (int slot = 2; slot < slots; slot++) begin
+      int bit_errors = 0;
+
+      for (int i = 0; i < SLOT_PAIRS; i++) begin
+        logic [11:0] pair = received[slot * SLOT_PAIRS + i];
+        logic [1:0] bits = sent_bits[slot * SLOT_PAIRS + i];
+
+        if (pair[11:6] == 0 || pair[11] != bits[1])
+          bit_errors = bit_errors + 1;
+        if (pair[5:0] == 0 || pair[5] != bits[0])
+          bit_errors = bit_errors + 1;
+      end
+      $display("overrun: slot %0d has %0d bit errors against the transmitted bits (limit %0d)", slot,
+               bit_errors, error_limit);
+      if (bit_errors > error_limit)
+        fail($sformatf("overrun: slot %0d has %0d bit errors, limit %0d", slot, bit_errors, error_limit));
+    end
+    check_overrun_count(1, slots, "at the end");
+  endtask
+
+  task automatic check_overrun_count(input int overruns, input int slots, input string what);
+    status_t actual;
+    logic [7:0] low;
+    int start = ring_edge;
+
+    do begin
+      ring_read(SLOT_COUNT, low);
+    end while (low != 8'(slots) && ring_edge - start < 400);
+    read_status(actual);
+    $display("overrun: status %s %s", what, status_text(actual));
+    if (actual.overrun_count != overruns || actual.slot_count != slots)
+      fail($sformatf("overrun %s: %0d slots and %0d overruns, expected %0d and %0d", what,
+                     actual.slot_count, actual.overrun_count, slots, overruns));
+  endtask
+
+  // CORE RESET
+  task automatic wait_core_clear();
+    while (!core_in_reset)
+      @(posedge clk);
+  endtask
+
+  // Pulses rst_n, checks the bus and llr_valid through it, and offers a sample, llr_ready and a bus
+  // word at the first edge after it ends.
+  task automatic core_reset_in_traffic(input int edges);
+    int first_edge;
+
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_core_clear();
+    llr_mode = CHECK_NONE;
+    stop_stream();
+    repeat (edges) @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge clk);
+    @(negedge clk);
+    first_edge = cycle + 1;
+    smp_valid = 1'b1;
+    smp_data = 24'($urandom);
+    @(negedge clk);
+    smp_valid = 1'b0;
+    if (core_in_reset)
+      fail($sformatf("core still in reset at edge %0d, the third edge after rst_n rose", first_edge));
+  endtask
+
+  task automatic check_reset_snapshot(input string what, input bit wait_clear, output logic enabled);
+    status_t actual;
+    logic [7:0] flags;
+    int start = ring_edge;
+
+    if (wait_clear)
+      do begin
+        ring_read(FLAGS, flags);
+      end while (flags[1] && ring_edge - start < 300);
+    ring_idle(60);
+    read_status(actual);
+    $display("status %s: %s", what, status_text(actual));
+    enabled = actual.enabled[0];
+    actual.enabled = 0;
+    if (actual != 0)
+      fail($sformatf("%s: status %s, counters and estimates should be zero", what, status_text(actual)));
+  endtask
+
+  // Enables, runs one fresh slot bit for bit, and returns at the edge of its last pair.
+  task automatic fresh_slot(input bit enable, input bit with_status, input string what);
+    if (enable)
+      enable_case(what);
+    expect_pairs(CHECK_EXACT, SLOT_PAIRS);
+    statuses_checked = 0;
+    start_stream(SLOT_SAMPLES + 36);
+    if (with_status)
+      fork
+        follow_status(1, 0);
+      join_none
+    wait_pairs(SLOT_PAIRS, 2 * 24000);
+    if (with_status) begin
+      while (status_follow)
+        @(posedge clk);
+      if (statuses_checked != 1)
+        fail($sformatf("%s: status after the slot not checked", what));
+    end
+    stop_stream();
+  endtask
+
+  task automatic test_core_reset();
+    logic enabled;
+    logic refused;
+    logic [7:0] low;
+    int last_pair;
+    int arrival;
+
+    load_case("workload");
+    bus_dense = 1'b1;
+    watchdog_cycles = 280000;
+    reset_both();
+
+    // Slot 0 whole, with the arrival of its snapshot at the ring measured from its last pair
+    enable_case("core reset");
+    expect_pairs(CHECK_EXACT, 2 * SLOT_PAIRS);
+    start_stream(2 * SLOT_SAMPLES + 36);
+    wait_pairs(SLOT_PAIRS, 2 * 24000);
+    last_pair = cycle;
+    do begin
+      ring_read(SLOT_COUNT, low);
+    end while (low != 8'h01 && cycle - last_pair < 2000);
+    arrival = cycle - last_pair;
+    $display("slot-end snapshot read back %0d cycles after the last pair", arrival);
+    check_status(0, expected_status[0], "core reset");
+
+    // A reset in slot 1's data pass while slot 2 comes in
+    wait_pairs(SLOT_PAIRS + 400, 24000);
+    core_reset_in_traffic(6 + $urandom % 6);
+    $display("core reset after %0d pairs, at sample %0d", pairs_received, samples_sent);
+    check_reset_snapshot("after a reset in mid-traffic", 1'b1, enabled);
+    if (enabled)
+      fail("FLAGS.enabled reads 1 after a core reset");
+    expect_register(FLAGS, 8'h00, "after a core reset");
+
+    // Short resets just after a slot end, while its snapshot is in transfer, at three offsets
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      int offset = 2 + 10 * attempt;
+
+      fresh_slot(1'b1, 1'b0, "after a core reset");
+      repeat (offset) @(negedge clk);
+      pulse_core_reset(2);
+      check_reset_snapshot($sformatf("after a short reset %0d cycles after a slot end", offset), 1'b1, enabled);
+      if (enabled)
+        fail($sformatf("FLAGS.enabled reads 1 after a short core reset %0d cycles after a slot end", offset));
+    end
+
+    // A commit executed while the core is in reset, so its request is high when the reset ends
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_core_clear();
+    ring_commit(refused);
+    if (refused)
+      fail("commit during a core reset refused");
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_not_busy("commit open across a core reset");
+    check_reset_snapshot("after a commit open across a core reset", 1'b0, enabled);
+    if (!enabled)
+      fail("the transfer open across the core reset was not applied (FLAGS.enabled 0)");
+
+    // The set applied after the reset runs a slot bit for bit
+    fresh_slot(1'b0, 1'b1, "after a commit open across a core reset");
+    if (bus_checked_in_reset == 0)
+      fail("no bus word checked through a core reset");
+  endtask
+
+  // RING RESET
+  // Pin low from the falling edge before edge first_low, so the node is cleared at first_low + 2.
+  task automatic ring_reset_pulse(input int first_low, input int last_low);
+    while (ring_edge + 1 < first_low)
+      @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    while (ring_edge + 1 <= last_low)
+      @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic frame_at(input int first_edge, input logic [7:0] frame_bytes [$]);
+    while (ring_edge + 1 < first_edge)
+      @(negedge ring_clk);
+    foreach (frame_bytes[i]) begin
+      if (i > 0)
+        @(negedge ring_clk);
+      ring_in_strobe = 1'b1;
+      ring_in_data = frame_bytes[i];
+    end
+    @(negedge ring_clk);
+    ring_in_strobe = 1'b0;
+  endtask
+
+  task automatic collect_at(input int first_edge, input int length, input string what);
+    ring_frame_t frame;
+
+    ring_collect(first_edge, frame);
+    if (frame.length != length)
+      fail($sformatf("%s: %0d bytes came back, expected %0d", what, frame.length, length));
+  endtask
+
+  task automatic test_ring_reset();
+    logic [7:0] flags;
+    logic [7:0] value;
+    logic refused;
+    int now;
+    status_t zero = '0;
+    int applied = 0;
+
+    load_case("config_alt");
+    reset_both();
+
+    // Ring reset while the commit of a whole set is in transfer. The node is cleared at the
+    // edge after the commit executes.
+    write_config(0, 1'b0);
+    ring_acquire();
+    now = ring_edge + 4;
+    fork
+      frame_at(now, '{8'h00, {1'b1, COMMIT}, 8'h01});
+      ring_reset_pulse(now + 2, now + 4);
+    join
+    ring_idle(4);
+    ring_release();
+    check_defaults("after a ring reset during a transfer");
+    ring_read(FLAGS, flags);
+    $display("FLAGS %h after the ring reset", flags);
+    if (flags[0]) begin
+      ring_commit(refused);
+      if (!refused)
+        fail("commit accepted while FLAGS.busy was still set after a ring reset");
+    end
+    wait_not_busy("after a ring reset during a transfer");
+
+    // The stream shows whether the core took the set: pairs exact, or none at all.
+    expect_pairs(CHECK_EXACT, 3 * SLOT_PAIRS);
+    start_stream(3 * SLOT_SAMPLES + 36);
+    while (pairs_received == 0 && samples_sent < SLOT_SAMPLES + 600)
+      @(posedge clk);
+    if (pairs_received == 0) begin
+      $display("ring reset during the transfer: the set was not applied");
+      stop_stream();
+      expect_register(FLAGS, 8'h00, "set not applied");
+      write_config(0, 1'b1);
+      wait_not_busy("second commit");
+      wait_enabled(1'b1, "second commit");
+      expect_pairs(CHECK_EXACT, 3 * SLOT_PAIRS);
+      start_stream(3 * SLOT_SAMPLES + 36);
+    end else begin
+      $display("ring reset during the transfer: the set was applied whole");
+    end
+    fork
+      follow_status(3, 0);
+    join_none
+    wait_pairs(300, 2 * 24000);
+
+    // A write cut by the reset, and a read in the first ring cycle after it
+    ring_acquire();
+    now = ring_edge + 4;
+    fork
+      frame_at(now, '{8'h00, {1'b1, MU}, 8'h0A});
+      ring_reset_pulse(now, now + 3);
+    join
+    frame_at(now + 6, '{8'h00, {1'b0, KP}, 8'h55});
+    ring_release();
+    collect_at(now + 6, 3, "read in the first cycle after a ring reset");
+    ring_idle(4);
+    check_defaults("after a ring reset in traffic");
+    check_status_registers(zero, "status copy after a ring reset");
+
+    // A write whose first byte falls in the reset, so the node sees two bytes
+    ring_acquire();
+    now = ring_edge + 4;
+    ring_reset_pulse(now, now + 2);
+    frame_at(now + 4, '{8'h00, {1'b1, LEAK}, 8'h03});
+    ring_release();
+    collect_at(now + 5, 2, "frame cut by the end of a ring reset");
+    ring_idle(4);
+    expect_register(LEAK, default_value(LEAK), "frame cut by the end of a ring reset");
+
+    wait_pairs(3 * SLOT_PAIRS, 3 * 24000);
+    while (status_follow)
+      @(posedge clk);
+    stop_stream();
+    if (statuses_checked != 3)
+      fail($sformatf("%0d of 3 status snapshots checked", statuses_checked));
+  endtask
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("test %s seed %0d clk %0.3f ns", test_name, seed, clk_period);
+    case (test_name)
+      "workload":    test_workload();
+      "stall":       test_stall();
+      "passthrough": test_passthrough();
+      "ring":        test_ring();
+      "overrun":     test_overrun();
+      "misaligned":  test_misaligned();
+      "cfo":         test_cfo();
+      "config_alt":  test_case("config_alt", 4);
+      "core_reset":  test_core_reset();
+      "ring_reset":  test_ring_reset();
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
