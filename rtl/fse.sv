@@ -37,7 +37,7 @@ module fse #(
   localparam int ROTATE_BACK = 2;
   localparam int LLR = 3;               // multiply 2, shift and clamp 1
   localparam int L = FILTER - 1 + DEROTATE + ERROR + ROTATE_BACK;
-  localparam int M = 3;                 // multiply 2, leak and add 1
+  localparam int M = 4;                 // multiply 2, step and leak shifts 1, add 1
   localparam int WRITE_POSITION = N - L - M;
   localparam int PUSH_CYCLE = FILTER - 1 + DEROTATE + LLR - 1;
 
@@ -305,6 +305,10 @@ module fse #(
   logic signed [13:0] head_even_im;
   logic signed [13:0] head_odd_re;
   logic signed [13:0] head_odd_im;
+  logic signed [17:0] leak_even_re;
+  logic signed [17:0] leak_even_im;
+  logic signed [17:0] leak_odd_re;
+  logic signed [17:0] leak_odd_im;
   logic signed [17:0] update_even_re;
   logic signed [17:0] update_even_im;
   logic signed [17:0] update_odd_re;
@@ -325,6 +329,10 @@ module fse #(
     .head_even_im    (head_even_im),
     .head_odd_re     (head_odd_re),
     .head_odd_im     (head_odd_im),
+    .leak_even_re    (leak_even_re),
+    .leak_even_im    (leak_even_im),
+    .leak_odd_re     (leak_odd_re),
+    .leak_odd_im     (leak_odd_im),
     .update_even_re  (update_even_re),
     .update_even_im  (update_even_im),
     .update_odd_re   (update_odd_re),
@@ -484,6 +492,8 @@ module fse #(
     .leak        (error_leak),
     .sample_re   (regressor_word[47:36]),
     .sample_im   (regressor_word[35:24]),
+    .leak_tap_re (leak_even_re),
+    .leak_tap_im (leak_even_im),
     .tap_re      (update_even_re),
     .tap_im      (update_even_im),
     .updated_re  (written_even_re),
@@ -500,6 +510,8 @@ module fse #(
     .leak        (error_leak),
     .sample_re   (regressor_word[23:12]),
     .sample_im   (regressor_word[11:0]),
+    .leak_tap_re (leak_odd_re),
+    .leak_tap_im (leak_odd_im),
     .tap_re      (update_odd_re),
     .tap_im      (update_odd_im),
     .updated_re  (written_odd_re),

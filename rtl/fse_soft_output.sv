@@ -252,7 +252,7 @@ module fse_soft_output #(
 
   assign pop = llr_valid & llr_ready;
   assign push_pair = advance & llr_stage[1] & !discard;
-  assign room = (count != COUNT_WIDTH'(DEPTH)) | pop;
+  assign room = (count != COUNT_WIDTH'(DEPTH));
   assign push_erasure = (erasures != 16'd0) & !push_pair & room;
   assign pushed_next = slot_start ? 11'd0 : pushed + 11'(push_pair);
 
@@ -318,7 +318,9 @@ module fse_soft_output #(
   assign llr_data = entry[0];
 
   // ENGINE HOLD
-  assign hold = (count_next == COUNT_WIDTH'(DEPTH)) | (erasures_next != 16'd0);
+  // Taken from registers and this cycle's engine push only, so that llr_ready does not reach the
+  // sequencer. A pop in this cycle frees its entry one cycle later.
+  assign hold = ((count + COUNT_WIDTH'(push_pair)) >= COUNT_WIDTH'(DEPTH)) | (erasures != 16'd0);
   assign active = z_strobe | e_strobe | (|llr_stage) | (|power_stage) | noise_strobe | dividing;
 
   // CHECKS

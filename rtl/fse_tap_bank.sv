@@ -10,6 +10,10 @@ module fse_tap_bank #(
   output logic signed [13:0] head_even_im,
   output logic signed [13:0] head_odd_re,
   output logic signed [13:0] head_odd_im,
+  output logic signed [17:0] leak_even_re,     // pair at WRITE_POSITION + 2, for the leak of the update
+  output logic signed [17:0] leak_even_im,
+  output logic signed [17:0] leak_odd_re,
+  output logic signed [17:0] leak_odd_im,
   output logic signed [17:0] update_even_re,   // pair at WRITE_POSITION + 1, read by the update lanes
   output logic signed [17:0] update_even_im,
   output logic signed [17:0] update_odd_re,
@@ -21,6 +25,7 @@ module fse_tap_bank #(
 );
 
   localparam int READ_POSITION = (WRITE_POSITION + 1) % N;
+  localparam int LEAK_POSITION = (WRITE_POSITION + 2) % N;
   localparam int CENTRE_POSITION = (N / 2 + INITIAL_OFFSET) % N;
 
   logic signed [17:0] even_re [N];
@@ -57,6 +62,11 @@ module fse_tap_bank #(
   assign head_even_im = even_im[0][17:4];
   assign head_odd_re = odd_re[0][17:4];
   assign head_odd_im = odd_im[0][17:4];
+
+  assign leak_even_re = even_re[LEAK_POSITION];
+  assign leak_even_im = even_im[LEAK_POSITION];
+  assign leak_odd_re = odd_re[LEAK_POSITION];
+  assign leak_odd_im = odd_im[LEAK_POSITION];
 
   assign update_even_re = even_re[READ_POSITION];
   assign update_even_im = even_im[READ_POSITION];
