@@ -40,9 +40,9 @@ foreach line [split $messages "\n"] {
   if { $listing ne "1" || $name eq "" } {
     continue
   }
-  set iterm [$block findITerm $name]
-  if { $iterm ne "NULL" && [$iterm getNet] eq "NULL" &&
-       [[$iterm getMTerm] getName] in {SCD SCE} } {
+  set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
+  set iterm [expr { $inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $name]] }]
+  if { $iterm ne "NULL" && [$iterm getNet] eq "NULL" && [file tail $name] in {SCD SCE} } {
     incr unstitched
     continue
   }

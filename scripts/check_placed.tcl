@@ -185,7 +185,7 @@ foreach {property minimum patterns} {
     continue
   }
   lassign [$value getValue] band_low band_high
-  if { $band_high - $band_low < $minimum } {
+  if { [ord::microns_to_dbu $band_high] - [ord::microns_to_dbu $band_low] < [ord::microns_to_dbu $minimum] } {
     fail "$property is [expr { $band_high - $band_low }] um high, under $minimum um"
   }
   if { [ord::microns_to_dbu $band_low] < [tcl::mathfunc::min {*}$low] ||
