@@ -31,13 +31,13 @@ module fse #(
   localparam int N = TAPS / 2;
   localparam int CYCLE_WIDTH = $clog2(N);
   localparam int READ_LEAD = 3;         // slot buffer: read issue to word
-  localparam int FILTER = 4;            // P: multiply 2, accumulate 1, lane sum and round 1
+  localparam int FILTER = 5;            // P: word register 1, multiply 2, accumulate 1, lane sum and round 1
   localparam int DEROTATE = 2;
   localparam int ERROR = 1;
   localparam int ROTATE_BACK = 2;
   localparam int LLR = 3;               // multiply 2, shift and clamp 1
   localparam int L = FILTER - 1 + DEROTATE + ERROR + ROTATE_BACK;
-  localparam int M = 4;                 // multiply 2, step and leak shifts 1, add 1
+  localparam int M = 3;                 // multiply 1, multiply with step shift and leak 1, add 1
   localparam int WRITE_POSITION = N - L - M;
   localparam int PUSH_CYCLE = FILTER - 1 + DEROTATE + LLR - 1;
 
@@ -301,10 +301,10 @@ module fse #(
   );
 
   // TAP BANK
-  logic signed [13:0] head_even_re;
-  logic signed [13:0] head_even_im;
-  logic signed [13:0] head_odd_re;
-  logic signed [13:0] head_odd_im;
+  logic signed [13:0] filter_even_re;
+  logic signed [13:0] filter_even_im;
+  logic signed [13:0] filter_odd_re;
+  logic signed [13:0] filter_odd_im;
   logic signed [17:0] leak_even_re;
   logic signed [17:0] leak_even_im;
   logic signed [17:0] leak_odd_re;
@@ -325,10 +325,10 @@ module fse #(
   ) u_tap_bank (
     .clk             (engine_clk),
     .init            (engine_init),
-    .head_even_re    (head_even_re),
-    .head_even_im    (head_even_im),
-    .head_odd_re     (head_odd_re),
-    .head_odd_im     (head_odd_im),
+    .filter_even_re  (filter_even_re),
+    .filter_even_im  (filter_even_im),
+    .filter_odd_re   (filter_odd_re),
+    .filter_odd_im   (filter_odd_im),
     .leak_even_re    (leak_even_re),
     .leak_even_im    (leak_even_im),
     .leak_odd_re     (leak_odd_re),
@@ -344,7 +344,8 @@ module fse #(
   );
 
   // WINDOW WORDS AND REGRESSOR
-  logic [47:0] lane_word;
+  logic [47:0] filter_word;
+  logic        filter_first;
   logic [47:0] regressor_word;
 
   fse_regressor #(
@@ -356,40 +357,39 @@ module fse #(
     .take_register  (lane_take_register),
     .load_register  (lane_load_register),
     .read_data      (rd_data),
-    .lane_word      (lane_word),
+    .filter_word    (filter_word),
+    .filter_first   (filter_first),
     .regressor_word (regressor_word)
   );
 
   // FILTER LANES
   // Lane 0 takes tap 2j and the even sample of word j, lane 1 tap 2j+1 and the odd sample.
-  logic               window_first;
   logic               window_last;
   logic signed [31:0] even_sum_re;
   logic signed [31:0] even_sum_im;
   logic signed [31:0] odd_sum_re;
   logic signed [31:0] odd_sum_im;
 
-  assign window_first = (lane_cycle == '0);
   assign window_last = (lane_cycle == CYCLE_WIDTH'(N - 1));
 
   fse_filter_lane u_filter_lane_even (
     .clk       (engine_clk),
-    .first     (window_first),
-    .tap_re    (head_even_re),
-    .tap_im    (head_even_im),
-    .sample_re (lane_word[47:36]),
-    .sample_im (lane_word[35:24]),
+    .first     (filter_first),
+    .tap_re    (filter_even_re),
+    .tap_im    (filter_even_im),
+    .sample_re (filter_word[47:36]),
+    .sample_im (filter_word[35:24]),
     .sum_re    (even_sum_re),
     .sum_im    (even_sum_im)
   );
 
   fse_filter_lane u_filter_lane_odd (
     .clk       (engine_clk),
-    .first     (window_first),
-    .tap_re    (head_odd_re),
-    .tap_im    (head_odd_im),
-    .sample_re (lane_word[23:12]),
-    .sample_im (lane_word[11:0]),
+    .first     (filter_first),
+    .tap_re    (filter_odd_re),
+    .tap_im    (filter_odd_im),
+    .sample_re (filter_word[23:12]),
+    .sample_im (filter_word[11:0]),
     .sum_re    (odd_sum_re),
     .sum_im    (odd_sum_im)
   );

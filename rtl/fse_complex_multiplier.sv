@@ -8,6 +8,7 @@ module fse_complex_multiplier #(
 ) (
   input  logic                        clk,
   input  logic                        load,     // take the product of the operands one cycle back
+  input  logic [4:0]                  right_shift,  // further arithmetic shift of the result, truncating
   input  logic signed [A_WIDTH-1:0]   a_re,
   input  logic signed [A_WIDTH-1:0]   a_im,
   input  logic signed [B_WIDTH-1:0]   b_re,
@@ -117,8 +118,8 @@ module fse_complex_multiplier #(
   // OUTPUT REGISTER
   always_ff @(posedge clk) begin
     if (load) begin
-      product_re <= result_re;
-      product_im <= result_im;
+      product_re <= result_re >>> right_shift;
+      product_im <= result_im >>> right_shift;
     end
   end
 

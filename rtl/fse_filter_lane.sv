@@ -23,6 +23,7 @@ module fse_filter_lane (
   ) u_multiplier (
     .clk        (clk),
     .load       (1'b1),
+    .right_shift (5'd0),
     .a_re       (tap_re),
     .a_im       (tap_im),
     .b_re       (sample_re),

@@ -2,7 +2,7 @@
 module fse_filter_sum (
   input  logic               clk,              // engine clock
   input  logic               clear,            // core reset or enable change
-  input  logic               last,             // window cycle N-1 at the multiplier inputs
+  input  logic               last,             // window cycle N-1 of the word at the lanes' input register
   input  logic               symbol_valid,     // tags of the window, steady through it
   input  logic               symbol_pilot,
   input  logic               symbol_tracking,
@@ -24,16 +24,16 @@ module fse_filter_sum (
   output logic [1:0]         y_reference
 );
 
-  // LAST PRODUCT THROUGH MULTIPLIER AND ACCUMULATOR
-  logic [2:0] last_delay;
+  // LAST PRODUCT THROUGH WORD REGISTER, MULTIPLIER AND ACCUMULATOR
+  logic [3:0] last_delay;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       last_delay <= '0;
       y_strobe <= 1'b0;
     end else begin
-      last_delay <= {last_delay[1:0], last};
-      y_strobe <= last_delay[2];
+      last_delay <= {last_delay[2:0], last};
+      y_strobe <= last_delay[3];
     end
   end
 
@@ -96,13 +96,13 @@ module fse_filter_sum (
   always_ff @(posedge clk) begin
     if (clear) begin
       y_valid <= 1'b0;
-    end else if (last_delay[2]) begin
+    end else if (last_delay[3]) begin
       y_valid <= hold_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (last_delay[2]) begin
+    if (last_delay[3]) begin
       y_re <= saturated_re;
       y_im <= saturated_im;
       y_pilot <= hold_pilot;

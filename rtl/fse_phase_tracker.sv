@@ -79,6 +79,7 @@ module fse_phase_tracker (
   ) u_derotator (
     .clk        (clk),
     .load       (strobe[4]),
+    .right_shift (5'd0),
     .a_re       (y_re),
     .a_im       (y_im),
     .b_re       (cosine),
@@ -240,6 +241,7 @@ module fse_phase_tracker (
   ) u_rotator (
     .clk        (clk),
     .load       (strobe[7]),
+    .right_shift (5'd0),
     .a_re       (e_re),
     .a_im       (e_im),
     .b_re       (cosine),

@@ -56,6 +56,7 @@ module fse_soft_output #(
   ) u_squares (
     .clk        (engine_clk),
     .load       (advance & power_stage[0]),
+    .right_shift (5'd0),
     .a_re       (e_re),
     .a_im       (e_im),
     .b_re       (e_re),
@@ -195,6 +196,7 @@ module fse_soft_output #(
   ) u_scaler (
     .clk        (engine_clk),
     .load       (advance & llr_stage[0]),
+    .right_shift (5'd0),
     .a_re       (z_re),
     .a_im       (z_im),
     .b_re       ({1'b0, reciprocal}),

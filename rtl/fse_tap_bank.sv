@@ -6,10 +6,10 @@ module fse_tap_bank #(
 ) (
   input  logic               clk,              // engine clock
   input  logic               init,             // core reset or enable: tap N = 1.0, others 0
-  output logic signed [13:0] head_even_re,     // c14 of the pair at position 0, for the filter lanes
-  output logic signed [13:0] head_even_im,
-  output logic signed [13:0] head_odd_re,
-  output logic signed [13:0] head_odd_im,
+  output logic signed [13:0] filter_even_re,   // c14 of the pair at position N-1, one step past the head
+  output logic signed [13:0] filter_even_im,
+  output logic signed [13:0] filter_odd_re,
+  output logic signed [13:0] filter_odd_im,
   output logic signed [17:0] leak_even_re,     // pair at WRITE_POSITION + 2, for the leak of the update
   output logic signed [17:0] leak_even_im,
   output logic signed [17:0] leak_odd_re,
@@ -58,10 +58,10 @@ module fse_tap_bank #(
   end
 
   // READ PORTS
-  assign head_even_re = even_re[0][17:4];
-  assign head_even_im = even_im[0][17:4];
-  assign head_odd_re = odd_re[0][17:4];
-  assign head_odd_im = odd_im[0][17:4];
+  assign filter_even_re = even_re[N - 1][17:4];
+  assign filter_even_im = even_im[N - 1][17:4];
+  assign filter_odd_re = odd_re[N - 1][17:4];
+  assign filter_odd_im = odd_im[N - 1][17:4];
 
   assign leak_even_re = even_re[LEAK_POSITION];
   assign leak_even_im = even_im[LEAK_POSITION];
