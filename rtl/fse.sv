@@ -35,11 +35,13 @@ module fse #(
   localparam int DEROTATE = 2;
   localparam int ERROR = 1;
   localparam int ROTATE_BACK = 2;
+  localparam int LOOP = 2;              // gain shifts 1, phase and frequency sums 1
   localparam int LLR = 3;               // multiply 2, shift and clamp 1
   localparam int L = FILTER - 1 + DEROTATE + ERROR + ROTATE_BACK;
   localparam int M = 3;                 // multiply 1, multiply with step shift and leak 1, add 1
   localparam int WRITE_POSITION = N - L - M;
   localparam int PUSH_CYCLE = FILTER - 1 + DEROTATE + LLR - 1;
+  localparam int LOOP_CYCLE = FILTER - 1 + DEROTATE + ERROR + LOOP - 1;
 
   if (TAPS < 24 || TAPS > 36 || TAPS % 4 != 0) begin : g_taps_check
     $fatal(1, "TAPS must be 24, 28, 32 or 36");
@@ -50,9 +52,10 @@ module fse #(
     $fatal(1, "loop bound broken: L + M > N");
   end
 
-  // The last pair of a slot must be in the FIFO before the first step of the next slot.
-  if (PUSH_CYCLE + READ_LEAD >= N) begin : g_push_check
-    $fatal(1, "last pair of a slot leaves after the next slot starts");
+  // The last pair and the last loop update of a slot must be done before the first step of the next
+  // slot, where a staged configuration takes over.
+  if (PUSH_CYCLE + READ_LEAD >= N || LOOP_CYCLE + READ_LEAD >= N) begin : g_slot_end_check
+    $fatal(1, "last symbol of a slot ends after the next slot starts");
   end
 
   // RESETS

@@ -35,14 +35,14 @@ module fse_phase_tracker (
 );
 
   // STEP STROBES
-  // strobe[c] marks window cycle c of the symbol that entered at cycle 3.
-  logic [9:4] strobe;
+  // strobe[k] marks the step k - 3 steps after y_strobe.
+  logic [10:4] strobe;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       strobe <= '0;
     end else begin
-      strobe <= {strobe[8:4], y_strobe};
+      strobe <= {strobe[9:4], y_strobe};
     end
   end
 
@@ -193,16 +193,23 @@ module fse_phase_tracker (
   assign e_strobe = strobe[6];
 
   // LOOP FILTER
+  // The gain shifts take one step and the sums the next, as the loop has cycles to spare.
   logic signed [15:0] proportional;
   logic signed [23:0] scaled_error;
   logic signed [23:0] integral;
   logic signed [24:0] frequency_sum;
   logic signed [23:0] frequency_next;
 
+  assign scaled_error = {phase_error, 8'd0};
+
+  always_ff @(posedge clk) begin
+    if (strobe[6]) begin
+      proportional <= phase_error >>> kp;
+      integral <= scaled_error >>> ki;
+    end
+  end
+
   always_comb begin
-    proportional = phase_error >>> kp;
-    scaled_error = {phase_error, 8'd0};
-    integral = scaled_error >>> ki;
     frequency_sum = 25'(frequency) + 25'(integral);
     if (frequency_sum > 25'sd8388607) begin
       frequency_next = 24'sh7FFFFF;
@@ -217,13 +224,13 @@ module fse_phase_tracker (
   // one cycle after the loop has taken the last training symbol.
   logic start_tracking;
 
-  assign start_tracking = strobe[7] & e_valid & e_pilot & !e_tracking & e_last;
+  assign start_tracking = strobe[8] & e_valid & e_pilot & !e_tracking & e_last;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       phase <= 16'd0;
       frequency <= 24'sd0;
-    end else if (strobe[6] && e_valid) begin
+    end else if (strobe[7] && e_valid) begin
       phase <= phase + frequency[23:8] + proportional;
       frequency <= frequency_next;
     end else if (start_tracking) begin
