@@ -267,7 +267,7 @@ Registers 0x00 to 0x1F are the ring registers, always writable. A write to COMMI
 - at once, when the engine is disabled or has not started its first slot, or when the set clears the enable;
 - otherwise at the next slot start, to the whole slot. A set staged in the cycle of a slot start applies to that slot.
 
-Setting the enable (0 to 1) clears the taps, phase and frequency to their starting values, and the next valid sample is sample 0 of a slot. Clearing it stops the engine and the writer at once; the slot in progress delivers no more pairs, and pairs already in the FIFO are still delivered.
+Setting the enable (0 to 1) clears the taps, phase and frequency to their starting values, and the next valid sample is sample 0 of a slot. Clearing it stops the engine and the writer at once. The slot in progress delivers no more pairs and no pending erasures, and pairs already in the FIFO are still delivered.
 
 The core sees a commit within three clk cycles. The transfer closes, and busy clears, five to seven ring cycles after the commit executes, so a commit in the next frame (sent after one idle cycle) is refused, and one sent ten or more ring cycles later is accepted. A pilot word written byte by byte between two commits takes effect whole at one slot start.
 

@@ -28,12 +28,12 @@ Sizes and rates
      - N = TAPS/2 words per filter window, N cycles per symbol
    * - engine cycles per slot
      - 17,408 + 3N + R
-     - (64 + 64 + 960) x N, three flush windows, reciprocal R of at most 2N
+     - (64 + 64 + 960) x N, three flush windows, reciprocal window R = N
    * - at N = 16
-     - 17,408 + 48 + 32 = 17,488
+     - 17,408 + 48 + 16 = 17,472
      - 73% of the slot
    * - at N = 18
-     - 19,584 + 54 + 36 = 19,674
+     - 19,584 + 54 + 18 = 19,656
      - 82% of the slot
 
 ``slot_cycles`` is the largest number of core cycles from the clock edge that samples the last sample of a slot to the edge at which that slot's last LLR pair is transferred on the soft output. The engine starts slot k only once N/2 words of slot k+1 are written (N/2 x 23.3 = 187 cycles at N = 16), so we expect about 17,700 at 32 taps. The goal is 22,700.
@@ -93,7 +93,7 @@ Samples are paired into 48-bit words, one word per symbol, and written to the sl
 2. tracking pass over the same 64 pilot symbols, with the pilot as reference, which also measures the noise, then a flush window and the reciprocal;
 3. data pass over symbols 64 to 1023, with the slicer as reference, delivering the LLRs, then a flush window.
 
-The tap update and the phase loop run in all three passes. A flush window is N cycles with no read and no new symbol. It lets the last update of a pass reach the tap bank and returns the bank to pair 0. The loop is held during flush windows and the reciprocal.
+The tap update and the phase loop run in all three passes. A flush window is N cycles with no new symbol. It lets the last update of a pass reach the tap bank and returns the bank to pair 0. After a symbol window it still reads words 1 to N-2 of the next window position, because the regressor of the pass's last symbol comes from the reads of the following window. The loop is held during flush windows and the reciprocal.
 
 Arithmetic
 ----------
@@ -157,7 +157,7 @@ LLRs
 
 The register defaults are given in the register map of "Brioude-FSE interface specification". With a received constellation at +-0.5 and a noise power of 0.05, the default llr_shift of 18 gives an LLR of about 20.
 
-Word lengths in the table above bound the RTL's datapath: the filter accumulators need 32 bits, g needs 26 bits, E needs 34 bits.
+Word lengths in the table above bound the RTL's datapath: the filter accumulators need 32 bits, g needs 27 bits, E needs 34 bits.
 
 Schedule and loops
 ------------------
@@ -175,21 +175,23 @@ Both loops start at the filter output of symbol s and have N cycles: the decisio
      - stages
      - cycles
    * - filter output after the last product
-     - multiply 2, accumulate 1, lane sum and round 1
-     - P = 4
+     - word register 1, multiply 2, accumulate 1, lane sum and round 1
+     - P = 5
    * - phase
-     - derotate 2, slice and phase error 1, loop filter 1, NCO and sine table 2
-     - 6 of 16
+     - derotate 2, slice and phase error 1, loop gain 1, loop filter 1, NCO and sine table 2, after the filter output
+     - 8 of 16
    * - error to the LMS lanes
-     - derotate 2, error 1, rotate back 2
-     - L = P + 5 = 9
+     - derotate 2, error 1, rotate back 2, counted from the last product
+     - L = P - 1 + 5 = 9
    * - update
      - complex multiply 2, step shift, leak and add 1
      - M = 3, L + M = 12 of 16
 
 At N = 12 (24 taps) the pipeline just fits. The regressor for pair j of symbol s is word j of window s, which window s+1 takes at cycle j - 1. A delay line of L + 1 words carries it to the lanes, and word 0 of window s has its own register, loaded so that it still holds the word at cycle L of window s+1.
 
-One registered advance enable moves the whole engine: read issue, tap bank, lanes, delay line, tracker, LMS lanes, noise estimate and the soft output pipeline. The engine clock gate follows it. A read is issued only in a cycle in which the engine advances. The slot buffer captures every issued read two cycles after it, whether or not the engine has stalled since, and holds it in a two-entry queue, so the engine sees each word in the step in which it would have without the stall. A stall of any length therefore changes no result.
+One registered advance enable moves the whole engine: read issue, tap bank, lanes, delay line, tracker, LMS lanes, noise estimate and the soft output pipeline. The engine clock gate follows it. A read is issued only in a cycle in which the engine advances. The slot buffer captures every issued read two cycles after the macro read, whether or not the engine has stalled since, and holds it in a two-entry queue, so the engine sees each word in the step in which it would have without the stall. A stall of any length therefore changes no result.
+
+The output FIFO is four pairs deep. The advance enable drops when the FIFO could not take every symbol in flight, which can happen only in the data pass and its flush.
 
 Step sizes, leak and loop gains are powers of two written as shift counts, so no lane has a step multiplier.
 
@@ -244,7 +246,7 @@ Internal interfaces
 The units meet at these ports. Resets inside the block are synchronous and active high (``core_reset``, ``ring_reset``). Configuration fields are as in the register map of the interface specification.
 
 ``fse_slot_buffer``
-   Writer side: ``wr_req``, ``wr_half``, ``wr_word[9:0]``, ``wr_data[47:0]`` in, ``wr_ack`` out (the word is written in this cycle). Reader side: ``rd_en``, ``rd_half``, ``rd_word[9:0]``, ``rd_zero`` (return zero, read no macro) and ``advance`` in. ``rd_data[47:0]`` out holds the word of the read issued two engine steps earlier, in the cycle of that step, stalls counted out. Also ``scan_mode``.
+   Writer side: ``wr_req``, ``wr_half``, ``wr_word[9:0]``, ``wr_data[47:0]`` in, ``wr_ack`` out (the word is written in this cycle). Reader side: ``rd_en``, ``rd_half``, ``rd_word[9:0]``, ``rd_zero`` (return zero, read no macro) and ``advance`` in. ``rd_data[47:0]`` out holds the word of the read issued three engine steps earlier (macro read at the next edge, capture two edges later, then the queue), in the cycle of that step, stalls counted out. Also ``scan_mode``.
 
 ``fse_sample_writer``
    ``enable`` (the engine is enabled), ``smp_valid``, ``smp_data``, the writer side of the slot buffer, and ``wr_slot[15:0]`` and ``wr_count[10:0]`` out (slot being written and words written in it), for the sequencer's start and overrun rules.
