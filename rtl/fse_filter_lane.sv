@@ -14,6 +14,7 @@ module fse_filter_lane (
   logic signed [26:0] product_re;
   logic signed [26:0] product_im;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   fse_complex_multiplier #(
     .A_WIDTH   (14),
     .B_WIDTH   (12),
@@ -28,9 +29,12 @@ module fse_filter_lane (
     .a_im       (tap_im),
     .b_re       (sample_re),
     .b_im       (sample_im),
+    .result_re  (),
+    .result_im  (),
     .product_re (product_re),
     .product_im (product_im)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // FIRST FLAG ALONGSIDE THE PRODUCT
   logic first_partial;

@@ -40,6 +40,7 @@ module fse_lms_lane (
     leak_partial <= leak;
   end
 
+  /* verilator lint_off PINCONNECTEMPTY */
   fse_complex_multiplier #(
     .A_WIDTH   (14),
     .B_WIDTH   (12),
@@ -54,9 +55,12 @@ module fse_lms_lane (
     .a_im        (error_im),
     .b_re        (sample_re),
     .b_im        (sample_im),
+    .result_re   (),
+    .result_im   (),
     .product_re  (step_re),
     .product_im  (step_im)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // LEAK asr(c, leak)
   // Taken one position ahead of the write, in the same stage as the step.

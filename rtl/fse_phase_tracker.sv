@@ -52,23 +52,40 @@ module fse_phase_tracker (
   logic [15:0]        phase;
   logic [7:0]         table_index;
   logic signed [11:0] sine;
+  logic signed [11:0] sine_negated;
   logic signed [11:0] cosine;
 
+  // Half a turn on, the table gives -S exactly, for the rotation back.
   always_ff @(posedge clk) begin
     if (clear) begin
       table_index <= 8'd0;
       sine <= 12'sd0;
+      sine_negated <= 12'sd0;
       cosine <= 12'sd2047;
     end else begin
       table_index <= phase[15:8];
       sine <= fse_sine_table::sine8(table_index);
+      sine_negated <= fse_sine_table::sine8(table_index + 8'd128);
       cosine <= fse_sine_table::sine8(table_index + 8'd64);
     end
   end
 
-  // DEROTATION
+  // DEROTATION AND ROTATION BACK
+  // One multiplier serves both: y * conj(C + jS) from the step of y_strobe, and
+  // e * (C + jS) = e * conj(C - jS) three steps later, with the C and S of the same symbol.
+  logic               rotate_back;
+  logic signed [15:0] operand_re;
+  logic signed [15:0] operand_im;
+  logic signed [11:0] operand_sine;
   logic signed [15:0] derotated_re;
   logic signed [15:0] derotated_im;
+  logic signed [15:0] rotated_re;
+  logic signed [15:0] rotated_im;
+
+  assign rotate_back = strobe[6];
+  assign operand_re = rotate_back ? 16'(e_re) : y_re;
+  assign operand_im = rotate_back ? 16'(e_im) : y_im;
+  assign operand_sine = rotate_back ? sine_negated : sine;
 
   fse_complex_multiplier #(
     .A_WIDTH   (16),
@@ -76,16 +93,18 @@ module fse_phase_tracker (
     .CONJUGATE (1'b1),
     .SHIFT     (11),
     .OUT_WIDTH (16)
-  ) u_derotator (
-    .clk        (clk),
-    .load       (strobe[4]),
+  ) u_rotator (
+    .clk         (clk),
+    .load        (strobe[4]),
     .right_shift (5'd0),
-    .a_re       (y_re),
-    .a_im       (y_im),
-    .b_re       (cosine),
-    .b_im       (sine),
-    .product_re (derotated_re),
-    .product_im (derotated_im)
+    .a_re        (operand_re),
+    .a_im        (operand_im),
+    .b_re        (cosine),
+    .b_im        (operand_sine),
+    .result_re   (rotated_re),
+    .result_im   (rotated_im),
+    .product_re  (derotated_re),
+    .product_im  (derotated_im)
   );
 
   assign z_re = derotated_re;
@@ -239,23 +258,25 @@ module fse_phase_tracker (
   end
 
   // ERROR ROTATED BACK
-  fse_complex_multiplier #(
-    .A_WIDTH   (14),
-    .B_WIDTH   (12),
-    .CONJUGATE (1'b0),
-    .SHIFT     (11),
-    .OUT_WIDTH (14)
-  ) u_rotator (
-    .clk        (clk),
-    .load       (strobe[7]),
-    .right_shift (5'd0),
-    .a_re       (e_re),
-    .a_im       (e_im),
-    .b_re       (cosine),
-    .b_im       (sine),
-    .product_re (error_re),
-    .product_im (error_im)
-  );
+  // sat14 of the multiplier's sat16 result is sat14 of the rounded sum.
+  always_ff @(posedge clk) begin
+    if (strobe[7]) begin
+      if (rotated_re > 16'sd8191) begin
+        error_re <= 14'sh1FFF;
+      end else if (rotated_re < -16'sd8192) begin
+        error_re <= 14'sh2000;
+      end else begin
+        error_re <= rotated_re[13:0];
+      end
+      if (rotated_im > 16'sd8191) begin
+        error_im <= 14'sh1FFF;
+      end else if (rotated_im < -16'sd8192) begin
+        error_im <= 14'sh2000;
+      end else begin
+        error_im <= rotated_im[13:0];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (clear) begin

@@ -61,6 +61,8 @@ module fse_soft_output #(
     .a_im       (e_im),
     .b_re       (e_re),
     .b_im       (e_im),
+    .result_re  (),
+    .result_im  (),
     .product_re (power),
     .product_im ()
   );
@@ -187,6 +189,7 @@ module fse_soft_output #(
   logic signed [33:0] scaled_im;
   logic [1:0]         llr_stage;      // product, shift and clamp
 
+  /* verilator lint_off PINCONNECTEMPTY */
   fse_complex_multiplier #(
     .A_WIDTH   (16),
     .B_WIDTH   (17),
@@ -201,9 +204,12 @@ module fse_soft_output #(
     .a_im       (z_im),
     .b_re       ({1'b0, reciprocal}),
     .b_im       (17'sd0),
+    .result_re  (),
+    .result_im  (),
     .product_re (scaled_re),
     .product_im (scaled_im)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   always_ff @(posedge engine_clk) begin
     if (engine_clear) begin
