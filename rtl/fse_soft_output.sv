@@ -37,36 +37,48 @@ module fse_soft_output #(
 
   assign engine_clear = core_reset | clear;
 
+  // LLR AND ENERGY PRODUCTS
+  // The LLRs (data pass) and the error energy (tracking pass) never meet, so they share two
+  // multipliers: z.re and z.im by recip, or e.re and e.im squared. A tracking symbol is a pilot,
+  // so z_data picks the operands in either product's first stage.
+  logic signed [15:0] factor_re;
+  logic signed [15:0] factor_im;
+  logic signed [16:0] scale_re;
+  logic signed [16:0] scale_im;
+  logic signed [33:0] scaled_re;
+  logic signed [33:0] scaled_im;
+
+  assign factor_re = z_data ? z_re : 16'(e_re);
+  assign factor_im = z_data ? z_im : 16'(e_im);
+  assign scale_re = z_data ? {1'b0, reciprocal} : 17'(e_re);
+  assign scale_im = z_data ? {1'b0, reciprocal} : 17'(e_im);
+
+  // The scale splits at bit 8, with the low half unsigned, and the first stage holds both halves.
+  logic signed [24:0] low_re;
+  logic signed [24:0] low_im;
+  logic signed [24:0] high_re;
+  logic signed [24:0] high_im;
+
+  always_ff @(posedge engine_clk) begin
+    low_re <= 25'(factor_re * $signed({1'b0, scale_re[7:0]}));
+    low_im <= 25'(factor_im * $signed({1'b0, scale_im[7:0]}));
+    high_re <= 25'(factor_re * $signed(scale_re[16:8]));
+    high_im <= 25'(factor_im * $signed(scale_im[16:8]));
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (advance && (llr_stage[0] || power_stage[0])) begin
+      scaled_re <= (34'(high_re) <<< 8) + 34'(low_re);
+      scaled_im <= (34'(high_im) <<< 8) + 34'(low_im);
+    end
+  end
+
   // NOISE ESTIMATE
-  logic signed [28:0] power;
   logic [2:0]         power_stage;    // squares, sum, accumulate
   logic               power_first;
   logic               power_last;
   logic               power_tracking;
   logic [33:0]        energy;
-
-  // The imaginary part of e * conj(e) is zero and is left open.
-  /* verilator lint_off PINCONNECTEMPTY */
-  fse_complex_multiplier #(
-    .A_WIDTH   (14),
-    .B_WIDTH   (14),
-    .CONJUGATE (1'b1),
-    .SHIFT     (0),
-    .OUT_WIDTH (29)
-  ) u_squares (
-    .clk        (engine_clk),
-    .load       (advance & power_stage[0]),
-    .right_shift (5'd0),
-    .a_re       (e_re),
-    .a_im       (e_im),
-    .b_re       (e_re),
-    .b_im       (e_im),
-    .result_re  (),
-    .result_im  (),
-    .product_re (power),
-    .product_im ()
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   always_ff @(posedge engine_clk) begin
     if (engine_clear) begin
@@ -87,9 +99,9 @@ module fse_soft_output #(
   always_ff @(posedge engine_clk) begin
     if (advance && power_stage[1]) begin
       if (power_first) begin
-        energy <= 34'(power);
+        energy <= 34'(scaled_re) + 34'(scaled_im);
       end else begin
-        energy <= energy + 34'(power);
+        energy <= energy + 34'(scaled_re) + 34'(scaled_im);
       end
     end
   end
@@ -185,31 +197,7 @@ module fse_soft_output #(
   end
 
   // LLRS
-  logic signed [33:0] scaled_re;
-  logic signed [33:0] scaled_im;
   logic [1:0]         llr_stage;      // product, shift and clamp
-
-  /* verilator lint_off PINCONNECTEMPTY */
-  fse_complex_multiplier #(
-    .A_WIDTH   (16),
-    .B_WIDTH   (17),
-    .CONJUGATE (1'b0),
-    .SHIFT     (0),
-    .OUT_WIDTH (34)
-  ) u_scaler (
-    .clk        (engine_clk),
-    .load       (advance & llr_stage[0]),
-    .right_shift (5'd0),
-    .a_re       (z_re),
-    .a_im       (z_im),
-    .b_re       ({1'b0, reciprocal}),
-    .b_im       (17'sd0),
-    .result_re  (),
-    .result_im  (),
-    .product_re (scaled_re),
-    .product_im (scaled_im)
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   always_ff @(posedge engine_clk) begin
     if (engine_clear) begin
