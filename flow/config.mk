@@ -65,9 +65,8 @@ export PRE_GLOBAL_PLACE_TCL = $(FSE_FLOW)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(FSE_FLOW)/ties.tcl
 export PRE_RESIZE_TCL = $(FSE_FLOW)/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(FSE_FLOW)/padding.tcl
-export POST_DETAIL_PLACE_TCL = $(FSE_FLOW)/placed_report.tcl
+export POST_DETAIL_PLACE_TCL = $(FSE_FLOW)/place_repair.tcl
 export PLACE_DENSITY = 0.60
-# Timing-driven placement runs the resizer on the scan netlist, which stalls on this kit.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 # The global placer takes no padding by master, so it pads every cell by one site. Legalization
@@ -75,6 +74,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export TNS_END_PERCENT = 100
+# improve_placement left one padded cell against a neighbour (DPL-0011, padding check failed).
+export ENABLE_DPO = 0
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(FSE_FLOW)/padding.tcl

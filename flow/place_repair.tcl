@@ -1,12 +1,51 @@
+# SETUP REPAIR
+# Setup is repaired on the legal placement, so that the placed figures are the ones the clock
+# tree starts from. The padding of padding.tcl holds for the second legalization.
+estimate_parasitics -placement
+repair_timing_helper -setup
+
+# REBUFFER CHAINS
+# repair_timing strings rebuffer cells into chains on side paths (288 rebuffers, 179 of them
+# chained, and the worst path ran through 40 of them). The chains go, and a second pass sizes
+# and swaps without buffering.
+set block [ord::get_db_block]
+set chained {}
+foreach inst [$block getInsts] {
+  if { ![string match rebuffer* [$inst getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if { [$driver isOutputSignal] && [string match rebuffer* [[$driver getInst] getName]] } {
+        lappend chained [$inst getName] [[$driver getInst] getName]
+      }
+    }
+  }
+}
+set chained [lsort -unique $chained]
+puts "Rebuffer cells in chains: [llength $chained]"
+if { [llength $chained] > 0 } {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing_helper -setup -sequence "unbuffer,sizeup,swap,clone,split"
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
 # New repair buffers get their supplies here, ahead of the checks on the placed database.
 global_connect
 
 # PLACED TIMING
+source $::env(FSE_FLOW)/worst_paths.tcl
 set report $::env(REPORTS_DIR)/fse_placed_timing.rpt
 report_worst_slack -max -digits 3 > $report
 report_tns -digits 3 >> $report
-report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end -digits 3 >> $report
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3 >> $report
 report_checks -path_delay min -group_path_count 10 -format end -digits 3 >> $report
 report_design_area >> $report
+report_worst_paths $::env(REPORTS_DIR)/fse_placed_worst_paths.txt 300
 puts "Placed timing in $report"
