@@ -83,9 +83,15 @@ set_false_path -hold -from $resets
 # The capture register behind the 8:1 read mux samples a macro's data out two core cycles after
 # the read. The sequencer never reads one macro in consecutive cycles, which a formal proof of
 # the read spacing rule covers at every allowed tap count, so data out holds for both cycles.
-set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x48_c2_bm_bist"] -filter "name == A_CLK"]
+set srams [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x48_c2_bm_bist"]
+set sram_clocks [get_pins -of_objects $srams -filter "name == A_CLK"]
 set_multicycle_path 2 -setup -from $sram_clocks
 set_multicycle_path 1 -hold -from $sram_clocks
+
+# SRAM DATA OUT
+# The SRAM views give data out a max_capacitance of 6.4e-14 in pF units, a figure in farads
+# that no cell input meets. These pins are held to 64 fF here instead.
+set_max_capacitance 0.064 [get_pins -of_objects $srams -filter "direction == output"]
 
 # CLOCK CROSSINGS
 # clk and ring_clk are asynchronous. Every crossing goes through a two-flop synchronizer or is
