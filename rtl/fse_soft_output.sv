@@ -47,6 +47,9 @@ module fse_soft_output #(
   logic signed [16:0] scale_im;
   logic signed [33:0] scaled_re;
   logic signed [33:0] scaled_im;
+  logic [2:0]         power_stage;    // squares, sum, accumulate
+  logic [1:0]         llr_stage;      // product, shift and clamp
+  logic [15:0]        reciprocal;
 
   assign factor_re = z_data ? z_re : 16'(e_re);
   assign factor_im = z_data ? z_im : 16'(e_im);
@@ -74,7 +77,6 @@ module fse_soft_output #(
   end
 
   // NOISE ESTIMATE
-  logic [2:0]         power_stage;    // squares, sum, accumulate
   logic               power_first;
   logic               power_last;
   logic               power_tracking;
@@ -143,7 +145,6 @@ module fse_soft_output #(
   logic [4:0]  divide_count;
   logic [16:0] remainder;
   logic [14:0] quotient;
-  logic [15:0] reciprocal;
   logic [17:0] remainder_doubled;
   logic [17:0] remainder_less;
 
@@ -197,8 +198,6 @@ module fse_soft_output #(
   end
 
   // LLRS
-  logic [1:0]         llr_stage;      // product, shift and clamp
-
   always_ff @(posedge engine_clk) begin
     if (engine_clear) begin
       llr_stage <= '0;
