@@ -63,7 +63,7 @@ Runs
      - R5, R12, S2
    * - ``test=ring``
      - register map, then ``pilot_rewrite`` with the slot 2 set written byte by byte after the first pair of slot 1
-     - defaults, writes and reads of every ring register, read-only and unlisted addresses, hop counts 1 to 63, done frames, frames of 1, 2, 4, 5 and 6 bytes, busy in FLAGS and COMMIT after a commit, refused commits; 4 slots bit for bit with the new pilot and MU from slot 2
+     - defaults, writes and reads of every ring register, read-only and unlisted addresses, hop counts 1 to 63, done frames, frames of 1, 2, 4, 5 and 6 bytes; busy in FLAGS and COMMIT four ring cycles after a commit, busy clear eight cycles after it, a commit in the next frame refused and one twelve cycles later accepted; 4 slots bit for bit with the new pilot and MU from slot 2
      - R5
    * - ``test=overrun``
      - ``overrun``, 5 slots, ``llr_ready`` low from the first pair of slot 1 until the writer has started slot 3
@@ -78,17 +78,17 @@ Runs
      - every pair; NOISE in every snapshot equal to the model's, which the model's own check holds within 30% of the stream without offset
      - R10, S1
    * - ``test=config_alt``
-     - ``config_alt``, 4 slots, every field away from its default
-     - every pair and status
-     - R5 (every field reaches the core)
+     - ``config_alt``, every field away from its default: 2 slots, the enable cleared by a commit in slot 2's data pass, then set again for a fresh slot
+     - every pair and status; at most the FIFO's four pairs (five with the one in the crossing) after the commit that clears the enable; the fresh slot bit for bit with taps, phase and frequency cleared, and SLOT_COUNT one higher
+     - R5 (every field reaches the core), enable rules
    * - ``test=passthrough``
-     - 40 core resets of 1 to 16 cycles in long bursts of bus words, no stream
-     - every word exactly two cycles, at least 20 words around a reset
-     - R4
+     - 40 core resets of 1 to 16 cycles in long bursts of bus words, no stream; then ``scan_mode`` high with ``scan_en`` low and a ring reset
+     - every word exactly two cycles, at least 20 words around a reset; in scan mode the ring registers work, the reset clears them at the first edge that samples the pin low, and a read at the first edge that samples it high is executed
+     - R4, scan bypass of the reset synchronizers
 
 Observations
 ------------
 
-- The configuration transfer closes within eight ring cycles of the commit (FLAGS.busy reads 1 four cycles after the commit and 0 eight cycles after it), well short of the roughly fourteen that the interface specification states. The bench therefore sends the refused commit and the busy reads back to back with the commit.
-- After a ring reset during a transfer the core took the set in every run so far, so the branch for a set not applied has not run.
+- After a ring reset at the edge after a commit, the core took the set in every run so far, so the branch for a set not applied has not run.
 - Register bits outside a field are not written by the bench, because the register map does not say whether they read back.
+- A slot stopped by clearing the enable does not count in SLOT_COUNT. The specification does not say, so the bench only requires the count to rise by one over the fresh slot.

@@ -73,6 +73,7 @@ module fse_tb;
   logic [7:0]   ring_in_data = '0;
   logic         ring_out_strobe;
   logic [7:0]   ring_out_data;
+  logic         scan_mode = 1'b0;
   logic [7:0]   scan_out;
 
   fse dut (
@@ -93,7 +94,7 @@ module fse_tb;
     .ring_in_data    (ring_in_data),
     .ring_out_strobe (ring_out_strobe),
     .ring_out_data   (ring_out_data),
-    .scan_mode       (1'b0),
+    .scan_mode       (scan_mode),
     .scan_en         (1'b0),
     .scan_in         (8'h00),
     .scan_out        (scan_out)
@@ -126,13 +127,15 @@ module fse_tb;
   endtask
 
   // CORE RESET TRACKING
-  // The domain is cleared at an edge when the pin was sampled low two edges before. The soft
-  // output monitor keeps this state in its own block, so both see the same edge.
+  // The domain is cleared at an edge when the pin was sampled low two edges before, or at that
+  // edge in scan mode, which bypasses the synchronizers. The soft output monitor keeps this
+  // state in its own block, so both see the same edge.
   int   cycle = 0;
-  logic rst_sample_1 = 1'b0;
-  logic rst_sample_2 = 1'b0;
-  logic core_in_reset = 1'b1;
+  logic rst_sample_1 = 1'b1;
+  logic rst_sample_2 = 1'b1;
+  logic core_in_reset = 1'b0;
   logic core_seen_reset = 1'b0;
+  logic monitor_armed = 1'b0;               // no output is judged before the first clearing edge
 
   // TERRESTRIAL BUS
   logic bus_dense = 1'b0;
@@ -333,13 +336,13 @@ module fse_tb;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
-    core_in_reset = !rst_sample_2;
+    core_in_reset = scan_mode ? !rst_n : !rst_sample_2;
     if (core_in_reset)
       core_seen_reset = 1'b1;
     rst_sample_2 = rst_sample_1;
     rst_sample_1 = rst_n;
 
-    if (core_seen_reset) begin
+    if (monitor_armed) begin
       if (last_in_reset && llr_valid !== 1'b0) begin
         valid_in_reset = valid_in_reset + 1;
         fail($sformatf("llr_valid is %b at edge %0d, after an edge at which the core was in reset",
@@ -358,6 +361,7 @@ module fse_tb;
     last_ready = llr_ready;
     last_data = llr_data;
     last_in_reset = core_in_reset;
+    monitor_armed = core_seen_reset;
   end
 
   task automatic take_pair();
@@ -480,9 +484,9 @@ module fse_tb;
 
   // RING RESET TRACKING
   int   ring_edge = 0;
-  logic ring_sample_1 = 1'b0;
-  logic ring_sample_2 = 1'b0;
-  logic ring_in_reset = 1'b1;
+  logic ring_sample_1 = 1'b1;
+  logic ring_sample_2 = 1'b1;
+  logic ring_in_reset = 1'b0;
   int   ring_check_from = 1 << 30;
 
   // RING OUTPUT CHECKER
@@ -599,8 +603,8 @@ module fse_tb;
       returned[out_start] = out_frame;
     end
 
-    ring_in_reset = !ring_sample_2;
-    if (ring_in_reset && ring_check_from == (1 << 30) && m > 2)
+    ring_in_reset = scan_mode ? !ring_rst_n : !ring_sample_2;
+    if (ring_in_reset && ring_check_from == (1 << 30))
       ring_check_from = m + 8;
     ring_sample_2 = ring_sample_1;
     ring_sample_1 = ring_rst_n;
@@ -962,6 +966,34 @@ module fse_tb;
     $display("%0d bus words checked, %0d of them around a core reset", bus_checked, bus_checked_in_reset);
     if (bus_checked_in_reset < 20)
       fail($sformatf("only %0d bus words checked through a core reset", bus_checked_in_reset));
+    test_scan_mode_ring();
+  endtask
+
+  // In scan mode with scan_en low the ring runs as in function, with its reset taken straight
+  // from the pin: cleared at the first edge that samples it low, running from the first that
+  // samples it high.
+  task automatic test_scan_mode_ring();
+    ring_frame_t frame;
+    int now;
+
+    @(negedge ring_clk);
+    scan_mode = 1'b1;
+    ring_idle(4);
+    ring_write(MU, 8'h03);
+    expect_register(MU, 8'h03, "scan mode");
+    ring_acquire();
+    now = ring_edge + 4;
+    ring_reset_pulse(now, now + 1);
+    frame_at(now + 2, '{8'h00, {1'b0, MU}, 8'h00});
+    ring_release();
+    collect_at(now + 2, 3, "scan mode, first edge after a ring reset", frame);
+    if (frame.bytes[0] !== 8'h80 || frame.bytes[2] !== default_value(MU))
+      fail($sformatf("scan mode: read of MU right after a ring reset returned %h %h %h", frame.bytes[0],
+                     frame.bytes[1], frame.bytes[2]));
+    check_defaults("scan mode, after a ring reset");
+    @(negedge ring_clk);
+    scan_mode = 1'b0;
+    ring_idle(4);
   endtask
 
   task automatic check_defaults(input string what);
@@ -1022,6 +1054,7 @@ module fse_tb;
     ring_frame_t frame;
     ring_frame_t back [$];
     status_t zero = '0;
+    int now;
 
     // DEFAULTS
     check_defaults("default");
@@ -1117,6 +1150,29 @@ module fse_tb;
                      back[1].bytes[0]));
     wait_not_busy("commit of the defaults");
     expect_register(FLAGS, 8'h00, "after the commits of the defaults");
+
+    // Busy clears five to seven ring cycles after the commit executes, so a read executed eight
+    // cycles after it sees busy low and a commit twelve cycles after it is accepted.
+    ring_acquire();
+    now = ring_edge + 4;
+    frame_at(now, '{8'h00, {1'b1, COMMIT}, 8'h01});
+    frame_at(now + 4, '{8'h00, {1'b0, FLAGS}, 8'h00});
+    frame_at(now + 8, '{8'h00, {1'b0, FLAGS}, 8'h00});
+    frame_at(now + 12, '{8'h00, {1'b1, COMMIT}, 8'h01});
+    ring_release();
+    back.delete();
+    for (int i = 0; i < 4; i++) begin
+      collect_at(now + 4 * i, 3, "busy timing", frame);
+      back.push_back(frame);
+    end
+    if (back[1].bytes[2][0] !== 1'b1)
+      fail($sformatf("FLAGS %h four ring cycles after a commit, busy expected", back[1].bytes[2]));
+    if (back[2].bytes[2][0] !== 1'b0)
+      fail($sformatf("FLAGS %h eight ring cycles after a commit, busy should have cleared", back[2].bytes[2]));
+    if (back[0].bytes[0] !== 8'h80 || back[3].bytes[0] !== 8'h80)
+      fail($sformatf("commits twelve ring cycles apart returned hop bytes %h and %h, both accepted expected",
+                     back[0].bytes[0], back[3].bytes[0]));
+    wait_not_busy("commit of the defaults");
   endtask
 
   // Writes a later slot's set byte by byte in traffic, while the slot before it runs, then
@@ -1195,6 +1251,68 @@ module fse_tb;
       if (expected_status[slot].noise > largest)
         largest = expected_status[slot].noise;
     $display("cfo: largest noise estimate %0d (2^-16 units), checked against the model in every slot", largest);
+  endtask
+
+  // CONFIGURATION AWAY FROM THE DEFAULTS
+  // Two slots bit for bit, the enable cleared in the data pass of the third, then set again for
+  // a fresh slot.
+  task automatic test_config_alt();
+    status_t actual;
+    status_t expected;
+    logic [7:0] low;
+    logic refused;
+    int now;
+    int at_commit;
+    int counted;
+
+    load_case("config_alt");
+    reset_both();
+    enable_case("config_alt");
+    expect_pairs(CHECK_EXACT, 3 * SLOT_PAIRS);
+    start_stream(3 * SLOT_SAMPLES + 36);
+    fork
+      follow_status(2, 0);
+    join_none
+    wait_pairs(2 * SLOT_PAIRS + 300, 4 * 24000);
+    while (status_follow)
+      @(posedge clk);
+    if (statuses_checked != 2)
+      fail($sformatf("%0d of 2 status snapshots checked", statuses_checked));
+
+    // Clearing the enable stops the slot at once, and only the FIFO's pairs still come out.
+    ring_write(CONTROL, 8'h00);
+    ring_acquire();
+    now = ring_edge + 4;
+    frame_at(now, '{8'h00, {1'b1, COMMIT}, 8'h01});
+    while (ring_edge < now + 3)
+      @(negedge ring_clk);
+    at_commit = pairs_received;
+    ring_release();
+    wait_not_busy("enable cleared");
+    wait_enabled(1'b0, "enable cleared");
+    stop_stream();
+    repeat (3000) @(posedge clk);
+    $display("enable cleared: %0d pairs after the commit executed", pairs_received - at_commit);
+    if (pairs_received - at_commit > 5)
+      fail($sformatf("%0d pairs after the commit that cleared the enable, the FIFO holds 4",
+                     pairs_received - at_commit));
+    read_status(actual);
+    counted = actual.slot_count;
+
+    // Setting it again starts from sample 0 with cleared taps, phase and frequency.
+    ring_write(CONTROL, 8'h01);
+    ring_commit(refused);
+    if (refused)
+      fail("commit that sets the enable refused");
+    wait_not_busy("enable set");
+    wait_enabled(1'b1, "enable set");
+    expect_pairs(CHECK_EXACT, SLOT_PAIRS);
+    start_stream(SLOT_SAMPLES + 36);
+    wait_pairs(SLOT_PAIRS, 2 * 24000);
+    stop_stream();
+    expected = expected_status[0];
+    expected.slot_count = counted + 1;
+    check_status(0, expected, "config_alt after the enable was set again");
   endtask
 
   // OVERRUN
@@ -1442,15 +1560,15 @@ module fse_tb;
     ring_in_strobe = 1'b0;
   endtask
 
-  task automatic collect_at(input int first_edge, input int length, input string what);
-    ring_frame_t frame;
-
+  task automatic collect_at(input int first_edge, input int length, input string what,
+                            output ring_frame_t frame);
     ring_collect(first_edge, frame);
     if (frame.length != length)
       fail($sformatf("%s: %0d bytes came back, expected %0d", what, frame.length, length));
   endtask
 
   task automatic test_ring_reset();
+    ring_frame_t frame;
     logic [7:0] flags;
     logic [7:0] value;
     logic refused;
@@ -1513,7 +1631,10 @@ module fse_tb;
     join
     frame_at(now + 6, '{8'h00, {1'b0, KP}, 8'h55});
     ring_release();
-    collect_at(now + 6, 3, "read in the first cycle after a ring reset");
+    collect_at(now + 6, 3, "read in the first cycle after a ring reset", frame);
+    if (frame.bytes[0] !== 8'h80 || frame.bytes[2] !== default_value(KP))
+      fail($sformatf("read of KP in the first cycle after a ring reset returned %h %h %h", frame.bytes[0],
+                     frame.bytes[1], frame.bytes[2]));
     ring_idle(4);
     check_defaults("after a ring reset in traffic");
     check_status_registers(zero, "status copy after a ring reset");
@@ -1524,7 +1645,7 @@ module fse_tb;
     ring_reset_pulse(now, now + 2);
     frame_at(now + 4, '{8'h00, {1'b1, LEAK}, 8'h03});
     ring_release();
-    collect_at(now + 5, 2, "frame cut by the end of a ring reset");
+    collect_at(now + 5, 2, "frame cut by the end of a ring reset", frame);
     ring_idle(4);
     expect_register(LEAK, default_value(LEAK), "frame cut by the end of a ring reset");
 
@@ -1548,7 +1669,7 @@ module fse_tb;
       "overrun":     test_overrun();
       "misaligned":  test_misaligned();
       "cfo":         test_cfo();
-      "config_alt":  test_case("config_alt", 4);
+      "config_alt":  test_config_alt();
       "core_reset":  test_core_reset();
       "ring_reset":  test_ring_reset();
       default: fail($sformatf("unknown test '%s'", test_name));
