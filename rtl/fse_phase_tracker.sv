@@ -52,20 +52,18 @@ module fse_phase_tracker (
   logic [15:0]        phase;
   logic [7:0]         table_index;
   logic signed [11:0] sine;
-  logic signed [11:0] sine_negated;
   logic signed [11:0] cosine;
 
-  // Half a turn on, the table gives -S exactly, for the rotation back.
+  // For the step of the rotation back the sine register holds -S, which the table gives half a
+  // turn on.
   always_ff @(posedge clk) begin
     if (clear) begin
       table_index <= 8'd0;
       sine <= 12'sd0;
-      sine_negated <= 12'sd0;
       cosine <= 12'sd2047;
     end else begin
       table_index <= phase[15:8];
-      sine <= fse_sine_table::sine8(table_index);
-      sine_negated <= fse_sine_table::sine8(table_index + 8'd128);
+      sine <= fse_sine_table::sine8(table_index ^ {strobe[5], 7'd0});
       cosine <= fse_sine_table::sine8(table_index + 8'd64);
     end
   end
@@ -76,7 +74,6 @@ module fse_phase_tracker (
   logic               rotate_back;
   logic signed [15:0] operand_re;
   logic signed [15:0] operand_im;
-  logic signed [11:0] operand_sine;
   logic signed [15:0] derotated_re;
   logic signed [15:0] derotated_im;
   logic signed [15:0] rotated_re;
@@ -85,7 +82,6 @@ module fse_phase_tracker (
   assign rotate_back = strobe[6];
   assign operand_re = rotate_back ? 16'(e_re) : y_re;
   assign operand_im = rotate_back ? 16'(e_im) : y_im;
-  assign operand_sine = rotate_back ? sine_negated : sine;
 
   fse_complex_multiplier #(
     .A_WIDTH   (16),
@@ -100,7 +96,7 @@ module fse_phase_tracker (
     .a_re        (operand_re),
     .a_im        (operand_im),
     .b_re        (cosine),
-    .b_im        (operand_sine),
+    .b_im        (sine),
     .result_re   (rotated_re),
     .result_im   (rotated_im),
     .product_re  (derotated_re),
