@@ -21,13 +21,12 @@ module fse_complex_multiplier #(
 
   localparam int LOW_WIDTH = B_WIDTH / 2;
   localparam int HIGH_WIDTH = B_WIDTH - LOW_WIDTH;
-  localparam int LOW_PART_WIDTH = A_WIDTH + LOW_WIDTH + 1;
-  localparam int HIGH_PART_WIDTH = A_WIDTH + HIGH_WIDTH + 1;
+  localparam int PART_WIDTH = A_WIDTH + LOW_WIDTH + 1;
   localparam int FULL_WIDTH = A_WIDTH + B_WIDTH + 1;
   localparam int ROUNDED_WIDTH = FULL_WIDTH - SHIFT;
 
   // OPERAND HALVES
-  // b = b_high * 2^LOW_WIDTH + b_low, with b_low unsigned, so stage 1 forms each part in two halves.
+  // b = b_high * 2^LOW_WIDTH + b_low, with b_low unsigned, so each stage holds one half of every product.
   logic signed [LOW_WIDTH:0]    b_re_low;
   logic signed [LOW_WIDTH:0]    b_im_low;
   logic signed [HIGH_WIDTH-1:0] b_re_high;
@@ -38,33 +37,40 @@ module fse_complex_multiplier #(
   assign b_re_high = b_re[B_WIDTH-1:LOW_WIDTH];
   assign b_im_high = b_im[B_WIDTH-1:LOW_WIDTH];
 
-  // STAGE 1: HALF SUMS
-  // Both products of a part are summed here, so that each half needs one carry chain.
-  logic signed [LOW_PART_WIDTH-1:0]  re_low;
-  logic signed [HIGH_PART_WIDTH-1:0] re_high;
-  logic signed [LOW_PART_WIDTH-1:0]  im_low;
-  logic signed [HIGH_PART_WIDTH-1:0] im_high;
+  // STAGE 1: PARTIAL PRODUCTS
+  logic signed [PART_WIDTH-1:0] re_re_low;
+  logic signed [PART_WIDTH-1:0] re_re_high;
+  logic signed [PART_WIDTH-1:0] im_im_low;
+  logic signed [PART_WIDTH-1:0] im_im_high;
+  logic signed [PART_WIDTH-1:0] re_im_low;
+  logic signed [PART_WIDTH-1:0] re_im_high;
+  logic signed [PART_WIDTH-1:0] im_re_low;
+  logic signed [PART_WIDTH-1:0] im_re_high;
 
   always_ff @(posedge clk) begin
-    if (CONJUGATE) begin
-      re_low <= LOW_PART_WIDTH'(a_re * b_re_low + a_im * b_im_low);
-      re_high <= HIGH_PART_WIDTH'(a_re * b_re_high + a_im * b_im_high);
-      im_low <= LOW_PART_WIDTH'(a_im * b_re_low - a_re * b_im_low);
-      im_high <= HIGH_PART_WIDTH'(a_im * b_re_high - a_re * b_im_high);
-    end else begin
-      re_low <= LOW_PART_WIDTH'(a_re * b_re_low - a_im * b_im_low);
-      re_high <= HIGH_PART_WIDTH'(a_re * b_re_high - a_im * b_im_high);
-      im_low <= LOW_PART_WIDTH'(a_im * b_re_low + a_re * b_im_low);
-      im_high <= HIGH_PART_WIDTH'(a_im * b_re_high + a_re * b_im_high);
-    end
+    re_re_low <= PART_WIDTH'(a_re * b_re_low);
+    re_re_high <= PART_WIDTH'(a_re * b_re_high);
+    im_im_low <= PART_WIDTH'(a_im * b_im_low);
+    im_im_high <= PART_WIDTH'(a_im * b_im_high);
+    re_im_low <= PART_WIDTH'(a_re * b_im_low);
+    re_im_high <= PART_WIDTH'(a_re * b_im_high);
+    im_re_low <= PART_WIDTH'(a_im * b_re_low);
+    im_re_high <= PART_WIDTH'(a_im * b_re_high);
   end
 
   // STAGE 2: SUMS
   logic signed [FULL_WIDTH-1:0] sum_re;
   logic signed [FULL_WIDTH-1:0] sum_im;
 
-  assign sum_re = (FULL_WIDTH'(re_high) <<< LOW_WIDTH) + FULL_WIDTH'(re_low);
-  assign sum_im = (FULL_WIDTH'(im_high) <<< LOW_WIDTH) + FULL_WIDTH'(im_low);
+  always_comb begin
+    if (CONJUGATE) begin
+      sum_re = ((FULL_WIDTH'(re_re_high) + FULL_WIDTH'(im_im_high)) <<< LOW_WIDTH) + FULL_WIDTH'(re_re_low) + FULL_WIDTH'(im_im_low);
+      sum_im = ((FULL_WIDTH'(im_re_high) - FULL_WIDTH'(re_im_high)) <<< LOW_WIDTH) + FULL_WIDTH'(im_re_low) - FULL_WIDTH'(re_im_low);
+    end else begin
+      sum_re = ((FULL_WIDTH'(re_re_high) - FULL_WIDTH'(im_im_high)) <<< LOW_WIDTH) + FULL_WIDTH'(re_re_low) - FULL_WIDTH'(im_im_low);
+      sum_im = ((FULL_WIDTH'(im_re_high) + FULL_WIDTH'(re_im_high)) <<< LOW_WIDTH) + FULL_WIDTH'(im_re_low) + FULL_WIDTH'(re_im_low);
+    end
+  end
 
   // ROUNDING AND SATURATION
   logic signed [FULL_WIDTH-1:0]    round_re;
