@@ -397,9 +397,10 @@ module fse #(
     .sum_im    (odd_sum_im)
   );
 
+  logic               y_load;
+  logic signed [15:0] y_next_re;
+  logic signed [15:0] y_next_im;
   logic               y_strobe;
-  logic signed [15:0] y_re;
-  logic signed [15:0] y_im;
   logic               y_valid;
   logic               y_pilot;
   logic               y_tracking;
@@ -421,9 +422,10 @@ module fse #(
     .even_im          (even_sum_im),
     .odd_re           (odd_sum_re),
     .odd_im           (odd_sum_im),
+    .y_load           (y_load),
+    .y_next_re        (y_next_re),
+    .y_next_im        (y_next_im),
     .y_strobe         (y_strobe),
-    .y_re             (y_re),
-    .y_im             (y_im),
     .y_valid          (y_valid),
     .y_pilot          (y_pilot),
     .y_tracking       (y_tracking),
@@ -456,9 +458,10 @@ module fse #(
     .ki          (ki),
     .mu          (mu),
     .leak        (leak),
+    .y_load      (y_load),
+    .y_next_re   (y_next_re),
+    .y_next_im   (y_next_im),
     .y_strobe    (y_strobe),
-    .y_re        (y_re),
-    .y_im        (y_im),
     .y_valid     (y_valid),
     .y_pilot     (y_pilot),
     .y_tracking  (y_tracking),

@@ -13,9 +13,10 @@ module fse_filter_sum (
   input  logic signed [31:0] even_im,
   input  logic signed [31:0] odd_re,
   input  logic signed [31:0] odd_im,
+  output logic               y_load,           // y_next is this window's result, loaded at this edge
+  output logic signed [15:0] y_next_re,
+  output logic signed [15:0] y_next_im,
   output logic               y_strobe,         // first step in which y holds this window's result
-  output logic signed [15:0] y_re,
-  output logic signed [15:0] y_im,
   output logic               y_valid,          // y belongs to a symbol
   output logic               y_pilot,
   output logic               y_tracking,
@@ -67,8 +68,6 @@ module fse_filter_sum (
   // LANE SUM AND ROUNDING
   logic signed [21:0] rounded_re;
   logic signed [21:0] rounded_im;
-  logic signed [15:0] saturated_re;
-  logic signed [15:0] saturated_im;
 
   always_comb begin
     rounded_re = 22'((34'(even_re) + 34'(odd_re) + 34'sd2048) >>> 12);
@@ -77,22 +76,25 @@ module fse_filter_sum (
 
   always_comb begin
     if (rounded_re > 22'sd32767) begin
-      saturated_re = 16'sh7FFF;
+      y_next_re = 16'sh7FFF;
     end else if (rounded_re < -22'sd32768) begin
-      saturated_re = 16'sh8000;
+      y_next_re = 16'sh8000;
     end else begin
-      saturated_re = rounded_re[15:0];
+      y_next_re = rounded_re[15:0];
     end
     if (rounded_im > 22'sd32767) begin
-      saturated_im = 16'sh7FFF;
+      y_next_im = 16'sh7FFF;
     end else if (rounded_im < -22'sd32768) begin
-      saturated_im = 16'sh8000;
+      y_next_im = 16'sh8000;
     end else begin
-      saturated_im = rounded_im[15:0];
+      y_next_im = rounded_im[15:0];
     end
   end
 
   // OUTPUT REGISTER
+  // The tracker holds y itself, in the operand register of its multiplier.
+  assign y_load = last_delay[3];
+
   always_ff @(posedge clk) begin
     if (clear) begin
       y_valid <= 1'b0;
@@ -103,8 +105,6 @@ module fse_filter_sum (
 
   always_ff @(posedge clk) begin
     if (last_delay[3]) begin
-      y_re <= saturated_re;
-      y_im <= saturated_im;
       y_pilot <= hold_pilot;
       y_tracking <= hold_tracking;
       y_first <= hold_first;

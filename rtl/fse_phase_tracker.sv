@@ -6,9 +6,10 @@ module fse_phase_tracker (
   input  logic [3:0]         ki,
   input  logic [3:0]         mu,
   input  logic [3:0]         leak,
-  input  logic               y_strobe,        // filter output of one window
-  input  logic signed [15:0] y_re,
-  input  logic signed [15:0] y_im,
+  input  logic               y_load,          // filter output y of one window, to be held here
+  input  logic signed [15:0] y_next_re,
+  input  logic signed [15:0] y_next_im,
+  input  logic               y_strobe,        // first step with y held
   input  logic               y_valid,
   input  logic               y_pilot,
   input  logic               y_tracking,
@@ -21,7 +22,7 @@ module fse_phase_tracker (
   output logic signed [15:0] z_im,
   output logic               z_data,          // z is a data symbol
   output logic               e_strobe,
-  output logic signed [13:0] e_re,
+  output logic signed [13:0] e_re,          // held from e_strobe until the next y
   output logic signed [13:0] e_im,
   output logic               e_tracking,      // e is a tracking-pass symbol
   output logic               e_first,
@@ -46,7 +47,7 @@ module fse_phase_tracker (
     end
   end
 
-  assign active = y_strobe | (|strobe);
+  assign active = y_load | y_strobe | (|strobe);
 
   // NCO AND SINE TABLE
   logic [15:0]        phase;
@@ -71,17 +72,28 @@ module fse_phase_tracker (
   // DEROTATION AND ROTATION BACK
   // One multiplier serves both: y * conj(C + jS) from the step of y_strobe, and
   // e * (C + jS) = e * conj(C - jS) three steps later, with the C and S of the same symbol.
-  logic               rotate_back;
+  // Its operand register takes y and then e, so that no select lies in front of the products.
   logic signed [15:0] operand_re;
   logic signed [15:0] operand_im;
+  logic signed [13:0] error_next_re;
+  logic signed [13:0] error_next_im;
   logic signed [15:0] derotated_re;
   logic signed [15:0] derotated_im;
   logic signed [15:0] rotated_re;
   logic signed [15:0] rotated_im;
 
-  assign rotate_back = strobe[6];
-  assign operand_re = rotate_back ? 16'(e_re) : y_re;
-  assign operand_im = rotate_back ? 16'(e_im) : y_im;
+  always_ff @(posedge clk) begin
+    if (y_load) begin
+      operand_re <= y_next_re;
+      operand_im <= y_next_im;
+    end else if (strobe[5]) begin
+      operand_re <= 16'(error_next_re);
+      operand_im <= 16'(error_next_im);
+    end
+  end
+
+  assign e_re = operand_re[13:0];
+  assign e_im = operand_im[13:0];
 
   fse_complex_multiplier #(
     .A_WIDTH   (16),
@@ -140,8 +152,6 @@ module fse_phase_tracker (
   logic signed [16:0] difference_re;
   logic signed [16:0] difference_im;
   logic signed [17:0] detector;
-  logic signed [13:0] error_next_re;
-  logic signed [13:0] error_next_im;
   logic signed [15:0] detector_next;
 
   always_comb begin
@@ -187,8 +197,6 @@ module fse_phase_tracker (
 
   always_ff @(posedge clk) begin
     if (strobe[5]) begin
-      e_re <= error_next_re;
-      e_im <= error_next_im;
       phase_error <= detector_next;
       e_pilot <= z_pilot;
       e_tracking <= z_tracking;
