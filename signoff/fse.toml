@@ -1,5 +1,56 @@
 include = "signoff/fse.limits.toml"
 design = "design.json"
 
+[files]
+synth = "build/flow/results/ihp-sg13g2/fse/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/fse/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/fse/base/6_final.gds"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["flow/fse_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/fse_shift.sdc"]
+
+# Budgets for the test ports and for the shift mode, which the specification leaves to the block:
+# scan ports get 2 ns each way, and in shift the functional ports keep their functional budgets.
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "tbus_in_*"
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "tbus_out_*"
+modes = ["shift"]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "llr_*"
+modes = ["shift"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
