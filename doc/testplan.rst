@@ -86,6 +86,41 @@ Runs
      - every word exactly two cycles, at least 20 words around a reset; in scan mode the ring registers work, the reset clears them at the first edge that samples the pin low, and a read at the first edge that samples it high is executed
      - R4, scan bypass of the reset synchronizers
 
+Mutants
+-------
+
+On the committed RTL the mutant check stops before its draw. With no mutant on, the RTL as Yosys reads it fails ``test=workload`` and ``test=ring``: the byte write ``pilot[8 * reg_address[3:0] +: 8] <= reg_write_data`` in ``fse_ring_regs`` comes out of read_slang and proc as a write of PILOT0 only, so PILOT1 to PILOT15 read 0 ("register 11 reads 00, expected 7b"), the pilot is wrong and no pair agrees with the model. A ten-line module with the same write shows it, and the same write with a constant index in a 16-way loop reads correctly. Synthesis reads the RTL the same way, so the netlist will show it too.
+
+We ran the check on a local copy with only that write changed, at three draws:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all (bar 26 of 30)
+     - control (bar 14 of 20)
+     - survivors
+   * - ``--seed 1``
+     - 30 of 30
+     - 18 of 20
+     - ``fse_filter_sum`` line 31 (clear of the last-product delay stuck at 0), ``fse_slot_buffer`` line 136 (third delivery token moving during a stall)
+   * - ``--seed 2``
+     - 27 of 30
+     - 19 of 20
+     - ``fse_sequencer`` line 157 (bit 11 of a word position that is never negative there), ``fse_clock_gate`` (status copy gate on the falling ring edge), ``fse_filter_sum`` line 88 (negative saturation bound of y.im), ``fse_soft_output`` line 319 (a clock gate enable)
+   * - ``--seed 3``
+     - 29 of 30
+     - 18 of 20
+     - ``fse_sequencer`` line 197 (slot start also at window cycle 8), line 373 (control delay moving during a stall), ``fse_phase_tracker`` line 49 (a clock gate enable)
+
+The first draw also had the scan bypass of the ring reset synchronizer among its survivors, which the scan-mode part of ``test=passthrough`` now catches. Of the rest we judge these unreachable from the ports:
+
+- The advance enable only ever drops at the same point of a window (at a push into the FIFO), where the delivery tokens and the control delay line hold equal values, so moving them during a stall changes nothing. Trying six seeds of ``test=stall`` against the token mutant confirmed it.
+- A token left in the last-product delay at an enable change drains before the next slot's first window. Clearing the enable at twenty phases of a window against that mutant gave no difference.
+- Clock gate enables stuck open and the status copy loading half a ring cycle early change only power or timing.
+
+Two need cases that the vectors do not have: no case drives the filter output into saturation, and no commit is staged in the first eight cycles after a slot start, which the bench cannot place from the ports to within a few cycles.
+
 Observations
 ------------
 
