@@ -121,6 +121,8 @@ The first draw also had the scan bypass of the ring reset synchronizer among its
 
 Two need cases that the vectors do not have: no case drives the filter output into saturation, and no commit is staged in the first eight cycles after a slot start, which the bench cannot place from the ports to within a few cycles.
 
+The coverage check on the committed RTL reaches 93.4% of lines (793 of 849) and 91.0% of branches (335 of 368). Nearly every branch it misses is a saturation or clamp (filter output, multipliers, LMS sums, tracker error and detector, frequency register, noise estimate at 0 or above 65,535), for the same reason: no case overdrives the datapath.
+
 Observations
 ------------
 
