@@ -29,7 +29,6 @@ module fse_ring_regs (
   localparam logic [6:0] COMMIT         = 7'h20;
   localparam logic [6:0] FLAGS          = 7'h21;
   localparam logic [6:0] STATUS         = 7'h30;
-  localparam logic [6:0] STATUS_LAST    = 7'h38;
 
   logic         enable;
   logic [3:0]   mu;
@@ -75,8 +74,10 @@ module fse_ring_regs (
         THRESHOLD_LOW:  threshold[7:0]  <= reg_write_data;
         THRESHOLD_HIGH: threshold[15:8] <= reg_write_data;
         default: begin
-          if (reg_address[6:4] == PILOT[6:4]) begin
-            pilot[8 * reg_address[3:0] +: 8] <= reg_write_data;
+          for (int index = 0; index < 16; index++) begin
+            if (reg_address == PILOT + 7'(index)) begin
+              pilot[8 * index +: 8] <= reg_write_data;
+            end
           end
         end
       endcase
@@ -145,10 +146,16 @@ module fse_ring_regs (
         COMMIT:         reg_read_data = {7'h0, busy};
         FLAGS:          reg_read_data = {6'h0, status_view[72], busy};
         default: begin
-          if (reg_address[6:4] == PILOT[6:4]) begin
-            reg_read_data = pilot[8 * reg_address[3:0] +: 8];
-          end else if (reg_address >= STATUS && reg_address <= STATUS_LAST) begin
-            reg_read_data = status_view[8 * (reg_address - STATUS) +: 8];
+          // Constant byte indices, because Yosys reads a part-select at 8 * address as byte 0 or 1.
+          for (int index = 0; index < 16; index++) begin
+            if (reg_address == PILOT + 7'(index)) begin
+              reg_read_data = pilot[8 * index +: 8];
+            end
+          end
+          for (int index = 0; index < 9; index++) begin
+            if (reg_address == STATUS + 7'(index)) begin
+              reg_read_data = status_view[8 * index +: 8];
+            end
           end
         end
       endcase
