@@ -13,8 +13,8 @@ module fse_complex_multiplier #(
   input  logic signed [A_WIDTH-1:0]   a_im,
   input  logic signed [B_WIDTH-1:0]   b_re,
   input  logic signed [B_WIDTH-1:0]   b_im,
-  output logic signed [OUT_WIDTH-1:0] result_re,    // rounded and saturated, before the output register
-  output logic signed [OUT_WIDTH-1:0] result_im,
+  output logic signed [A_WIDTH+B_WIDTH-SHIFT:0] rounded_re,  // rounded sum, before saturation
+  output logic signed [A_WIDTH+B_WIDTH-SHIFT:0] rounded_im,
   output logic signed [OUT_WIDTH-1:0] product_re,
   output logic signed [OUT_WIDTH-1:0] product_im
 );
@@ -75,8 +75,8 @@ module fse_complex_multiplier #(
   // ROUNDING AND SATURATION
   logic signed [FULL_WIDTH-1:0]    round_re;
   logic signed [FULL_WIDTH-1:0]    round_im;
-  logic signed [ROUNDED_WIDTH-1:0] rounded_re;
-  logic signed [ROUNDED_WIDTH-1:0] rounded_im;
+  logic signed [OUT_WIDTH-1:0]     result_re;
+  logic signed [OUT_WIDTH-1:0]     result_im;
 
   // The sum of two products is at most 2^(A_WIDTH + B_WIDTH - 1) in magnitude, so rounding cannot overflow.
   if (SHIFT > 0) begin : g_round

@@ -29,8 +29,8 @@ module fse_filter_lane (
     .a_im       (tap_im),
     .b_re       (sample_re),
     .b_im       (sample_im),
-    .result_re  (),
-    .result_im  (),
+    .rounded_re (),
+    .rounded_im (),
     .product_re (product_re),
     .product_im (product_im)
   );

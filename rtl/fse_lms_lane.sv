@@ -55,8 +55,8 @@ module fse_lms_lane (
     .a_im        (error_im),
     .b_re        (sample_re),
     .b_im        (sample_im),
-    .result_re   (),
-    .result_im   (),
+    .rounded_re  (),
+    .rounded_im  (),
     .product_re  (step_re),
     .product_im  (step_im)
   );

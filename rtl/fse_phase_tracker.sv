@@ -79,8 +79,8 @@ module fse_phase_tracker (
   logic signed [13:0] error_next_im;
   logic signed [15:0] derotated_re;
   logic signed [15:0] derotated_im;
-  logic signed [15:0] rotated_re;
-  logic signed [15:0] rotated_im;
+  logic signed [17:0] rotated_re;
+  logic signed [17:0] rotated_im;
 
   always_ff @(posedge clk) begin
     if (y_load) begin
@@ -109,8 +109,8 @@ module fse_phase_tracker (
     .a_im        (operand_im),
     .b_re        (cosine),
     .b_im        (sine),
-    .result_re   (rotated_re),
-    .result_im   (rotated_im),
+    .rounded_re  (rotated_re),
+    .rounded_im  (rotated_im),
     .product_re  (derotated_re),
     .product_im  (derotated_im)
   );
@@ -262,19 +262,19 @@ module fse_phase_tracker (
   end
 
   // ERROR ROTATED BACK
-  // sat14 of the multiplier's sat16 result is sat14 of the rounded sum.
+  // Saturated from the rounded sum, beside the multiplier's own sat16 of it.
   always_ff @(posedge clk) begin
     if (strobe[7]) begin
-      if (rotated_re > 16'sd8191) begin
+      if (rotated_re > 18'sd8191) begin
         error_re <= 14'sh1FFF;
-      end else if (rotated_re < -16'sd8192) begin
+      end else if (rotated_re < -18'sd8192) begin
         error_re <= 14'sh2000;
       end else begin
         error_re <= rotated_re[13:0];
       end
-      if (rotated_im > 16'sd8191) begin
+      if (rotated_im > 18'sd8191) begin
         error_im <= 14'sh1FFF;
-      end else if (rotated_im < -16'sd8192) begin
+      end else if (rotated_im < -18'sd8192) begin
         error_im <= 14'sh2000;
       end else begin
         error_im <= rotated_im[13:0];
