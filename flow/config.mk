@@ -67,7 +67,9 @@ export PRE_RESIZE_TCL = $(FSE_FLOW)/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(FSE_FLOW)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FSE_FLOW)/place_repair.tcl
 export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven global placement took placed WNS from -2.95 to -0.73 ns on the scan netlist,
+# where the worst paths had long wires into the multiplier registers, for three more minutes.
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # The global placer takes no padding by master, so it pads every cell by one site. Legalization
 # pads only the masters of padding.tcl.
