@@ -76,6 +76,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export TNS_END_PERCENT = 100
+export FSE_PLACE_REPAIR ?= 1
 # improve_placement left one padded cell against a neighbour (DPL-0011, padding check failed).
 export ENABLE_DPO = 0
 

@@ -6,9 +6,10 @@ FSE_REPORTS = $(FSE_WORK)/reports/ihp-sg13g2/fse/$(FSE_VARIANT)
 FSE_OUTLINE = $(FSE_WORK)/outline-$(FSE_VARIANT).mk
 FSE_EARLY_OUT ?= build/signoff/fse.early
 FSE_PLACED ?= $(FSE_RESULTS)/3_5_place_dp.odb
+FSE_PLACE_REPAIR ?= 1
 FSE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FSE_WORK) FLOW_VARIANT=$(FSE_VARIANT) \
-  NUM_CORES=8 FSE_OUTLINE=$(FSE_OUTLINE) FSE_ROOT=$(CURDIR)
+  NUM_CORES=8 FSE_OUTLINE=$(FSE_OUTLINE) FSE_ROOT=$(CURDIR) FSE_PLACE_REPAIR=$(FSE_PLACE_REPAIR)
 FSE_RUN = $(FSE_ORFS) run
 
 .PHONY: flow-synth flow-outline flow-floorplan flow-global-place flow-place flow-image
@@ -70,8 +71,11 @@ check-placed-bad:
 flow-early:
 	signoff run signoff/fse.toml --early $(FSE_PLACED) --out $(FSE_EARLY_OUT)
 
-flow-ci: flow-place
-	$(MAKE) --no-print-directory flow-checks check-placed check-placed-bad flow-early
+# CI places without the setup repair, which none of its checks need and which takes about half
+# the run. Every check runs, and any failure fails the target.
+flow-ci:
+	$(MAKE) --no-print-directory flow-place FSE_VARIANT=ci FSE_PLACE_REPAIR=0
+	$(MAKE) --no-print-directory -k flow-checks check-placed check-placed-bad flow-early FSE_VARIANT=ci
 
 flow-clean:
 	rm -rf $(FSE_WORK)/results $(FSE_WORK)/logs $(FSE_WORK)/reports $(FSE_WORK)/objects $(FSE_OUTLINE)

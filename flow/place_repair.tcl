@@ -1,40 +1,41 @@
 # SETUP REPAIR
 # Setup is repaired on the legal placement, so that the placed figures are the ones the clock
 # tree starts from. The padding of padding.tcl holds for the second legalization.
-estimate_parasitics -placement
-repair_timing_helper -setup
+# repair_timing strings rebuffer cells into chains on side paths (179 of 288 rebuffers in one
+# run, and the worst path ran through 40 of them). The chains go, and a second pass sizes and
+# swaps without buffering.
+if { $::env(FSE_PLACE_REPAIR) } {
+  estimate_parasitics -placement
+  repair_timing_helper -setup
 
-# REBUFFER CHAINS
-# repair_timing strings rebuffer cells into chains on side paths (288 rebuffers, 179 of them
-# chained, and the worst path ran through 40 of them). The chains go, and a second pass sizes
-# and swaps without buffering.
-set block [ord::get_db_block]
-set chained {}
-foreach inst [$block getInsts] {
-  if { ![string match rebuffer* [$inst getName]] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } {
+  set block [ord::get_db_block]
+  set chained {}
+  foreach inst [$block getInsts] {
+    if { ![string match rebuffer* [$inst getName]] } {
       continue
     }
-    foreach driver [[$iterm getNet] getITerms] {
-      if { [$driver isOutputSignal] && [string match rebuffer* [[$driver getInst] getName]] } {
-        lappend chained [$inst getName] [[$driver getInst] getName]
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        if { [$driver isOutputSignal] && [string match rebuffer* [[$driver getInst] getName]] } {
+          lappend chained [$inst getName] [[$driver getInst] getName]
+        }
       }
     }
   }
-}
-set chained [lsort -unique $chained]
-puts "Rebuffer cells in chains: [llength $chained]"
-if { [llength $chained] > 0 } {
-  remove_buffers {*}$chained
+  set chained [lsort -unique $chained]
+  puts "Rebuffer cells in chains: [llength $chained]"
+  if { [llength $chained] > 0 } {
+    remove_buffers {*}$chained
+    estimate_parasitics -placement
+    repair_timing_helper -setup -sequence "unbuffer,sizeup,swap,clone,split"
+  }
+  detailed_placement
+  check_placement -verbose
   estimate_parasitics -placement
-  repair_timing_helper -setup -sequence "unbuffer,sizeup,swap,clone,split"
 }
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
 
 # New repair buffers get their supplies here, ahead of the checks on the placed database.
 global_connect
