@@ -126,11 +126,14 @@ module fse_phase_tracker (
   logic z_last;
   logic [1:0] z_reference;
 
+  // z_data has its own flop because it selects the operands of the soft output's products.
   always_ff @(posedge clk) begin
     if (clear) begin
       z_valid <= 1'b0;
+      z_data <= 1'b0;
     end else if (strobe[4]) begin
       z_valid <= y_valid;
+      z_data <= y_valid & !y_pilot;
     end
   end
 
@@ -143,8 +146,6 @@ module fse_phase_tracker (
       z_reference <= y_reference;
     end
   end
-
-  assign z_data = z_valid & !z_pilot;
 
   // REFERENCE, ERROR AND PHASE DETECTOR
   logic               decision_re_negative;
