@@ -30,7 +30,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(FSE_FLOW)/synth.tcl
 export SYNTH_HIERARCHICAL = 0
-# The kit's default ABC script missed 7 ns where the area script met it.
+# ABC's area script gives faster logic on this kit than its default script.
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 export FSE_CLOCK_GATE_MIN_FLOPS = 8
@@ -40,12 +40,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 7140
 ifneq ($(wildcard $(FSE_OUTLINE)),)
 include $(FSE_OUTLINE)
 endif
-export FLOORPLAN_DEF =
 export MAKE_TRACKS = $(FSE_FLOW)/make_tracks.tcl
 export FASTROUTE_TCL = $(FSE_FLOW)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FSE_FLOW)/floorplan.tcl
 export TAPCELL_TCL = $(FSE_FLOW)/tapcell.tcl
-export PDN_TCL = $(if $(wildcard $(FSE_FLOW)/pdn.tcl),$(FSE_FLOW)/pdn.tcl,$(FSE_PDN_STAND_IN))
+export PDN_TCL = $(FSE_FLOW)/pdn.tcl
 export SKIP_REPAIR_TIE_FANOUT = 1
 export FSE_TIE_FANOUT = 8
 export FSE_TIE_CELLS = $(TIELO_CELL_AND_PORT) $(TIEHI_CELL_AND_PORT)

@@ -1,6 +1,3 @@
-# Core outline from the synthesized netlist: cell area with every flop at its scan twin's size
-# and without the ABC buffers that the floorplan removes, plus the macros, at the starting
-# utilization, taller than wide by the given aspect.
 read_db $::env(RESULTS_DIR)/1_synth.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -8,6 +5,8 @@ set site_width [[[$db findMaster sg13g2_inv_1] getSite] getWidth]
 set row_height [[[$db findMaster sg13g2_inv_1] getSite] getHeight]
 
 # CELL AREA
+# Each flop counts at its scan twin's size, and the ABC buffers, which the floorplan removes,
+# not at all.
 set cell_area 0.0
 set macro_area 0.0
 set cells 0
@@ -33,13 +32,10 @@ foreach inst [$block getInsts] {
 }
 set dbu2 [expr { double([$block getDbUnitsPerMicron]) ** 2 }]
 set cell_um2 [expr { $cell_area / $dbu2 }]
-if { [info exists ::env(FSE_CELL_AREA_UM2)] && $::env(FSE_CELL_AREA_UM2) ne "" } {
-  puts "Cell area $cell_um2 um2 replaced by FSE_CELL_AREA_UM2 = $::env(FSE_CELL_AREA_UM2)"
-  set cell_um2 $::env(FSE_CELL_AREA_UM2)
-}
 set macro_um2 [expr { $macro_area / $dbu2 }]
 
 # OUTLINE
+# Cells and macros at the starting utilization, taller than wide by FSE_ASPECT
 set core_um2 [expr { ($cell_um2 + $macro_um2) * 100.0 / $::env(FSE_UTILIZATION) }]
 set height [expr { sqrt($core_um2 * $::env(FSE_ASPECT)) }]
 set site_um [ord::dbu_to_microns $site_width]

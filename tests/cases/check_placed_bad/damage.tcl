@@ -1,15 +1,14 @@
-# Three faults planted in a copy of the placed design: macro 3 turned to face away from its
-# channel, bus output bit 5 moved one track off its input, and one reserved Metal5 track
-# without its blockage.
 read_db $::env(FSE_CHECK_DB)
 set block [ord::get_db_block]
 
+# MACRO 3 FACING AWAY FROM ITS CHANNEL
 source $::env(FSE_FLOW)/column.tcl
 set inst [lindex [slot_buffer_srams] 3]
 $inst setPlacementStatus PLACED
 $inst setOrient R0
 $inst setPlacementStatus FIRM
 
+# BUS OUTPUT BIT 5 ONE TRACK ABOVE ITS INPUT
 set pitch [[[ord::get_db_tech] findLayer Metal5] getPitch]
 foreach bpin [[$block findBTerm {tbus_out_data[5]}] getBPins] {
   foreach box [$bpin getBoxes] {
@@ -25,6 +24,7 @@ set bpin [odb::dbBPin_create [$block findBTerm {tbus_out_data[5]}]]
 odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
 $bpin setPlacementStatus FIRM
 
+# ONE RESERVED METAL5 TRACK WITHOUT ITS BLOCKAGE
 set metal5 [[ord::get_db_tech] findLayer Metal5]
 foreach obstruction [$block getObstructions] {
   if { [[$obstruction getBBox] getTechLayer] eq $metal5 } {
