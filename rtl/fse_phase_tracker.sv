@@ -79,8 +79,10 @@ module fse_phase_tracker (
   logic signed [13:0] error_next_im;
   logic signed [15:0] derotated_re;
   logic signed [15:0] derotated_im;
-  logic signed [17:0] rotated_re;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [17:0] rotated_re;       // bits 17:16 repeat bit 15 for the rotation back
   logic signed [17:0] rotated_im;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
     if (y_load) begin
@@ -263,22 +265,28 @@ module fse_phase_tracker (
   end
 
   // ERROR ROTATED BACK
-  // Saturated from the rounded sum, beside the multiplier's own sat16 of it.
+  // e has 14 bits, so the rounded sum fits in 16 and its upper bits need not be waited for.
+  logic signed [15:0] rotated_short_re;
+  logic signed [15:0] rotated_short_im;
+
+  assign rotated_short_re = rotated_re[15:0];
+  assign rotated_short_im = rotated_im[15:0];
+
   always_ff @(posedge clk) begin
     if (strobe[7]) begin
-      if (rotated_re > 18'sd8191) begin
+      if (rotated_short_re > 16'sd8191) begin
         error_re <= 14'sh1FFF;
-      end else if (rotated_re < -18'sd8192) begin
+      end else if (rotated_short_re < -16'sd8192) begin
         error_re <= 14'sh2000;
       end else begin
-        error_re <= rotated_re[13:0];
+        error_re <= rotated_short_re[13:0];
       end
-      if (rotated_im > 18'sd8191) begin
+      if (rotated_short_im > 16'sd8191) begin
         error_im <= 14'sh1FFF;
-      end else if (rotated_im < -18'sd8192) begin
+      end else if (rotated_short_im < -16'sd8192) begin
         error_im <= 14'sh2000;
       end else begin
-        error_im <= rotated_im[13:0];
+        error_im <= rotated_short_im[13:0];
       end
     end
   end
