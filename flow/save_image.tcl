@@ -13,5 +13,5 @@ if { ![gui::enabled] } {
   gui::set_display_controls "Misc/Instances/Pins" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-  save_image -resolution [expr { $height / 400.0 }] $::env(FSE_IMAGE)
+  save_image -resolution [expr { $height / 600.0 }] $::env(FSE_IMAGE)
 }
