@@ -1,7 +1,7 @@
 # Brioude-FSE: make rebuilds every result from the committed files
 
 SHELL := /bin/bash
-TAPS ?= 32
+TAPS ?= 24
 SIGNOFF_OUT ?= build/signoff
 
 .PHONY: all ci lint bench mutants signoff-function clean

@@ -24,11 +24,14 @@ Sizes and rates
      - 1,024 symbols, 170.67 us, 23,893 cycles
      - 64 pilot + 960 data symbols
    * - TAPS
-     - 32 (planned), 24 to 36 in steps of 4
-     - N = TAPS/2 words per filter window, N cycles per symbol
+     - 24, from 24 to 36 in steps of 4
+     - N = TAPS/2 words per filter window, N cycles per symbol; set from the trial synthesis
    * - engine cycles per slot
      - 17,408 + 3N + R
      - (64 + 64 + 960) x N, three flush windows, reciprocal window R = N
+   * - at N = 12
+     - 13,056 + 36 + 12 = 13,104
+     - 55% of the slot
    * - at N = 16
      - 17,408 + 48 + 16 = 17,472
      - 73% of the slot
@@ -36,7 +39,9 @@ Sizes and rates
      - 19,584 + 54 + 18 = 19,656
      - 82% of the slot
 
-``slot_cycles`` is the largest number of core cycles from the clock edge that samples the last sample of a slot to the edge at which that slot's last LLR pair is transferred on the soft output. The engine starts slot k only once N/2 words of slot k+1 are written (N/2 x 23.3 = 187 cycles at N = 16), so we expect about 17,700 at 32 taps. The goal is 22,700.
+``slot_cycles`` is the largest number of core cycles from the clock edge that samples the last sample of a slot to the edge at which that slot's last LLR pair is transferred on the soft output. The engine starts slot k only once N/2 words of slot k+1 are written (N/2 x 23.3 = 140 cycles at N = 12), so we expect about 13,250 at 24 taps and 17,700 at 32. The goal is 22,700.
+
+The tap count changes the size little, because the multipliers, which do not depend on it, are most of the logic. The first synthesis of the whole RTL gave 55,291 cells without buffers at 32 taps. After the shared tracker and soft-output multipliers it gave 48,668 at 32 taps and 48,009 at 24, so 24 taps comes nearest the planned 32,000 cells, and the block is about 50% over that plan at every allowed tap count. Both loops still fit at N = 12 (L + M = 12). The runs are recorded in runs/.
 
 Units
 -----

@@ -1,7 +1,7 @@
 Brioude-FSE reference model and bench vectors
 =============================================
 
-The reference model in model/ implements "Arithmetic" and "Schedule and loops" of "Brioude-FSE block plan" bit for bit at the symbol level, in plain integer Python. It writes the stimulus and the expected output of every bench case into tests/cases/, and it generates the sine table package of the NCO (rtl/fse_sine_table.sv). TAPS comes from the make variable of the same name (default 32), and the committed vectors are at TAPS 32.
+The reference model in model/ implements "Arithmetic" and "Schedule and loops" of "Brioude-FSE block plan" bit for bit at the symbol level, in plain integer Python. It writes the stimulus and the expected output of every bench case into tests/cases/, and it generates the sine table package of the NCO (rtl/fse_sine_table.sv). TAPS comes from the make variable of the same name (default 24, the block's tap count), and the committed vectors are at TAPS 24.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +190,7 @@ These criteria judge the arithmetic itself, not agreement with another model. Ea
      - every file in tests/cases and rtl/fse_sine_table.sv equals a fresh run of the model at TAPS
      - a case built from another seed
 
-Figures at TAPS 32:
+Figures at TAPS 24, from ``make model-check``:
 
 .. list-table::
    :header-rows: 1
@@ -201,27 +201,27 @@ Figures at TAPS 32:
      - mean abs(LLR)
    * - ``workload``
      - 0, 0, 0, 0
-     - 0.0189, 0.0151, 0.0184, 0.0180 against 0.0173, 0.0156, 0.0175, 0.0188 (ratio 0.96 to 1.09)
+     - 0.0191, 0.0161, 0.0182, 0.0188 against 0.0173, 0.0156, 0.0175, 0.0188 (ratio 1.03 to 1.11)
      - 30.9 in every slot
    * - ``cfo``
-     - 2, 2, 1, 4, 2 of 1,920 (no BER criterion at this noise)
-     - ratio to no offset 1.00, 0.89, 1.08, 0.99, 0.99
-     - 21.0 to 23.8, ratio 0.94 to 1.11
+     - no BER criterion at this noise
+     - ratio to no offset 1.00, 0.88, 1.06, 1.01, 0.99
+     - 20.7 to 23.4, ratio 0.96 to 1.12
    * - ``pilot_rewrite``
      - 0, 0, 0, 0
-     - 0.019, 0.016, 0.019, 0.018
+     - 0.020, 0.016, 0.019, 0.018
      - 30.8 to 31.0
    * - ``config_alt``
      - 0, 0, 0, 0
-     - 0.019, 0.018, 0.017, 0.023
-     - 20.7 to 27.1, 22% clamped
+     - 0.018, 0.017, 0.018, 0.023
+     - 20.8 to 26.8, 22% clamped
 
-The checks also pass at TAPS 24, 28 and 36, with the same margins to within a few percent.
+The checks also pass at TAPS 28, 32 and 36, with the same margins to within a few percent.
 
 Status per slot
 ---------------
 
-NOISE, FREQUENCY and MISMATCH_COUNT of each snapshot at TAPS 32:
+NOISE, FREQUENCY and MISMATCH_COUNT of each snapshot at TAPS 24 (the overrun case without the overrun):
 
 .. list-table::
    :header-rows: 1
@@ -233,41 +233,41 @@ NOISE, FREQUENCY and MISMATCH_COUNT of each snapshot at TAPS 32:
      - slot 3
      - slot 4
    * - ``workload``
-     - 1239, 4468, 0
-     - 988, 1208, 0
-     - 1207, 1028, 0
-     - 1177, -840, 0
+     - 1255, 4404, 0
+     - 1053, 1284, 0
+     - 1195, 1572, 0
+     - 1235, -368, 0
      -
    * - ``cfo``
-     - 2718, 2628, 0
-     - 2539, 5420, 0
-     - 2706, 4384, 0
-     - 2758, 4448, 0
-     - 2346, 8076, 0
+     - 2771, 3036, 0
+     - 2615, 5632, 0
+     - 2763, 4364, 0
+     - 2795, 3296, 0
+     - 2394, 7704, 0
    * - ``misaligned``
-     - 36836, -14936, 1
-     - 31506, -46136, 2
-     - 34587, -30212, 3
-     - 32969, -3220, 4
+     - 37382, 552, 1
+     - 34137, 1492, 2
+     - 35513, 1036, 3
+     - 35359, -196, 4
      -
    * - ``pilot_rewrite``
-     - 1274, -48, 0
-     - 1045, 496, 0
-     - 1227, -1400, 0
-     - 1175, 3156, 0
+     - 1287, -228, 0
+     - 1039, 1092, 0
+     - 1243, -1580, 0
+     - 1164, 3060, 0
      -
    * - ``config_alt``
-     - 1234, 560, 0
-     - 1148, 3464, 0
-     - 1108, -1774, 0
-     - 1524, 408, 0
+     - 1177, 822, 0
+     - 1123, 3058, 0
+     - 1157, -1350, 0
+     - 1519, -34, 0
      -
    * - ``overrun``
-     - 1627, 1052, 0
-     - 956, 2356, 0
-     - 1199, 2280, 0
-     - 1294, 1140, 0
-     - 1260, 4624, 0
+     - 1637, 544, 0
+     - 1019, 2656, 0
+     - 1293, 2524, 0
+     - 1284, 868, 0
+     - 1297, 4796, 0
 
 Two properties of the default configuration show in these figures:
 

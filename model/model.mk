@@ -1,6 +1,6 @@
 # REFERENCE MODEL AND BENCH VECTORS
 
-TAPS ?= 32
+TAPS ?= 24
 PYTHON ?= python3
 MODEL_RUN = PYTHONDONTWRITEBYTECODE=1 PYTHONPATH=model $(PYTHON)
 MODEL_FAULTS = unstable-step large-step phase-clear aligned misaligned stale-pilot wrong-slot stale-vectors

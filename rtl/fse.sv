@@ -1,6 +1,6 @@
 // Fractionally spaced, decision-directed QPSK equalizer of one satellite path.
 module fse #(
-  parameter int TAPS = 32
+  parameter int TAPS = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,
