@@ -39,7 +39,7 @@ mutants:
 	signoff run signoff/fse.toml --only mutants --out $(SIGNOFF_OUT)/mutants
 
 signoff-function:
-	signoff run signoff/fse.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run signoff/fse.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 ci:
 	bash .ci/run

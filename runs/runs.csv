@@ -1,0 +1,7 @@
+run,commit,taps,stage,cells_synth,cells_no_buffers,flops,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,utilization_pct,record
+synth-first,3d08982,32,synthesis,,55291,5531,,,,,,,,trial-synthesis.rst
+synth-shared,57f0a24,32,synthesis,100901,48668,5224,,,,,,,,trial-synthesis.rst
+synth-taps24,57f0a24,24,synthesis,99303,48009,4936,,,,,,,,trial-synthesis.rst
+place-repair-chains,9adabc2,32,detailed placement,,,,-1.10,,,,,,,trial-placement.rst
+place-timing-driven,eda188a,32,detailed placement,,,,-0.73,-27,,,,,,trial-placement.rst
+place-base,57f0a24,32,detailed placement,100909,48668,5224,-0.658,-38.6,,,,2633520,53.7,trial-placement.rst
