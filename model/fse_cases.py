@@ -7,6 +7,7 @@ import fse_stimulus as stimulus
 
 EXTRA_WORDS = 18  # enough of the next slot for the last windows at every allowed TAPS
 COMMIT = 0x20
+ALL_PILOT_BITS = (1 << 128) - 1
 
 
 @dataclass
@@ -21,6 +22,7 @@ class Case:
     offset: int = 0
     error_limit: int = 2                # bit errors per slot allowed against bits.hex, slots 1 on
     note: str = ""
+    channel: tuple = stimulus.CHANNEL
     overruns: dict = field(default_factory=dict)
 
 
@@ -36,7 +38,13 @@ def case_list():
     pilot_e = stimulus.random_pilot(105)
     pilot_f = stimulus.random_pilot(106)
     pilot_g = stimulus.random_pilot(107)
+    pilot_h = stimulus.random_pilot(108)
     rewrite = enabled(pilot=pilot_d)
+    # Slot 0 leaves every error within a few units, so NOISE is 1. From slot 1 the pilot is the
+    # complement of the transmitted one and every gain is at its largest, so the LMS diverges and
+    # drives each saturation of the datapath to both ends.
+    quiet = enabled(pilot=pilot_h, leak=15, kp=0, ki=15)
+    overdriven = replace(quiet, pilot=pilot_h ^ ALL_PILOT_BITS, mu=0, leak=0, ki=0, llr_shift=0, threshold=0)
     return [
         Case("workload", 4, 1, {0: pilot_a}, {0: enabled(pilot=pilot_a)},
              note="sustained workload, default configuration with a random pilot"),
@@ -52,13 +60,16 @@ def case_list():
              cfo_hz=300.0, note="every configuration field away from its default"),
         Case("overrun", 5, 6, {0: pilot_g}, {0: enabled(pilot=pilot_g)},
              note="workload stream for a bench-made overrun, vectors without the overrun"),
+        Case("overdrive", 3, 7, {0: pilot_h}, {0: quiet, 1: overdriven}, cfo_hz=0.0, noise_power=0.0,
+             channel=(1.0, 3.0), error_limit=0xFFFF,
+             note="noiseless stream with clipped odd samples, then a diverging configuration that saturates the datapath"),
     ]
 
 
 def build_stream(case):
     return stimulus.make_stream(case.slots, case.pilots, case.seed, cfo_hz=case.cfo_hz,
                                 noise_power=case.noise_power, offset=case.offset,
-                                extra_words=EXTRA_WORDS)
+                                extra_words=EXTRA_WORDS, channel=case.channel)
 
 
 def run_case(case, taps, stream=None, phase_rule="plan"):
