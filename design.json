@@ -70,7 +70,8 @@
       "+test=misaligned",
       "+test=cfo",
       "+test=config_alt",
-      "+test=passthrough"
+      "+test=passthrough",
+      "+test=overdrive"
     ]
   },
   "spec": "doc/plan.rst",

@@ -502,6 +502,7 @@ module fse_tb;
   logic [7:0]  expect_data [HISTORY];
   logic [7:0]  expect_mask [HISTORY];
   logic        expect_known [HISTORY];
+  int          cycle_history [HISTORY];     // core edges passed at each ring edge
   int          ring_bytes_checked = 0;
   int          ring_frames_executed = 0;
   logic        out_in_frame = 1'b0;
@@ -576,6 +577,7 @@ module fse_tb;
     ring_edge = ring_edge + 1;
     m = ring_edge;
     last = slot_of(m - 1);
+    cycle_history[slot_of(m)] = cycle;
 
     if (expect_known[last]) begin
       if (ring_out_strobe !== expect_strobe[last]) begin
@@ -1183,6 +1185,8 @@ module fse_tb;
   task automatic write_later_sets();
     int last_slot = 0;
 
+    // Forked ahead of the stream, so it must not read a stopped stream as a finished one.
+    wait (stream_running);
     foreach (config_writes[i])
       if (config_writes[i].slot > last_slot)
         last_slot = config_writes[i].slot;
@@ -1253,6 +1257,33 @@ module fse_tb;
     $display("cfo: largest noise estimate %0d (2^-16 units), checked against the model in every slot", largest);
   endtask
 
+  // OVERDRIVE
+  // Slot 0 runs with NOISE 1, and from slot 1 a diverging set drives the datapath into every
+  // saturation, so the RTL's clamps are compared with the model's bit for bit.
+  task automatic test_overdrive();
+    bit frequency_bound = 1'b0;
+
+    load_case("overdrive");
+    reset_both();
+    enable_case("overdrive");
+    fork
+      write_later_sets();
+    join_none
+    run_case_exact(case_slots, "overdrive");
+    if (later_sets == 0)
+      fail("overdrive: the diverging set was not written");
+    if (statuses_checked != case_slots)
+      fail($sformatf("%0d of %0d status snapshots checked", statuses_checked, case_slots));
+
+    // The vectors must still overdrive, or this run compares nothing at the bounds.
+    for (int slot = 1; slot < case_slots; slot++)
+      if (expected_status[slot].frequency == 24'h7FFFFF || expected_status[slot].frequency == 24'h800000)
+        frequency_bound = 1'b1;
+    if (expected_status[0].noise != 1 || expected_status[case_slots - 1].noise != 65535 || !frequency_bound)
+      fail($sformatf("overdrive vectors: NOISE %0d and %0d, no frequency at a bound %b, not an overdrive",
+                     expected_status[0].noise, expected_status[case_slots - 1].noise, !frequency_bound));
+  endtask
+
   // CONFIGURATION AWAY FROM THE DEFAULTS
   // Two slots bit for bit, the enable cleared in the data pass of the third, then set again for
   // a fresh slot.
@@ -1266,6 +1297,7 @@ module fse_tb;
     int counted;
 
     load_case("config_alt");
+    watchdog_cycles = 600000;
     reset_both();
     enable_case("config_alt");
     expect_pairs(CHECK_EXACT, 3 * SLOT_PAIRS);
@@ -1313,6 +1345,77 @@ module fse_tb;
     expected = expected_status[0];
     expected.slot_count = counted + 1;
     check_status(0, expected, "config_alt after the enable was set again");
+
+    clear_enable_at_every_phase();
+  endtask
+
+  // ENABLE CLEARED AT EVERY WINDOW PHASE
+  // Clearing the enable stops the engine in whatever cycle of a window the set applies, with reads
+  // of that window still on their way through the slot buffer. Each phase is followed by a fresh
+  // slot whose first pairs must match the model, so nothing of the stopped window may leak into it.
+  localparam int PHASE_PAIRS = 120;
+
+  // Core edges that have passed at ring edge X, from the two clocks' start times and periods.
+  function automatic int cycle_at_ring_edge(input int ring_index);
+    return int'($floor((38.7291 + 50.0 * real'(ring_index - 1) - clk_period / 2.0) / clk_period)) + 1;
+  endfunction
+
+  task automatic fresh_partial_slot(input string what);
+    logic refused;
+
+    ring_write(CONTROL, 8'h01);
+    ring_commit(refused);
+    if (refused)
+      fail($sformatf("%s: commit that sets the enable refused", what));
+    wait_not_busy(what);
+    wait_enabled(1'b1, what);
+    expect_pairs(CHECK_EXACT, SLOT_PAIRS);
+    start_stream(SLOT_SAMPLES + 36);
+    wait_pairs(PHASE_PAIRS, 2 * 24000);
+  endtask
+
+  task automatic clear_enable_at_every_phase();
+    int windows = case_taps / 2;
+    bit seen [] = new[windows];
+    int reference;
+    int first_edge;
+    int phase;
+    int covered = 0;
+    logic refused;
+
+    ring_write(CONTROL, 8'h00);
+    ring_commit(refused);
+    wait_not_busy("enable cleared before the phase sweep");
+    wait_enabled(1'b0, "enable cleared before the phase sweep");
+    for (int target = 0; target < windows; target++) begin
+      fresh_partial_slot($sformatf("before the clear at phase %0d", target));
+      ring_write(CONTROL, 8'h00);
+      ring_acquire();
+      reference = pair_edge[pair_edge.size() - 1];
+      first_edge = ring_edge + 2;
+      while ((cycle_at_ring_edge(first_edge + 3) - reference) % windows != target)
+        first_edge = first_edge + 1;
+      frame_at(first_edge, '{8'h00, {1'b1, COMMIT}, 8'h01});
+      while (ring_edge < first_edge + 3)
+        @(negedge ring_clk);
+      phase = (cycle_history[slot_of(first_edge + 3)] - reference) % windows;
+      ring_release();
+      $display("enable cleared at cycle %0d, window phase %0d, after %0d pairs", cycle_history[slot_of(first_edge + 3)],
+               phase, pairs_received);
+      if (!seen[phase])
+        covered = covered + 1;
+      seen[phase] = 1'b1;
+      wait_not_busy($sformatf("enable cleared at phase %0d", phase));
+      wait_enabled(1'b0, $sformatf("enable cleared at phase %0d", phase));
+      stop_stream();
+      repeat (300) @(posedge clk);
+    end
+    fresh_partial_slot("after the clear at the last phase");
+    stop_stream();
+    $display("enable cleared at %0d of %0d window phases, each followed by %0d pairs bit for bit", covered,
+             windows, PHASE_PAIRS);
+    if (covered != windows)
+      fail($sformatf("the enable was cleared at only %0d of %0d window phases", covered, windows));
   endtask
 
   // OVERRUN
@@ -1670,6 +1773,7 @@ module fse_tb;
       "misaligned":  test_misaligned();
       "cfo":         test_cfo();
       "config_alt":  test_config_alt();
+      "overdrive":   test_overdrive();
       "core_reset":  test_core_reset();
       "ring_reset":  test_ring_reset();
       default: fail($sformatf("unknown test '%s'", test_name));
