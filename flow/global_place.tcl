@@ -1,0 +1,2 @@
+source $::env(FSE_FLOW)/scan_stitch.tcl
+source $::env(FSE_FLOW)/ties.tcl
