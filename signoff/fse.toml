@@ -54,3 +54,16 @@ input_ns = [0.0, 20.0]
 name = "ring_out_*"
 modes = ["shift"]
 output_ns = [0.0, 20.0]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in placement order after global placement, and scan_en is low in functional use"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, and rst_n and ring_rst_n are held inactive while the chains shift"
