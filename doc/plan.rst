@@ -291,6 +291,31 @@ Clock tree and padding
 - The SRAM clock pins are on the core tree, balanced to the flops. Clock gates are sg13g2_slgcp_1 behind ``fse_clock_gate``, one for each enable group: engine advance (which covers the tap bank), writer, tracker, soft output, pass-through and ring registers.
 - Flops, clock gates and every cell whose LEF has five or more pins, supply pins counted, get one site of padding on each side in every placement and legalization. That leaves only inverters, buffers, delay cells, ties and diodes unpadded. The padding and the count script share one query for the master list. Only fill cells go into padding sites.
 
+Scan
+----
+
+The chains are stitched after global placement, in placement order. Every flop that ``clk`` reaches, through buffers and clock gates, is on one of chains 0 to 6, and every flop of ``ring_clk`` is on chain 7, so no chain needs a lockup latch. The core flops are cut into seven vertical strips of equal count. Each chain runs down the west half of its strip and back up the east half, in a serpentine over rows, so that both its ends lie near the north edge, and its ``scan_in`` and ``scan_out`` pins are placed above them.
+
+- The first stage of each synchronizer is followed on its chain by its own second stage. Its Q then feeds that flop alone, as the two-flop structure requires, and no chain ends on a first stage.
+- Chains stitched before the final global placement pulled the flops along them and cost about 1 ns of placed slack, so the stitch follows it.
+- The functional constraints leave ``scan_en`` free, so the shift paths get their hold repair with the functional paths.
+- A scan shift simulation on the netlist written from the database flushes a random pattern through all eight chains at once and compares each ``scan_out`` with the pattern delayed by the chain's length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops, at TAPS 24 as placed
+   * - 0 to 6
+     - ``clk``
+     - 641 each
+   * - 7
+     - ``ring_clk``
+     - 449
+
+One load of the longest chain takes 641 cycles, 25.6 us at the 40 ns shift clock.
+
 Constraints
 -----------
 
