@@ -81,12 +81,25 @@ export ENABLE_DPO = 0
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(FSE_FLOW)/padding.tcl
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# CTS_ARGS replaces the stock arguments, so the cluster size and buffer distance stand here as
+# flags. Leaves of 8 sinks keep the kit's fanout limit. The trunks get our own rule after the
+# tree, so the builder applies none.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 \
+  -repair_clock_nets -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 0.03
+export POST_CTS_TCL = $(FSE_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(FSE_FLOW)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FSE_FLOW)/route_global.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FSE_FLOW)/route_global_repair.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_DETAIL_ROUTE_TCL = $(FSE_FLOW)/route_detail.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# FINISHING
+# Fill only. Decap cells are left out, because they break M1.b beside some neighbours.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,56 @@
+source $::env(FSE_FLOW)/padding.tcl
+source $::env(FSE_FLOW)/clock_trunks.tcl
+source $::env(FSE_FLOW)/repair_chains.tcl
+
+# TIMING WITH THE TREE
+# The SDC is read again now that the tree is built, so clocks are propagated and the port
+# budgets count from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+source $::env(FSE_SDC)
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# REPAIR
+repair_setup_without_chains -placement
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# TRUNK RULES
+# Trunks take twice the width and spacing on Metal4 and Metal5, the only layers the global
+# router gives them (flow/route_global.tcl).
+lassign [clock_tree_nets {clk ring_clk}] trunks leaves
+create_ndr -name fse_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
+set trunk_rule [[ord::get_db_block] findNonDefaultRule fse_trunk]
+foreach net $trunks {
+  $net setSigType CLOCK
+  $net setNonDefaultRule $trunk_rule
+}
+foreach net $leaves {
+  $net setSigType CLOCK
+}
+puts "Clock nets: [llength $trunks] trunks, [llength $leaves] leaves"
+set out [open $::env(REPORTS_DIR)/fse_clock_trunks.txt w]
+foreach net $trunks {
+  puts $out [$net getName]
+}
+close $out
+
+# TREE REPORT
+set report $::env(REPORTS_DIR)/fse_cts_timing.rpt
+report_worst_slack -max -digits 3 > $report
+report_worst_slack -min -digits 3 >> $report
+report_tns -digits 3 >> $report
+report_clock_skew -digits 3 >> $report
+report_clock_latency -digits 3 >> $report
+set out [open $report a]
+foreach pin [get_pins -hierarchical */A_CLK] {
+  puts $out [format "SRAM clock %s arrival %.3f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+close $out
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3 >> $report
+report_checks -path_delay min -group_path_count 10 -format end -digits 3 >> $report
+puts "Tree timing in $report"

@@ -1,0 +1,3 @@
+source $::env(FSE_FLOW)/padding.tcl
+source $::env(FSE_FLOW)/route_checks.tcl
+check_reserved_blockages
