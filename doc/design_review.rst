@@ -48,12 +48,12 @@ Bench runs are named as the bench's plusargs (``test=workload``). The bench is t
      - The platform's track grid has the Metal4 and Metal5 pitches swapped, so blockages and straps miss the router's tracks, and a 75 um bus band holds only 117 free tracks for 129 nets.
      - serious
      - Own track grid at the LEF pitches, every script reads period and offset from the database, bus band of at least 90 um, sample band of at least 17 um.
-     - placed-design check in CI; manufacturability count on the routed database (open until routing)
+     - placed-design check in CI (scripts/check_placed.tcl); manufacturability count on the routed database (open until routing)
    * - R8
      - Padding narrowed to signal pins would leave nand2_1 (five LEF pins with supplies) unpadded, so the count would see abutting padded cells.
      - minor
      - Pad every cell with five or more LEF pins, supplies counted. Padding and count share one query.
-     - placed-design check in CI; manufacturability count (open until routing)
+     - placed-design check in CI (scripts/check_placed.tcl); manufacturability count (open until routing)
    * - R9
      - With the platform's 40 um halo an 80 um pin channel has no rows, and one tie per pin would need about 490 tracks against 291.
      - minor
@@ -104,3 +104,41 @@ Bench runs are named as the bench's plusargs (``test=workload``). The bench is t
      - minor
      - After a core reset the core holds the status request low for 40 clk cycles and then until the synchronized acknowledge is low, then sends the reset snapshot.
      - ``test=core_reset`` (reset pulsed right after a snapshot)
+
+Changes from runs
+-----------------
+
+The RTL, the bench and the trial runs changed the plan where it proved wrong. Each change below kept every result bit and every requirement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 35 20
+
+   * - id
+     - what the plan said and what showed it wrong
+     - change
+     - shown by
+   * - C1
+     - Read data reaches the engine two steps after the read. The macro reads at the edge after the request and the capture samples two edges later, so the word is there a step later.
+     - read lead of three engine steps; the two-entry queue holds what a stall leaves
+     - ``test=stall`` runs, read spacing proof
+   * - C2
+     - P = 4. The first RTL version missed the clock by 2.8 ns before placement between the tap bank, the word and the first multiplier stage.
+     - the filter word is registered before the multipliers, P = 5, L = 9 and M = 3 unchanged
+     - placement runs in runs/trial-placement.rst
+   * - C3
+     - A flush window has no read. The regressor of a pass's last symbol comes from the reads of the following window, so the last update would have no words.
+     - a flush window after a symbol window reads words 1 to N-2 of the next window position
+     - every bench run against the model; read spacing proof covers these reads
+   * - C4
+     - The reciprocal takes up to 2N cycles.
+     - the division starts in the tracking flush and ends within one window, R = N
+     - ``FIGURE slot_cycles``
+   * - C5
+     - Each per-symbol product has its own multiplier. Trial synthesis gave 55,291 cells against the planned 32,000.
+     - one multiplier derotates y and rotates e back three steps later; the LLR products and the error squares share two multipliers (48,668 cells at 32 taps)
+     - runs/trial-synthesis.rst
+   * - C6
+     - TAPS 32 planned. The tap count changes the size by 1.4% between 24 and 32.
+     - TAPS 24, the allowed value nearest the planned size
+     - runs/trial-synthesis.rst
