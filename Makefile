@@ -12,6 +12,7 @@ include model/model.mk
 include flow/flow.mk
 include formal/formal.mk
 include tests/reset/reset.mk
+include tests/scan/scan.mk
 
 # RTL LINT
 # Kit cells and the SRAM enter lint as black boxes read from their Liberty, so only our RTL is judged.

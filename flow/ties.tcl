@@ -54,7 +54,8 @@ foreach {cell port} $::env(FSE_TIE_CELLS) {
       set group [lrange $loads $first [expr { $first + $::env(FSE_TIE_FANOUT) - 1 }]]
       set name "fse_${cell}_$created"
       set tie [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      # A net named as its cell makes the written netlist declare one name twice.
+      set net [odb::dbNet_create $block ${name}_net]
       [$tie findITerm $port] connect $net
       set sum_x 0
       set sum_y 0
