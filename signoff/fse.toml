@@ -67,3 +67,20 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, and rst_n and ring_rst_n are held inactive while the chains shift"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside pins, each passed through a two-flop synchronizer in its own domain on both edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_regs.commit_request", "u_config_sync.config_ack", "u_config_sync.status_request", "u_config_sync.status_ack"]
+reason = "the four-phase request and acknowledge of the configuration and status transfers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_regs.holding_config", "u_config_sync.status_data"]
+reason = "held sets, stable while their request is up; the other side loads them on its synchronized request"
