@@ -1637,6 +1637,71 @@ module fse_tb;
     fresh_slot(1'b0, 1'b1, "after a commit open across a core reset");
     if (bus_checked_in_reset == 0)
       fail("no bus word checked through a core reset");
+
+    reset_at_tracking_end();
+  endtask
+
+  // RESET AT THE END OF A TRACKING PASS
+  // A 2-cycle reset just after the filter has summed the last tracking symbol of a slot cuts that
+  // symbol off between the filter and the tracker. With THRESHOLD 0 every slot counts exactly one
+  // pilot mismatch, so the fresh slot after the reset shows whether any of the cut symbol reached the
+  // noise estimate. The cut is placed from the first pair of the slot before, whose distance to the
+  // sample that starts its slot is the same in every slot, and swept over five cycles.
+  localparam int TRACKING_END_TO_FIRST_PAIR = 47;   // from the filter's last tracking product to the first pair
+
+  task automatic reset_at_tracking_end();
+    int windows = case_taps / 2;
+    int starting_sample = SLOT_SAMPLES + windows - 1;   // completes word N/2 - 1 of the next slot
+    int lead;
+    int cut;
+    logic refused;
+    status_t expected;
+
+    watchdog_cycles = cycle + 320000;
+    pulse_core_reset(4);
+    ring_write(7'h06, 8'h00);
+    ring_write(7'h07, 8'h00);
+    expected = expected_status[0];
+    expected.mismatch_count = 1;
+    for (int offset = -3; offset <= 2; offset++) begin
+      string what = (offset == -3) ? "threshold 0, after a plain reset"
+                                   : $sformatf("threshold 0, after a reset %0d cycles before the first pair",
+                                               TRACKING_END_TO_FIRST_PAIR - offset + 1);
+
+      ring_write(CONTROL, 8'h01);
+      ring_commit(refused);
+      if (refused)
+        fail($sformatf("%s: commit refused", what));
+      wait_not_busy(what);
+      wait_enabled(1'b1, what);
+      expect_pairs(CHECK_EXACT, 2 * SLOT_PAIRS);
+      statuses_checked = 0;
+      start_stream(2 * SLOT_SAMPLES + 36);
+      wait_pairs(1, 2 * 24000);
+      lead = pair_edge[0] - sample_edge[starting_sample];
+      wait_pairs(SLOT_PAIRS, 24000);
+      check_status(0, expected, what);
+      if (offset == 2)
+        break;
+
+      // Pin first sampled low at the cut edge, for two edges
+      while (samples_sent <= SLOT_SAMPLES + starting_sample)
+        @(posedge clk);
+      cut = sample_edge[SLOT_SAMPLES + starting_sample] + lead - TRACKING_END_TO_FIRST_PAIR + offset;
+      while (cycle < cut - 1)
+        @(negedge clk);
+      rst_n = 1'b0;
+      repeat (2) @(negedge clk);
+      rst_n = 1'b1;
+      $display("core reset sampled low at cycles %0d and %0d, %0d cycles before the expected first pair", cut,
+               cut + 1, sample_edge[SLOT_SAMPLES + starting_sample] + lead - cut);
+      llr_mode = CHECK_NONE;
+      stop_stream();
+      if (pairs_received != SLOT_PAIRS)
+        fail($sformatf("%0d pairs before the reset at the tracking end, %0d expected", pairs_received, SLOT_PAIRS));
+      repeat (100) @(negedge clk);
+    end
+    stop_stream();
   endtask
 
   // RING RESET
