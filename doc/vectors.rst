@@ -50,7 +50,7 @@ Stimulus
 
 - QPSK at +-0.5 per axis, a bit of 0 giving +0.5. Data bits and noise come from Python's Mersenne Twister (``random()`` only, which is stable across Python versions) with a fixed seed for each case.
 - Each transmitted slot starts with the 64 pilot symbols of the pilot word that the case sends from that slot on.
-- Two samples per symbol. The symbol sits on the even sample, and the channel at half-symbol spacing is 1.0, 0.25 - 0.1j, -0.1 (tap 0 on the symbol instant). The known-symbol MMSE for this channel is 0.0181 at a noise power of 0.02, for every allowed TAPS.
+- Two samples per symbol. The symbol sits on the even sample, and the channel at half-symbol spacing is 1.0, 0.25 - 0.1j, -0.1 (tap 0 on the symbol instant) in every case but ``overdrive``. The known-symbol MMSE for this channel is 0.0181 at a noise power of 0.02, for every allowed TAPS.
 - The carrier offset rotates sample m by 2 pi f m / 12 MHz. 1,465 Hz is 16.0 phase units per symbol, a quarter turn per slot, and a loop frequency f of about 4,096.
 - Complex Gaussian noise of total power P (P/2 per axis) is added to every sample, which is then quantized as floor(2048 x + 0.5) and saturated to 12 bits.
 - The stream holds the case's slots and 18 words of the next slot, which the last windows need at every allowed TAPS. With an offset, stream sample 0 is transmitted sample ``offset``.
@@ -89,8 +89,14 @@ Cases
      - 5
      - 100 Hz, noise 0.02
      - defaults, random pilot; the bench makes the overrun
+   * - ``overdrive``
+     - 3
+     - no offset, no noise, channel 1.0 on the even sample and 3.0 on the odd one
+     - slot 0: LEAK 15, KP 0, KI 15, random pilot; from slot 1: the complement of that pilot, MU 0, LEAK 0, KP 0, KI 0, LLR_SHIFT 0, THRESHOLD 0
 
 Each folder also holds case.txt with the generator's parameters.
+
+``overdrive`` is there for the clamps, which no other case reaches. Its odd samples clip at 12 bits, and its even samples are exactly +-1024, so slot 0 starts with errors of 0 or -1. With the leak at 15 and no proportional gain the tracking errors stay within 6 units, E is 365, and NOISE is 1 (recip 65535 without the divider, every LLR at +-31). From slot 1 the engine is given the complement of the transmitted pilot with the largest step and loop gains, so the taps diverge at once. Within a slot every saturation of the arithmetic above is reached at both ends: the filter output and z (sat16), e and ef (sat14), pd (sat16), f (sat24, it ends both slots at -2^23), the taps (sat18), NOISE at 65535 (recip 256), and the LLR clamp. MISMATCH_COUNT rises in every slot from slot 1.
 
 Vector files
 ------------
@@ -144,7 +150,7 @@ Status layout, one line per slot:
 
 config.hex is a list of ring writes in groups. Each group ends with a write to COMMIT (0x20). The group of slot 0 writes every ring register, CONTROL with the enable last, and is committed before the first sample. A group for slot S must take effect at the start of slot S, so it is committed after slot S-1 has started and well before it ends. Committing once the first pair of slot S-1 has been transferred is safe, because a slot's data pass lasts about 15,000 cycles and a commit needs about 100. Later groups write only the registers that change.
 
-bits.hex serves the checks that are not bit-exact. The sign bits of ``llr_data`` (11 for I, 5 for Q) are the slicer's decisions, and they equal the transmitted bits when the symbol is decided correctly. The last line of counts.hex is the number of bit errors allowed per slot from slot 1 on (0xFFFF where bits.hex has no meaning, in ``misaligned``).
+bits.hex serves the checks that are not bit-exact. The sign bits of ``llr_data`` (11 for I, 5 for Q) are the slicer's decisions, and they equal the transmitted bits when the symbol is decided correctly. The last line of counts.hex is the number of bit errors allowed per slot from slot 1 on (0xFFFF where bits.hex has no meaning, in ``misaligned`` and ``overdrive``).
 
 The ``overrun`` vectors are those of the stream without an overrun. A bench that holds ``llr_ready`` low from the first pair of slot 1 until the writer has started slot 3, and not until slot 4, overruns slot 1 only. It then checks that slot 0 is bit-exact, that slot 1 matches llr.hex up to its first erasure and is zero from there to its 960th pair, that OVERRUN_COUNT is 1 from the end of slot 1, and that slots 2 to 4 deliver 960 pairs each with at most the allowed bit errors against bits.hex. The model finds no bit error in slots 2 to 4 for a stop at symbol 64, 300 or 1000 of slot 1.
 
@@ -268,6 +274,12 @@ NOISE, FREQUENCY and MISMATCH_COUNT of each snapshot at TAPS 24 (the overrun cas
      - 1293, 2524, 0
      - 1284, 868, 0
      - 1297, 4796, 0
+   * - ``overdrive``
+     - 1, -645, 0
+     - 65535, -8388608, 1
+     - 65535, -8388608, 2
+     -
+     -
 
 Two properties of the default configuration show in these figures:
 
