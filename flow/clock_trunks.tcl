@@ -55,3 +55,55 @@ proc clock_tree_nets { ports } {
   }
   return [list $trunks $leaves]
 }
+
+# The tree builder can skip a level of its H-tree and leave 16 buffers on one net, twice the
+# kit's fanout limit. Such a net keeps its driver and gets one buffer of the driver's master for
+# each group of up to eight loads, in order of x, placed at the group's centre.
+proc split_clock_nets { nets limit } {
+  set block [ord::get_db_block]
+  set created 0
+  foreach net $nets {
+    set loads {}
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $y $iterm]
+      } elseif { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { [llength $loads] <= $limit || $driver eq "NULL" } {
+      continue
+    }
+    set master [[$driver getInst] getMaster]
+    if { ![string match sg13g2_buf_* [$master getName]] } {
+      set master [[ord::get_db] findMaster sg13g2_buf_16]
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr { int(ceil(double([llength $loads]) / $limit)) }]
+    set size [expr { int(ceil(double([llength $loads]) / $groups)) }]
+    for { set first 0 } { $first < [llength $loads] } { incr first $size } {
+      set name "clkbuf_split_$created"
+      set buffer [odb::dbInst_create $block $master $name]
+      set branch [odb::dbNet_create $block "clknet_split_$created"]
+      $branch setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      set sum_x 0
+      set sum_y 0
+      set group [lrange $loads $first [expr { $first + $size - 1 }]]
+      foreach load $group {
+        lassign $load x y iterm
+        $iterm disconnect
+        $iterm connect $branch
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $buffer setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
+      $buffer setPlacementStatus PLACED
+      incr created
+    }
+  }
+  return $created
+}

@@ -19,6 +19,21 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# FANOUT LIMIT
+# The split follows the repair, so hold is repaired once more for the shifted branches.
+lassign [clock_tree_nets {clk ring_clk}] trunks leaves
+set split [split_clock_nets [concat $trunks $leaves] 8]
+puts "Clock buffers added for the fanout limit: $split"
+if { $split > 0 } {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing_helper -hold
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+}
+
 # TRUNK RULES
 # Trunks take twice the width and spacing on Metal4 and Metal5, the only layers the global
 # router gives them (flow/route_global.tcl).
