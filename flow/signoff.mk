@@ -1,0 +1,51 @@
+FSE_VIEWS = $(FSE_WORK)/views/$(FSE_VARIANT)
+FSE_SIGNOFF_OUT ?= build/signoff/fse.full
+FSE_SIGNOFF_SCRIPTS ?= reset-sim
+
+.PHONY: flow-cts flow-global-route flow-route flow-final flow-views signoff
+
+# CLOCK TREE, ROUTING AND FINISHING
+flow-cts: flow-place
+	$(FSE_ORFS) cts
+
+flow-global-route: flow-cts
+	$(FSE_ORFS) grt
+
+flow-route: flow-global-route
+	$(FSE_ORFS) route
+
+flow-final: flow-route
+	$(FSE_ORFS) finish
+
+# HAND-OFF VIEWS
+$(FSE_RESULTS)/fse_views.sdc: flow/fse_func.sdc
+	mkdir -p $(@D)
+	grep -q '^set_driving_cell' $<
+	grep -v '^set_driving_cell' $< > $@
+
+flow-views: flow-final $(FSE_RESULTS)/fse_views.sdc
+	mkdir -p $(FSE_VIEWS)
+	$(FSE_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow \
+	  CORNERS=slow FSE_VIEWS=$(FSE_VIEWS) FSE_VIEW_LAYOUT=1
+	$(FSE_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast \
+	  CORNERS=fast FSE_VIEWS=$(FSE_VIEWS) FSE_VIEW_LAYOUT=0
+	cp $(FSE_RESULTS)/6_final.gds $(FSE_VIEWS)/fse.gds
+	cp $(FSE_RESULTS)/6_final.v $(FSE_VIEWS)/fse.v
+	cp $(FSE_RESULTS)/6_final.spef $(FSE_VIEWS)/fse.spef
+	cp flow/fse_func.sdc flow/fse_shift.sdc $(FSE_VIEWS)/
+	@ls -l $(FSE_VIEWS)
+
+# SIGN-OFF
+# The flow is rebuilt from nothing. The sign-off run goes in the background while the project's
+# own scripts run, and the target fails when either fails.
+signoff:
+	$(MAKE) --no-print-directory flow-clean
+	$(MAKE) --no-print-directory flow-views
+	mkdir -p $(dir $(FSE_SIGNOFF_OUT))
+	signoff run signoff/fse.toml --out $(FSE_SIGNOFF_OUT) -j 8 > $(FSE_SIGNOFF_OUT).log 2>&1 & \
+	signoff_pid=$$!; \
+	$(MAKE) --no-print-directory -k $(FSE_SIGNOFF_SCRIPTS); scripts=$$?; \
+	wait $$signoff_pid; signoff=$$?; \
+	tail -n 40 $(FSE_SIGNOFF_OUT).log; \
+	echo "signoff run: exit $$signoff, project scripts ($(FSE_SIGNOFF_SCRIPTS)): exit $$scripts"; \
+	test $$signoff -eq 0 && test $$scripts -eq 0
