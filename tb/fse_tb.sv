@@ -1078,6 +1078,11 @@ module fse_tb;
           expect_register(7'(i), pattern[i], "written");
     end
 
+    // Unlisted addresses with bit 6 set read 0 while the register below them holds a value.
+    for (int i = 0; i < 32; i++)
+      if ((i < 8 || i >= 16) && pattern[i] != 8'h00)
+        expect_register(7'h40 | 7'(i), 8'h00, "unlisted above a written register");
+
     // READ-ONLY AND UNLISTED
     foreach (read_only[i])
       if (read_only[i] != COMMIT)
