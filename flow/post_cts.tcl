@@ -1,6 +1,7 @@
 source $::env(FSE_FLOW)/padding.tcl
 source $::env(FSE_FLOW)/clock_trunks.tcl
 source $::env(FSE_FLOW)/repair_chains.tcl
+source $::env(FSE_FLOW)/band_ports.tcl
 
 # TIMING WITH THE TREE
 # The SDC is read again now that the tree is built, so clocks are propagated and the port
@@ -14,6 +15,11 @@ report_tns -digits 3
 
 # REPAIR
 repair_setup_without_chains -placement
+repair_timing_helper -hold
+move_band_port_cells {tbus_in_* smp_*}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

@@ -1,5 +1,6 @@
 source $::env(FSE_FLOW)/route_checks.tcl
 source $::env(FSE_FLOW)/repair_chains.tcl
+source $::env(FSE_FLOW)/band_ports.tcl
 
 # REPAIR ON GLOBAL ROUTES
 # In place of the stage's own repair (SKIP_INCREMENTAL_REPAIR), so that the rebuffer chains go
@@ -14,6 +15,7 @@ estimate_parasitics -global_routing
 repair_setup_without_chains -global_routing
 repair_timing_helper -hold
 global_route -start_incremental
+move_band_port_cells {tbus_in_* smp_*}
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 check_placement -verbose
