@@ -31,7 +31,7 @@ Checks in every run
    * - resets
      - the core and ring domains are taken as cleared at the third edge at which the pin is sampled low, and running again at the third edge at which it is sampled high
    * - watchdog
-     - 200,000 cycles (280,000 in ``core_reset``)
+     - 200,000 cycles (600,000 in ``config_alt``, and in ``core_reset`` 280,000 and another 320,000 for its reset sweep)
 
 A run fails when a vector file is missing or short, or when a test compares fewer items than it expects (pairs, status snapshots, bus words, stall events).
 
@@ -55,7 +55,7 @@ Runs
      - R3, S3 (stall between a read and its capture)
    * - ``test=core_reset``
      - ``workload``: a reset in slot 1's data pass while slot 2 comes in; three 2-cycle resets at 2, 12 and 22 cycles after a slot's last pair; a reset with a commit executed during it
-     - pairs before the reset, ``llr_valid`` low after it, a sample, ``llr_ready`` and a bus word at the first edge after it; FLAGS.enabled 0 and every status field 0 after the reset snapshot; the commit open across the reset applied; each fresh slot bit for bit; bus words through every reset
+     - pairs before the reset, ``llr_valid`` low after it, a sample, ``llr_ready`` and a bus word at the first edge after it; FLAGS.enabled 0 and every status field 0 after the reset snapshot; the commit open across the reset applied; each fresh slot bit for bit; bus words through every reset; then, with THRESHOLD 0, five 2-cycle resets at the end of slot 1's tracking pass (below), each fresh slot after them bit for bit with MISMATCH_COUNT exactly 1
      - R4, R12, S2, S5
    * - ``test=ring_reset``
      - ``config_alt``: ring reset at the edge after a commit executes; ring resets in traffic cutting a write, and ending one edge into a frame
@@ -79,49 +79,78 @@ Runs
      - R10, S1
    * - ``test=config_alt``
      - ``config_alt``, every field away from its default: 2 slots, the enable cleared by a commit in slot 2's data pass, then set again for a fresh slot
-     - every pair and status; at most the FIFO's four pairs (five with the one in the crossing) after the commit that clears the enable; the fresh slot bit for bit with taps, phase and frequency cleared, and SLOT_COUNT one higher
+     - every pair and status; at most the FIFO's four pairs (five with the one in the crossing) after the commit that clears the enable; the fresh slot bit for bit with taps, phase and frequency cleared, and SLOT_COUNT one higher; then the enable cleared at each of the N cycles of a data window (below), each followed by 120 pairs of a fresh slot bit for bit
      - R5 (every field reaches the core), enable rules
    * - ``test=passthrough``
      - 40 core resets of 1 to 16 cycles in long bursts of bus words, no stream; then ``scan_mode`` high with ``scan_en`` low and a ring reset
      - every word exactly two cycles, at least 20 words around a reset; in scan mode the ring registers work, the reset clears them at the first edge that samples the pin low, and a read at the first edge that samples it high is executed
      - R4, scan bypass of the reset synchronizers
+   * - ``test=overdrive``
+     - ``overdrive``, 3 slots: slot 0 with NOISE 1, then the diverging set written after the first pair of slot 0
+     - every pair and status; the vectors still reach NOISE 1 and 65535 and a frequency at a 24-bit bound
+     - every saturation and clamp of the datapath at both ends
+
+Directed cases
+--------------
+
+Two parts of the runs place an event at one cycle of the engine's schedule from the ports alone.
+
+- Enable cleared at every window phase (``test=config_alt``). The bench reads the window phase from the pairs, which leave every N cycles while ``llr_ready`` is high. It predicts the core cycle of each ring edge from the two clock periods, and sends the commit that clears the enable so that it executes at each of the N phases after the last pair in turn. It checks that every phase was reached, on the core edge counted at the ring edge. The engine stops with reads of the stopped window still in the slot buffer's queue, and the fresh slot after the next enable must match the model from its first pair.
+- Core reset at the end of a tracking pass (``test=core_reset``). The distance from the sample that completes word N/2 - 1 of the next slot to the first pair of a slot is the same in every slot (1,599 cycles at TAPS 24). The bench measures it on slot 0 and places 2-cycle resets in slot 1 from 50 to 46 cycles before its first pair would leave, which covers the cycles just after the filter has summed the last tracking symbol (47 cycles before the first pair, measured on the RTL). THRESHOLD is 0, so each slot counts exactly one mismatch, and the fresh slot after the reset shows whether the cut symbol reached the noise estimate. The distance of 47 cycles is a property of the RTL, not of the specification, so a change to the pipeline can move the sweep off the window it aims at. The check itself (one mismatch a slot) still holds.
 
 Mutants
 -------
 
-On the committed RTL the mutant check stops before its draw. With no mutant on, the RTL as Yosys reads it fails ``test=workload`` and ``test=ring``: the byte write ``pilot[8 * reg_address[3:0] +: 8] <= reg_write_data`` in ``fse_ring_regs`` comes out of read_slang and proc as a write of PILOT0 only, so PILOT1 to PILOT15 read 0 ("register 11 reads 00, expected 7b"), the pilot is wrong and no pair agrees with the model. A ten-line module with the same write shows it, and the same write with a constant index in a 16-way loop reads correctly. Synthesis reads the RTL the same way, so the netlist will show it too.
-
-We ran the check on a local copy with only that write changed, at three draws:
+We ran the mutant check on the committed RTL at three draws. Each bar is 26 of 30 over all modules and 14 of 20 in control logic.
 
 .. list-table::
    :header-rows: 1
 
    * - draw
-     - all (bar 26 of 30)
-     - control (bar 14 of 20)
+     - all
+     - control
      - survivors
    * - ``--seed 1``
-     - 30 of 30
+     - 28 of 30
      - 18 of 20
-     - ``fse_filter_sum`` line 31 (clear of the last-product delay stuck at 0), ``fse_slot_buffer`` line 136 (third delivery token moving during a stall)
+     - ``fse_sequencer`` line 336, ``fse_ring_node`` line 40, ``fse_config_sync`` lines 43 and 109
    * - ``--seed 2``
-     - 27 of 30
+     - 28 of 30
      - 19 of 20
-     - ``fse_sequencer`` line 157 (bit 11 of a word position that is never negative there), ``fse_clock_gate`` (status copy gate on the falling ring edge), ``fse_filter_sum`` line 88 (negative saturation bound of y.im), ``fse_soft_output`` line 319 (a clock gate enable)
+     - ``fse_sequencer`` line 157, the status copy's clock gate, ``fse_soft_output`` line 319
    * - ``--seed 3``
-     - 29 of 30
-     - 18 of 20
-     - ``fse_sequencer`` line 197 (slot start also at window cycle 8), line 373 (control delay moving during a stall), ``fse_phase_tracker`` line 49 (a clock gate enable)
+     - 28 of 30
+     - 19 of 20
+     - ``fse_sequencer`` lines 197 and 373, ``fse_ring_node`` line 70
 
-The first draw also had the scan bypass of the ring reset synchronizer among its survivors, which the scan-mode part of ``test=passthrough`` now catches. Of the rest we judge these unreachable from the ports:
+The draw moves with the mutants that the check can prove equivalent in its time, so a run in another checkout of the same RTL draws a different set. In the project's own checkout the first draw left two survivors before the directed cases, which they now catch (each checked on a copy of the RTL with that one change, and the token mutant again by the check):
 
-- The advance enable only ever drops at the same point of a window (at a push into the FIFO), where the delivery tokens and the control delay line hold equal values, so moving them during a stall changes nothing. Trying six seeds of ``test=stall`` against the token mutant confirmed it.
-- A token left in the last-product delay at an enable change drains before the next slot's first window. Clearing the enable at twenty phases of a window against that mutant gave no difference.
-- Clock gate enables stuck open and the status copy loading half a ring cycle early change only power or timing.
+- ``fse_filter_sum`` line 32, the last-product delay not cleared by a reset or an enable change. A token left there after a reset just behind the last tracking symbol leaves the filter at the next slot start with the cut symbol's tags. It is not valid, so the loop and taps ignore it, but the soft output adds its error to the energy as a last tracking symbol and counts a second mismatch. The reset sweep catches it at 48 and 47 cycles before the first pair.
+- ``fse_slot_buffer`` line 136, the third delivery token moving while the engine does not advance. The tokens are not cleared by an enable change. When the enable is cleared just after a window's cycle 0, which issues no read, the second and third tokens can differ, and the moved token delivers the stopped window's words one step off into the next slot. The phase sweep catches it at one of the twelve phases.
 
-Two need cases that the vectors do not have: no case drives the filter output into saturation, and no commit is staged in the first eight cycles after a slot start, which the bench cannot place from the ports to within a few cycles.
+``fse_ring_node`` line 40, bit 6 of the register address lost on reads, read every address as one below 0x40. ``test=ring`` now reads 0x40 plus each listed address while that register holds a value other than 0.
 
-The coverage check on the committed RTL reaches 93.4% of lines (793 of 849) and 91.0% of branches (335 of 368). Nearly every branch it misses is a saturation or clamp (filter output, multipliers, LMS sums, tracker error and detector, frequency register, noise estimate at 0 or above 65,535), for the same reason: no case overdrives the datapath.
+Of the other survivors we judge these unreachable from the ports:
+
+- ``fse_sequencer`` line 336, ``rd_word`` not reset. It is loaded from the position in every cycle after the reset, and no read is issued before the engine advances, which is at least one commit later.
+- ``fse_config_sync`` line 43, the staged set copying the holding set in every cycle. The holding set changes only at a commit, and the request of that commit stages the same value within three cycles. They differ only when a slot start falls in those cycles while an earlier set is still staged. That needs the slot start to within a cycle, as below for line 197.
+- ``fse_config_sync`` line 109, the status data reloaded while a snapshot is in transfer. The ring then takes the newer snapshot in place of the older, which would have been replaced a few ring cycles later, sooner than ten register reads can see it. Every later read returns the same.
+
+- ``fse_sequencer`` line 157, bit 11 of ``word`` stuck at 0 in ``word - SAME_WINDOW``. That difference is used only at the last cycle of the tracking flush and of the reciprocal window, where the word is 63 + N/2 (69 at TAPS 24) and its bit 11 is always 0.
+- ``fse_sequencer`` line 373, the last stage of the control delay moving during a stall. The engine stalls in only two places: after a push into the FIFO, before cycle 0 of the next data window, and at a slot start while it waits for the writer. In both the lanes are at cycle N-3 of the window behind, and the mutant shows them cycle N-2 for one step in its place. At TAPS 24 that is cycle L+1, which only loads the word-0 register of the update lanes, and the next step loads it again with the right word. Clearing the enable clears the delay line.
+- ``fse_sequencer`` line 197, a slot start also at cycle 8 of the first window. It matters only for a set staged in the first eight cycles of a slot, which would then apply to that slot instead of the next. Both outcomes are allowed for a commit near a slot start unless the bench knows the staging cycle and the slot start to within a cycle, which the specification does not give (a commit is seen within three cycles, and the slot start follows the writer). A sweep of commits would only show where the RTL's own latency puts the change, so we do not hold the RTL to it.
+- ``fse_ring_node`` line 70, stage 2 of the node not cleared by a ring reset. After a reset of one ring cycle a byte taken before the reset is driven on ``ring_out_data`` for one cycle, with ``ring_out_strobe`` low. The specification leaves the data byte open while the node is cleared, so the bench does not judge it.
+- ``fse_soft_output`` line 319 (a clock gate enable stuck open) and the status copy's gate on the falling ring edge. They change only power, or move the arrival of a snapshot at the ring by half a ring cycle, which the specification does not fix.
+
+Coverage
+--------
+
+The coverage check on the committed RTL reached 93.2% of lines (799 of 857) and 90.6% of branches (336 of 371) before the ``overdrive`` case. Nearly every missed branch was a saturation or clamp. With ``test=overdrive`` it reaches 99.5% of lines (853 of 857) and 97.8% of branches (363 of 371). What it still misses:
+
+- an overrun pending at the end of a training or tracking flush or the reciprocal window (``fse_sequencer`` line 128), since the FIFO cannot stall the engine before the data pass;
+- a delivery from the slot buffer's queue in the same cycle as a move into it (``fse_slot_buffer`` lines 174 and 175);
+- the arms of the soft output that run on its clock without ``advance`` (lines 88, 133, 158, 204), because that gate opens only on ``advance`` or during the clear that those registers obey first;
+- the erasure count saturating at 16 bits (line 259), which 960 erasures a slot cannot reach.
 
 Observations
 ------------
