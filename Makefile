@@ -13,6 +13,7 @@ include flow/flow.mk
 include formal/formal.mk
 include tests/reset/reset.mk
 include tests/scan/scan.mk
+include scripts/scripts.mk
 
 # RTL LINT
 # Kit cells and the SRAM enter lint as black boxes read from their Liberty, so only our RTL is judged.
