@@ -368,33 +368,49 @@ module fse #(
   // FILTER LANES
   // Lane 0 takes tap 2j and the even sample of word j, lane 1 tap 2j+1 and the odd sample.
   logic               window_last;
-  logic signed [31:0] even_sum_re;
-  logic signed [31:0] even_sum_im;
-  logic signed [31:0] odd_sum_re;
-  logic signed [31:0] odd_sum_im;
+  logic signed [19:0] even_high_re;
+  logic signed [19:0] even_high_im;
+  logic [11:0]        even_low_re;
+  logic [11:0]        even_low_im;
+  logic               even_carry_re;
+  logic               even_carry_im;
+  logic signed [19:0] odd_high_re;
+  logic signed [19:0] odd_high_im;
+  logic [11:0]        odd_low_re;
+  logic [11:0]        odd_low_im;
+  logic               odd_carry_re;
+  logic               odd_carry_im;
 
   assign window_last = (lane_cycle == CYCLE_WIDTH'(N - 1));
 
   fse_filter_lane u_filter_lane_even (
-    .clk       (engine_clk),
-    .first     (filter_first),
-    .tap_re    (filter_even_re),
-    .tap_im    (filter_even_im),
-    .sample_re (filter_word[47:36]),
-    .sample_im (filter_word[35:24]),
-    .sum_re    (even_sum_re),
-    .sum_im    (even_sum_im)
+    .clk          (engine_clk),
+    .first        (filter_first),
+    .tap_re       (filter_even_re),
+    .tap_im       (filter_even_im),
+    .sample_re    (filter_word[47:36]),
+    .sample_im    (filter_word[35:24]),
+    .sum_high_re  (even_high_re),
+    .sum_high_im  (even_high_im),
+    .sum_low_re   (even_low_re),
+    .sum_low_im   (even_low_im),
+    .sum_carry_re (even_carry_re),
+    .sum_carry_im (even_carry_im)
   );
 
   fse_filter_lane u_filter_lane_odd (
-    .clk       (engine_clk),
-    .first     (filter_first),
-    .tap_re    (filter_odd_re),
-    .tap_im    (filter_odd_im),
-    .sample_re (filter_word[23:12]),
-    .sample_im (filter_word[11:0]),
-    .sum_re    (odd_sum_re),
-    .sum_im    (odd_sum_im)
+    .clk          (engine_clk),
+    .first        (filter_first),
+    .tap_re       (filter_odd_re),
+    .tap_im       (filter_odd_im),
+    .sample_re    (filter_word[23:12]),
+    .sample_im    (filter_word[11:0]),
+    .sum_high_re  (odd_high_re),
+    .sum_high_im  (odd_high_im),
+    .sum_low_re   (odd_low_re),
+    .sum_low_im   (odd_low_im),
+    .sum_carry_re (odd_carry_re),
+    .sum_carry_im (odd_carry_im)
   );
 
   logic               y_load;
@@ -418,10 +434,18 @@ module fse #(
     .symbol_first     (lane_first),
     .symbol_last      (lane_last),
     .symbol_reference (lane_reference),
-    .even_re          (even_sum_re),
-    .even_im          (even_sum_im),
-    .odd_re           (odd_sum_re),
-    .odd_im           (odd_sum_im),
+    .even_high_re     (even_high_re),
+    .even_high_im     (even_high_im),
+    .even_low_re      (even_low_re),
+    .even_low_im      (even_low_im),
+    .even_carry_re    (even_carry_re),
+    .even_carry_im    (even_carry_im),
+    .odd_high_re      (odd_high_re),
+    .odd_high_im      (odd_high_im),
+    .odd_low_re       (odd_low_re),
+    .odd_low_im       (odd_low_im),
+    .odd_carry_re     (odd_carry_re),
+    .odd_carry_im     (odd_carry_im),
     .y_load           (y_load),
     .y_next_re        (y_next_re),
     .y_next_im        (y_next_im),

@@ -6,8 +6,12 @@ module fse_filter_lane (
   input  logic signed [13:0] tap_im,
   input  logic signed [11:0] sample_re,
   input  logic signed [11:0] sample_im,
-  output logic signed [31:0] sum_re,
-  output logic signed [31:0] sum_im
+  output logic signed [19:0] sum_high_re,  // sum = (sum_high + sum_carry) * 2^12 + sum_low
+  output logic signed [19:0] sum_high_im,
+  output logic [11:0]        sum_low_re,
+  output logic [11:0]        sum_low_im,
+  output logic               sum_carry_re,
+  output logic               sum_carry_im
 );
 
   // MULTIPLY
@@ -46,13 +50,22 @@ module fse_filter_lane (
   end
 
   // ACCUMULATE
+  // The 32-bit sum is kept as a 12-bit low part and a 20-bit high part, and the carry out of the
+  // low part is added into the high part one cycle later. The carry left by the last product is
+  // added in the lane sum, so no carry runs across all 32 bits in one cycle.
   always_ff @(posedge clk) begin
     if (first_product) begin
-      sum_re <= 32'(product_re);
-      sum_im <= 32'(product_im);
+      sum_low_re <= product_re[11:0];
+      sum_low_im <= product_im[11:0];
+      sum_carry_re <= 1'b0;
+      sum_carry_im <= 1'b0;
+      sum_high_re <= 20'($signed(product_re[26:12]));
+      sum_high_im <= 20'($signed(product_im[26:12]));
     end else begin
-      sum_re <= sum_re + 32'(product_re);
-      sum_im <= sum_im + 32'(product_im);
+      {sum_carry_re, sum_low_re} <= 13'(sum_low_re) + 13'(product_re[11:0]);
+      {sum_carry_im, sum_low_im} <= 13'(sum_low_im) + 13'(product_im[11:0]);
+      sum_high_re <= sum_high_re + 20'($signed(product_re[26:12])) + 20'(sum_carry_re);
+      sum_high_im <= sum_high_im + 20'($signed(product_im[26:12])) + 20'(sum_carry_im);
     end
   end
 

@@ -9,10 +9,18 @@ module fse_filter_sum (
   input  logic               symbol_first,
   input  logic               symbol_last,
   input  logic [1:0]         symbol_reference,
-  input  logic signed [31:0] even_re,          // lane sums
-  input  logic signed [31:0] even_im,
-  input  logic signed [31:0] odd_re,
-  input  logic signed [31:0] odd_im,
+  input  logic signed [19:0] even_high_re,     // lane sums in split form
+  input  logic signed [19:0] even_high_im,
+  input  logic [11:0]        even_low_re,
+  input  logic [11:0]        even_low_im,
+  input  logic               even_carry_re,
+  input  logic               even_carry_im,
+  input  logic signed [19:0] odd_high_re,
+  input  logic signed [19:0] odd_high_im,
+  input  logic [11:0]        odd_low_re,
+  input  logic [11:0]        odd_low_im,
+  input  logic               odd_carry_re,
+  input  logic               odd_carry_im,
   output logic               y_load,           // y_next is this window's result, loaded at this edge
   output logic signed [15:0] y_next_re,
   output logic signed [15:0] y_next_im,
@@ -66,12 +74,25 @@ module fse_filter_sum (
   end
 
   // LANE SUM AND ROUNDING
+  // Bits 11:0 of the sum are dropped, so the low parts give only their carry into bit 12, from 0
+  // to 2. The high sum is formed for each of the three carries at once and the carry selects one,
+  // so that the low carry chain does not run on into the high one.
+  logic [1:0]         round_carry_re;
+  logic [1:0]         round_carry_im;
+  logic signed [21:0] high_re [3];
+  logic signed [21:0] high_im [3];
   logic signed [21:0] rounded_re;
   logic signed [21:0] rounded_im;
 
   always_comb begin
-    rounded_re = 22'((34'(even_re) + 34'(odd_re) + 34'sd2048) >>> 12);
-    rounded_im = 22'((34'(even_im) + 34'(odd_im) + 34'sd2048) >>> 12);
+    round_carry_re = 2'((14'(even_low_re) + 14'(odd_low_re) + 14'd2048) >> 12);
+    round_carry_im = 2'((14'(even_low_im) + 14'(odd_low_im) + 14'd2048) >> 12);
+    for (int c = 0; c < 3; c++) begin
+      high_re[c] = 22'(c) + 22'(even_carry_re) + 22'(odd_carry_re) + 22'(even_high_re) + 22'(odd_high_re);
+      high_im[c] = 22'(c) + 22'(even_carry_im) + 22'(odd_carry_im) + 22'(even_high_im) + 22'(odd_high_im);
+    end
+    rounded_re = round_carry_re[1] ? high_re[2] : (round_carry_re[0] ? high_re[1] : high_re[0]);
+    rounded_im = round_carry_im[1] ? high_im[2] : (round_carry_im[0] ? high_im[1] : high_im[0]);
   end
 
   always_comb begin
