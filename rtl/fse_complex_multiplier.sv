@@ -59,33 +59,32 @@ module fse_complex_multiplier #(
   end
 
   // STAGE 2: SUMS
-  logic signed [FULL_WIDTH-1:0] sum_re;
-  logic signed [FULL_WIDTH-1:0] sum_im;
+  // Every partial product and the rounding constant are summands of one expression, so synthesis
+  // builds a single carry-save tree with one carry chain. A separate sum of the high halves ahead
+  // of the shift would put two carry chains in series.
+  localparam logic signed [FULL_WIDTH-1:0] ROUNDING = (SHIFT > 0) ? FULL_WIDTH'(1 << (SHIFT - 1)) : '0;
 
+  logic signed [FULL_WIDTH-1:0] round_re;
+  logic signed [FULL_WIDTH-1:0] round_im;
+
+  // The sum of two products is at most 2^(A_WIDTH + B_WIDTH - 1) in magnitude, so rounding cannot overflow.
   always_comb begin
     if (CONJUGATE) begin
-      sum_re = ((FULL_WIDTH'(re_re_high) + FULL_WIDTH'(im_im_high)) <<< LOW_WIDTH) + FULL_WIDTH'(re_re_low) + FULL_WIDTH'(im_im_low);
-      sum_im = ((FULL_WIDTH'(im_re_high) - FULL_WIDTH'(re_im_high)) <<< LOW_WIDTH) + FULL_WIDTH'(im_re_low) - FULL_WIDTH'(re_im_low);
+      round_re = (FULL_WIDTH'(re_re_high) <<< LOW_WIDTH) + (FULL_WIDTH'(im_im_high) <<< LOW_WIDTH)
+               + FULL_WIDTH'(re_re_low) + FULL_WIDTH'(im_im_low) + ROUNDING;
+      round_im = (FULL_WIDTH'(im_re_high) <<< LOW_WIDTH) - (FULL_WIDTH'(re_im_high) <<< LOW_WIDTH)
+               + FULL_WIDTH'(im_re_low) - FULL_WIDTH'(re_im_low) + ROUNDING;
     end else begin
-      sum_re = ((FULL_WIDTH'(re_re_high) - FULL_WIDTH'(im_im_high)) <<< LOW_WIDTH) + FULL_WIDTH'(re_re_low) - FULL_WIDTH'(im_im_low);
-      sum_im = ((FULL_WIDTH'(im_re_high) + FULL_WIDTH'(re_im_high)) <<< LOW_WIDTH) + FULL_WIDTH'(im_re_low) + FULL_WIDTH'(re_im_low);
+      round_re = (FULL_WIDTH'(re_re_high) <<< LOW_WIDTH) - (FULL_WIDTH'(im_im_high) <<< LOW_WIDTH)
+               + FULL_WIDTH'(re_re_low) - FULL_WIDTH'(im_im_low) + ROUNDING;
+      round_im = (FULL_WIDTH'(im_re_high) <<< LOW_WIDTH) + (FULL_WIDTH'(re_im_high) <<< LOW_WIDTH)
+               + FULL_WIDTH'(im_re_low) + FULL_WIDTH'(re_im_low) + ROUNDING;
     end
   end
 
-  // ROUNDING AND SATURATION
-  logic signed [FULL_WIDTH-1:0]    round_re;
-  logic signed [FULL_WIDTH-1:0]    round_im;
+  // SATURATION
   logic signed [OUT_WIDTH-1:0]     result_re;
   logic signed [OUT_WIDTH-1:0]     result_im;
-
-  // The sum of two products is at most 2^(A_WIDTH + B_WIDTH - 1) in magnitude, so rounding cannot overflow.
-  if (SHIFT > 0) begin : g_round
-    assign round_re = sum_re + FULL_WIDTH'(1 << (SHIFT - 1));
-    assign round_im = sum_im + FULL_WIDTH'(1 << (SHIFT - 1));
-  end else begin : g_exact
-    assign round_re = sum_re;
-    assign round_im = sum_im;
-  end
 
   assign rounded_re = ROUNDED_WIDTH'(round_re >>> SHIFT);
   assign rounded_im = ROUNDED_WIDTH'(round_im >>> SHIFT);
