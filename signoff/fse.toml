@@ -84,3 +84,8 @@ reason = "the four-phase request and acknowledge of the configuration and status
 scheme = "qualified"
 from = ["u_ring_regs.holding_config", "u_config_sync.status_data"]
 reason = "held sets, stable while their request is up; the other side loads them on its synchronized request"
+
+# SRAM DATA OUT
+[[timing.macro_pin]]
+name = ["u_slot_buffer.g_sram*.u_sram.u_macro/A_DOUT*"]
+reason = "the kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 in pF units, a figure in farads that no cell input meets; the SDC holds these pins to 64 fF"
