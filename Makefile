@@ -14,6 +14,7 @@ include formal/formal.mk
 include tests/reset/reset.mk
 include tests/scan/scan.mk
 include scripts/scripts.mk
+include flow/signoff.mk
 
 # RTL LINT
 # Kit cells and the SRAM enter lint as black boxes read from their Liberty, so only our RTL is judged.

@@ -1,6 +1,6 @@
 FSE_VIEWS = $(FSE_WORK)/views/$(FSE_VARIANT)
 FSE_SIGNOFF_OUT ?= build/signoff/fse.full
-FSE_SIGNOFF_SCRIPTS ?= reset-sim
+FSE_SIGNOFF_SCRIPTS ?= reset-sim scan-sim count-rules clock-figures
 
 .PHONY: flow-cts flow-global-route flow-route flow-final flow-views signoff
 
