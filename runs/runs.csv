@@ -6,3 +6,5 @@ place-repair-chains,9adabc2,32,detailed placement,,,,-1.10,,,,,,,trial-placement
 place-timing-driven,eda188a,32,detailed placement,,,,-0.73,-27,,,,,,trial-placement.rst
 place-base,57f0a24,32,detailed placement,100909,48668,5224,-0.658,-38.6,,,,2633520,53.7,trial-placement.rst
 place-taps24,5898812,24,detailed placement,98846,47787,4936,-0.523,-13.1,,,,2582890,53.2,trial-placement.rst
+cts-trial,675ce0e,32,clock tree and repair,100323,,,-0.809,-56.8,0.025,,,,57,route-trial.rst
+grt-trial,675ce0e,32,global route (stopped),100323,,,,,,about 8000 cells over the SRAM column,,,,route-trial.rst
