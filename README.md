@@ -8,29 +8,32 @@ The specification is "Brioude-FSE block plan" (arithmetic, schedule, floorplan, 
 
 ## Status
 
-The trial netlist is placed on its designed floorplan. The design is not signed off: it has not been routed, and the figures below are from placement.
+The trial netlist is placed on its designed floorplan, with scan chains stitched. The design is not signed off: it has not been routed, and the figures below are from placement.
 
-Figures come from the runs named, at commit 5898812 unless stated. Timing is from the flow's placed database with ideal clocks, so it is an estimate of the sign-off figure.
+Figures come from the runs named in runs/runs.csv, at commit a735f81 for the RTL. Timing is from the flow's placed database with ideal clocks, so it estimates the sign-off figure and is not one.
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| core clock, slow corner, func | 7.14 ns, WNS no worse than -0.36 ns at placement | WNS -0.523 ns, TNS -13.1 ns | place-taps24 | missed |
-| cells as placed | about 32,000 | 57,893 standard cells (47,787 at synthesis without ABC buffers) | place-taps24, synth-taps24 | missed, open |
+| core clock, slow corner, func | 7.14 ns; at placement WNS no worse than -0.36 ns | WNS -0.180 ns, TNS -2.69 ns | place-rtl-fixes | met at placement; not signed off |
+| cells as placed | about 32,000 | 56,140 standard cells placed, 46,876 at synthesis without ABC buffers | place-rtl-fixes | missed, open |
 | TAPS | 24 to 36, nearest 32,000 cells | 24 (48,009 cells against 48,668 at 32) | synth-taps24 | set |
-| outline | 1.6:1, 50% starting utilization | core 1270.08 x 2033.64 um (1.60:1), 53% placed | place-taps24 | trial; fixed at RTL freeze |
+| outline | 1.6:1, 50% starting utilization | core 1266.24 x 2026.08 um (1.60:1), 53% placed | place-rtl-fixes | trial; fixed at RTL freeze |
 | slot_cycles | goal at most 22,700 | 13,247 | bench `test=workload` | met |
-| bench on RTL | every run passes | 11 of 11 runs, BENCH PASS | `make bench` | met |
-| coverage | 90% lines and branches | 93.2% lines, 90.6% branches | `signoff --only coverage` | met |
-| mutants | 26 of 30, 14 of 20 control | passed | `signoff --only mutants` | met, survivors listed in the testbench plan |
-| read spacing proof | TAPS 24, 28, 32, 36 | PASS at all four | `make formal` | met |
-| four-state reset | no control output unknown | 472 checks, none unknown | `make reset-sim` | met |
-| port budgets, derates, exceptions | as the specification | sdc, constrained, exceptions pass | `signoff --early` on the placed database | met |
-| clock trees, routing, GDS, IR drop, DRC, LVS | sign-off | not run yet | | open |
-| manufacturability counts | zero | padding count only, on the placed database | | open until routing |
+| bench on RTL | every run passes | 12 of 12 runs, BENCH PASS | `make signoff-function` | met |
+| coverage | 90% lines and branches | 99.5% lines, 97.9% branches | `make signoff-function` | met |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (default draw) | `make signoff-function` | met; survivors of other draws answered in the testbench plan |
+| read spacing proof | TAPS 24, 28, 32, 36 | PASS at all four, and the faulty sequencer fails | `make formal` | met |
+| four-state reset | no control output unknown after reset | 472 checks, none unknown | `make reset-sim` | met |
+| scan | eight chains, seven on clk, one on ring_clk | 7 x 641-642 and 1 x 449 flops, all eight shift clean | `make scan-sim` on place-rtl-fixes | met on the placed netlist |
+| port budgets, derates, exceptions | as the specification | sdc, constrained, exceptions pass | `signoff --early` on place-rtl-fixes | met |
+| padded cells abutting | 0 | 0 | `make count-rules` on place-rtl-fixes | met at placement |
+| clock trunks below Metal4, wires on reserved tracks | 0 | not judged without wires | | open until routing |
+| clock tree | leaves of 8, trunks on Metal4 and Metal5 at double width | built; WNS -0.809 ns after repair (TAPS 32, before the RTL fixes) | cts-trial | open |
+| routing, GDS, IR drop, DRC, LVS, sign-off | SIGNOFF PASS | global route overflows over the SRAM column | grt-trial | open |
 
-What is closed: the specification, the reference model and its vectors, the whole RTL at full size with all eight SRAMs, the testbench with mutants and coverage in CI, the read spacing proof, the constraints for both modes, and the flow through placement on the designed floorplan with the project's own grid, tracks, pins, padding and scan flops.
+What is closed: the specification, the reference model and its vectors, the whole RTL at full size with all eight SRAMs, the testbench with coverage and mutants in CI, the read spacing proof, the four-state reset simulation, the constraints for both modes, and the flow through placement on the designed floorplan with the project's own grid, tracks, pins, padding, scan stitching and shift simulation, within the placement timing target.
 
-What is open: placed timing (-0.523 ns against -0.36 ns), the cell count (about 50% over the plan at every allowed tap count), and everything from the clock tree on. The locked limits file gives 64,000 as the planned cell count where the requirements give about 32,000; the size check is therefore held to 1.5 times 64,000, and we track the requirement's figure ourselves.
+What is open: the cell count, about 47% over the planned 32,000 at every allowed tap count; global routing, which overflows over the SRAM column; and everything after it (detailed routing, GDS, views at the final database, the routed counts, the full sign-off run in both modes). The locked limits file gives 64,000 as the planned cell count where the requirements give about 32,000, so the size check is held to 1.5 times 64,000; the requirements' figure is tracked in signoff/pending. The design is not signed off.
 
 ## Tools
 
@@ -49,6 +52,9 @@ The project needs the machine's sign-off command `signoff` (the project's sign-o
 | `make signoff-function` | lock, design, bench and mutants |
 | `make flow-place` | synthesis, floorplan, power grid and placement in build/flow/ |
 | `make flow-ci` | the flow through placement with the CI checks, the placed-design check and `signoff --early` |
+| `make scan-sim scan-sim-bad` | scan shift simulation of every chain on the placed netlist, and its bad input |
+| `make count-rules count-rules-bad clock-figures` | manufacturability counts and clock figures on a database |
+| `make signoff` | rebuild from nothing to GDS and views, `signoff run` in full and the project's own scripts |
 | `bash .ci/run` | the CI run; its last line is `ci: N passed, N failed` |
 
 build/ may be a link to a folder outside the checkout. Every result is rebuilt from the committed files.
