@@ -309,12 +309,12 @@ The chains are stitched after global placement, in placement order. Every flop t
      - flops, at TAPS 24 as placed
    * - 0 to 6
      - ``clk``
-     - 641 each
+     - 641 or 642 each
    * - 7
      - ``ring_clk``
      - 449
 
-One load of the longest chain takes 641 cycles, 25.6 us at the 40 ns shift clock.
+One load of the longest chain takes 642 cycles, 25.7 us at the 40 ns shift clock.
 
 Constraints
 -----------
