@@ -34,6 +34,32 @@ This run took the trial netlist of commit 675ce0e (TAPS 32, chains not yet stitc
 
 The clock tree meets its structure: 710 trunk nets carry the double width and spacing rule, 1,038 leaves, every clock net at 8 loads or fewer after three nets left at 16 were split. The clk registers sit at 3.0 to 3.9 ns of latency (about 0.6 ns of skew), and the SRAM clock pins at 3.63 to 3.85 ns, inside the register spread. The tree builder added 142 delay buffers to balance gated and ungated branches, and the clock gates' own clock pins arrive 1.3 to 3.3 ns early, which takes time from the enable paths. The first repair after the tree strung 35 rebuffer cells in series on one update-lane path, so the repair now removes such chains and repairs again without buffering.
 
+``make clock-figures`` on a snapshot of that clock-tree database (parasitics estimated from placement, latency midway between early and late arrival with the SDC's derates, rise edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - clk registers (4,775): latency min / mean / max (ns)
+     - 3.148 / 3.350 / 3.709
+     - 1.525 / 1.703 / 1.843
+   * - clk registers: skew (ns)
+     - 0.561
+     - 0.317
+   * - clk SRAM clock pins (8): latency min / mean / max (ns)
+     - 3.461 / 3.540 / 3.669
+     - 1.699 / 1.747 / 1.802
+   * - ring_clk registers (449): latency min / mean / max (ns)
+     - 0.961 / 1.134 / 1.197
+     - 0.423 / 0.514 / 0.559
+   * - ring_clk registers: skew (ns)
+     - 0.236
+     - 0.136
+
+Utilization on that database: core 2,630,535 um2, standard cells 930,983 um2 (61,899 cells), macros 566,799 um2, 56.9%. The padding count was 0 on it; the trunk and reserved-track counts were not judged, as it has no wires.
+
 Global routing overflowed over the SRAM column:
 
 .. code-block:: text
