@@ -38,3 +38,55 @@ proc column_bands { } {
     bus [list $bus_low [expr { $bus_low + $bus }]] \
     samples [list [expr { $samples_high - $samples }] $samples_high]]
 }
+
+# Metal4 obstructions of the kit's SRAM abstract, {x0 y0 x1 y1} in microns of the master
+proc sram_metal4_obstructions { lef } {
+  set rects {}
+  set obstructions 0
+  set layer_name ""
+  set channel [open $lef]
+  while { [gets $channel line] >= 0 } {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      OBS { set obstructions 1 }
+      END { set obstructions 0 }
+      LAYER { set layer_name [lindex $words 1] }
+      RECT {
+        if { $obstructions && $layer_name eq "Metal4" } {
+          lappend rects [lrange $words 1 4]
+        }
+      }
+    }
+  }
+  close $channel
+  if { [llength $rects] == 0 } {
+    error "no Metal4 obstruction found in $lef"
+  }
+  return $rects
+}
+
+# Routing blockages on Metal4 over each SRAM, where the kit's abstract has its obstructions
+proc block_sram_metal4 { lef } {
+  set block [ord::get_db_block]
+  set metal4 [[ord::get_db_tech] findLayer Metal4]
+  set rects [sram_metal4_obstructions $lef]
+  set count 0
+  foreach inst [slot_buffer_srams] {
+    set box [$inst getBBox]
+    set height [[$inst getMaster] getHeight]
+    foreach rect $rects {
+      lassign [lmap value $rect { ord::microns_to_dbu $value }] x0 y0 x1 y1
+      switch [$inst getOrient] {
+        R0 { }
+        MX { lassign [list [expr { $height - $y1 }] [expr { $height - $y0 }]] y0 y1 }
+        default { error "[$inst getName]: orientation [$inst getOrient] is not handled" }
+      }
+      odb::dbObstruction_create $block $metal4 \
+        [expr { [$box xMin] + $x0 }] [expr { [$box yMin] + $y0 }] \
+        [expr { [$box xMin] + $x1 }] [expr { [$box yMin] + $y1 }]
+      incr count
+    }
+  }
+  puts "SRAM Metal4 blockages: $count"
+  return $count
+}

@@ -13,7 +13,10 @@ export FSE_SDC = $(FSE_FLOW)/fse_func.sdc
 
 FSE_SRAM = RM_IHPSG13_1P_256x48_c2_bm_bist
 FSE_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
-export ADDITIONAL_LEFS = $(FSE_KIT)/lef/$(FSE_SRAM).lef
+# The abstract is a run-time copy made by flow.mk, without the Metal4 obstructions, which the
+# floorplan turns into blockages from the kit's own abstract.
+export ADDITIONAL_LEFS = $(WORK_HOME)/kit/$(FSE_SRAM).lef
+export FSE_SRAM_KIT_LEF = $(FSE_KIT)/lef/$(FSE_SRAM).lef
 export ADDITIONAL_GDS = $(FSE_KIT)/gds/$(FSE_SRAM).gds
 
 # CORNERS

@@ -44,6 +44,9 @@ for { set pair 0 } { $pair < 4 } { incr pair } {
   }
 }
 
+# SRAM METAL4 BLOCKAGES
+block_sram_metal4 $::env(FSE_SRAM_KIT_LEF)
+
 # RESERVED TRACKS
 foreach layer_name $::reserved_layers {
   set layer [$tech findLayer $layer_name]

@@ -26,8 +26,20 @@ $(FSE_WORK)/kit/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
 	grep -q 'max_capacitance : 0.064' $@
 
+# FastRoute counts no Metal5 over an SRAM whose abstract has Metal4 obstructions, which left the
+# bus no Metal5 across the column. The flow reads a copy of the abstract without them, and
+# the floorplan lays the same rectangles as routing blockages of the block.
+FSE_SRAM_LEF = $(FSE_WORK)/kit/$(FSE_SRAM).lef
+
+$(FSE_SRAM_LEF): $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(FSE_SRAM).lef
+	mkdir -p $(@D)
+	awk '/^ *OBS/ { obs = 1 } obs && /^ *LAYER / { drop = ($$2 == "Metal4") } \
+	  obs && /^ *END *$$/ { obs = 0; drop = 0 } !drop' $< > $@
+	grep -q '^ *OBS' $@
+	awk '/^ *OBS/ { obs = 1 } obs && /LAYER Metal4/ { exit 1 } /^ *END *$$/ { obs = 0 }' $@
+
 # STAGES
-flow-synth: $(FSE_SRAM_VIEWS)
+flow-synth: $(FSE_SRAM_VIEWS) $(FSE_SRAM_LEF)
 	$(FSE_ORFS) synth
 
 flow-outline: flow-synth
