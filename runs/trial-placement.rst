@@ -42,6 +42,12 @@ The whole RTL is placed on its designed floorplan with ``make flow-place``: SRAM
      - -0.180
      - -2.69
      - filter accumulator with a registered carry at bit 12; multiplier stage 2 as one carry-save sum; scan chains stitched
+   * - place-grt-fix
+     - a7e152c
+     - 24
+     - -0.168
+     - -4.26
+     - SRAM Metal4 obstructions laid as block blockages, so the placer's routing estimate sees Metal5 over the column (its overflow 695 to 74)
 
 Figures of place-taps24: die 1290.24 x 2056.32 um, core 1270.08 x 2033.64 um (2.58 mm2, 1.60:1), 57,893 standard cells and 8 SRAMs placed, design area 1,372,908 um2, 53% utilization (40% standard cells alone).
 
@@ -68,4 +74,6 @@ Figures of place-rtl-fixes (the committed state): die 1286.40 x 2048.76 um, core
    worst slack max -0.180
    tns max -2.692
 
-Still open: the worst path is now the update lane's multiplier second stage (-0.180 ns), within the target of -0.36 ns but not met at zero. No clock tree, routing or extraction is in these figures, and the SRAM views are the kit's, used as given. Hold is not repaired before the tree (-0.62 ns at the SRAM inputs with ideal clocks).
+place-grt-fix repeats the placement with the SRAM obstructions of the global-route diagnosis (commit a7e152c): WNS -0.168 ns, TNS -4.26 ns, 56,124 standard cells, 53% utilization, eight chains shift clean, padding count 0. Its picture is runs/fse_placed.png.
+
+Still open: the worst path is now the update lane's multiplier second stage (-0.168 ns), within the target of -0.36 ns but not met at zero. No clock tree, routing or extraction is in these figures, and the SRAM views are the kit's, used as given. Hold is not repaired before the tree (-0.62 ns at the SRAM inputs with ideal clocks).
