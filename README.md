@@ -24,7 +24,7 @@ Figures come from the runs named in runs/runs.csv; place-grt-fix is commit a7e15
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (default draw) | `make signoff-function` | met; survivors of other draws answered in the testbench plan |
 | read spacing proof | TAPS 24, 28, 32, 36 | PASS at all four, and the faulty sequencer fails | `make formal` | met |
 | four-state reset | no control output unknown after reset | 472 checks, none unknown | `make reset-sim` | met |
-| scan | eight chains, seven on clk, one on ring_clk | 7 x 641-642 and 1 x 449 flops, all eight shift clean | `make scan-sim` on place-rtl-fixes | met on the placed netlist |
+| scan | eight chains, seven on clk, one on ring_clk | 7 x 641-642 and 1 x 449 flops, all eight shift clean | `make scan-sim` on place-grt-fix | met on the placed netlist |
 | port budgets, derates, exceptions | as the specification | sdc, constrained, exceptions pass | `signoff --early` in CI | met |
 | padded cells abutting | 0 | 0 | `make count-rules` on place-grt-fix | met at placement |
 | clock trunks below Metal4, wires on reserved tracks | 0 | not judged without wires | | open until routing |
