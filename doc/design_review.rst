@@ -58,7 +58,7 @@ Bench runs are named as the bench's plusargs (``test=workload``). The bench is t
      - With the platform's 40 um halo an 80 um pin channel has no rows, and one tie per pin would need about 490 tracks against 291.
      - minor
      - Pin-side halo of about 10 um, ties shared up to fanout 8, control registers and leaf buffers in the channel.
-     - global route overflow of the placement-stage run
+     - global route overflow (runs/route-trial.rst, runs/grt-diagnosis.rst); open until global route has no overflow
    * - R10
      - The NCO phase at the start of the tracking pass is 65 symbols of frequency ahead (0.14 rad at 2 kHz), and the transient enters the noise estimate.
      - minor
@@ -142,3 +142,7 @@ The RTL, the bench and the trial runs changed the plan where it proved wrong. Ea
      - TAPS 32 planned. The tap count changes the size by 1.4% between 24 and 32.
      - TAPS 24, the allowed value nearest the planned size
      - runs/trial-synthesis.rst
+   * - C7
+     - The bus crosses the column on Metal5 in its band. The global router gave a macro with Metal4 obstructions no Metal5 capacity either, so the bus and sample nets detoured over the macros (overflow 10,840).
+     - the flow reads a run-time copy of the SRAM abstract without its Metal4 obstructions and lays them as block-level Metal4 blockages in each macro's orientation (overflow 1,450 on the same database)
+     - runs/grt-diagnosis.rst
