@@ -33,7 +33,7 @@ Figures come from the runs named in runs/runs.csv; place-grt-fix is commit a7e15
 
 What is closed: the specification, the reference model and its vectors, the whole RTL at full size with all eight SRAMs, the testbench with coverage and mutants in CI, the read spacing proof, the four-state reset simulation, the constraints for both modes, and the flow through placement on the designed floorplan with the project's own grid, tracks, pins, padding, scan stitching and shift simulation, within the placement timing target.
 
-What is open: the cell count, about 47% over the planned 32,000 at every allowed tap count; global routing, whose overflow over the SRAM column fell from 10,840 to 1,450 once the SRAMs' Metal4 obstructions became block blockages, but is not yet zero; and everything after it (detailed routing, GDS, views at the final database, the routed counts, the full sign-off run in both modes). The locked limits file gives 64,000 as the planned cell count where the requirements give about 32,000, so the size check is held to 1.5 times 64,000; the requirements' figure is tracked in signoff/pending. The design is not signed off.
+What is open: the cell count, 46% over the planned 32,000 at synthesis and 75% over as placed, at every allowed tap count; global routing, whose overflow over the SRAM column fell from 10,840 to 1,450 once the SRAMs' Metal4 obstructions became block blockages, but is not yet zero; and everything after it (detailed routing, GDS, views at the final database, the routed counts, the full sign-off run in both modes). The locked limits file gives 64,000 as the planned cell count where the requirements give about 32,000, so the size check is held to 1.5 times 64,000; the requirements' figure is tracked in signoff/pending. The design is not signed off.
 
 ## Tools
 
