@@ -11,3 +11,5 @@ grt-trial,675ce0e,32,global route (stopped),100323,,,,,,about 8000 cells over th
 place-rtl-fixes,a735f81,24,detailed placement,97031,46876,4940,-0.180,-2.69,,,,2571780,52.9,trial-placement.rst
 grt-diagnosis,675ce0e,32,global route (5 extra iterations),100323,,,,,,10840 as placed and 1450 with the SRAM Metal4 blockages,,,,grt-diagnosis.rst
 place-grt-fix,a7e152c,24,detailed placement,97031,46876,4940,-0.168,-4.26,,74 at global placement (2081 tiles 4.1%),,2565500,52.9,trial-placement.rst
+cts-current,a7e152c,24,clock tree and repair,97031,46876,4940,-0.567,-8.3,0.050,,,2565500,55.8,route-current.rst
+grt-current,a7e152c,24,global route (stopped),97031,46876,4940,,,,not converged after 131 extra iterations,,,,route-current.rst
