@@ -28,8 +28,8 @@ Figures come from the runs named in runs/runs.csv; place-grt-fix is commit a7e15
 | port budgets, derates, exceptions | as the specification | sdc, constrained, exceptions pass | `signoff --early` in CI | met |
 | padded cells abutting | 0 | 0 | `make count-rules` on place-grt-fix | met at placement |
 | clock trunks below Metal4, wires on reserved tracks | 0 | not judged without wires | | open until routing |
-| clock tree | leaves of 8, trunks on Metal4 and Metal5 at double width | built; WNS -0.809 ns after repair (TAPS 32, before the RTL fixes) | cts-trial | open |
-| routing, GDS, IR drop, DRC, LVS, sign-off | SIGNOFF PASS | global route overflow 10,840 to 1,450 after the SRAM obstruction fix, on the older netlist; not routed | grt-trial, grt-diagnosis | open |
+| clock tree | leaves of 8, trunks on Metal4 and Metal5 at double width | built; after repair WNS -0.567 ns (scan enables into ring flops under the crossing bound), hold met | cts-current | open |
+| routing, GDS, IR drop, DRC, LVS, sign-off | SIGNOFF PASS | global route overflow 10,840 to 1,450 after the SRAM obstruction fix (older netlist); on the current netlist stopped without convergence | grt-diagnosis, grt-current | open |
 
 What is closed: the specification, the reference model and its vectors, the whole RTL at full size with all eight SRAMs, the testbench with coverage and mutants in CI, the read spacing proof, the four-state reset simulation, the constraints for both modes, and the flow through placement on the designed floorplan with the project's own grid, tracks, pins, padding, scan stitching and shift simulation, within the placement timing target.
 
