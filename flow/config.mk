@@ -8,8 +8,10 @@ export PLATFORM = ihp-sg13g2
 
 FSE_VERILOG_FILES ?= $(addprefix $(FSE_ROOT)/,$(shell grep -v '^\s*\(#\|$$\)' $(FSE_ROOT)/rtl/files.f 2>/dev/null))
 export VERILOG_FILES = $(FSE_VERILOG_FILES)
-export SDC_FILE = $(FSE_FLOW)/fse_func.sdc
-export FSE_SDC = $(FSE_FLOW)/fse_func.sdc
+# The flow's SDC is the functional one with the scan enable's bound into ring_clk relaxed to the
+# shift period (flow/fse_flow.sdc says why). Sign-off reads the mode SDCs themselves.
+export SDC_FILE = $(FSE_FLOW)/fse_flow.sdc
+export FSE_SDC = $(FSE_FLOW)/fse_flow.sdc
 
 FSE_SRAM = RM_IHPSG13_1P_256x48_c2_bm_bist
 FSE_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -53,7 +55,14 @@ export FSE_TIE_FANOUT = 8
 export FSE_TIE_CELLS = $(TIELO_CELL_AND_PORT) $(TIEHI_CELL_AND_PORT)
 export FSE_PIN_HALO = 10
 export FSE_SIDE_HALO = 10
-export FSE_CHANNEL = 80
+# Each pin channel carries the 214 signal pins of its pair that are not tied (DOUT, DIN, ADDR,
+# clock and enables), about 200 nets out through its east mouth. At 80 um the mouth gave about 200
+# horizontal routing resources at global route (run grt-channels-diag); 140 um gives about 340.
+export FSE_CHANNEL = 140
+export FSE_CHANNEL_BUFFER = sg13g2_buf_4
+# For global placement, the cells on a pair's SRAM pins are fixed in rows 120 um long at the
+# channel mouth.
+export FSE_ANCHOR_WIDTH = 120
 export FSE_BUS_BAND = 90
 export FSE_SAMPLE_BAND = 17
 export FSE_BAND_GAP = 10
@@ -63,10 +72,10 @@ export FSE_ASPECT = 1.6
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FSE_FLOW)/padding.tcl
 export PRE_IO_PLACEMENT_TCL = $(FSE_FLOW)/pin_sides.tcl
-export PRE_GLOBAL_PLACE_TCL = $(FSE_FLOW)/padding.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FSE_FLOW)/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FSE_FLOW)/global_place.tcl
 export PRE_RESIZE_TCL = $(FSE_FLOW)/padding.tcl
-export PRE_DETAIL_PLACE_TCL = $(FSE_FLOW)/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(FSE_FLOW)/detail_place_pre.tcl
 export POST_DETAIL_PLACE_TCL = $(FSE_FLOW)/place_repair.tcl
 export PLACE_DENSITY = 0.60
 # Timing-driven global placement took placed WNS from -2.95 to -0.73 ns on the scan netlist,
@@ -94,6 +103,9 @@ export POST_CTS_TCL = $(FSE_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # ROUTING
+# The router needed about 60 extra iterations to take the wires between the rows below the column
+# and the channels round the column's east end (run route-channels).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FSE_FLOW)/route_global.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FSE_FLOW)/route_global_repair.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
