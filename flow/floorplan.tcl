@@ -10,8 +10,10 @@ set_dft_config -max_chains 8 -clock_mixing no_mix
 scan_replace
 
 # SRAM COLUMN
-# Four mirrored pairs on the west edge, centred in height. The pins of a pair face a shared
-# channel and the pairs are back to back. Pair p holds macro p of each half.
+# Four mirrored pairs on the west edge, flush with the north core edge. The pins of a pair face
+# a shared channel and the pairs are back to back. Pair p holds macro p of each half. A column
+# centred in height left rows above and below it, and the global placer split logic between
+# the two, joined by wires across the macros (run route-channels).
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set srams [slot_buffer_srams]
@@ -32,7 +34,7 @@ for { set pair 0 } { $pair < 4 } { incr pair } {
   set cursor [rows_above [expr { $upper + $sram_height }]]
 }
 set column_height [expr { [lindex $offsets end] + $sram_height }]
-set rows_below [expr { round(double([$core dy] - $column_height) / 2 / $row_height) }]
+set rows_below [expr { int(double([$core dy] - $column_height) / $row_height) }]
 set foot [expr { [$core yMin] + $rows_below * $row_height }]
 
 for { set pair 0 } { $pair < 4 } { incr pair } {
@@ -42,6 +44,19 @@ for { set pair 0 } { $pair < 4 } { incr pair } {
     $inst setLocation [$core xMin] [expr { $foot + $offset }]
     $inst setPlacementStatus FIRM
   }
+}
+
+# PIN CHANNELS
+# The global placer filled the pin channels with logic, whose nets then left through the
+# channels' east mouths and over the SRAMs: at global route the mouths and the SRAMs' Metal4 gaps
+# overflowed by 2,964 after five extra iterations (run grt-channels-diag). Soft blockages keep
+# the global placer out of each channel; repair buffers may still be legalized there, next to the
+# SRAM pins that they drive.
+for { set pair 0 } { $pair < 4 } { incr pair } {
+  set lower [[lindex $srams $pair] getBBox]
+  set upper [[lindex $srams [expr { $pair + 4 }]] getBBox]
+  set blockage [odb::dbBlockage_create $block [$core xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
+  $blockage setSoft
 }
 
 # SRAM METAL4 BLOCKAGES

@@ -51,7 +51,7 @@ if { $utilization < 45 || $utilization > 65 } {
 
 # SRAM COLUMN
 # Pair p holds macro p (mirrored, pins up) under macro p + 4 (pins down), with the channel
-# between them, pairs back to back, the column on the west core edge and centred in height.
+# between them, pairs back to back, the column on the west core edge and flush with its top.
 set srams [slot_buffer_srams]
 set channel [ord::microns_to_dbu $::env(FSE_CHANNEL)]
 set tolerance [ord::microns_to_dbu 4]
@@ -85,10 +85,9 @@ for { set pair 0 } { $pair < 4 } { incr pair } {
     }
   }
 }
-set column_centre [expr { ([tcl::mathfunc::min {*}$low] + [tcl::mathfunc::max {*}$high]) / 2 }]
-set core_centre [expr { ([$core yMin] + [$core yMax]) / 2 }]
-if { ![near $column_centre $core_centre [expr { 2 * $row_height }]] } {
-  fail "column centre [um $column_centre] um is off the core centre [um $core_centre] um"
+set column_top [tcl::mathfunc::max {*}$high]
+if { $column_top > [$core yMax] || [$core yMax] - $column_top >= $row_height } {
+  fail "column top [um $column_top] um is not within one row below the core top [um [$core yMax]] um"
 }
 
 # KEEP-OUTS

@@ -1,0 +1,88 @@
+# SRAM INTERFACE CELLS
+# The global placer took the distance to an SRAM pin straight across the macros, so cells on
+# the pins of the lower pairs went to the rows below the column, and their wires went round the
+# column's east end (overflow 293 after 60 extra iterations, run route-channels). For global
+# placement the cells on the pins of one pair are fixed in rows at the east mouth of that pair's
+# channel, so that the rest of the SRAM logic gathers there, and are released afterwards. The
+# placer's own regions could not serve: it counted the channels' blockages into every region.
+source $::env(FSE_FLOW)/column.tcl
+
+proc sram_interface_cells { } {
+  set srams [slot_buffer_srams]
+  set pair_of [dict create]
+  for { set pair 0 } { $pair < 4 } { incr pair } {
+    dict set pair_of [lindex $srams $pair] $pair
+    dict set pair_of [lindex $srams [expr { $pair + 4 }]] $pair
+  }
+  set pairs_of_cell [dict create]
+  foreach sram $srams {
+    set pair [dict get $pair_of $sram]
+    foreach iterm [$sram getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "A_CLK" } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        set master [$inst getMaster]
+        if { [$master isBlock] || [string match *tie* [$master getName]] } {
+          continue
+        }
+        dict set pairs_of_cell $inst $pair 1
+      }
+    }
+  }
+  set members [dict create]
+  dict for {inst pairs} $pairs_of_cell {
+    if { [dict size $pairs] == 1 } {
+      dict lappend members [lindex [dict keys $pairs] 0] $inst
+    }
+  }
+  return $members
+}
+
+proc anchor_sram_interface_cells { } {
+  set block [ord::get_db_block]
+  set srams [slot_buffer_srams]
+  set row [lindex [$block getRows] 0]
+  set row_height [[$row getSite] getHeight]
+  set site_width [[$row getSite] getWidth]
+  set core_y [[$block getCoreArea] yMin]
+  set padded [padded_masters]
+  set x0 [expr { [[[lindex $srams 0] getBBox] xMax] + [ord::microns_to_dbu $::env(FSE_SIDE_HALO)] }]
+  set width [ord::microns_to_dbu $::env(FSE_ANCHOR_WIDTH)]
+  set ::sram_anchor_cells {}
+  dict for {pair cells} [sram_interface_cells] {
+    set lower [[lindex $srams $pair] getBBox]
+    set upper [[lindex $srams [expr { $pair + 4 }]] getBBox]
+    set centre [expr { ([$lower yMax] + [$upper yMin]) / 2 }]
+    set total 0
+    foreach inst $cells {
+      incr total [expr { [[$inst getMaster] getWidth] + 2 * $site_width }]
+    }
+    set rows [expr { int(ceil(double($total) / $width)) }]
+    set y [expr { $core_y + int(double($centre - $rows * $row_height / 2 - $core_y) / $row_height) * $row_height }]
+    set x $x0
+    foreach inst $cells {
+      set master [$inst getMaster]
+      set step [expr { [$master getWidth] + 2 * $site_width }]
+      if { $x + $step > $x0 + $width } {
+        set x $x0
+        incr y $row_height
+      }
+      $inst setLocation [expr { $x + $site_width }] $y
+      $inst setPlacementStatus FIRM
+      lappend ::sram_anchor_cells $inst
+      incr x $step
+    }
+    puts "SRAM pair $pair: [llength $cells] interface cells fixed in $rows rows at the channel mouth"
+  }
+}
+
+proc release_sram_interface_cells { } {
+  foreach inst $::sram_anchor_cells {
+    $inst setPlacementStatus PLACED
+  }
+  puts "SRAM interface cells released: [llength $::sram_anchor_cells]"
+  set ::sram_anchor_cells {}
+}
