@@ -14,6 +14,8 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 # REPAIR
+source $::env(FSE_FLOW)/gate_enables.tcl
+repair_clock_gate_enables -placement
 repair_setup_without_chains -placement
 repair_timing_helper -hold
 move_band_port_cells {tbus_in_* smp_*}

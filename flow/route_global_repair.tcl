@@ -12,6 +12,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 estimate_parasitics -global_routing
+source $::env(FSE_FLOW)/gate_enables.tcl
+repair_gate_enables
+estimate_parasitics -global_routing
 repair_setup_without_chains -global_routing
 repair_timing_helper -hold
 global_route -start_incremental
