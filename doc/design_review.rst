@@ -146,3 +146,15 @@ The RTL, the bench and the trial runs changed the plan where it proved wrong. Ea
      - The bus crosses the column on Metal5 in its band. The global router gave a macro with Metal4 obstructions no Metal5 capacity either, so the bus and sample nets detoured over the macros (overflow 10,840).
      - the flow reads a run-time copy of the SRAM abstract without its Metal4 obstructions and lays them as block-level Metal4 blockages in each macro's orientation (overflow 1,450 on the same database)
      - runs/grt-diagnosis.rst
+   * - C8
+     - Pin channels of about 80 um with rows for logic. The global placer filled them with about 900 cells each, whose nets left through the channel mouths and crossed the SRAMs on their Metal4 gaps, and a mouth gave about 200 routing resources for about 200 SRAM nets alone (overflow 2,964 after five extra iterations).
+     - channels of 140 um with soft placement blockages, so that only ties and repair buffers are legalized beside the pins and the SRAM nets leave by the mouths
+     - runs/route-channels.rst
+   * - C9
+     - Column centred in height. With the channels blocked, the placer put the band ports' loads and much other logic into the rows above and below the column and joined the two groups by wires straight across the macros (overflow 3,960 after five extra iterations, wires from y 35 to y 1,827 um).
+     - the column is flush with the north core edge, so only the rows below it remain west of its east edge; the band input pins are shown at the column's east edge during global placement; the test pins stand on the north edge east of the column
+     - runs/route-channels.rst
+   * - C10
+     - Cells on the SRAM pins placed by distance across the macros. Cells on the pins of the lower pairs went to the rows below the column, and write data and address nets ran up across the macros to the other channels (overflow 293 after 60 extra iterations).
+     - the cells one net from a pair's pins are fixed at that pair's channel mouth during global placement, and every net shared between channels gets one buffer at each channel mouth
+     - runs/route-channels.rst

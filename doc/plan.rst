@@ -268,12 +268,12 @@ The units meet at these ports. Resets inside the block are synchronous and activ
 Floorplan
 ---------
 
-The outline is 1.6:1, taller than wide. The SRAMs are 596.5 x 118.8 um with every signal pin on one long edge, so the eight stack into one column of four mirrored pairs on the west edge, centred in height. In each pair the pins face a shared channel of about 80 um, and pairs meet back to back. The pin-side halo is about 10 um, so per-macro control registers, shared tie cells (fanout up to 8), leaf clock buffers and hold buffers stand in the channel beside the pins. BIST inputs are tied off and A_DLY is tied to 1. The column is about 1,300 um tall.
+The outline is 1.6:1, taller than wide. The SRAMs are 596.5 x 118.8 um with every signal pin on one long edge, so the eight stack into one column of four mirrored pairs on the west edge, flush with the north core edge. In each pair the pins face a shared channel of 140 um, and pairs meet back to back. Each channel carries about 200 SRAM nets out through its east mouth, so the channels have soft placement blockages. The global placer keeps logic out of them, and only shared tie cells (fanout up to 8) and repair and hold buffers are legalized beside the pins. The cells on a pair's pins are fixed at that channel's east mouth for global placement, and a net shared between channels gets one buffer at each mouth. Design review items C8 to C10 give the reasons. BIST inputs are tied off and A_DLY is tied to 1. The column is about 1,520 um tall.
 
-- Writer and buffer control sit at the east mouths of the channels, the tap bank with its lanes east of the column's middle, phase tracker and soft output towards the east edge, ring node and crossings at the south edge.
+- Writer and buffer control sit at the east mouths of the channels, the tap bank with its lanes east of the column, phase tracker and soft output towards the east edge, ring node and crossings at the south edge.
 - The terrestrial bus crosses the column on Metal5 in a band of at least 90 um with no Metal5 straps (129 nets on three tracks in four need 73 um). Stage 1 sits just east of the column and stage 2 at the east edge, and each output bit leaves at the same y as its input.
 - The samples cross the column in a second band of at least 17 um.
-- Pins: samples and bus in on the west edge, soft output and bus out on the east edge, ring, clocks and resets on the south edge, scan on the north edge.
+- Pins: samples and bus in on the west edge, soft output and bus out on the east edge, ring, clocks and resets on the south edge, scan on the north edge east of the column.
 
 Trial synthesis sets the outline. The sizes, the utilization and the die are recorded with the run that made them in runs/.
 
