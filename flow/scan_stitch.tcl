@@ -152,10 +152,15 @@ foreach bterm [$block getBTerms] {
 }
 set spacing 2.0
 set middle [ord::dbu_to_microns [expr { ([$die xMin] + [$die xMax]) / 2 }]]
+# The SRAM column reaches the north core edge, so no pin stands above it.
+source $::env(FSE_FLOW)/band_anchor.tcl
+set west [expr { [ord::dbu_to_microns [column_east_edge]] + $::env(FSE_SIDE_HALO) }]
+set east [expr { [ord::dbu_to_microns [$die xMax]] - $::env(FSE_SIDE_HALO) }]
 for { set index 0 } { $index < 8 } { incr index } {
   set flops [lindex $chains $index]
   foreach name [list "scan_in\[$index\]" "scan_out\[$index\]"] inst [list [lindex $flops 0] [lindex $flops end]] {
     set x [ord::dbu_to_microns [lindex [center $inst] 0]]
+    set x [expr { min(max($x, $west), $east) }]
     set step [expr { $x < $middle ? $spacing : -$spacing }]
     set clear 0
     while { !$clear } {

@@ -3,8 +3,9 @@
 # the pins of the lower pairs went to the rows below the column, and their wires went round the
 # column's east end (overflow 293 after 60 extra iterations, run route-channels). For global
 # placement the cells on the pins of one pair are fixed in rows at the east mouth of that pair's
-# channel, so that the rest of the SRAM logic gathers there, and are released afterwards. The
-# placer's own regions could not serve: it counted the channels' blockages into every region.
+# channel, and cells on the pins of several pairs at the mean height of their mouths, so that
+# the rest of the SRAM logic gathers there. They are released afterwards. The placer's own
+# regions could not serve: it counted the channels' blockages into every region.
 source $::env(FSE_FLOW)/column.tcl
 
 proc sram_interface_cells { } {
@@ -22,21 +23,26 @@ proc sram_interface_cells { } {
       if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "A_CLK" } {
         continue
       }
+      set cells {}
       foreach other [$net getITerms] {
         set inst [$other getInst]
         set master [$inst getMaster]
-        if { [$master isBlock] || [string match *tie* [$master getName]] } {
-          continue
+        if { [string match *tie* [$master getName]] } {
+          set cells {}
+          break
         }
+        if { ![$master isBlock] } {
+          lappend cells $inst
+        }
+      }
+      foreach inst $cells {
         dict set pairs_of_cell $inst $pair 1
       }
     }
   }
   set members [dict create]
   dict for {inst pairs} $pairs_of_cell {
-    if { [dict size $pairs] == 1 } {
-      dict lappend members [lindex [dict keys $pairs] 0] $inst
-    }
+    dict lappend members [lsort -integer [dict keys $pairs]] $inst
   }
   return $members
 }
@@ -52,10 +58,14 @@ proc anchor_sram_interface_cells { } {
   set x0 [expr { [[[lindex $srams 0] getBBox] xMax] + [ord::microns_to_dbu $::env(FSE_SIDE_HALO)] }]
   set width [ord::microns_to_dbu $::env(FSE_ANCHOR_WIDTH)]
   set ::sram_anchor_cells {}
-  dict for {pair cells} [sram_interface_cells] {
-    set lower [[lindex $srams $pair] getBBox]
-    set upper [[lindex $srams [expr { $pair + 4 }]] getBBox]
-    set centre [expr { ([$lower yMax] + [$upper yMin]) / 2 }]
+  dict for {pairs cells} [sram_interface_cells] {
+    set centre 0
+    foreach pair $pairs {
+      set lower [[lindex $srams $pair] getBBox]
+      set upper [[lindex $srams [expr { $pair + 4 }]] getBBox]
+      incr centre [expr { ([$lower yMax] + [$upper yMin]) / 2 }]
+    }
+    set centre [expr { $centre / [llength $pairs] }]
     set total 0
     foreach inst $cells {
       incr total [expr { [[$inst getMaster] getWidth] + 2 * $site_width }]
@@ -75,7 +85,7 @@ proc anchor_sram_interface_cells { } {
       lappend ::sram_anchor_cells $inst
       incr x $step
     }
-    puts "SRAM pair $pair: [llength $cells] interface cells fixed in $rows rows at the channel mouth"
+    puts "SRAM pairs $pairs: [llength $cells] interface cells fixed in $rows rows east of the column"
   }
 }
 

@@ -165,6 +165,9 @@ foreach bterm [$block getBTerms] {
   if { $side ne $wanted } {
     fail "port $name is on the $side edge, not $wanted"
   }
+  if { $side eq "north" && $x0 < [tcl::mathfunc::max {*}[lmap inst $srams { [$inst getBBox] xMax }]] } {
+    fail "port $name stands above the SRAM column"
+  }
   if { [string match TopMetal* $layer] } {
     fail "port $name is on $layer, above the signal layers"
   }
