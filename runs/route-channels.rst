@@ -83,6 +83,24 @@ Change (run anchors): the cells one net away from a pair's signal pins (134, 134
      - 30
      - 23
      - 3,744,086
+   * - anchors2
+     - global placement
+     - 30
+     - 0
+     - 3,692,484
+
+The write data register (48 flops) drives the macros of all four pairs, so it was not among these cells, and the flow's global route of run anchors still found 721 left after 40 iterations, upright over the lowest pair: the register and the placer's buffers on its nets stood in the rows below the column (u_sample_writer.wr_data[17] at (338, 26) um). Four scan pins also stood above the column, where the stitching put each one over its chain's end.
+
+Change (run anchors2): cells on the pins of several pairs are fixed at the mean height of their channels' mouths (48 cells), nets driven by a tie are left out of the count, and the scan pins are held east of the column. Global route of the global placement, 30 extra iterations:
+
+.. code-block:: text
+
+   Metal2          184624        104338           56.51%             0 /  0 /  0
+   Metal3          318462        122415           38.44%             0 /  0 /  0
+   Metal4          330732        107589           32.53%             0 /  0 /  0
+   Metal5          474431         62268           13.12%             0 /  0 /  0
+   Total          1308249        396610           30.32%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 3692484 um
 
 Clock gate enables
 ------------------
