@@ -108,6 +108,10 @@ export HOLD_SLACK_MARGIN = 0.05
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FSE_FLOW)/route_global.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FSE_FLOW)/route_global_repair.tcl
+# No repair on the global routes. A repair of our own after the stage's antenna repair stopped
+# with EST-0104 (inconsistent parasitics state), and the stage's own repair took 26 minutes, left
+# setup at -0.921 ns and ended with congestion (GRT-0116), so timing is repaired after the tree
+# only (run route-channels).
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(FSE_FLOW)/route_detail.tcl
 export MIN_ROUTING_LAYER = Metal2
