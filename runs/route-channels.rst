@@ -107,8 +107,25 @@ Clock gate enables
 
 The clock tree of run north met hold and missed setup by 0.284 ns, on the enables of the engine and soft output clock gates. A gate takes its clock 2.2 ns before the registers that launch its enable (1.578 against 3.767 ns), and the enable came from the core reset synchronizer through a nand2_1 driving 243 fF (2.3 ns). repair_timing left that path as it was over 400 passes. flow/gate_enables.tcl takes the strongest cell of each slow stage on the worst path into a failing gate, or adds a buffer where there is none. On that database it changed four cells and the engine gate's enable went from -0.284 to +2.002 ns.
 
+The flow's global route
+-----------------------
+
+The flow's global route of run anchors2 still overflowed by 7,034 after 40 iterations, on two trunk nets over the lowest pair (delaynet_52_clk from (269, 497) to a buffer at (276, 644) um). The tree builder had placed buffers in the channels, which the soft blockages do not close to legalization, and trunks route on Metal4 and Metal5 only. flow/route_global.tcl now moves each clock buffer that stands in a channel to the channel's mouth (41 buffers) before routing. The route then converged (run grt-anchors2):
+
+.. code-block:: text
+
+   Metal2          184624        114135           61.82%             0 /  0 /  0
+   Metal3          318462        148210           46.54%             0 /  0 /  0
+   Metal4          330732        129680           39.21%             0 /  0 /  0
+   Metal5          474431         66502           14.02%             0 /  0 /  0
+   Total          1308249        458527           35.05%             0 /  0 /  0
+
+Antenna repair on the global routes went from 322 violations to 0 with 7 diodes. Our own repair after the stage then stopped with ``[ERROR EST-0104] inconsistent parasitics state``. With the stage's own repair instead (run grt-stage-repair), repair_timing ran 26 minutes and left setup at -0.921 ns (TNS -140.1 ns) in the even LMS lane's multiplier, and the incremental route after it ended with ``[ERROR GRT-0116] Global routing finished with congestion``. The flow now repairs timing after the tree only. Detailed routing of this database was started and stopped when the session ran out of time, so there is no routed database yet.
+
+Timing after the tree (run anchors2): setup -0.619 ns, TNS -23.0 ns, hold +0.050 ns after 399 hold buffers. The worst paths are the second stage of the even LMS lane's multiplier (the carry chain of one carry-save sum, plus saturation and the shift, with 0.36 ns of clock skew against it) and the even filter lane's sum into the phase tracker's operand registers.
+
 Not checked
 -----------
 
-- The placements here were routed without the flow's repair, and the clock tree of run anchors was not built at the time of this record.
+- The diagnostic sessions routed without the flow's repair and read no SDC, so they routed clock nets as signals.
 - The flow SDC bound for scan_en (flow/fse_flow.sdc) was checked only by a timing report on the database of cts-current: scan_en into a ring flop took 7.367 ns against 39.646 required, and the hold check from scan_en remained.

@@ -13,3 +13,11 @@ grt-diagnosis,675ce0e,32,global route (5 extra iterations),100323,,,,,,10840 as 
 place-grt-fix,a7e152c,24,detailed placement,97031,46876,4940,-0.168,-4.26,,74 at global placement (2081 tiles 4.1%),,2565500,52.9,trial-placement.rst
 cts-current,a7e152c,24,clock tree and repair,97031,46876,4940,-0.567,-8.3,0.050,,,2565500,55.8,route-current.rst
 grt-current,a7e152c,24,global route (stopped),97031,46876,4940,,,,not converged after 131 extra iterations,,,,route-current.rst
+grt-channels-diag,c042e2c,24,global route (5 extra iterations),97031,46876,4940,,,,2964,,,,route-channels.rst
+chan,40b6511,24,global route of placement (5 extra iterations),,,,,,,4813,,,,route-channels.rst
+anchor,40b6511,24,global route of placement (5 extra iterations),,,,,,,3960,,,,route-channels.rst
+north,057944b,24,clock tree and repair,,,,-0.284,-1.82,0.050,4383 (5 it) / 293 (60 it) on the placement; flow route stopped at 509,,,,route-channels.rst
+anchors,057944b,24,clock tree and repair,,,,-0.589,-8.42,0.050,flow route stopped at 721 after 40 iterations,,,,route-channels.rst
+anchors2,c0c47fb,24,clock tree and repair,,,,-0.619,-23.0,0.050,0 on the global placement,,,,route-channels.rst
+grt-anchors2,383eb01,24,global route,,,,,,,0,,,57,route-channels.rst
+grt-stage-repair,d854565,24,global route with the stage's repair (failed),,,,-0.921,-140.1,0.051,congestion after the incremental route (GRT-0116),,,,route-channels.rst
