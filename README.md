@@ -8,32 +8,33 @@ The specification is "Brioude-FSE block plan" (arithmetic, schedule, floorplan, 
 
 ## Status
 
-The trial netlist is placed on its designed floorplan, with scan chains stitched. The design is not signed off: it has not been routed, and the figures below are from placement.
+The netlist is placed on its designed floorplan with scan chains stitched, its clock trees are built, and global routing converges with no overflow. The design is not signed off: detailed routing, the GDS, the hand-off views and the full sign-off run are still to come, and the figures below are from placement, the clock tree and global routing.
 
-Figures come from the runs named in runs/runs.csv; place-grt-fix is commit a7e152c. Timing is from the flow's placed database with ideal clocks, so it estimates the sign-off figure and is not one.
+Figures come from the runs named in runs/runs.csv. The current floorplan's runs are anchors2 (commit c0c47fb) and grt-anchors2 (commit 383eb01). Timing is the flow's own estimate, without extracted parasitics, and is not a sign-off figure.
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| core clock, slow corner, func | 7.14 ns; at placement WNS no worse than -0.36 ns | WNS -0.168 ns, TNS -4.26 ns | place-grt-fix | met at placement; not signed off |
+| core clock, slow corner, func | 7.14 ns | after the clock tree WNS -0.619 ns, TNS -23.0 ns; hold +0.050 ns | anchors2 | missed, open |
 | cells as placed | about 32,000 | 56,124 standard cells placed, 46,876 at synthesis without ABC buffers | place-grt-fix | missed, open |
 | TAPS | 24 to 36, nearest 32,000 cells | 24 (48,009 cells against 48,668 at 32) | synth-taps24 | set |
-| outline | 1.6:1, 50% starting utilization | core 1266.24 x 2026.08 um (1.60:1), 53% placed | place-grt-fix | trial; fixed at RTL freeze |
+| outline | 1.6:1, 50% starting utilization | core 1266.24 x 2026.08 um (1.60:1), 57% at global route | grt-anchors2 | trial; fixed at RTL freeze |
 | slot_cycles | goal at most 22,700 | 13,247 | bench `test=workload` | met |
 | bench on RTL | every run passes | 12 of 12 runs, BENCH PASS | `make signoff-function` | met |
 | coverage | 90% lines and branches | 99.5% lines, 97.9% branches | `make signoff-function` | met |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (default draw) | `make signoff-function` | met; survivors of other draws answered in the testbench plan |
 | read spacing proof | TAPS 24, 28, 32, 36 | PASS at all four, and the faulty sequencer fails | `make formal` | met |
 | four-state reset | no control output unknown after reset | 472 checks, none unknown | `make reset-sim` | met |
-| scan | eight chains, seven on clk, one on ring_clk | 7 x 641-642 and 1 x 449 flops, all eight shift clean | `make scan-sim` on place-grt-fix | met on the placed netlist |
+| scan | eight chains, seven on clk, one on ring_clk | 7 x 641-642 and 1 x 449 flops, all eight shift clean | `make scan-sim` in CI (ci variant) | met on the placed netlist |
 | port budgets, derates, exceptions | as the specification | sdc, constrained, exceptions pass | `signoff --early` in CI | met |
 | padded cells abutting | 0 | 0 | `make count-rules` on place-grt-fix | met at placement |
 | clock trunks below Metal4, wires on reserved tracks | 0 | not judged without wires | | open until routing |
-| clock tree | leaves of 8, trunks on Metal4 and Metal5 at double width | built; after repair WNS -0.567 ns (scan enables into ring flops under the crossing bound), hold met | cts-current | open |
-| routing, GDS, IR drop, DRC, LVS, sign-off | SIGNOFF PASS | global route overflow 10,840 to 1,450 after the SRAM obstruction fix (older netlist); on the current netlist stopped without convergence | grt-diagnosis, grt-current | open |
+| clock tree | leaves of 8, trunks on Metal4 and Metal5 at double width | built, 557 trunk and 945 leaf nets; clock gate enables repaired by flow/gate_enables.tcl | anchors2 | built |
+| global route | no overflow | overflow 0 (7,034 before the clock buffers left the channels) | grt-anchors2 | met |
+| detailed route, GDS, IR drop, DRC, LVS, sign-off | SIGNOFF PASS | not run | | open |
 
-What is closed: the specification, the reference model and its vectors, the whole RTL at full size with all eight SRAMs, the testbench with coverage and mutants in CI, the read spacing proof, the four-state reset simulation, the constraints for both modes, and the flow through placement on the designed floorplan with the project's own grid, tracks, pins, padding, scan stitching and shift simulation, within the placement timing target.
+What is closed: the specification, the reference model and its vectors, the whole RTL at full size with all eight SRAMs, the testbench with coverage and mutants in CI, the read spacing proof, the four-state reset simulation, the constraints for both modes, and the flow through placement, clock tree and global routing on the designed floorplan, with the project's own grid, tracks, pins, padding, scan stitching, shift simulation and clock-gate enable repair. The floorplan changes that made global routing converge (140 um channels under soft blockages, the column flush with the north core edge, SRAM interface cells anchored at the channel mouths, one buffer per channel on shared nets, clock buffers out of the channels) are in "Brioude-FSE design review" items C8 to C10 and runs/route-channels.rst.
 
-What is open: the cell count, 46% over the planned 32,000 at synthesis and 75% over as placed, at every allowed tap count; global routing, whose overflow over the SRAM column fell from 10,840 to 1,450 once the SRAMs' Metal4 obstructions became block blockages, but is not yet zero; and everything after it (detailed routing, GDS, views at the final database, the routed counts, the full sign-off run in both modes). The locked limits file gives 64,000 as the planned cell count where the requirements give about 32,000, so the size check is held to 1.5 times 64,000; the requirements' figure is tracked in signoff/pending. The design is not signed off.
+What is open: setup after the clock tree (-0.619 ns, in the even LMS lane's multiplier and the filter sum into the phase tracker); the cell count, 46% over the planned 32,000 at synthesis and 75% over as placed, at every allowed tap count; and everything after global routing (detailed routing, antenna check on wires, GDS, views at the final database, the routed counts, the full sign-off run in both modes, RTL freeze). The locked limits file gives 64,000 as the planned cell count where the requirements give about 32,000, so the size check is held to 1.5 times 64,000; the requirements' figure is tracked in signoff/pending. The design is not signed off.
 
 ## Tools
 
