@@ -40,6 +40,7 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 export FSE_CLOCK_GATE_MIN_FLOPS = 8
 export ABC_CLOCK_PERIOD_IN_PS = 7140
+export FSE_SYNTH_NOABC ?= 0
 
 # FLOORPLAN
 ifneq ($(wildcard $(FSE_OUTLINE)),)

@@ -7,9 +7,10 @@ FSE_OUTLINE = $(FSE_WORK)/outline-$(FSE_VARIANT).mk
 FSE_EARLY_OUT ?= build/signoff/fse.early
 FSE_PLACED ?= $(FSE_RESULTS)/3_5_place_dp.odb
 FSE_PLACE_REPAIR ?= 1
+FSE_THREADS ?= 8
 FSE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FSE_WORK) FLOW_VARIANT=$(FSE_VARIANT) \
-  NUM_CORES=8 FSE_OUTLINE=$(FSE_OUTLINE) FSE_ROOT=$(CURDIR) FSE_PLACE_REPAIR=$(FSE_PLACE_REPAIR)
+  NUM_CORES=$(FSE_THREADS) FSE_OUTLINE=$(FSE_OUTLINE) FSE_ROOT=$(CURDIR) FSE_PLACE_REPAIR=$(FSE_PLACE_REPAIR)
 FSE_RUN = $(FSE_ORFS) run
 
 .PHONY: flow-synth flow-outline flow-floorplan flow-global-place flow-place flow-image

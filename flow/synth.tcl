@@ -8,7 +8,13 @@ synth -flatten -run :fine {*}$adder_map
 json -o $::env(RESULTS_DIR)/mem.json
 exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
   --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
-synth -top $::env(DESIGN_NAME) -run fine: {*}$adder_map
+# With FSE_SYNTH_NOABC the fine step skips its generic ABC pass, which turns the prefix adders
+# into near-ripple chains ahead of the Liberty mapping below.
+set fine_args $adder_map
+if { $::env(FSE_SYNTH_NOABC) } {
+  lappend fine_args -noabc
+}
+synth -top $::env(DESIGN_NAME) -run fine: {*}$fine_args
 chformal -remove
 delete t:\$print
 renames -wire

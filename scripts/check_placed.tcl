@@ -254,6 +254,28 @@ foreach layer_name $::reserved_layers {
   }
 }
 
+# Layers of a net's wire, read with the wire decoder (dbWire has no shape list in Tcl here)
+proc wire_layers { wire } {
+  set layers {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while { 1 } {
+    set op [$decoder next]
+    if { $op == $odb::dbWireDecoder_END_DECODE } {
+      break
+    }
+    if { $op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_SHORT ||
+         $op == $odb::dbWireDecoder_VWIRE || $op == $odb::dbWireDecoder_JUNCTION } {
+      lappend layers [[$decoder getLayer] getName]
+    } elseif { $op == $odb::dbWireDecoder_TECH_VIA } {
+      lappend layers [[[$decoder getTechVia] getTopLayer] getName]
+    } elseif { $op == $odb::dbWireDecoder_VIA } {
+      lappend layers [[[$decoder getVia] getTopLayer] getName]
+    }
+  }
+  return [lsort -unique $layers]
+}
+
 # ROUTING LAYERS
 if { $::env(MIN_ROUTING_LAYER) ne "Metal2" || $::env(MAX_ROUTING_LAYER) ne "Metal5" } {
   fail "signal routing is set to $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), not Metal2 to Metal5"
@@ -264,8 +286,8 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if { $wire ne "NULL" } {
-    foreach shape [$wire getShapes] {
-      if { [string match TopMetal* [[$shape getTechLayer] getName]] } {
+    foreach layer [wire_layers $wire] {
+      if { [string match TopMetal* $layer] } {
         fail "signal net [$net getName] has wire on TopMetal"
         break
       }

@@ -1,10 +1,13 @@
 include = "signoff/fse.limits.toml"
 design = "design.json"
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/fse/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/fse/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/fse/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/fse/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/fse/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/fse/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
