@@ -11,9 +11,10 @@ if { [info exists ::clock_tree_built] && $::clock_tree_built } {
 }
 
 # MODE
-# scan_mode is static in test, so the functional mode holds it low. scan_en stays free and
-# timed, so that the flow repairs hold on the shift paths as well.
+# scan_mode is static in test, so the functional mode holds it low.
 set_case_analysis 0 [get_ports scan_mode]
+# scan_en is low in functional use and is timed in the shift mode, at the shift period.
+set_case_analysis 0 [get_ports scan_en]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

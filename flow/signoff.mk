@@ -1,8 +1,8 @@
 FSE_VIEWS = $(FSE_WORK)/views/$(FSE_VARIANT)
 FSE_SIGNOFF_OUT ?= build/signoff/fse.full
-FSE_SIGNOFF_SCRIPTS ?= reset-sim scan-sim count-rules clock-figures
+FSE_SIGNOFF_SCRIPTS ?= reset-sim scan-sim count-rules count-rules-bad clock-figures
 
-.PHONY: flow-cts flow-global-route flow-route flow-final flow-views signoff
+.PHONY: flow-cts flow-global-route flow-detail-route flow-eco flow-route flow-final flow-views flow-views-only signoff
 
 # CLOCK TREE, ROUTING AND FINISHING
 flow-cts: flow-place
@@ -11,7 +11,21 @@ flow-cts: flow-place
 flow-global-route: flow-cts
 	$(FSE_ORFS) grt
 
-flow-route: flow-global-route
+flow-detail-route: flow-global-route
+	$(FSE_ORFS) $(FSE_RESULTS)/5_2_route.odb
+
+# ECO on the routed database (flow/eco.tcl): the router's database is kept as
+# 5_2_route_pre_eco.odb, and the stage runs again whenever the router writes a new one.
+FSE_ECO_DONE = $(FSE_RESULTS)/5_2_eco.done
+
+flow-eco: flow-detail-route
+	@if [ ! -f $(FSE_ECO_DONE) ] || [ $(FSE_RESULTS)/5_2_route.odb -nt $(FSE_ECO_DONE) ]; then \
+	  cp $(FSE_RESULTS)/5_2_route.odb $(FSE_RESULTS)/5_2_route_pre_eco.odb && \
+	  $(FSE_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco && \
+	  touch $(FSE_ECO_DONE); \
+	else echo "flow-eco: 5_2_route.odb already holds the ECO"; fi
+
+flow-route: flow-eco
 	$(FSE_ORFS) route
 
 flow-final: flow-route
@@ -23,7 +37,10 @@ $(FSE_RESULTS)/fse_views.sdc: flow/fse_func.sdc
 	grep -q '^set_driving_cell' $<
 	grep -v '^set_driving_cell' $< > $@
 
-flow-views: flow-final $(FSE_RESULTS)/fse_views.sdc
+flow-views: flow-final
+	$(MAKE) --no-print-directory flow-views-only
+
+flow-views-only: $(FSE_RESULTS)/fse_views.sdc
 	mkdir -p $(FSE_VIEWS)
 	$(FSE_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow \
 	  CORNERS=slow FSE_VIEWS=$(FSE_VIEWS) FSE_VIEW_LAYOUT=1
@@ -44,7 +61,7 @@ signoff:
 	mkdir -p $(dir $(FSE_SIGNOFF_OUT))
 	signoff run signoff/fse.toml --out $(FSE_SIGNOFF_OUT) -j 8 > $(FSE_SIGNOFF_OUT).log 2>&1 & \
 	signoff_pid=$$!; \
-	$(MAKE) --no-print-directory -k $(FSE_SIGNOFF_SCRIPTS); scripts=$$?; \
+	$(MAKE) --no-print-directory -k $(FSE_SIGNOFF_SCRIPTS) SCAN_DB=$(FSE_ROUTED); scripts=$$?; \
 	wait $$signoff_pid; signoff=$$?; \
 	tail -n 40 $(FSE_SIGNOFF_OUT).log; \
 	echo "signoff run: exit $$signoff, project scripts ($(FSE_SIGNOFF_SCRIPTS)): exit $$scripts"; \

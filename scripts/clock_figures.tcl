@@ -62,7 +62,8 @@ if { $routed } {
 }
 
 # CLOCK TREE
-# A clock has a tree when its source port drives only buffers and inverters.
+# A clock has a tree when its source port drives only buffers and inverters. Antenna diodes
+# that the router's repair puts on the port net are no loads.
 set failures 0
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -71,7 +72,7 @@ foreach clock [all_clocks] {
     set loads 0
     set buffers 0
     foreach iterm [$net getITerms] {
-      if { [$iterm getIoType] ne "INPUT" } {
+      if { [$iterm getIoType] ne "INPUT" || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL" } {
         continue
       }
       incr loads

@@ -1,5 +1,7 @@
 include = "signoff/fse.limits.toml"
 design = "design.json"
+# A full run on the 56,000-cell layout outlasts the default time-outs of the decks and gate-level runs.
+patience = 4
 
 [vars]
 variant = "base"
@@ -9,8 +11,11 @@ synth = "build/flow/results/ihp-sg13g2/fse/$variant/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/fse/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/fse/$variant/6_final.gds"
 
+# The layout is made with a run-time copy of the SRAM abstract without its Metal4 obstructions,
+# which the floorplan lays as block-level Metal4 blockages instead (flow/flow.mk).
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+lef = "build/flow/kit/RM_IHPSG13_1P_256x48_c2_bm_bist.lef"
 
 [[mode]]
 name = "func"

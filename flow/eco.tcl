@@ -1,0 +1,207 @@
+# ECO ON THE ROUTED DATABASE
+# Timing repair with parasitics extracted from the detailed routes, then only the touched nets are
+# routed again. flow.mk keeps the router's database as 5_2_route_pre_eco.odb; this stage reads it
+# and writes 5_2_route.odb, from which the flow's fill and finishing stages go on.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
+source $::env(FSE_FLOW)/padding.tcl
+source $::env(FSE_FLOW)/gate_enables.tcl
+source $::env(FSE_FLOW)/route_checks.tcl
+
+set ::clock_tree_built 1
+source $::env(FSE_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set report $::env(REPORTS_DIR)/fse_eco.rpt
+
+# Parasitics from the routes, read for every corner of the session.
+proc extract_routes { spef } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Master and pin connections of every cell, so that resized cells and swapped pins both show
+proc instance_signatures { } {
+  set signatures [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pins [lmap iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      list [[$iterm getMTerm] getName] [expr { $net eq "NULL" ? "" : [$net getName] }]
+    }]
+    dict set signatures [$inst getName] [list [[$inst getMaster] getName] $pins]
+  }
+  return $signatures
+}
+
+# Nets named in the router's markers, supply nets aside
+proc marker_nets { report } {
+  set names {}
+  set in [open $report r]
+  while { [gets $in line] >= 0 } {
+    if { [string match "*srcs:*" $line] } {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        lappend names $name
+      }
+    }
+  }
+  close $in
+  set nets {}
+  foreach name [lsort -unique $names] {
+    set net [[ord::get_db_block] findNet $name]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+extract_routes $::env(RESULTS_DIR)/5_2_eco_before.spef
+report_route_timing $::env(REPORTS_DIR)/fse_eco_before.rpt
+set before_setup [sta::worst_slack -max]
+set before_hold [sta::worst_slack -min]
+puts [format "ECO: before, setup %.3f ns, hold %.3f ns" $before_setup $before_hold]
+
+# EDITS
+# The global router gets the stage's layers and adjustments, or its incremental pass fails
+# (GRT-0183).
+source $::env(FASTROUTE_TCL)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
+set signatures [instance_signatures]
+
+# SRAM METAL4
+# The router left wires across the SRAMs' Metal4 supply pins, in the gaps of their Metal4
+# obstructions, where the global router had counted free tracks. Metal4 over the column belongs
+# to the macros, so each SRAM's whole outline is blocked on Metal4 before routing again.
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+set srams {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    lappend srams [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set rerouted [marker_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
+puts "ECO: [llength $rerouted] nets in the router's markers: [lmap net $rerouted { $net getName }]"
+
+# Nets whose Metal4 guides cross an SRAM get new guides too
+set crossing 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} || [lsearch -exact $rerouted $net] >= 0 } {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    if { [$guide getLayer] ne $metal4 } {
+      continue
+    }
+    set box [$guide getBox]
+    set hit 0
+    foreach sram $srams {
+      lassign $sram x0 y0 x1 y1
+      if { [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1 } {
+        set hit 1
+        break
+      }
+    }
+    if { $hit } {
+      lappend rerouted $net
+      incr crossing
+      break
+    }
+  }
+}
+puts "ECO: $crossing more nets with Metal4 guides over the SRAMs"
+
+global_route -start_incremental
+repair_clock_gate_enables -placement
+# Parasitics of the routes stand for every net the repair does not touch.
+extract_routes $::env(RESULTS_DIR)/5_2_eco_before.spef
+# Slew and capacitance first: the extracted SRAM data-in nets carried more load than the
+# estimates that the placement repair saw.
+repair_design -verbose
+repair_timing -setup -sequence "sizeup,swap" -skip_last_gasp -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Cells the repair resized, rewired or added
+set touched {}
+set now [instance_signatures]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $signatures $name] && [dict get $signatures $name] eq [dict get $now $name] } {
+    continue
+  }
+  lappend touched $inst
+}
+set removed 0
+dict for {name signature} $signatures {
+  if { [$block findInst $name] eq "NULL" } {
+    incr removed
+  }
+}
+puts "ECO: [llength $touched] cells resized, rewired or added, $removed removed"
+
+# Only the touched cells move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $touched $inst] < 0 } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# The incremental global route takes the nets whose connections changed, so each of these
+# nets has a pin reconnected.
+foreach net $rerouted {
+  set iterm [lindex [$net getITerms] 0]
+  if { $iterm ne "" } {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+global_route -end_incremental -congestion_iterations 60 -allow_congestion -verbose
+check_reserved_blockages
+
+# Every signal wire is routed again from the guides. The router could not read back some of its
+# own wires (DRT-1010, non-orthogonal wire, on 41 nets with pin access extensions), so an
+# incremental detailed route stopped.
+set destroyed 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "ECO: wires of $destroyed nets removed"
+
+# ROUTING
+set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
+detailed_route {*}$drt_args
+set rounds 0
+while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+  repair_antennas
+  detailed_route {*}$drt_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/fse_eco_antennas.log
+if { ![design_is_routed] } {
+  error "ECO: the design has unrouted nets"
+}
+set markers [exec grep -c {violation type} $::env(REPORTS_DIR)/5_eco_drc.rpt || true]
+puts "ECO: router markers left $markers"
+
+# RESULT
+extract_routes $::env(RESULTS_DIR)/5_2_eco_after.spef
+report_route_timing $report
+puts [format "ECO: after, setup %.3f ns, hold %.3f ns (before %.3f and %.3f)" \
+  [sta::worst_slack -max] [sta::worst_slack -min] $before_setup $before_hold]
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
