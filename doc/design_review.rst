@@ -158,3 +158,11 @@ The RTL, the bench and the trial runs changed the plan where it proved wrong. Ea
      - Cells on the SRAM pins placed by distance across the macros. Cells on the pins of the lower pairs went to the rows below the column, and write data and address nets ran up across the macros to the other channels (overflow 293 after 60 extra iterations).
      - the cells one net from a pair's pins are fixed at that pair's channel mouth during global placement, and every net shared between channels gets one buffer at each channel mouth
      - runs/route-channels.rst
+   * - C11
+     - Metal4 over the column belongs to the macros, laid as the SRAM abstract's Metal4 obstructions. The global router still counted tracks in the gaps of those obstructions, where the SRAMs' Metal4 supply pins lie, and the detailed router left 29 shorts on four nets there after 64 iterations (run full).
+     - the ECO stage blocks each SRAM's whole outline on Metal4 and routes again every net whose Metal4 guides crossed a macro
+     - runs/full.rst
+   * - C12
+     - The functional SDC left scan_en free and timed on ``clk``. Sign-off then timed it into the ``ring_clk`` flops and clock gates at the core period (setup -8.87 ns, 4,373 endpoints, run full), which is no functional path.
+     - the functional SDC holds scan_en low, as in functional use, and the shift SDC times it at the shift period; the flow SDC frees it again so that the shift paths keep their hold repair
+     - runs/full.rst

@@ -275,7 +275,7 @@ The outline is 1.6:1, taller than wide. The SRAMs are 596.5 x 118.8 um with ever
 - The samples cross the column in a second band of at least 17 um.
 - Pins: samples and bus in on the west edge, soft output and bus out on the east edge, ring, clocks and resets on the south edge, scan on the north edge east of the column.
 
-Trial synthesis sets the outline. The sizes, the utilization and the die are recorded with the run that made them in runs/.
+Trial synthesis set the first outline, and the frozen netlist sets the final one (see RTL freeze below).
 
 Power grid and reserved tracks
 ------------------------------
@@ -325,3 +325,38 @@ Verification
 ------------
 
 The reference model implements the arithmetic and schedule above and writes the stimulus and expected output of every bench case into tests/cases/. The self-checking testbench is written from this plan and the interface specification, and checks the RTL against those vectors. Its runs are listed with the findings that they cover in "Brioude-FSE design review".
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit a735f81, the last change to rtl/. From here on an RTL change needs a reason from a report, a review finding or a failing test, and is recorded in "Brioude-FSE design review". Synthesis, flow and constraint scripts may still change.
+
+The outline follows from the frozen netlist (flow/outline.tcl on the synthesis of run full) at 50% starting utilization and 1.6:1, taller than wide. Flops count at the size of their scan twins, and the ABC buffers, which the floorplan removes, are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - standard cells
+     - synthesis without ABC buffers (50,155 removed)
+     - 46,868
+   * - cell area
+     - flops at scan size
+     - 715,891 um2
+   * - macro area
+     - eight SRAMs of 596.5 x 118.8 um
+     - 566,799 um2
+   * - core area
+     - (715,891 + 566,799) / 0.50
+     - 2,565,380 um2
+   * - core height
+     - sqrt(2,565,380 x 1.6) = 2,025.98 um, up to whole rows of 3.78 um
+     - 2,026.08 um
+   * - core width
+     - 2,565,380 / 2,025.98 = 1,266.24 um, up to whole sites of 0.48 um
+     - 1,266.24 um
+   * - die
+     - core with 21 sites (10.08 um) at each side and 3 rows (11.34 um) at top and bottom for the pins
+     - 1,286.40 x 2,048.76 um, 2.636 mm2

@@ -116,15 +116,54 @@ foreach net [$block getNets] {
 }
 puts "ECO: $crossing more nets with Metal4 guides over the SRAMs"
 
-global_route -start_incremental
 repair_clock_gate_enables -placement
 # Parasitics of the routes stand for every net the repair does not touch.
 extract_routes $::env(RESULTS_DIR)/5_2_eco_before.spef
 # Slew and capacitance first: the extracted SRAM data-in nets carried more load than the
 # estimates that the placement repair saw.
 repair_design -verbose
-repair_timing -setup -sequence "sizeup,swap" -skip_last_gasp -verbose
+repair_timing -setup -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# CELLS BELOW THE COLUMN
+# A repair buffer on SRAM pins that was legalized in the rows below the column has no way to its
+# channel but across the macros, and the router left shorts on such a net (net19252 in run
+# full). Each cell on an SRAM pin net below the column moves to the column's east edge at the
+# height of those SRAM pins.
+set column_east 0
+set column_south [[$block getDieArea] yMax]
+foreach sram $srams {
+  lassign $sram x0 y0 x1 y1
+  set column_east [expr { max($column_east, $x1) }]
+  set column_south [expr { min($column_south, $y0) }]
+}
+set moved {}
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set pin_heights {}
+  set below {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isBlock] } {
+      set box [$iterm getBBox]
+      lappend pin_heights [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    } elseif { [[$inst getBBox] xMin] < $column_east && [[$inst getBBox] yMax] <= $column_south &&
+               [$inst getPlacementStatus] eq "PLACED" } {
+      lappend below $inst
+    }
+  }
+  if { [llength $pin_heights] == 0 || [llength $below] == 0 } {
+    continue
+  }
+  set y [expr { [tcl::mathop::+ {*}$pin_heights] / [llength $pin_heights] }]
+  foreach inst $below {
+    $inst setLocation [expr { $column_east + [ord::microns_to_dbu 5.0] }] $y
+    lappend moved $inst
+  }
+}
+puts "ECO: [llength $moved] cells on SRAM pin nets moved from below the column: [lmap inst $moved { $inst getName }]"
 
 # Cells the repair resized, rewired or added
 set touched {}
@@ -136,6 +175,7 @@ foreach inst [$block getInsts] {
   }
   lappend touched $inst
 }
+set touched [lsort -unique [concat $touched $moved]]
 set removed 0
 dict for {name signature} $signatures {
   if { [$block findInst $name] eq "NULL" } {
@@ -143,6 +183,28 @@ dict for {name signature} $signatures {
   }
 }
 puts "ECO: [llength $touched] cells resized, rewired or added, $removed removed"
+
+# The incremental global route starts after the edits, since repair_design stopped on the
+# incremental routes (GRT-0703). Every net on a touched cell, and each net named above, has a
+# pin reconnected, so that the router takes it as changed.
+global_route -start_incremental
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      lappend rerouted $net
+    }
+  }
+}
+set rerouted [lsort -unique $rerouted]
+foreach net $rerouted {
+  set iterm [lindex [$net getITerms] 0]
+  if { $iterm ne "" } {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+puts "ECO: [llength $rerouted] nets to route again globally"
 
 # Only the touched cells move in legalization.
 set locked {}
@@ -159,15 +221,6 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# The incremental global route takes the nets whose connections changed, so each of these
-# nets has a pin reconnected.
-foreach net $rerouted {
-  set iterm [lindex [$net getITerms] 0]
-  if { $iterm ne "" } {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
 global_route -end_incremental -congestion_iterations 60 -allow_congestion -verbose
 check_reserved_blockages
 

@@ -10,6 +10,11 @@ if { ![gui::enabled] } {
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Nets/Power" visible true
   gui::set_display_controls "Nets/Ground" visible true
+  if { [info exists ::env(FSE_IMAGE_WIRES)] && $::env(FSE_IMAGE_WIRES) } {
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+  }
   gui::set_display_controls "Misc/Instances/Pins" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]

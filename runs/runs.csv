@@ -21,3 +21,8 @@ anchors,057944b,24,clock tree and repair,,,,-0.589,-8.42,0.050,flow route stoppe
 anchors2,c0c47fb,24,clock tree and repair,,,,-0.619,-23.0,0.050,0 on the global placement,,,,route-channels.rst
 grt-anchors2,383eb01,24,global route,,,,,,,0,,,57,route-channels.rst
 grt-stage-repair,d854565,24,global route with the stage's repair (failed),,,,-0.921,-140.1,0.051,congestion after the incremental route (GRT-0116),,,,route-channels.rst
+full,39b6cb6,24,clock tree and repair,97031,46876,4940,-0.619,-23.0,0.050,,,2565504,,full.rst
+full,39b6cb6,24,detailed route,,,,,,,0,29,2565504,57.0,full.rst
+noeco,39b6cb6,24,sign-off of the run-full database without ECO,97023,,,-8.869,,-0.152,,0,2565504,57.0,full.rst
+noeco-timing,4d7c80b,24,sign-off timing with scan_en held low in func,,,,-1.576,-49.4,-0.152,,,,,full.rst
+noabc,1543864,24,clock tree and repair without the generic ABC pass,,52484,,-0.259,-3.76,0.051,36 after 60 extra iterations (GRT-0116),,2667778,,full.rst
