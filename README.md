@@ -8,7 +8,7 @@ The specification is "Brioude-FSE block plan" (arithmetic, schedule, floorplan, 
 
 ## Status
 
-The design has been taken to GDS and through one complete sign-off run in both modes (run full, variant noeco: the flow of commit 39b6cb6 through detailed routing, then fill and finishing). The GDS passes the kit's DRC deck and LVS, the routing, antenna, grid, IR-drop, power, equivalence, RTL and gate-level checks pass, and the design is not signed off: setup, hold, slew and capacitance miss, as below. The RTL is frozen (block plan, section RTL freeze). Figures come from the runs named in runs/runs.csv and runs/full.rst.
+The design has been taken to GDS and through one complete sign-off run in both modes (run full, variant noeco: the flow of commit 39b6cb6 through detailed routing, then fill and finishing). The GDS passes the kit's DRC deck and LVS, the routing, antenna, grid, IR-drop, power, equivalence, RTL and gate-level checks pass, and the design is not signed off: setup, hold, slew and capacitance miss, as below. The RTL is frozen as of commit a735f81: from here on an RTL change needs a reason from a report, a review finding or a failing test. At 50% starting utilization and 1.6:1, the frozen netlist (46,868 cells, 715,891 um2 of cells with flops at scan size, 566,799 um2 of SRAMs) gives a core of 1266.24 x 2026.08 um and a die of 1286.40 x 2048.76 um, 2.636 mm2 (derivation in "Brioude-FSE block plan", section RTL freeze). Figures come from the runs named in runs/runs.csv and runs/full.rst.
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
