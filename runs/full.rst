@@ -74,6 +74,25 @@ Own scripts on this database
 - clock-figures (slow corner): ``clk`` registers 4,491 sinks, insertion delay 2.459 to 3.176 ns (mean 2.760), skew 0.717 ns; SRAM clock pins 2.809 to 3.134 ns; ``ring_clk`` 449 sinks, 1.141 to 1.201 ns, skew 0.060 ns. Utilization 57.0% of the core. The first attempt stopped because the antenna diode on the clk port net counted as a load, and the script now skips antenna cells.
 - reset-sim: 472 checks, no unknown control output; reset-sim-bad refused the damaged copy (361 unknown).
 
+ECO stage on the routed database
+--------------------------------
+
+flow/eco.tcl ran on the run-full database (base variant, commit c6b0b68), 8 threads. With parasitics extracted from the routes and read for both corners, the flow SDC gave setup -0.935 ns and hold -0.159 ns. The stage then did the following, as its log reports:
+
+- repair_design inserted 37 buffers on 74 nets (34 slew, 13 fanout and 27 capacitance violations);
+- setup repair took 87 failing endpoints to an estimated -0.352 ns (135 buffers, 25 resized cells, 29 pin swaps);
+- hold repair took 335 endpoints to +0.050 ns with 13 buffers;
+- 41 cells on SRAM pin nets moved from below the column;
+- the incremental global route of 766 nets ended with overflow 0.
+
+The new detailed route of all 58,145 signal nets ended with 13 markers after 64 iterations. All are Metal5 via pads of 0.2 um against blockages at the SRAM edges, of the kind that sign-off's router check did not count on the noeco database. Antenna repair then found 82 violations and inserted 181 diodes, and each antenna round reruns the detailed route for 30 to 60 minutes. The stage had not finished when this record was written. Its final database, extracted timing and sign-off run are not in this record.
+
+Earlier attempts at the stage, and why they stopped:
+
+- An incremental detailed route stopped on reading back the router's own wires (DRT-1010, non-orthogonal wire, 41 nets with pin access extensions). Every wire is now routed again.
+- The incremental global route stopped on congestion (GRT-0116) until it was given the flow's layer adjustments and -allow_congestion.
+- repair_design stopped inside the incremental global route (GRT-0703). The incremental route now starts after the edits, and a pin of each touched net is reconnected so that the router takes the net as changed.
+
 Trial without the generic ABC pass
 ----------------------------------
 
