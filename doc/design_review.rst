@@ -166,3 +166,7 @@ The RTL, the bench and the trial runs changed the plan where it proved wrong. Ea
      - The functional SDC left scan_en free and timed on ``clk``. Sign-off then timed it into the ``ring_clk`` flops and clock gates at the core period (setup -8.87 ns, 4,373 endpoints, run full), which is no functional path.
      - the functional SDC holds scan_en low, as in functional use, and the shift SDC times it at the shift period; the flow SDC frees it again so that the shift paths keep their hold repair
      - runs/full.rst
+   * - C13
+     - The slot buffer's read mux is selected by a 3-bit register (macro2) one cycle ahead of the capture. That single-cycle path drove 384 mux inputs spread over about 1,500 um of column and missed by 1.576 ns at the slow corner (220 endpoints, TNS -49.4 ns, run noeco-timing). This change was made after the RTL freeze.
+     - one select register for each macro (select2), one-hot, and the read word as an AND-OR of the macro outputs, taken per pair at its channel first. The two-cycle path from the macro clock pins is unchanged. An assertion checks that select2 is one-hot with macro2 and that the word equals macro2's output at every capture.
+     - runs/closure.rst

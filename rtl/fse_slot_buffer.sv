@@ -78,7 +78,8 @@ module fse_slot_buffer (
   logic [2:0]  macro1;
   logic        issued2;
   logic        zero2;
-  logic [2:0]  macro2;
+  logic [2:0]  macro2;               // for the checks only
+  logic [MACROS-1:0] select2;        // one-hot macro2, one register at each macro
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -97,18 +98,36 @@ module fse_slot_buffer (
     macro2 <= macro1;
   end
 
+  // READ SELECT
+  // The binary select drove 384 mux inputs spread over the column, a single-cycle path that
+  // missed by 1.58 ns at the slow corner. Each macro has its own select bit instead, next to
+  // its channel, and the word is an AND-OR of the macro outputs, per pair at its channel first.
+  always_ff @(posedge clk) begin
+    select2 <= MACROS'(1) << macro1;
+  end
+
   // CAPTURE
   // Multicycle path of two cycles from the macro clock pins: the macro output is
   // stable from about 5.4 ns after the read edge until after the next edge but one.
-  // Only the read mux lies on that path, so a zero word is marked by a flag.
+  // Only the AND-OR of the selects lies on that path, so a zero word is marked by a flag.
   logic [47:0] capture;
   logic        capture_zero;
   logic [47:0] capture_word;
   logic        capture_full;         // capture holds a word not yet delivered
 
+  logic [47:0] pair_data [MACROS/2];  // pair p holds macros p and p + 4
+  logic [47:0] read_word;
+
+  for (genvar p = 0; p < MACROS / 2; p++) begin : g_pair
+    assign pair_data[p] = ({48{select2[p]}} & macro_data[p])
+                        | ({48{select2[p + MACROS / 2]}} & macro_data[p + MACROS / 2]);
+  end
+
+  assign read_word = (pair_data[0] | pair_data[1]) | (pair_data[2] | pair_data[3]);
+
   always_ff @(posedge clk) begin
     if (issued2 && !zero2) begin
-      capture <= macro_data[macro2];
+      capture <= read_word;
     end
   end
 
@@ -190,6 +209,7 @@ module fse_slot_buffer (
       assert (!(move && !(deliver && from_queue) && queue_count == 2'd2));
       assert (!(deliver && !from_queue && !capture_full));
       assert (!(read_issue && last_read && read_macro == last_read_macro));
+      assert (!(issued2 && !zero2) || (select2 == MACROS'(1) << macro2 && read_word == macro_data[macro2]));
     end
   end
 

@@ -72,3 +72,9 @@ output_ns = [0.0, 20.0]
 [[goal]]
 figure = "bench_slot_cycles"
 max = 22700
+
+# Outline fixed at RTL freeze: 1.6:1, 50% starting utilization of the frozen netlist
+# (die 1286.40 x 2048.76 um)
+[[goal]]
+figure = "die_area_um2"
+max = 2636000
