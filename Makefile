@@ -14,6 +14,7 @@ include formal/formal.mk
 include tests/reset/reset.mk
 include tests/scan/scan.mk
 include scripts/scripts.mk
+include scripts/breakdown.mk
 include flow/signoff.mk
 
 # RTL LINT

@@ -57,12 +57,15 @@ proc clock_tree_nets { ports } {
 }
 
 # The tree builder can skip a level of its H-tree and leave 16 buffers on one net, twice the
-# kit's fanout limit. Such a net keeps its driver and gets one buffer of the driver's master for
-# each group of up to eight loads, in order of x, placed at the group's centre.
+# kit's fanout limit. Such a net keeps its driver for the first group of up to eight loads, in
+# order of x, and each further group gets a copy of the driver on the driver's own input net,
+# placed at the group's centre. A buffer behind the driver instead added a level to some
+# branches only (clk skew 0.717 ns in run noeco).
 proc split_clock_nets { nets limit } {
   set block [ord::get_db_block]
   set created 0
-  foreach net $nets {
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets net]
     set loads {}
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -76,19 +79,27 @@ proc split_clock_nets { nets limit } {
     if { [llength $loads] <= $limit || $driver eq "NULL" } {
       continue
     }
-    set master [[$driver getInst] getMaster]
-    if { ![string match sg13g2_buf_* [$master getName]] } {
-      set master [[ord::get_db] findMaster sg13g2_buf_16]
+    set driver_inst [$driver getInst]
+    set master [$driver_inst getMaster]
+    set input NULL
+    foreach iterm [$driver_inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        set input $iterm
+      }
     }
+    if { ![string match sg13g2_buf_* [$master getName]] || $input eq "NULL" } {
+      error "clock net [$net getName] has [llength $loads] loads and a driver that cannot be copied"
+    }
+    set source [$input getNet]
     set loads [lsort -integer -index 0 $loads]
     set groups [expr { int(ceil(double([llength $loads]) / $limit)) }]
     set size [expr { int(ceil(double([llength $loads]) / $groups)) }]
-    for { set first 0 } { $first < [llength $loads] } { incr first $size } {
+    for { set first $size } { $first < [llength $loads] } { incr first $size } {
       set name "clkbuf_split_$created"
       set buffer [odb::dbInst_create $block $master $name]
       set branch [odb::dbNet_create $block "clknet_split_$created"]
       $branch setSigType CLOCK
-      [$buffer findITerm A] connect $net
+      [$buffer findITerm A] connect $source
       [$buffer findITerm X] connect $branch
       set sum_x 0
       set sum_y 0
@@ -104,6 +115,8 @@ proc split_clock_nets { nets limit } {
       $buffer setPlacementStatus PLACED
       incr created
     }
+    # The driver's input net has more loads now.
+    lappend nets $source
   }
   return $created
 }

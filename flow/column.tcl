@@ -90,3 +90,68 @@ proc block_sram_metal4 { lef } {
   puts "SRAM Metal4 blockages: $count"
   return $count
 }
+
+# East edge of the SRAM column and the foot of the column, in database units
+proc column_extent { } {
+  set east 0
+  set south [[[ord::get_db_block] getDieArea] yMax]
+  foreach inst [slot_buffer_srams] {
+    set box [$inst getBBox]
+    set east [expr { max($east, [$box xMax]) }]
+    set south [expr { min($south, [$box yMin]) }]
+  }
+  return [list $east $south]
+}
+
+# A repair buffer on an SRAM pin net that is placed in the rows below the column has no way to
+# its channel but across the macros, where Metal4 is blocked (net19252 in run full). Such a
+# buffer moves to the column's east edge at the mean height of the net's SRAM pins. Logic stays:
+# moving every cell on such nets took 386 cells of the sequencer and the sample writer out of
+# their place and setup from -0.214 to -6.894 ns (run closure). Returns the moved cells; the
+# caller legalizes.
+proc move_sram_cells_from_column_foot { } {
+  set block [ord::get_db_block]
+  lassign [column_extent] east south
+  set moved {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set pin_heights {}
+    set below {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [[$inst getMaster] isBlock] } {
+        set box [$iterm getBBox]
+        lappend pin_heights [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      } elseif { [[$inst getBBox] xMin] < $east && [[$inst getBBox] yMax] <= $south &&
+                 [$inst getPlacementStatus] eq "PLACED" &&
+                 [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]] } {
+        lappend below $inst
+      }
+    }
+    if { [llength $pin_heights] == 0 || [llength $below] == 0 } {
+      continue
+    }
+    set y [expr { [tcl::mathop::+ {*}$pin_heights] / [llength $pin_heights] }]
+    foreach inst $below {
+      $inst setLocation [expr { $east + [ord::microns_to_dbu 5.0] }] $y
+      lappend moved $inst
+    }
+  }
+  puts "Cells on SRAM pin nets moved from below the column: [llength $moved]"
+  return $moved
+}
+
+# The whole outline of each SRAM is a routing blockage on Metal4. The kit's abstract leaves gaps
+# in its Metal4 obstructions over the macro's supply pins, where the global router counted free
+# tracks and the detailed router then left shorts (29 in run full).
+proc block_sram_outlines_metal4 { } {
+  set block [ord::get_db_block]
+  set metal4 [[ord::get_db_tech] findLayer Metal4]
+  foreach inst [slot_buffer_srams] {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  puts "SRAM outlines blocked on Metal4: [llength [slot_buffer_srams]]"
+}

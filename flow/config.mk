@@ -68,6 +68,8 @@ export FSE_BUS_BAND = 90
 export FSE_SAMPLE_BAND = 17
 export FSE_BAND_GAP = 10
 export FSE_UTILIZATION = 50
+# Core fixed at RTL freeze (block plan, section RTL freeze), width and height in um
+export FSE_FROZEN_CORE = 1266.24 2026.08
 export FSE_ASPECT = 1.6
 
 # PLACEMENT
@@ -79,6 +81,10 @@ export PRE_RESIZE_TCL = $(FSE_FLOW)/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(FSE_FLOW)/detail_place_pre.tcl
 export POST_DETAIL_PLACE_TCL = $(FSE_FLOW)/place_repair.tcl
 export PLACE_DENSITY = 0.60
+# Margins and the wire length for repair_design, against the routed loads (flow/place_repair.tcl)
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 30
+export FSE_MAX_WIRE_LENGTH = 700
 # Timing-driven global placement took placed WNS from -2.95 to -0.73 ns on the scan netlist,
 # where the worst paths had long wires into the multiplier registers, for three more minutes.
 export GPL_TIMING_DRIVEN = 1
@@ -93,7 +99,7 @@ export FSE_PLACE_REPAIR ?= 1
 export ENABLE_DPO = 0
 
 # CLOCK TREE
-export PRE_CTS_TCL = $(FSE_FLOW)/padding.tcl
+export PRE_CTS_TCL = $(FSE_FLOW)/cts_pre.tcl
 # CTS_ARGS replaces the stock arguments, so the cluster size and buffer distance stand here as
 # flags. Leaves of 8 sinks keep the kit's fanout limit. The trunks get our own rule after the
 # tree, so the builder applies none.
@@ -101,6 +107,10 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_betw
   -repair_clock_nets -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FSE_FLOW)/post_cts.tcl
+# Balance after the tree (flow/clock_balance.tcl): delay of one sg13g2_buf_16 stage at the slow corner,
+# and the earliness that is left alone, in ns
+export FSE_CLOCK_STEP = 0.10
+export FSE_CLOCK_TOLERANCE = 0.06
 export HOLD_SLACK_MARGIN = 0.05
 
 # ROUTING
@@ -119,6 +129,11 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# ECO on the routed database (flow/eco.tcl). A hold margin of 0.05 ns after extraction left
+# -0.152 ns at sign-off where the tree was not repaired again (run noeco). Each antenna round
+# there costs a detailed route of 30 to 60 minutes.
+export FSE_ECO_HOLD_MARGIN = 0.08
+export FSE_ECO_ANTENNA_ROUNDS = 2
 
 # FINISHING
 # Fill only. Decap cells are left out, because they break M1.b beside some neighbours.

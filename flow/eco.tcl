@@ -72,18 +72,13 @@ source $::env(FASTROUTE_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 set signatures [instance_signatures]
 
-# SRAM METAL4
-# The router left wires across the SRAMs' Metal4 supply pins, in the gaps of their Metal4
-# obstructions, where the global router had counted free tracks. Metal4 over the column belongs
-# to the macros, so each SRAM's whole outline is blocked on Metal4 before routing again.
+# SRAM outlines, blocked on Metal4 before global routing (flow/route_global.tcl)
+source $::env(FSE_FLOW)/column.tcl
 set metal4 [[ord::get_db_tech] findLayer Metal4]
 set srams {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    set box [$inst getBBox]
-    odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    lappend srams [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
+foreach inst [slot_buffer_srams] {
+  set box [$inst getBBox]
+  lappend srams [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set rerouted [marker_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
 puts "ECO: [llength $rerouted] nets in the router's markers: [lmap net $rerouted { $net getName }]"
@@ -121,49 +116,12 @@ repair_clock_gate_enables -placement
 extract_routes $::env(RESULTS_DIR)/5_2_eco_before.spef
 # Slew and capacitance first: the extracted SRAM data-in nets carried more load than the
 # estimates that the placement repair saw.
-repair_design -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing -setup -skip_last_gasp -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(FSE_ECO_HOLD_MARGIN) -verbose
 
 # CELLS BELOW THE COLUMN
-# A repair buffer on SRAM pins that was legalized in the rows below the column has no way to its
-# channel but across the macros, and the router left shorts on such a net (net19252 in run
-# full). Each cell on an SRAM pin net below the column moves to the column's east edge at the
-# height of those SRAM pins.
-set column_east 0
-set column_south [[$block getDieArea] yMax]
-foreach sram $srams {
-  lassign $sram x0 y0 x1 y1
-  set column_east [expr { max($column_east, $x1) }]
-  set column_south [expr { min($column_south, $y0) }]
-}
-set moved {}
-foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} } {
-    continue
-  }
-  set pin_heights {}
-  set below {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if { [[$inst getMaster] isBlock] } {
-      set box [$iterm getBBox]
-      lappend pin_heights [expr { ([$box yMin] + [$box yMax]) / 2 }]
-    } elseif { [[$inst getBBox] xMin] < $column_east && [[$inst getBBox] yMax] <= $column_south &&
-               [$inst getPlacementStatus] eq "PLACED" } {
-      lappend below $inst
-    }
-  }
-  if { [llength $pin_heights] == 0 || [llength $below] == 0 } {
-    continue
-  }
-  set y [expr { [tcl::mathop::+ {*}$pin_heights] / [llength $pin_heights] }]
-  foreach inst $below {
-    $inst setLocation [expr { $column_east + [ord::microns_to_dbu 5.0] }] $y
-    lappend moved $inst
-  }
-}
-puts "ECO: [llength $moved] cells on SRAM pin nets moved from below the column: [lmap inst $moved { $inst getName }]"
+set moved [move_sram_cells_from_column_foot]
 
 # Cells the repair resized, rewired or added
 set touched {}
@@ -240,7 +198,7 @@ puts "ECO: wires of $destroyed nets removed"
 set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
 detailed_route {*}$drt_args
 set rounds 0
-while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+while { [check_antennas] && $rounds < $::env(FSE_ECO_ANTENNA_ROUNDS) } {
   repair_antennas
   detailed_route {*}$drt_args
   incr rounds

@@ -43,6 +43,16 @@ set row_um [ord::dbu_to_microns $row_height]
 set width [expr { ceil($core_um2 / $height / $site_um) * $site_um }]
 set height [expr { ceil($height / $row_um) * $row_um }]
 
+puts [format "Derived core %.2f x %.2f um = %.3f mm2 at %s%%, aspect %.3f" \
+  $width $height [expr { $width * $height / 1e6 }] $::env(FSE_UTILIZATION) [expr { $height / $width }]]
+
+# FROZEN OUTLINE
+# The outline was fixed at RTL freeze. A later RTL change keeps it, and the derivation above is
+# printed for comparison only.
+if { [info exists ::env(FSE_FROZEN_CORE)] && $::env(FSE_FROZEN_CORE) ne "" } {
+  lassign $::env(FSE_FROZEN_CORE) width height
+}
+
 # The core starts a whole number of sites and rows from the die origin, so cell pins sit on
 # the tracks, and the margin leaves room for the pins.
 set margin_x [expr { 21 * $site_um }]

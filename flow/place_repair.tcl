@@ -5,6 +5,13 @@
 # run, and the worst path ran through 40 of them). The chains go, and a second pass sizes and
 # swaps without buffering.
 if { $::env(FSE_PLACE_REPAIR) } {
+  # LONG WIRES
+  # Routed write data and address nets carried up to 1.4 times the capacitance that the placed
+  # estimate gave them (420 fF on a 300 fF limit, run noeco), because they detour round the
+  # column. Long wires are buffered here, with margins, ahead of the setup repair.
+  estimate_parasitics -placement
+  repair_design -max_wire_length $::env(FSE_MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN) \
+    -cap_margin $::env(CAP_MARGIN) -verbose
   estimate_parasitics -placement
   repair_timing_helper -setup
 
@@ -32,6 +39,8 @@ if { $::env(FSE_PLACE_REPAIR) } {
     estimate_parasitics -placement
     repair_timing_helper -setup -sequence "unbuffer,sizeup,swap,clone,split"
   }
+  source $::env(FSE_FLOW)/column.tcl
+  move_sram_cells_from_column_foot
   detailed_placement
   check_placement -verbose
   estimate_parasitics -placement

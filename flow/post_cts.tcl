@@ -8,10 +8,27 @@ source $::env(FSE_FLOW)/band_ports.tcl
 # budgets count from the mean clock arrival at the registers.
 set ::clock_tree_built 1
 source $::env(FSE_SDC)
+set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+
+# FANOUT LIMIT
+lassign [clock_tree_nets {clk ring_clk}] trunks leaves
+set split [split_clock_nets [concat $trunks $leaves] 8]
+puts "Clock buffers added for the fanout limit: $split"
+global_connect
+estimate_parasitics -placement
+
+# BALANCE
+source $::env(FSE_FLOW)/clock_balance.tcl
+balance_clock clk $::env(FSE_CLOCK_STEP) $::env(FSE_CLOCK_TOLERANCE)
+global_connect
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew -digits 3
 
 # REPAIR
 source $::env(FSE_FLOW)/gate_enables.tcl
@@ -19,28 +36,16 @@ repair_clock_gate_enables -placement
 repair_setup_without_chains -placement
 repair_timing_helper -hold
 move_band_port_cells {tbus_in_* smp_*}
+source $::env(FSE_FLOW)/column.tcl
+move_sram_cells_from_column_foot
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 repair_timing_helper -hold
+move_sram_cells_from_column_foot
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-
-# FANOUT LIMIT
-# The split follows the repair, so hold is repaired once more for the shifted branches.
-lassign [clock_tree_nets {clk ring_clk}] trunks leaves
-set split [split_clock_nets [concat $trunks $leaves] 8]
-puts "Clock buffers added for the fanout limit: $split"
-if { $split > 0 } {
-  global_connect
-  detailed_placement
-  estimate_parasitics -placement
-  repair_timing_helper -hold
-  detailed_placement
-  check_placement -verbose
-  estimate_parasitics -placement
-}
 
 # TRUNK RULES
 # Trunks take twice the width and spacing on Metal4 and Metal5, the only layers the global

@@ -2,6 +2,12 @@ source $::env(FSE_FLOW)/padding.tcl
 source $::env(FSE_FLOW)/route_checks.tcl
 check_reserved_blockages
 
+# SRAM OUTLINES
+# Blocked on Metal4 here rather than in the floorplan, since the grid's Via4 stacks land on the
+# macros' Metal4 supply pins.
+source $::env(FSE_FLOW)/column.tcl
+block_sram_outlines_metal4
+
 # LAYERS
 # Trunk nets, the clock nets that reach no register, route on Metal4 and Metal5 only.
 source $::env(FASTROUTE_TCL)

@@ -49,7 +49,11 @@ flow-views-only: $(FSE_RESULTS)/fse_views.sdc
 	cp $(FSE_RESULTS)/6_final.gds $(FSE_VIEWS)/fse.gds
 	cp $(FSE_RESULTS)/6_final.v $(FSE_VIEWS)/fse.v
 	cp $(FSE_RESULTS)/6_final.spef $(FSE_VIEWS)/fse.spef
-	cp flow/fse_func.sdc flow/fse_shift.sdc $(FSE_VIEWS)/
+	for mode in func shift; do \
+	  $(FSE_RUN) RUN_SCRIPT=$(CURDIR)/flow/view_sdc.tcl RUN_LOG_NAME_STEM=7_views_sdc_$$mode CORNERS=slow \
+	    FSE_VIEW_SDC_SOURCE=$(CURDIR)/flow/fse_$$mode.sdc FSE_VIEW_SDC=$(FSE_VIEWS)/fse_$$mode.sdc || exit 1; \
+	  ! grep -q '/opt/signoff' $(FSE_VIEWS)/fse_$$mode.sdc || exit 1; \
+	done
 	@ls -l $(FSE_VIEWS)
 
 # SIGN-OFF
