@@ -15,6 +15,7 @@ include tests/reset/reset.mk
 include tests/scan/scan.mk
 include scripts/scripts.mk
 include scripts/breakdown.mk
+include scripts/integration.mk
 include flow/signoff.mk
 
 # RTL LINT

@@ -1,6 +1,6 @@
 FSE_VIEWS = $(FSE_WORK)/views/$(FSE_VARIANT)
 FSE_SIGNOFF_OUT ?= build/signoff/fse.full
-FSE_SIGNOFF_SCRIPTS ?= reset-sim scan-sim count-rules count-rules-bad clock-figures
+FSE_SIGNOFF_SCRIPTS ?= reset-sim scan-sim count-rules count-rules-bad clock-figures integration-trial integration-trial-bad
 
 .PHONY: flow-cts flow-global-route flow-detail-route flow-eco flow-route flow-final flow-views flow-views-only signoff
 
@@ -54,6 +54,8 @@ flow-views-only: $(FSE_RESULTS)/fse_views.sdc
 	    FSE_VIEW_SDC_SOURCE=$(CURDIR)/flow/fse_$$mode.sdc FSE_VIEW_SDC=$(FSE_VIEWS)/fse_$$mode.sdc || exit 1; \
 	  ! grep -q '/opt/signoff' $(FSE_VIEWS)/fse_$$mode.sdc || exit 1; \
 	done
+	cd $(FSE_VIEWS) && sha256sum fse.lef fse_slow.lib fse_fast.lib fse_pins.csv fse.gds fse.v fse.spef \
+	  fse_func.sdc fse_shift.sdc > fse.sha256
 	@ls -l $(FSE_VIEWS)
 
 # SIGN-OFF

@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set metal4 [$tech findLayer Metal4]
 set counts [dict create]
+set results [dict create]
 set examples [dict create]
 set unjudged 0
 set above 0
@@ -30,6 +31,7 @@ proc hit { name text } {
 proc report_count { name } {
   set total [expr { [dict exists $::counts $name] ? [dict get $::counts $name] : 0 }]
   puts "count: $name $total"
+  dict set ::results $name $total
   if { $total > 0 } {
     incr ::above
   }
@@ -43,6 +45,7 @@ proc report_count { name } {
 proc not_judged { name reason } {
   incr ::unjudged
   puts "count: $name not judged ($reason)"
+  dict set ::results $name "not judged ($reason)"
 }
 
 # Metal pads of a via placed at x y, one box for each routing layer
@@ -411,6 +414,67 @@ if { $placed == 0 } {
     }
   }
   report_count abutting_padded_cells
+}
+
+# RULE REPORT
+# Written for the hand-off views when FSE_RULE_REPORT names a file, whatever the counts are.
+if { [info exists ::env(FSE_RULE_REPORT)] && $::env(FSE_RULE_REPORT) ne "" } {
+  set root [expr { [info exists ::env(FSE_ROOT)] ? $::env(FSE_ROOT) : [file dirname [file dirname [info script]]] }]
+  if { [catch { exec git -C $root rev-parse --short HEAD } commit] } {
+    set commit "unknown ($commit)"
+  } elseif { [exec git -C $root status --porcelain --untracked-files=no] ne "" } {
+    append commit " with uncommitted changes"
+  }
+  set variant [expr { [info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : "unknown" }]
+  set site_um [ord::dbu_to_microns $site_width]
+  set lines {}
+  lappend lines "design [$block getName]"
+  lappend lines "run variant $variant, commit $commit, database $::env(FSE_COUNT_DB)\
+    ([clock format [file mtime $::env(FSE_COUNT_DB)] -format {%Y-%m-%d %H:%M} -gmt 1] UTC)"
+  foreach name {clock_trunk_below_metal4 reserved_track_wires abutting_padded_cells} {
+    lappend lines "count $name [expr { [dict exists $results $name] ? [dict get $results $name] : {not judged (count did not run)} }]"
+  }
+  lappend lines "padding one site ($site_um um) on each side of every flop, latch, clock gate and cell whose LEF\
+    has five or more pins, supply pins counted ([llength $padded] masters)"
+  foreach layer_name $::reserved_layers {
+    set layer [$tech findLayer $layer_name]
+    set lines_of_layer [dict get [dict get $reserved $layer] lines]
+    set period [expr { [lindex $lines_of_layer 1] - [lindex $lines_of_layer 0] }]
+    set origin [expr { [$layer getDirection] eq "VERTICAL" ? [[$block getDieArea] xMin] : [[$block getDieArea] yMin] }]
+    lappend lines [format "reserved_tracks %s %s every %d tracks, period %s um, offset %s um from the block origin,\
+      %d tracks from %s to %s um" $layer_name [string tolower [$layer getDirection]] $::reserved_every [um $period] \
+      [um [expr { ([lindex $lines_of_layer 0] - $origin) % $period }]] [llength $lines_of_layer] \
+      [um [expr { [lindex $lines_of_layer 0] - $origin }]] [um [expr { [lindex $lines_of_layer end] - $origin }]]]
+  }
+  if { [llength $srams] > 0 } {
+    set column [lindex $srams 0]
+    foreach sram $srams {
+      lassign $sram x0 y0 x1 y1
+      lassign $column cx0 cy0 cx1 cy1
+      set column [list [expr { min($x0, $cx0) }] [expr { min($y0, $cy0) }] [expr { max($x1, $cx1) }] [expr { max($y1, $cy1) }]]
+    }
+    lappend lines "sram_column [join [lmap value $column { um $value }]] um, where Metal4 belongs to the macros"
+  }
+  set trunk_rule [$block findNonDefaultRule fse_trunk]
+  set rule_text "no non-default rule fse_trunk in the database"
+  if { $trunk_rule ne "NULL" } {
+    set layer_rules {}
+    foreach layer [$tech getLayers] {
+      if { [$layer getType] ne "ROUTING" } {
+        continue
+      }
+      set rule [$trunk_rule getLayerRule $layer]
+      if { $rule ne "NULL" && ([$rule getWidth] != [$layer getWidth] || [$rule getSpacing] > 0) } {
+        lappend layer_rules "[$layer getName] width [um [$rule getWidth]] um spacing [um [$rule getSpacing]] um"
+      }
+    }
+    set rule_text "non-default rule fse_trunk: [join $layer_rules {, }]"
+  }
+  lappend lines "trunk_layers Metal4 Metal5; trunk shapes below Metal4 outside pin access are counted; $rule_text"
+  set channel [open $::env(FSE_RULE_REPORT) w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts "rule report: $::env(FSE_RULE_REPORT)"
 }
 
 if { $above > 0 || $unjudged > 0 } {

@@ -9,8 +9,9 @@ FSE_COUNT_RUN = $(FSE_RUN) NUM_CORES=2 LOG_DIR=$(COUNT_DIR)/logs REPORTS_DIR=$(C
 
 # MANUFACTURABILITY COUNT
 count-rules:
+	mkdir -p $(FSE_VIEWS)
 	$(FSE_COUNT_RUN) RUN_SCRIPT=$(CURDIR)/scripts/count_rules.tcl RUN_LOG_NAME_STEM=count_rules \
-	  FSE_COUNT_DB=$(abspath $(FSE_COUNT_DB))
+	  FSE_COUNT_DB=$(abspath $(FSE_COUNT_DB)) FSE_RULE_REPORT=$(abspath $(FSE_VIEWS))/fse_rules.txt
 
 # The damaged copy must be refused, and each of the three counts must be above its figure on
 # the database that it was made from.
