@@ -170,3 +170,7 @@ The RTL, the bench and the trial runs changed the plan where it proved wrong. Ea
      - The slot buffer's read mux is selected by a 3-bit register (macro2) one cycle ahead of the capture. That single-cycle path drove 384 mux inputs spread over about 1,500 um of column and missed by 1.576 ns at the slow corner (220 endpoints, TNS -49.4 ns, run noeco-timing). This change was made after the RTL freeze.
      - one select register for each macro (select2), one-hot, and the read word as an AND-OR of the macro outputs, taken per pair at its channel first. The two-cycle path from the macro clock pins is unchanged. An assertion checks that select2 is one-hot with macro2 and that the word equals macro2's output at every capture.
      - runs/closure.rst
+   * - C14
+     - Two instances abutted west to east join the bus pin to pin, but the west instance's soft output pins (Metal3, east edge) and the east instance's sample pins (Metal5, west edge) then face a neighbour whose abstract obstructs Metal1 to Metal3 and every Metal5 track except the reserved ones, so neither group can be reached. Found while writing the integration notes; the integration trial abuts the instances and times these ports on the models, but routes no wire to them.
+     - open. The chip leaves a channel between the instances, across which the bus is joined by straight Metal5 wires at its own y, or the plan moves one of the two groups. The narrowest channel has not been measured.
+     - doc/integration.rst

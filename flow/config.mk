@@ -127,6 +127,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(FSE_FLOW)/route_detail.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# Diodes go in at detailed routing. At global route, the incremental route after the first 302
+# diodes ran for over 40 minutes in maze routing without an end (run closure), where the first
+# global route had needed 111 extra iterations.
+export SKIP_ANTENNA_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # ECO on the routed database (flow/eco.tcl). A hold margin of 0.05 ns after extraction left

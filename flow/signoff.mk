@@ -2,7 +2,7 @@ FSE_VIEWS = $(FSE_WORK)/views/$(FSE_VARIANT)
 FSE_SIGNOFF_OUT ?= build/signoff/fse.full
 FSE_SIGNOFF_SCRIPTS ?= reset-sim scan-sim count-rules count-rules-bad clock-figures integration-trial integration-trial-bad
 
-.PHONY: flow-cts flow-global-route flow-detail-route flow-eco flow-route flow-final flow-views flow-views-only signoff
+.PHONY: flow-cts flow-global-route flow-detail-route flow-eco flow-route flow-final flow-views flow-views-only signoff signoff-paths
 
 # CLOCK TREE, ROUTING AND FINISHING
 flow-cts: flow-place
@@ -72,3 +72,12 @@ signoff:
 	tail -n 40 $(FSE_SIGNOFF_OUT).log; \
 	echo "signoff run: exit $$signoff, project scripts ($(FSE_SIGNOFF_SCRIPTS)): exit $$scripts"; \
 	test $$signoff -eq 0 && test $$scripts -eq 0
+
+# WORST PATHS
+# A short excerpt of a sign-off run's timing: the ten worst setup and hold endpoints of each mode
+# and corner, and the long stages of the worst setup path.
+FSE_PATHS_OUT ?= build/signoff/fse_paths.txt
+
+signoff-paths:
+	python3 scripts/signoff_paths.py $(FSE_SIGNOFF_OUT) > $(FSE_PATHS_OUT)
+	@echo "worst paths of $(FSE_SIGNOFF_OUT) in $(FSE_PATHS_OUT)"

@@ -1,0 +1,436 @@
+Brioude-FSE integration notes
+=============================
+
+Brioude-FSE is one satellite path's equalizer, hardened as the flat block ``fse`` in IHP SG13G2 for a 140 MHz core clock. The receiver carries two identical instances. Each takes samples on its west edge, delivers soft output on its east edge, joins the register ring on its south edge, and passes the terrestrial demodulator's 128-bit bus from west to east in exactly two core cycles. The block holds eight RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs in one column on its west side, and 60,766 standard cells in the final layout of run full.
+
+These notes give what the chip needs to place, power, route, clock and time the block. What is seen at the ports and registers is in "Brioude-FSE interface specification". Figures name the run that gave them (runs/ keeps the run table and records). Run noeco is the first complete sign-off of the layout, the flow of commit 39b6cb6 through fill and finishing. The clock, slack and IR-drop figures will change as the open items below are closed.
+
+Hand-off views
+--------------
+
+``make flow-views`` builds the views from the final database into ``build/flow/views/VARIANT/``. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - contents
+   * - layout
+     - ``fse.gds``
+     - the whole block, with the SRAM layouts merged in by the flow's KLayout step from the kit's SRAM GDS
+   * - abstract
+     - ``fse.lef``
+     - outline, signal pins with layer and shape, supply pins on TopMetal1, obstructions (see below)
+   * - timing models
+     - ``fse_slow.lib``, ``fse_fast.lib``
+     - functional mode at the slow and fast corners
+   * - netlist
+     - ``fse.v``
+     - the final netlist, SRAMs as instances of the kit cell
+   * - parasitics
+     - ``fse.spef``
+     - the flow's extraction of the final database
+   * - constraints
+     - ``fse_func.sdc``, ``fse_shift.sdc``
+     - the block's own constraints, one for each mode
+   * - pin order
+     - ``fse_pins.csv``
+     - every pin shape with direction, edge, layer, centre and size, by edge and then along it from the south or west corner
+
+Outline and placement
+---------------------
+
+The block is a rectangle of 1286.40 x 2048.76 um (2.636 mm2) with its origin at the lower left corner. The core is inset by 10.08 um on the west and east edges and by 11.34 um on the south and north edges. Cells, rails and straps stay inside the core, and only the pins and the wires to them lie between the core and the outline.
+
+The width is 2,680 Metal4 pitches (0.48 um) and the height 4,878 Metal5 pitches (0.42 um). The origin must lie a whole number of Metal4 pitches from the chip's Metal4 track origin in x, and a whole number of Metal5 pitches from its Metal5 track origin in y, so that the block's pins and reserved tracks lie on the chip's tracks.
+
+- R0 (N) is the orientation in which the block is built and signed off. Use it for both instances.
+- MX (FS) keeps every layer direction and the east-west data flow. It moves the ring, clock and reset pins to the north edge and the scan pins to the south edge, and it mirrors the reserved Metal5 tracks (see Reserved tracks). It has not been tried.
+- MY (FN) and R180 (S) keep the layer directions, but they turn the bus and the data flow round, so that samples enter on the east edge. Neither has been tried.
+- R90, R270 and their mirrors are not allowed, because they turn Metal4 and Metal5 across their preferred directions.
+
+Abutment and halo
+-----------------
+
+The block needs no halo for its own sake, since its cells are at least 10.08 um inside its outline. The abstract obstructs Metal1 to Metal3 and TopMetal1 up to the outline, so the chip's router keeps its spacing there by itself.
+
+Two instances in R0 can be abutted west to east. Each bus pin is 1.0 x 0.2 um on Metal5 at the die edge, and bit i leaves the east edge at the same y at which it enters the west edge. Abutment therefore joins every bus pin of the west instance to the matching pin of the east instance in metal, with no chip wire. Because the width is a whole number of reserved Metal4 periods (670 x 1.92 um), the reserved Metal4 tracks of the east instance continue those of the west instance.
+
+Note that direct abutment covers two pin groups. The west instance's soft output pins (Metal3, east edge) and the east instance's sample pins (Metal5, west edge) then face a neighbour whose abstract obstructs Metal1 to Metal3 and every Metal5 track but the reserved ones. Neither group can be reached. The chip must either leave a routing channel between the two instances, across which the bus pins are joined by straight Metal5 wires at their own y, or bring those two groups in some other way. We have not measured the narrowest such channel.
+
+The SRAM column
+---------------
+
+The eight SRAMs (596.48 x 118.78 um each) stand in one column on the west side, from x = 10.08 to 606.56 um and from y = 510.30 to 2035.24 um (run noeco). They form four mirrored pairs whose pins face a shared channel of 140 um. The SRAMs of half 0 (``g_sram[0]`` to ``[3]``) are placed MX and those of half 1 (``g_sram[4]`` to ``[7]``) R0, and pair p holds ``g_sram[p]`` and ``g_sram[p+4]``.
+
+Inside the block, Metal4 over the column belongs to the macros. The kit's SRAM abstract obstructs Metal4 in 153 rectangles with gaps over the macro's Metal4 supply pins (VDD!, VDDARRAY!, VSS!). The global router counted no Metal5 over a macro with those obstructions, which left the bus and the samples no way across the column (design review C7). The flow therefore works with a run-time copy of the kit abstract in which only the Metal4 obstructions are removed. Its size, pins and Metal1 to Metal3 obstructions are unchanged. In their place the flow lays a routing blockage of the block on Metal4 over each SRAM's whole outline. The whole outline is blocked, not the kit's rectangles, because the router left wires in the gaps between them over the supply pins (design review C11). Note that run noeco did not go through the ECO stage, and its database has only the kit's 153 rectangles of each macro as blockages.
+
+The sign-off configuration names the copy, since its macro check compares the layout with the abstract that the layout was made with. The integrator never sees the copy. The block's own abstract obstructs Metal1 to Metal4 over the whole column.
+
+.. list-table:: What lies over the column
+   :header-rows: 1
+
+   * - layer
+     - in the block
+     - in the block's abstract
+   * - Metal1 to Metal3
+     - the SRAMs' own metal
+     - obstructed
+   * - Metal4
+     - the SRAMs' own metal and supply pins, and the grid's vias down to those pins. No signal wire of the block.
+     - obstructed, reserved tracks included
+   * - Metal5
+     - grid straps 1.0 um wide every 5.04 um outside the bands, the bus and sample nets in their bands, other signal wires, never a reserved track
+     - obstructed except on the reserved tracks
+   * - TopMetal1
+     - supply straps (the block's supply pins)
+     - pins, obstructed elsewhere
+   * - TopMetal2
+     - nothing
+     - nothing
+
+The SRAMs' BIST inputs are tied off inside the block, so the chip has no memory test access to them.
+
+Reserved tracks
+---------------
+
+One track in four on Metal4 and Metal5 is kept free of the block's metal for the chip's own routes across the block. The block's routing uses the technology LEF's pitches, 0.48 um for Metal4 (vertical) and 0.42 um for Metal5 (horizontal), with the first track one pitch from the origin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - period
+     - centres, from the block origin
+     - open to the chip
+   * - Metal4
+     - vertical
+     - 1.92 um
+     - x = 1.92 k um, k = 1 to 669
+     - over the whole height for k = 1 to 4 and k = 317 to 669 (357 tracks), south and north of the SRAM column only for k = 5 to 316 (312 tracks)
+   * - Metal5
+     - horizontal
+     - 1.68 um
+     - y = 1.68 k um, k = 1 to 1219
+     - over the whole width, column included, 1,219 tracks
+
+In MX the Metal5 centres become y = 0.84 + 1.68 k um from the placed block's lower edge, because the height is 1,219.5 Metal5 periods.
+
+The abstract opens each of these tracks by half the wire width plus the spacing that the kit's spacing table asks next to the obstruction on each side, 0.68 um in all, and 0.70 um beside the SRAM column, where the Metal4 obstruction is wide. A chip wire on a reserved track must be of minimum width (0.20 um).
+
+The block's manufacturability counts on run noeco (``make count-rules``) were 0 wires on reserved tracks and 0 abutting padded cells. The third count, clock trunk shapes below Metal4, was 2,203 and is open (see What is not signed off).
+
+Power
+-----
+
+The block has one supply, VDD, and one ground, VSS. The SRAMs' VDD!, VDDARRAY! and VSS! are joined to them inside. The grid is Metal1 rails, Metal5 straps and TopMetal1 straps, with no core ring. TopMetal1 carries the supply pins, and the block draws nothing on TopMetal2.
+
+.. list-table:: Supply pins (run noeco)
+   :header-rows: 1
+
+   * - pin
+     - layer
+     - straps
+     - width
+     - centres
+     - extent
+   * - VDD
+     - TopMetal1
+     - 17
+     - 5.0 um
+     - x = 28.98 + 75.6 k um, k = 0 to 16
+     - y = 11.34 to 2037.42 um
+   * - VSS
+     - TopMetal1
+     - 16
+     - 5.0 um
+     - x = 66.78 + 75.6 k um, k = 0 to 15
+     - y = 11.34 to 2037.42 um
+
+The chip's TopMetal2 straps run horizontally across the block and connect to each TopMetal1 pin of their net by a TopVia2 array at the crossing. TopMetal1 is obstructed everywhere else over the block, so the chip must not route TopMetal1 there.
+
+Sign-off holds the block to the specification's static IR-drop limit of 3% per rail, measured from its TopMetal1 pins. The drops of the chip and the block add, and the chip's budget has not been divided between the two levels yet. When it is, the block's share must cover the measured drop below.
+
+.. list-table:: Static IR drop and power (run noeco)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - worst drop on VDD
+     - 1.61 mV, 0.134% of 1.2 V
+   * - worst drop on VSS
+     - 1.50 mV, 0.125%
+   * - power on the bench workload
+     - 53.0 mW (44 mA at 1.2 V), of which 20.1 mW clock and 3.8 mW SRAMs
+
+The analysis is at the typical corner with the activity of the bench's sustained workload. It holds every TopMetal1 strap at the supply over its whole length, so the drop along TopMetal1 between the chip's TopVia2 arrays belongs to the chip's share. For the SRAMs the figure is an estimate, because they are known only by their abstract and the analysis ends at their supply pins.
+
+Ports
+-----
+
+Pins on the bands (samples and bus) are placed on fixed Metal5 tracks by the floorplan. The other pins are placed by the flow along their edge and can move from run to run. ``fse_pins.csv`` of the release build is the reference for every position. Positions below are from run noeco.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - dir
+     - edge, layer
+     - position
+     - clock
+   * - samples
+     - ``smp_valid``, ``smp_data[23:0]``
+     - in
+     - west, Metal5
+     - y = 1200.78 to 1217.58 um, ``smp_valid`` lowest, then bits 0 to 23
+     - ``clk``
+   * - terrestrial bus in
+     - ``tbus_in_valid``, ``tbus_in_data[127:0]``
+     - in
+     - west, Metal5
+     - y = 1228.50 to 1317.54 um, ``tbus_in_valid`` lowest, then bits 0 to 127
+     - ``clk``
+   * - terrestrial bus out
+     - ``tbus_out_valid``, ``tbus_out_data[127:0]``
+     - out
+     - east, Metal5
+     - each bit at the y of its input
+     - ``clk``
+   * - soft output
+     - ``llr_valid``, ``llr_ready``, ``llr_data[11:0]``
+     - out, in, out
+     - east, Metal3
+     - y = 1175.58 to 1227.66 um
+     - ``clk``
+   * - register ring
+     - ``ring_in_strobe``, ``ring_in_data[7:0]``, ``ring_out_strobe``, ``ring_out_data[7:0]``
+     - in, in, out, out
+     - south, Metal2
+     - x = 12.00 to 274.08 um
+     - ``ring_clk``
+   * - clocks and resets
+     - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``
+     - in
+     - south, Metal2
+     - x = 22.56 to 255.84 um
+     -
+   * - test
+     - ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, in, in, out
+     - north, Metal2
+     - x = 616.80 to 1219.68 um, east of the column
+     - ``clk``, ``ring_clk`` (chain 7)
+
+Signal pins are 0.2 um wide. Metal2 and Metal3 pins reach 0.72 um into the block and Metal5 pins 1.0 um. Every band pin is on a Metal5 track that is not reserved.
+
+The port budgets are the specification's, and both mode SDCs apply them. They count from the mean arrival of the clock at the block's registers, not from the clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input delay
+     - output delay
+   * - samples
+     - 2.9 ns
+     -
+   * - terrestrial bus
+     - 3.6 ns
+     - 3.6 ns
+   * - soft output
+     - 3.9 ns (``llr_ready``)
+     - 3.9 ns
+   * - register ring, on ``ring_clk``
+     - 20 ns
+     - 20 ns
+   * - scan, functional mode
+     - 2 ns
+     - 2 ns
+   * - scan, shift mode
+     - 10 ns
+     - 10 ns
+
+Every minimum delay is 0 ns. The SDCs assume that sg13g2_buf_4 drives every input and that 20 fF loads every output. ``rst_n`` and ``ring_rst_n`` are asynchronous. Their wires are bounded to one core period, and they have no hold check.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - functional
+     - shift
+   * - core
+     - ``clk``
+     - 7.14 ns (140 MHz)
+     - 40 ns (25 MHz)
+   * - ring
+     - ``ring_clk``
+     - 50 ns (20 MHz)
+     - 40 ns (25 MHz)
+
+The two clocks are asynchronous to each other. Every crossing inside the block is synchronized, so the chip needs no phase relation between them. The samples, the soft output and the terrestrial bus are all timed on ``clk``, so the demodulator, the deinterleaver and both instances must share that clock.
+
+Each clock has its own tree inside the block, with its trunks on Metal4 and Metal5 and leaves of at most 8 sinks. The SRAM clock pins are on the ``clk`` tree. The chip's clock tree should treat each block clock pin as a sink with the insertion delay below, which the timing models also carry.
+
+.. list-table:: Insertion delay from the clock pin, and skew (run noeco, ``make clock-figures``)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - sinks
+     - insertion, min to max (mean)
+     - skew
+   * - ``clk``, registers
+     - slow
+     - 4,491
+     - 2.459 to 3.176 ns (2.760)
+     - 0.717 ns
+   * - ``clk``, SRAM clock pins
+     - slow
+     - 8
+     - 2.809 to 3.134 ns (2.950)
+     - 0.325 ns
+   * - ``ring_clk``
+     - slow
+     - 449
+     - 1.141 to 1.201 ns (1.171)
+     - 0.060 ns
+   * - ``clk``, registers
+     - fast
+     - 4,491
+     - 1.132 to 1.469 ns (1.285)
+     - 0.338 ns
+   * - ``clk``, SRAM clock pins
+     - fast
+     - 8
+     - 1.307 to 1.437 ns (1.370)
+     - 0.130 ns
+   * - ``ring_clk``
+     - fast
+     - 449
+     - 0.512 to 0.547 ns (0.529)
+     - 0.035 ns
+
+The skew that matters at the ports is that of the 384 ``clk`` registers on port paths, 0.274 ns at the slow corner against a limit of 0.5 ns (run noeco-timing).
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk`` domain. Both are active low and asynchronous at the pin. Each passes through a two-flop synchronizer on both edges and then resets its domain synchronously, so no output changes between clock edges. The domain is cleared at the third edge of its clock at which the pin is sampled low, and runs again from the third edge at which it is sampled high. The clock must therefore run during reset, and a reset pin should be held low for at least three edges of its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - clears
+     - keeps
+   * - ``rst_n``
+     - engine, taps, phase and frequency, sample writer, slot buffer control, output FIFO (``llr_valid`` low), counters, the core's staged and active configuration (engine disabled)
+     - ring registers, holding set, status copy, pass-through
+   * - ``ring_rst_n``
+     - ring registers (to their defaults), ring node (frames in it are lost, ``ring_out_strobe`` low), status copy and FLAGS
+     - holding set, the whole ``clk`` domain, which runs on its own copy
+
+No port takes a transfer while its domain is in reset. After a core reset the engine stays disabled until a commit sets the enable again, and it sends the ring a status snapshot with the enabled flag clear. The upstream must then start a slot at the first valid sample after the enable takes effect, because the sample port has no slot marker. A misaligned stream shows as a rising pilot mismatch count. The pass-through has no reset and keeps running through a core reset.
+
+Scan and shift mode
+-------------------
+
+The block has full scan with eight chains, stitched in placement order, and no chain crosses a clock domain.
+
+.. list-table:: Chains (run noeco)
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+   * - 0 to 6
+     - ``clk``
+     - 641 or 642
+   * - 7
+     - ``ring_clk``
+     - 449
+
+- ``scan_mode`` is static. It is held high for the whole test and low in functional use. In test it bypasses both reset synchronizers, so ``rst_n`` and ``ring_rst_n`` reach the registers directly and must be held high while the chains shift. It also holds the SRAMs disabled.
+- ``scan_en`` selects shift and opens every clock gate. The shift mode times it against ``clk``, and the functional mode holds it low.
+- The shift mode runs both clocks at 40 ns. Capture is timed at that period only, so the chains test for stuck-at faults and not at speed.
+- One load of the longest chain takes 642 cycles, 25.7 us.
+
+All eight chains shifted a random pattern cleanly in the scan shift simulation of the run noeco netlist (``make scan-sim``).
+
+Terrestrial bus
+---------------
+
+The bus passes through two register stages on ``clk``. ``tbus_out_valid`` at edge n+2 equals ``tbus_in_valid`` sampled at edge n, and the data follows with it. When valid is low the output data holds its value. The stages have no reset, so the bus keeps running through a core reset, and ``tbus_out_valid`` is defined from the second edge after ``tbus_in_valid`` is defined. The chip should therefore drive ``tbus_in_valid`` to a known value from power-up. Two instances in a chain give four cycles from the demodulator to the deinterleaver.
+
+The latency of exactly two cycles was shown by the bench run ``test=passthrough`` on the RTL and on both netlists of run noeco, with 40 core resets in long bursts of bus words.
+
+Between two abutted instances the first one's output budget meets the second one's input budget with no wire. If each instance just meets its 3.6 ns budget, its own part of the path is at most 7.14 - 3.6 - 0.21 = 3.33 ns, so the chained path is at most 6.66 ns against 6.93 ns. That leaves 0.27 ns for the difference between the two instances' mean clock arrivals. On the hold side both budgets are 0 ns, so any lateness of the second instance's mean clock arrival against the first's comes out of the two blocks' own hold slack.
+
+Timing models
+-------------
+
+The Liberty models describe the functional mode only. Each is written by OpenSTA's write_timing_model in a session with only its own corner loaded, because with several corners loaded the fast model took the slow clock to output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - standard cells
+     - SRAM views
+   * - ``fse_slow.lib``
+     - slow, 1.08 V, 125 C
+     - slow, 1.08 V, 125 C
+   * - ``fse_fast.lib``
+     - fast, 1.32 V, -40 C
+     - fast, 1.32 V, -55 C
+
+Each model holds the following:
+
+- the clock pins ``clk`` and ``ring_clk``, with their minimum and maximum insertion delay;
+- setup and hold constraints of every clocked input against the rising edge of its clock;
+- clock-to-output delay and transition of every output against its load;
+- pin capacitances and the block's area.
+
+The models carry no power data. ``scan_mode`` has no arcs, since the functional mode holds it low. The reset pins have setup arcs only.
+
+The models are written from the final database with its extracted parasitics and the functional SDC without ``set_driving_cell``. write_timing_model would otherwise count the driving cell into every arc. The parasitics are one extraction with the platform's rules, used at both corners, whereas sign-off extracts each corner with its own RC. The shift mode is not modelled. A chip-level check of scan timing needs the netlist, the SPEF and ``fse_shift.sdc``.
+
+The models carry no on-chip variation. write_timing_model leaves out the SDCs' derates of 5% (the models written with and without them are the same), so the chip applies its own derate to the block's arcs. Our own flat timing of run noeco with the derates gave -0.326 ns of setup on the samples and -0.053 ns of hold on the bus inputs at the slow corner, where the models give +0.250 ns and +0.142 ns.
+
+The hand-off SDCs ``fse_func.sdc`` and ``fse_shift.sdc`` are written by OpenSTA from the committed mode SDCs on the final database (flow/view_sdc.tcl). The committed SDCs compute the port budgets from the layout's mean clock arrival with the sign-off command's helper. The hand-off copies hold the resulting figures against a reference register clock pin, so they read without that helper, with the netlist and the SPEF.
+
+What is not signed off
+----------------------
+
+The block is not signed off. Run noeco ended ``SIGNOFF FAIL`` with 26 checks passing, among them DRC (kit deck), LVS, routing, antennas, the power grid, IR drop, equivalence and the gate-level bench. These items are open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - run
+   * - setup, functional mode, slow corner
+     - -1.576 ns from SRAM data into the slot buffer's capture register, 220 of 10,384 endpoints, TNS -49.4 ns
+     - noeco-timing
+   * - hold, both modes, every corner
+     - -0.152 ns on scan data pins inside the block, 196 endpoints at the fast corner
+     - noeco
+   * - slew and capacitance
+     - 83 pins over their slew limit (SRAM data inputs, 1.494 ns against 0.595 ns), 39 over their capacitance limit
+     - noeco
+   * - clock trunks below Metal4 outside pin access
+     - 2,203 shapes, Metal2 and Metal3 runs of 2 to 4 um where trunks leave their pins
+     - noeco, ``make count-rules``
+   * - sign-off record
+     - no full run with ``--record`` on a final database yet
+     -
+
+The worst setup and hold paths lie inside the block, not on port paths. The ECO stage has been run on the routed database of run full, but no signed figure exists for its result yet. The integration trial with two instances, which places them from these views alone, has not been run.
