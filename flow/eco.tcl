@@ -164,39 +164,60 @@ foreach net $rerouted {
 }
 puts "ECO: [llength $rerouted] nets to route again globally"
 
-# Only the touched cells move in legalization.
-set locked {}
+# LEGALIZATION
+# Every cell may move. With the untouched cells locked, the 405 hold buffers of run closure could
+# not be legalized around the padding of their locked neighbours (DPL-0011 on 43 cells). The nets
+# of each cell that moves are routed again.
+set before [dict create]
 foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $touched $inst] < 0 } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+  dict set before $inst [$inst getLocation]
 }
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+set shifted 0
+foreach inst [$block getInsts] {
+  if { [dict exists $before $inst] && [dict get $before $inst] eq [$inst getLocation] } {
+    continue
+  }
+  incr shifted
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      lappend rerouted $net
+    }
+  }
 }
+set rerouted [lsort -unique $rerouted]
+puts "ECO: $shifted cells moved in legalization, [llength $rerouted] nets to route again"
 check_placement -verbose
 global_connect
 
-global_route -end_incremental -congestion_iterations 60 -allow_congestion -verbose
+# Few extra iterations: the incremental route after diode insertion in run closure ran on in maze
+# routing for over 40 minutes, and the detailed router takes small overflow.
+global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose
 check_reserved_blockages
 
-# Every signal wire is routed again from the guides. The router could not read back some of its
-# own wires (DRT-1010, non-orthogonal wire, on 41 nets with pin access extensions), so an
-# incremental detailed route stopped.
-set destroyed 0
-foreach net [$block getNets] {
-  if { [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-puts "ECO: wires of $destroyed nets removed"
-
 # ROUTING
+# The changed nets lose their wires and are routed again. The router could not read back some of
+# its own wires once (DRT-1010, non-orthogonal wire, on 41 nets with pin access extensions); then
+# every signal wire is routed again from the guides.
+proc destroy_wires { nets } {
+  set destroyed 0
+  foreach net $nets {
+    if { [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  return $destroyed
+}
+
+puts "ECO: wires of [destroy_wires $rerouted] changed nets removed"
 set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
-detailed_route {*}$drt_args
+if { [catch { detailed_route {*}$drt_args } message] } {
+  puts "ECO: incremental detailed route stopped: $message"
+  puts "ECO: wires of [destroy_wires [$block getNets]] nets removed"
+  detailed_route {*}$drt_args
+}
 set rounds 0
 while { [check_antennas] && $rounds < $::env(FSE_ECO_ANTENNA_ROUNDS) } {
   repair_antennas
