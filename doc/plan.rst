@@ -361,7 +361,7 @@ The outline follows from the frozen netlist (flow/outline.tcl on the synthesis o
      - core with 21 sites (10.08 um) at each side and 3 rows (11.34 um) at top and bottom for the pins
      - 1,286.40 x 2,048.76 um, 2.636 mm2
 
-The outline stays as derived here after a later RTL change: flow/outline.tcl prints its derivation for comparison and writes the frozen core (``FSE_FROZEN_CORE`` in flow/config.mk). The one-hot read select of design review C13 brought the flat synthesis to 46,676 cells and 716,367 um2, which derives the same core.
+The outline stays as derived here after a later RTL change: flow/outline.tcl prints its derivation for comparison and writes the frozen core (``FSE_FROZEN_CORE`` in flow/config.mk). The one-hot read select of design review C13 brought the flat synthesis to 46,676 cells and 716,367 um2, which would derive a core of 1266.72 x 2029.86 um (run closure); the frozen core is kept.
 
 Planned size
 ------------

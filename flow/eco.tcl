@@ -187,6 +187,16 @@ foreach inst [$block getInsts] {
   }
 }
 set rerouted [lsort -unique $rerouted]
+# The global router takes a net as changed only once a pin is reconnected; without this, the nets
+# of the cells that legalization moved kept their old guides (1,725 of 5,150 nets routed again in
+# run closure), and the detailed router met 24,366 violations in its first pass.
+foreach net $rerouted {
+  set iterm [lindex [$net getITerms] 0]
+  if { $iterm ne "" } {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
 puts "ECO: $shifted cells moved in legalization, [llength $rerouted] nets to route again"
 check_placement -verbose
 global_connect
