@@ -187,9 +187,8 @@ foreach inst [$block getInsts] {
   }
 }
 set rerouted [lsort -unique $rerouted]
-# The global router takes a net as changed only once a pin is reconnected; without this, the nets
-# of the cells that legalization moved kept their old guides (1,725 of 5,150 nets routed again in
-# run closure), and the detailed router met 24,366 violations in its first pass.
+# The global router takes a net as changed once a pin is reconnected, so the nets of the cells
+# that legalization moved are reconnected too.
 foreach net $rerouted {
   set iterm [lindex [$net getITerms] 0]
   if { $iterm ne "" } {
@@ -207,27 +206,21 @@ global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbo
 check_reserved_blockages
 
 # ROUTING
-# The changed nets lose their wires and are routed again. The router could not read back some of
-# its own wires once (DRT-1010, non-orthogonal wire, on 41 nets with pin access extensions); then
-# every signal wire is routed again from the guides.
-proc destroy_wires { nets } {
-  set destroyed 0
-  foreach net $nets {
-    if { [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
+# Every signal wire is routed again from the guides. An incremental detailed route failed twice in
+# run closure: the router could not read back its own wires to three scan_out ports (DRT-1010,
+# a slanted Metal2 segment), and once those were routed again too, it began with 550,865
+# violations against the wires left beside the 1,659 cells that legalization had moved, and had
+# 538,304 after its second pass.
+set destroyed 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
-  return $destroyed
 }
-
-puts "ECO: wires of [destroy_wires $rerouted] changed nets removed"
+puts "ECO: wires of $destroyed nets removed"
 set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
-if { [catch { detailed_route {*}$drt_args } message] } {
-  puts "ECO: incremental detailed route stopped: $message"
-  puts "ECO: wires of [destroy_wires [$block getNets]] nets removed"
-  detailed_route {*}$drt_args
-}
+detailed_route {*}$drt_args
 set rounds 0
 while { [check_antennas] && $rounds < $::env(FSE_ECO_ANTENNA_ROUNDS) } {
   repair_antennas

@@ -26,3 +26,10 @@ full,39b6cb6,24,detailed route,,,,,,,0,29,2565504,57.0,full.rst
 noeco,39b6cb6,24,sign-off of the run-full database without ECO,97023,,,-8.869,,-0.152,,0,2565504,57.0,full.rst
 noeco-timing,4d7c80b,24,sign-off timing with scan_en held low in func,,,,-1.576,-49.4,-0.152,,,,,full.rst
 noabc,1543864,24,clock tree and repair without the generic ABC pass,,52484,,-0.259,-3.76,0.051,36 after 60 extra iterations (GRT-0116),,2667778,,full.rst
+closure,02e4ca6,24,synthesis,96643,46676,4945,,,,,,2565504,,closure.rst
+closure,02e4ca6,24,detailed placement,,,,-0.210,-2.0,,,,2565504,,closure.rst
+closure,02e4ca6,24,clock tree and repair,,,,-0.580,-14.1,0.050,,,2565504,,closure.rst
+closure,660db9d,24,global route,,,,-2.276,-309.7,-0.077,0 after 111 extra iterations,,2565504,,closure.rst
+closure,660db9d,24,detailed route (extracted in the ECO stage),,,,-1.499,-21.6,-0.099,,14,2565504,,closure.rst
+closure,f729580,24,ECO repair estimate on extracted parasitics,,,,-0.503,-0.9,0.080,,,2565504,,closure.rst
+closure0,660db9d,24,sign-off of the run-closure route without ECO (--record),,,,-2.305,-66.6,-0.109,,2,2565504,57.7,closure.rst

@@ -1,0 +1,200 @@
+Closure: clock tree, read path, slew and capacitance, trunks, routing
+=====================================================================
+
+Run closure is the flow of commit 02e4ca6 (RTL of 0d808cb) from synthesis on a clean build folder, 8 threads, variant base. The reference for every before figure is run noeco, the first complete sign-off (runs/full.rst). Experiments on the clock tree ran on the noeco placement (flow of 39b6cb6), 2 threads each, and are judged with placement parasitics.
+
+Clock tree
+----------
+
+We read the arrival at every register and SRAM clock pin of the noeco database (slow corner, its own SPEF) and grouped the sinks by the clock gate above them. Each gate's own branch was tight, within 0.06 ns except the engine gate's 2,437 sinks (0.24 ns). The spread lay between the branches:
+
+.. code-block:: text
+
+   branch                               sinks   min    max    mean  (ns)
+   _183724_                                36   2.665  2.688  2.676
+   u_tracker_gate.u_cell                  259   2.582  2.722  2.704
+   u_engine_gate.u_cell                  2437   2.668  2.908  2.819
+   u_soft_output_gate.u_cell              138   3.001  3.024  3.009
+   u_passthrough.u_stage1_gate.u_cell     128   3.123  3.146  3.135
+   no gate (clk)                          467   2.9    3.3
+   _183728_                                48   3.279  3.335  3.294
+
+The tree was 24 to 27 buffers deep. The builder had balanced the register tree to the SRAM and gate trees with chains of delay buffers (126 of them), estimated with the platform's clock wire of 2.49 ohm/um, where the trunks are routed on Metal4 at 0.63 ohm/um and twice the width. No net was split for the fanout limit after the tree in this run, so the split was not a cause here.
+
+Trials on the noeco placement, skew of the clk register sinks at the slow corner with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - clk arrivals (ns)
+     - skew (ns)
+   * - builder as in run noeco
+     - 3.145 to 3.698
+     - 0.553
+   * - clock wire estimated as Metal4
+     - 2.856 to 3.384
+     - 0.528
+   * - and -balance_levels (obsolete, CTS-0132) or -delay_buffer_derate 0
+     - 2.856 to 3.384
+     - 0.528
+   * - Metal4, then chains ahead of early gates (all at once)
+     - 3.125 to 3.625
+     - 0.500
+   * - Metal4, gates balanced level by level, early leaves sized down
+     - 3.071 to 3.554
+     - 0.483
+   * - Metal4, gates level by level, chains of sg13g2_buf_16 ahead of early leaves
+     - 3.131 to 3.450
+     - 0.319
+
+Gates stand behind other gates, so chains ahead of all gates at once moved the inner branches twice. Sizing leaf drivers down moved their siblings through the smaller input load. The flow now builds and judges the tree with Metal4 clock wires (flow/cts_pre.tcl), and flow/clock_balance.tcl balances after the tree toward the 90th percentile of the arrivals: outer gates first, then inner ones, then leaves, each moved by its earliness but never with its last sink past the target. In run closure the placed estimate went from 2.919 to 3.392 ns before the balance to 3.207 to 3.590 ns after it (347 buffers ahead of leaves, 16 ahead of gates). The late end moved up by 0.2 ns, so the balance still overshoots on some leaves. The tree stage of run closure ran before the trim round of flow/clock_balance.tcl was written; on the noeco placement that round removed one stage and did not move the late end (last trial above), so a rerun of commit 02e4ca6 differs from run closure in at most a few leaves.
+
+With the global route's estimate, run closure's clk sinks arrived at 3.016 to 3.492 ns (p5 to p95 3.062 to 3.296 ns), and the free branch was now the late one (mean 3.297 ns). The depth itself costs more than the spread. The SDCs derate cells and wires by 5% early and late, and the common part of two branches that pessimism removal gives back is small in a tree that splits near its root, so two sinks at 3.2 ns differ by about 0.3 ns in every setup and hold check between them. The next attempt on this class is a shallower tree: fewer of the builder's delay buffers and a balance that lowers the late branches rather than raising the early ones.
+
+Setup: the slot buffer's read select
+------------------------------------
+
+The worst path of run noeco-timing (func, slow corner, extracted) was the single-cycle path from the read select register to the capture register behind the 48-bit 8:1 read mux. The select register drove the mux's select inputs of all 48 bits, and the mux's data inputs came from the four channel mouths over about 1,500 um of column:
+
+.. code-block:: text
+
+   Startpoint: u_slot_buffer.macro2[2]$_DFF_P_
+   Endpoint: u_slot_buffer.capture[45]$_DFFE_PP_
+       12  292.9740  1.8397  1.5694  4.7333 ^ u_slot_buffer.macro2[2]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+        8   68.4627  0.2481  0.8439  5.5772 ^ place20331/X (sg13g2_buf_2)
+        1  111.7838  1.4383  1.2012  7.6874 ^ _158820_/Y (sg13g2_a21oi_1)
+        1  262.2294  1.3551  1.2089  9.8944 v place17468/X (sg13g2_buf_1)
+        1   28.8786  0.6927  1.1270 11.0213 ^ _158841_/Y (sg13g2_o21ai_1)
+                                       -1.5756   slack (VIOLATED)
+
+The RTL now keeps one select register for each macro, one-hot, and forms the word as an AND-OR of the macro outputs, per pair first (design review C13). The two-cycle path from the macro clock pins is unchanged. An assertion checks that the one-hot select equals the binary one and that the captured word equals the selected macro's output. The bench (16 of 16), coverage, mutants and the read spacing proofs pass on the new RTL. Flat synthesis went from 46,868 to 46,676 cells.
+
+Slew and capacitance
+--------------------
+
+The routed write data nets carried about 1.4 times the capacitance that placement had estimated (u_sample_writer.wr_data[23], 419.6 fF against 300 fF), because they run from the writer to the four channel buffers along the column and detour round it. The SRAM A_DIN pins behind the channel buffers saw slews up to 1.494 ns against 0.595 ns. Placement now runs repair_design with a wire length limit of 700 um and slew and capacitance margins of 20% and 30% ahead of its setup repair (flow/place_repair.tcl). In run closure that found 328 long wires and inserted 354 buffers, and placed setup was -0.210 ns, TNS -2.0 ns. The ECO stage repairs again on extracted parasitics with the same margins.
+
+Clock trunks below Metal4
+-------------------------
+
+We listed all 2,203 shapes of run noeco with a copy of the count script that prints every hit. They lie on 436 of the 557 trunk nets, all on Metal2 and Metal3: 1,129 wire segments, 1,055 via pads and 19 patches. 286 segments are longer than 5 um, up to 52 um, and two thirds of those lie east of the column, so they are not pin access. Typical is a net between two of the builder's delay buffers:
+
+.. code-block:: text
+
+   clk net delaynet_110_clk: Metal3 segment (453.98 492.98) to (482.02 493.18)
+   clk net clknet_1_1_1_clk: Metal3 segment (885.98 1243.94) to (892.42 1244.14)
+   clk net delaynet_38_clk: Metal2 segment (635.90 1062.92) to (636.10 1074.04)
+
+The global router keeps trunk nets on Metal4 and Metal5, but it gives every pin's gcell (7.2 um square) guides on Metal1 to Metal4, and the detailed router keeps to no per-net layer range. A trunk net whose pins lie in one or two gcells, such as a chain of delay buffers, is therefore routed on Metal2 and Metal3 inside its pin gcells. Guides cannot be cut smaller than a gcell, since the detailed router snaps them to the gcell grid. No fix for this has been run yet.
+
+Routing and antennas
+--------------------
+
+The SRAM outlines are now blocked on Metal4 before global routing (flow/route_global.tcl), and repair buffers on SRAM pin nets are moved from below the column in every legalization of placement and the tree (flow/column.tcl). Moving every cell on such nets, logic included, took 386 cells of the sequencer and the sample writer out of place and setup from -0.214 to -6.894 ns in the first placement of run closure; only buffers and inverters move now (41 cells).
+
+Diodes were to go in at global route. In run closure the first global route needed 111 extra iterations, and the global router dropped the trunk rule of one net to make room (GRT-0273 on clknet_1_1_1_clk). It then ended with overflow 0. The incremental route after the first 302 diodes ran for more than 40 minutes in maze routing without ending:
+
+.. code-block:: text
+
+   #2  grt::FastRouteCore::mazeRouteMSMD(...)
+   #5  grt::GlobalRouter::updateDirtyRoutes(bool)
+   #6  grt::GlobalRouter::repairAntennas(odb::dbMTerm*, int, float, bool, bool, int)
+
+A second global route of the same database with a single antenna round (4 threads) stopped in the same place for over 20 minutes. We stopped both. Diodes now go in at detailed routing, as in run full, and the ECO stage's incremental global route takes at most 10 extra iterations.
+
+Detailed route and ECO
+----------------------
+
+The detailed route of run closure (8 threads, 41.5 minutes with three antenna rounds: 268, 3 and 1 violations) ended with 14 markers, all shorts of Metal5 via pads against reserved-track blockages over the SRAMs on five nets. With extracted parasitics and the flow SDC the ECO stage read setup -1.499 ns (TNS -21.6 ns) and hold -0.099 ns, against -2.276 ns and TNS -309.7 ns that the global route's estimate had given. The worst paths were again the slot buffer's, now from a one-hot select register:
+
+.. code-block:: text
+
+   Startpoint: u_slot_buffer.select2[6]$_SDFF_PN0_
+   Endpoint: u_slot_buffer.capture[17]$_DFFE_PP_
+                            3.328    3.328   clock network delay (propagated)
+     6    0.342    2.146    1.752    5.080 ^ u_slot_buffer.select2[6]$_SDFF_PN0_/Q (sg13g2_sdfrbpq_1)
+     5    0.147    1.220    1.713    6.792 v _158486_/Y (sg13g2_inv_1)
+     1    0.148    2.252    2.199    8.991 ^ _159057_/Y (sg13g2_o21ai_1)
+     1    0.263    1.362    1.091   10.468 v place16408/X (sg13g2_buf_1)
+                            2.926   10.066   clock network delay (propagated)
+                                    -1.499   slack (VIOLATED)
+
+Synthesis did not keep the AND-OR per pair: the select bit drives inverted gates of every bit of the word, which placement spread between the channel mouths and the capture register, and the routed wires carried 0.15 to 0.34 pF on cells of the smallest size. The capture register's clock also arrived 0.40 ns before the select register's. The ECO's repairs took the estimate to setup -0.503 ns (4 endpoints, TNS -0.9 ns, still capture[21]) and hold +0.080 ns with 405 hold buffers. Legalization with the untouched cells locked then failed on padding (DPL-0011, 43 cells); with every cell free, 1,659 cells moved and 5,150 nets were routed again. The incremental detailed route stopped on DRT-1010 once more, so the stage routed all 55,673 signal nets again from the guides.
+
+The ECO stage was run four times on this database. The first stopped in legalization (DPL-0011, above). The second routed only the changed nets and stopped at once on wires that the router could not read back (DRT-1010 on three scan_out nets, a slanted Metal2 segment at the north edge), and fell back to routing every net; its first passes left 24,366 and then 8,674 violations, against 18,872 and 2,692 in the flow's own detailed route, and we stopped it. The third routed the changed and port nets only and began with 550,865 violations against the wires left beside the moved cells (538,304 after its second pass); we stopped it. Reconnecting the moved cells' nets for the global router did not change the full route's first passes (24,366 and 8,674 again). The fourth, with every net routed again, was still running at the time of writing, and no figure of it is signed. The incremental route is therefore not usable on this database as the stage stands, and legalization that moves 1,659 cells for 405 hold buffers is the cause to take on next.
+
+Sign-off of run closure0
+------------------------
+
+Run closure0 is run closure's detailed route finished without the ECO stage (fill, final database, views), taken through a complete sign-off with ``--record`` (25 minutes, 6 jobs), which wrote runs/signoff.csv:
+
+.. code-block:: text
+
+   OPEN  electrical   1 of 19 items passed, 200 s
+   OPEN  slack        25 of 30 items passed, 205 s
+           fail setup/func/slow_1p08V_125C: -2.3045 ns (at least 0), u_slot_buffer.select2[6]$_SDFF_PN0_/Q to u_slot_buffer.capture[17]$_DFFE_PP_/D; 206 of 10394 endpoints miss, by 66.57 ns in all
+           fail hold/func/fast_1p32V_m40C: -0.10877 ns (at least 0), u_soft_output.remainder[4]$_SDFFCE_PP0P_/Q to u_sequencer.mismatch_count[1]$_SDFFE_PP0P_/SCD; 82 of 10220 endpoints miss, by 2.097 ns in all
+   FAIL  clocks       14 of 16 items passed, 342 s
+           fail slew/func/typ_1p20V_25C: 362.46 ps (at most 150), u_slot_buffer.select2[2]$_SDFF_PP0_/CLK; 6 of 4945 pins over
+   FAIL  routing      5 of 6 items passed, 531 s
+           fail rules/Short/Metal5: 2 in .../routing/violations.txt: net19194 and obstruction: ... at 345.920 771.120 um, net19736 and obstruction: ... at 266.120 1535.520 um
+   PASS  drc          3 of 3 items passed, 1487 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row fse:record: remove the row
+   SIGNOFF FAIL fse (not signed off): 25 passed; failed: routing, clocks, record; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+The record row has since been removed, and the clock-pin slew and the two shorts have pending rows of their own. runs/closure0_paths.txt (``make signoff-paths``) holds the ten worst setup and hold endpoints of every mode and corner and the long stages of each worst setup path.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - figure
+     - run noeco
+     - run closure0
+   * - setup, func, slow corner
+     - -1.576 ns, 220 endpoints, TNS -49.4 ns (noeco-timing)
+     - -2.305 ns, 206 endpoints, TNS -66.6 ns
+   * - hold, fast corner
+     - -0.152 ns, 196 endpoints
+     - -0.109 ns, 82 endpoints
+   * - slew and capacitance, slow corner
+     - 83 and 39 pins
+     - 92 and 13 pins, 2 over fanout
+   * - clk skew, slow, routed and extracted
+     - 0.717 ns (2.459 to 3.176 ns)
+     - 0.489 ns (2.765 to 3.254 ns)
+   * - clk skew, fast
+     - 0.338 ns
+     - 0.312 ns
+   * - ring_clk skew, slow
+     - 0.060 ns
+     - 0.198 ns
+   * - trunk shapes below Metal4
+     - 2,203
+     - 3,182
+   * - wires on reserved tracks, abutting padded cells
+     - 0 and 0
+     - 2 and 0
+   * - router markers after detailed route
+     - 29 shorts
+     - 14, of which 2 are left in the final database
+   * - power on the bench workload
+     - 53.0 mW
+     - 56.8 mW
+   * - cells in the layout, utilization
+     - 60,766, 57.0%
+     - 60,794, 57.7%
+
+Both sign-off runs are without the ECO stage's repair, so the setup figure compares the two structures of the read path with the routed loads unrepaired: the one-hot select did not shorten the path, since synthesis merged the AND-OR into inverted gates spread between the mouths and the capture register, and the select register now drives 381 fF from a cell of the smallest size. The chains of the clock balance add short trunk nets, which raised the trunk count by 979. ring_clk was not balanced, and its skew rose from 0.060 to 0.198 ns for a reason not yet read.
+
+The project's own scripts on closure0: the four-state reset simulation (472 checks, none unknown) and its damaged copy, the scan shift of all eight chains and the netlist with two links swapped, count-rules and its damaged copy (each count raised), the clock figures, and the integration trial (12 of 12 checks pass on the closure0 views, each of the 7 damaged copies refused). count-rules exits non-zero because two of its counts are above zero.
+
+Open after this run
+-------------------
+
+- The read path: keep the AND-OR structure through synthesis (for example by keeping the per-pair gates as cells of their own), place the select registers and the gates next to the capture register, and repair on extracted parasitics.
+- The tree: a shallower tree, and a balance that lowers late branches; ring_clk's skew.
+- The ECO stage's legalization and incremental route (above).
+- The trunk count: no fix has been tried; the cause is given above.
+- The two shorts over the SRAMs.
