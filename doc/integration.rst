@@ -3,7 +3,7 @@ Brioude-FSE integration notes
 
 Brioude-FSE is one satellite path's equalizer, hardened as the flat block ``fse`` in IHP SG13G2 for a 140 MHz core clock. The receiver carries two identical instances. Each takes samples on its west edge, delivers soft output on its east edge, joins the register ring on its south edge, and passes the terrestrial demodulator's 128-bit bus from west to east in exactly two core cycles. The block holds eight RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs in one column on its west side, and 60,766 standard cells in the final layout of run full.
 
-These notes give what the chip needs to place, power, route, clock and time the block. What is seen at the ports and registers is in "Brioude-FSE interface specification". Figures name the run that gave them (runs/ keeps the run table and records). Run noeco is the first complete sign-off of the layout, the flow of commit 39b6cb6 through fill and finishing. The clock, slack and IR-drop figures will change as the open items below are closed.
+These notes give what the chip needs to place, power, route, clock and time the block. What is seen at the ports and registers is in "Brioude-FSE interface specification". Figures name the run that gave them (runs/ keeps the run table and records). Run noeco is the first complete sign-off of the layout (flow of commit 39b6cb6), and run closure0 the latest (the closure flow of commit 02e4ca6 through detailed routing, without the ECO stage). Figures not yet measured again on closure0 name run noeco. The clock, slack and IR-drop figures will change as the open items below are closed.
 
 Hand-off views
 --------------
@@ -64,7 +64,7 @@ The SRAM column
 
 The eight SRAMs (596.48 x 118.78 um each) stand in one column on the west side, from x = 10.08 to 606.56 um and from y = 510.30 to 2035.24 um (run noeco). They form four mirrored pairs whose pins face a shared channel of 140 um. The SRAMs of half 0 (``g_sram[0]`` to ``[3]``) are placed MX and those of half 1 (``g_sram[4]`` to ``[7]``) R0, and pair p holds ``g_sram[p]`` and ``g_sram[p+4]``.
 
-Inside the block, Metal4 over the column belongs to the macros. The kit's SRAM abstract obstructs Metal4 in 153 rectangles with gaps over the macro's Metal4 supply pins (VDD!, VDDARRAY!, VSS!). The global router counted no Metal5 over a macro with those obstructions, which left the bus and the samples no way across the column (design review C7). The flow therefore works with a run-time copy of the kit abstract in which only the Metal4 obstructions are removed. Its size, pins and Metal1 to Metal3 obstructions are unchanged. In their place the flow lays a routing blockage of the block on Metal4 over each SRAM's whole outline. The whole outline is blocked, not the kit's rectangles, because the router left wires in the gaps between them over the supply pins (design review C11). Note that run noeco did not go through the ECO stage, and its database has only the kit's 153 rectangles of each macro as blockages.
+Inside the block, Metal4 over the column belongs to the macros. The kit's SRAM abstract obstructs Metal4 in 153 rectangles with gaps over the macro's Metal4 supply pins (VDD!, VDDARRAY!, VSS!). The global router counted no Metal5 over a macro with those obstructions, which left the bus and the samples no way across the column (design review C7). The flow therefore works with a run-time copy of the kit abstract in which only the Metal4 obstructions are removed. Its size, pins and Metal1 to Metal3 obstructions are unchanged. In their place the flow lays a routing blockage of the block on Metal4 over each SRAM's whole outline. The whole outline is blocked, not the kit's rectangles, because the router left wires in the gaps between them over the supply pins (design review C11). Note that run noeco's database has only the kit's 153 rectangles of each macro as blockages; from run closure on, the whole outline is blocked before global routing.
 
 The sign-off configuration names the copy, since its macro check compares the layout with the abstract that the layout was made with. The integrator never sees the copy. The block's own abstract obstructs Metal1 to Metal4 over the whole column.
 
@@ -120,7 +120,7 @@ In MX the Metal5 centres become y = 0.84 + 1.68 k um from the placed block's low
 
 The abstract opens each of these tracks by half the wire width plus the spacing that the kit's spacing table asks next to the obstruction on each side, 0.68 um in all, and 0.70 um beside the SRAM column, where the Metal4 obstruction is wide. A chip wire on a reserved track must be of minimum width (0.20 um).
 
-The block's manufacturability counts on run noeco (``make count-rules``) were 0 wires on reserved tracks and 0 abutting padded cells. The third count, clock trunk shapes below Metal4, was 2,203 and is open (see What is not signed off).
+The block's manufacturability counts on run closure0 (``make count-rules``) were 2 wires on reserved tracks (the two router shorts over the SRAMs), 0 abutting padded cells and 3,182 clock trunk shapes below Metal4. The first and the last are open (see What is not signed off).
 
 Power
 -----
@@ -278,7 +278,7 @@ The two clocks are asynchronous to each other. Every crossing inside the block i
 
 Each clock has its own tree inside the block, with its trunks on Metal4 and Metal5 and leaves of at most 8 sinks. The SRAM clock pins are on the ``clk`` tree. The chip's clock tree should treat each block clock pin as a sink with the insertion delay below, which the timing models also carry.
 
-.. list-table:: Insertion delay from the clock pin, and skew (run noeco, ``make clock-figures``)
+.. list-table:: Insertion delay from the clock pin, and skew (run closure0, ``make clock-figures``)
    :header-rows: 1
 
    * - clock
@@ -288,36 +288,36 @@ Each clock has its own tree inside the block, with its trunks on Metal4 and Meta
      - skew
    * - ``clk``, registers
      - slow
-     - 4,491
-     - 2.459 to 3.176 ns (2.760)
-     - 0.717 ns
+     - 4,496
+     - 2.765 to 3.254 ns (3.000)
+     - 0.489 ns
    * - ``clk``, SRAM clock pins
      - slow
      - 8
-     - 2.809 to 3.134 ns (2.950)
-     - 0.325 ns
+     - 2.999 to 3.166 ns (3.085)
+     - 0.167 ns
    * - ``ring_clk``
      - slow
      - 449
-     - 1.141 to 1.201 ns (1.171)
-     - 0.060 ns
+     - 1.019 to 1.218 ns (1.175)
+     - 0.198 ns
    * - ``clk``, registers
      - fast
-     - 4,491
-     - 1.132 to 1.469 ns (1.285)
-     - 0.338 ns
+     - 4,496
+     - 1.272 to 1.584 ns (1.404)
+     - 0.312 ns
    * - ``clk``, SRAM clock pins
      - fast
      - 8
-     - 1.307 to 1.437 ns (1.370)
-     - 0.130 ns
+     - 1.405 to 1.513 ns (1.465)
+     - 0.109 ns
    * - ``ring_clk``
      - fast
      - 449
-     - 0.512 to 0.547 ns (0.529)
-     - 0.035 ns
+     - 0.458 to 0.565 ns (0.530)
+     - 0.107 ns
 
-The skew that matters at the ports is that of the 384 ``clk`` registers on port paths, 0.274 ns at the slow corner against a limit of 0.5 ns (run noeco-timing).
+The skew that matters at the ports is that of the 384 ``clk`` registers on port paths, 0.254 ns at the slow corner against a limit of 0.5 ns, and 0.158 ns for the 195 ``ring_clk`` port registers against 1.5 ns (run closure0).
 
 Resets
 ------
@@ -409,7 +409,7 @@ The hand-off SDCs ``fse_func.sdc`` and ``fse_shift.sdc`` are written by OpenSTA 
 What is not signed off
 ----------------------
 
-The block is not signed off. Run noeco ended ``SIGNOFF FAIL`` with 26 checks passing, among them DRC (kit deck), LVS, routing, antennas, the power grid, IR drop, equivalence and the gate-level bench. These items are open:
+The block is not signed off. Run closure0 (the closure flow's detailed route, without the ECO stage) ended ``SIGNOFF FAIL`` with 25 checks passing, among them DRC (kit deck), LVS, antennas, the power grid, IR drop, power (56.8 mW on the bench workload), equivalence and the gate-level bench. These items are open:
 
 .. list-table::
    :header-rows: 1
@@ -418,19 +418,25 @@ The block is not signed off. Run noeco ended ``SIGNOFF FAIL`` with 26 checks pas
      - figure
      - run
    * - setup, functional mode, slow corner
-     - -1.576 ns from SRAM data into the slot buffer's capture register, 220 of 10,384 endpoints, TNS -49.4 ns
-     - noeco-timing
-   * - hold, both modes, every corner
-     - -0.152 ns on scan data pins inside the block, 196 endpoints at the fast corner
-     - noeco
-   * - slew and capacitance
-     - 83 pins over their slew limit (SRAM data inputs, 1.494 ns against 0.595 ns), 39 over their capacitance limit
-     - noeco
+     - -2.305 ns from the slot buffer's select registers to its capture register, 206 of 10,394 endpoints, TNS -66.6 ns
+     - closure0
+   * - hold
+     - -0.109 ns on scan data pins inside the block, 82 endpoints at the fast corner in func
+     - closure0
+   * - slew, capacitance and fanout
+     - 92, 13 and 2 pins at the slow corner
+     - closure0
+   * - clock pin slew
+     - 362 ps against 150 ps at 6 of 4,945 clock pins
+     - closure0
+   * - routing
+     - 2 shorts of Metal5 via pads on reserved-track blockages over the SRAMs, which are also the 2 wires on reserved tracks
+     - closure0
    * - clock trunks below Metal4 outside pin access
-     - 2,203 shapes, Metal2 and Metal3 runs of 2 to 4 um where trunks leave their pins
-     - noeco, ``make count-rules``
-   * - sign-off record
-     - no full run with ``--record`` on a final database yet
-     -
+     - 3,182 shapes
+     - closure0, ``make count-rules``
+   * - abutment of two instances
+     - the west instance's soft output and the east instance's samples cannot be reached (design review C14)
+     - review
 
-The worst setup and hold paths lie inside the block, not on port paths. The ECO stage has been run on the routed database of run full, but no signed figure exists for its result yet. The integration trial with two instances, which places them from these views alone, has not been run.
+The worst setup and hold paths lie inside the block, not on port paths. The integration trial passes on the views of run closure0.
