@@ -122,7 +122,7 @@ The detailed route of run closure (8 threads, 41.5 minutes with three antenna ro
 
 Synthesis did not keep the AND-OR per pair: the select bit drives inverted gates of every bit of the word, which placement spread between the channel mouths and the capture register, and the routed wires carried 0.15 to 0.34 pF on cells of the smallest size. The capture register's clock also arrived 0.40 ns before the select register's. The ECO's repairs took the estimate to setup -0.503 ns (4 endpoints, TNS -0.9 ns, still capture[21]) and hold +0.080 ns with 405 hold buffers. Legalization with the untouched cells locked then failed on padding (DPL-0011, 43 cells); with every cell free, 1,659 cells moved and 5,150 nets were routed again. The incremental detailed route stopped on DRT-1010 once more, so the stage routed all 55,673 signal nets again from the guides.
 
-The ECO stage was run four times on this database. The first stopped in legalization (DPL-0011, above). The second routed only the changed nets and stopped at once on wires that the router could not read back (DRT-1010 on three scan_out nets, a slanted Metal2 segment at the north edge), and fell back to routing every net; its first passes left 24,366 and then 8,674 violations, against 18,872 and 2,692 in the flow's own detailed route, and we stopped it. The third routed the changed and port nets only and began with 550,865 violations against the wires left beside the moved cells (538,304 after its second pass); we stopped it. Reconnecting the moved cells' nets for the global router did not change the full route's first passes (24,366 and 8,674 again). The fourth, with every net routed again, was converging slowly: 24,366, 8,674, 7,424, 4,756 and 3,341 violations after its first passes, and 1,419 after eleven passes (about 100 minutes, 8 threads). It was still running at the stop, and no figure of it is signed. The incremental route is therefore not usable on this database as the stage stands, and legalization that moves 1,659 cells for 405 hold buffers is the cause to take on next.
+The ECO stage was run four times on this database. The first stopped in legalization (DPL-0011, above). The second routed only the changed nets and stopped at once on wires that the router could not read back (DRT-1010 on three scan_out nets, a slanted Metal2 segment at the north edge), and fell back to routing every net; its first passes left 24,366 and then 8,674 violations, against 18,872 and 2,692 in the flow's own detailed route, and we stopped it. The third routed the changed and port nets only and began with 550,865 violations against the wires left beside the moved cells (538,304 after its second pass); we stopped it. Reconnecting the moved cells' nets for the global router did not change the full route's first passes (24,366 and 8,674 again). The fourth, with every net routed again, was converging slowly: 24,366 violations after its first pass, 4,756 after four, 3,341 after eight and 1,419 after twelve (about 110 minutes, 8 threads). It was still running at the stop, and no figure of it is signed. The incremental route is therefore not usable on this database as the stage stands, and legalization that moves 1,659 cells for 405 hold buffers is the cause to take on next.
 
 Sign-off of run closure0
 ------------------------
