@@ -92,3 +92,9 @@ flow-ci:
 
 flow-clean:
 	rm -rf $(FSE_WORK)/results $(FSE_WORK)/logs $(FSE_WORK)/reports $(FSE_WORK)/objects $(FSE_OUTLINE)
+
+# STAGE TIMES
+# Each stage log of the variant in the order written, with the flow's own elapsed time
+.PHONY: stage-times
+stage-times:
+	python3 scripts/stage_times.py $(FSE_LOGS)

@@ -40,6 +40,21 @@ proc sram_interface_cells { } {
       }
     }
   }
+  # The slot buffer's select register of macro k gates only that macro's word, at the mouth of
+  # pair k mod 4 (design review C13). Left free, the placer put six of the eight together near
+  # the column's middle, so each drove its gates up to 600 um away (380 fF on a cell of the
+  # smallest size, setup -2.305 ns in run closure0), and one clock net reached two of them
+  # 780 um apart (clock pin slew 362 ps).
+  set selects 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [regexp {^u_slot_buffer\.select2\\?\[(\d+)\\?\]} [$inst getName] -> macro] } {
+      dict set pairs_of_cell $inst [expr { $macro % 4 }] 1
+      incr selects
+    }
+  }
+  if { $selects != [llength $srams] } {
+    error "found $selects slot buffer select registers for [llength $srams] SRAMs"
+  }
   set members [dict create]
   dict for {inst pairs} $pairs_of_cell {
     dict lappend members [lsort -integer [dict keys $pairs]] $inst

@@ -1,0 +1,47 @@
+# ROUTING OF THE ECO (flow/eco.tcl)
+# Every signal net is routed again, globally and in detail, as in the flow's own route stages.
+#
+# An incremental route did not serve in a session that read the routed database from disk:
+# - The incremental global route rerouted 0 nets, with no demand on any layer (run eco5).
+# - A plain global route there counts the kept wires as used (979,501 resources and 164,039
+#   demand, against 1,307,009 and 495,589 in the flow's own) and ended with an overflow of 168.
+# - The detailed router, started from the kept wires of every unchanged net, reached 551,194
+#   violations after its first pass with the incremental global route's guides and 154,978 at a
+#   third of its first pass with the plain one, against 8 on the unchanged routed database.
+# - Run closure's fourth ECO routed every net again but kept the old guides, and had 1,419
+#   violations left after twelve passes (about 110 minutes).
+proc eco_route { } {
+  set block [ord::get_db_block]
+  set destroyed 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "ECO: wires of $destroyed nets removed"
+  source $::env(FASTROUTE_TCL)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
+  pin_access
+  # The flow's own global route of run closure needed 52 of its 60 extra iterations; a small
+  # overflow left here goes to the detailed router.
+  global_route -congestion_report_file $::env(REPORTS_DIR)/fse_eco_congestion.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
+  check_reserved_blockages
+
+  set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1]
+  detailed_route {*}$drt_args
+  set rounds 0
+  while { [check_antennas] && $rounds < $::env(FSE_ECO_ANTENNA_ROUNDS) } {
+    repair_antennas
+    detailed_route {*}$drt_args
+    incr rounds
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/fse_eco_antennas.log
+  if { ![design_is_routed] } {
+    error "ECO: the design has unrouted nets"
+  }
+  set markers [exec grep -c {violation type} $::env(REPORTS_DIR)/5_eco_drc.rpt || true]
+  puts "ECO: router markers left $markers"
+}
