@@ -190,6 +190,46 @@ Both sign-off runs are without the ECO stage's repair, so the setup figure compa
 
 The project's own scripts on closure0: the four-state reset simulation (472 checks, none unknown) and its damaged copy, the scan shift of all eight chains and the netlist with two links swapped, count-rules and its damaged copy (each count raised), the clock figures, and the integration trial (12 of 12 checks pass on the closure0 views, each of the 7 damaged copies refused). count-rules exits non-zero because two of its counts are above zero.
 
+Runs eco5, hm and rc: the ECO's route, the hold margin, the select registers
+-----------------------------------------------------------------------------
+
+These runs started from run closure's databases (same synthesis, floorplan and, for eco5, the same routed database), on 8 threads (eco5) and 4 threads (hm, rc).
+
+**ECO legalization (run eco5).** With the untouched cells locked and those within a window of a changed cell left free, the padding check failed on 23, 14 and 8 cells for windows of 8 um and one row, 20 um and two rows, and 50 um and four rows (7,560, 14,734 and 30,212 cells free). The cells that failed stood next to locked padded cells, whose padding the placer does not keep when it places a neighbour. With every cell free, legalization passes, as in run closure (1,659 cells moved). The stage keeps that.
+
+**ECO route (run eco5).** Three findings, each from the tool's own lines:
+
+- In a session that reads the routed database from disk, ``global_route -start_incremental`` and ``-end_incremental`` route nothing: ``[INFO GRT-0009] rerouting 0 nets``, with demand 0 on every layer and ``Routed nets: 0``. ``read_guides`` of the stage's route.guide loads the routes (``Routed nets: 60341``) but still reroutes 0 nets after 55 nets were changed.
+- The detailed router, started from the kept wires of every unchanged net (4,821 nets' wires removed), reported ``Number of violations = 551194`` after its first pass, with 374,043 shorts on Metal3 to Metal5 and 118,032 minimum-area markers on Metal2. With a plain global route in the same session, which counts the kept wires as used (979,501 resources and 164,039 demand, against 1,307,009 and 495,589 in the flow's own global route; overflow 168 after 60 extra iterations), it had 154,978 at a third of its first pass. Started from run closure's unchanged routed database, the same router ended its pass with 11 violations. A scan of every net's wire in the database found no slanted segment (0 nets) where the router stopped on DRT-1010 once more (fse_scan_out_0, 3 and 5), so no check of ours can find those nets ahead of the router.
+- The ECO stage therefore removes every signal wire and routes globally and in detail again, as the flow's own stages do. On run closure's ECO placement that global route did not converge: its overflow stayed between 356 and 700 through five rounds of 60 extra iterations, in which it took the double-width rule off one trunk net each round (GRT-0273), about 7 minutes a round. The overflow lay east of the column between y = 1,060 and 1,410 um, where the select registers, capture, queue and bus band met. We stopped it after 45 minutes.
+
+**Hold margin at the tree (run hm).** HOLD_SLACK_MARGIN of 0.20 ns in place of 0.05 ns after the tree inserted 3,909 hold buffers in place of 229, for no change in setup (-0.581 ns against -0.580 ns). The routed hold misses of run closure0 were 82 endpoints, so the margin stays at 0.05 ns and hold is repaired on extracted parasitics in the ECO stage.
+
+**Span split of clock nets (run hm, second tree).** Clock nets whose sinks spread over more than 300 um were split, each further group on a copy of the driver at its centre (39 nets, 47 copies). With placement parasitics, clk insertion at the slow corner rose from 3.159 to 3.574 ns to 3.468 to 3.907 ns, register skew from 0.415 to 0.439 ns and SRAM skew from 0.125 to 0.333 ns, since the copies hang on long input wires. We dropped the split.
+
+**Select registers at their mouths (run rc).** The select register of macro k is fixed with the cells on its pair's SRAM pins at the pair's channel mouth for global placement (design review C15). Before and after, the flow's own reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run closure
+     - run rc
+   * - placed (estimate)
+     - -0.210 ns, TNS -2.0 ns
+     - -0.185 ns, TNS -0.9 ns
+   * - after the tree
+     - -0.580 ns, TNS -14.1 ns
+     - -0.508 ns, TNS -3.8 ns
+   * - global route (estimate)
+     - -2.276 ns from select2[4] to capture[21], TNS -309.7 ns, overflow 0
+     - -1.228 ns in u_filter_lane_odd's multiplier, TNS -312.4 ns, overflow 0; no slot buffer path among the ten worst
+   * - hold at global route (estimate, fast)
+     - -0.077 ns
+     - -0.771 ns at SRAM 0 A_ADDR[5]
+
+The new hold miss runs from the sample writer's address register (clock at 1.363 ns) to the SRAM, whose clock comes at 1.805 ns on a leaf that serves four macros (367 fF, 0.705 ns slew at the pin at the fast corner); the address has setup to spare, and the ECO repairs hold on extracted parasitics.
+
 Open after this run
 -------------------
 
