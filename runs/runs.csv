@@ -33,8 +33,8 @@ closure,660db9d,24,global route,,,,-2.276,-309.7,-0.077,0 after 111 extra iterat
 closure,660db9d,24,detailed route (extracted in the ECO stage),,,,-1.499,-21.6,-0.099,,14,2565504,,closure.rst
 closure,f729580,24,ECO repair estimate on extracted parasitics,,,,-0.503,-0.9,0.080,,,2565504,,closure.rst
 closure0,660db9d,24,sign-off of the run-closure route without ECO (--record),,,,-2.305,-66.6,-0.109,,2,2565504,57.7,closure.rst
-hm,31c3e56,24,clock tree and repair (HOLD_SLACK_MARGIN 0.20; 3909 hold buffers),,,,-0.581,-13.6,0.200,,,2565504,,closure.rst
+hm,fe354dc,24,clock tree and repair (HOLD_SLACK_MARGIN 0.20; 3909 hold buffers),,,,-0.581,-13.6,0.200,,,2565504,,closure.rst
 rc,31c3e56,24,placed,,,,-0.185,-0.9,,,,2565504,,closure.rst
 rc,31c3e56,24,clock tree and repair,,,,-0.508,-3.8,0.050,,,2565504,,closure.rst
 rc,31c3e56,24,global route,,,,-1.228,-312.4,-0.771,0,,2565504,,closure.rst
-eco5,31c3e56,24,ECO global route of every net on run closure's ECO placement (stopped),,,,,,,356 to 700 after five rounds,,2565504,,closure.rst
+eco5,fe354dc,24,ECO global route of every net on run closure's ECO placement (trial scripts of this run; stopped),,,,,,,356 to 700 after five rounds,,2565504,,closure.rst
