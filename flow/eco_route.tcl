@@ -23,10 +23,27 @@ proc eco_route { } {
   source $::env(FASTROUTE_TCL)
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
   pin_access
-  # The flow's own global route of run closure needed 52 of its 60 extra iterations; a small
-  # overflow left here goes to the detailed router.
+  # A small overflow left here goes to the detailed router. The trunks' double-width rule is
+  # taken off for the global route and put back for the detailed route: when overflow is left,
+  # the global router takes the rule off one trunk net and starts its extra iterations again,
+  # and in the release run of commit 31c3e56 it did so for three nets in turn over 16 minutes
+  # with the overflow at 33 to 51 each time, mostly in gcells of no vertical capacity over the
+  # SRAMs (GRT-0273; in run eco5 for four nets, at 356 to 700), and we stopped it.
+  set ruled {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if { $rule ne "NULL" } {
+      lappend ruled [list $net $rule]
+      $net setNonDefaultRule NULL
+    }
+  }
   global_route -congestion_report_file $::env(REPORTS_DIR)/fse_eco_congestion.rpt \
     {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
+  foreach entry $ruled {
+    lassign $entry net rule
+    $net setNonDefaultRule $rule
+  }
+  puts "ECO: double-width rule back on [llength $ruled] trunk nets for the detailed route"
   check_reserved_blockages
 
   set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
