@@ -2,7 +2,7 @@ FSE_VIEWS = $(FSE_WORK)/views/$(FSE_VARIANT)
 FSE_SIGNOFF_OUT ?= build/signoff/fse.full
 FSE_SIGNOFF_SCRIPTS ?= reset-sim scan-sim count-rules count-rules-bad clock-figures integration-trial integration-trial-bad
 
-.PHONY: flow-cts flow-global-route flow-detail-route flow-eco flow-route flow-final flow-views flow-views-only signoff signoff-paths
+.PHONY: flow-cts flow-global-route flow-detail-route flow-eco flow-route flow-final flow-views flow-views-only signoff signoff-resume signoff-paths
 
 # CLOCK TREE, ROUTING AND FINISHING
 flow-cts: flow-place
@@ -60,9 +60,13 @@ flow-views-only: $(FSE_RESULTS)/fse_views.sdc
 
 # SIGN-OFF
 # The flow is rebuilt from nothing. The sign-off run goes in the background while the project's
-# own scripts run, and the target fails when either fails.
+# own scripts run, and the target fails when either fails. signoff-resume does the same from
+# the stages already built, and reruns only those whose inputs changed.
 signoff:
 	$(MAKE) --no-print-directory flow-clean
+	$(MAKE) --no-print-directory signoff-resume
+
+signoff-resume:
 	$(MAKE) --no-print-directory flow-views
 	mkdir -p $(dir $(FSE_SIGNOFF_OUT))
 	signoff run signoff/fse.toml --out $(FSE_SIGNOFF_OUT) -j 8 > $(FSE_SIGNOFF_OUT).log 2>&1 & \
