@@ -1,9 +1,9 @@
 Brioude-FSE integration notes
 =============================
 
-Brioude-FSE is one satellite path's equalizer, hardened as the flat block ``fse`` in IHP SG13G2 for a 140 MHz core clock. The receiver carries two identical instances. Each takes samples on its west edge, delivers soft output on its east edge, joins the register ring on its south edge, and passes the terrestrial demodulator's 128-bit bus from west to east in exactly two core cycles. The block holds eight RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs in one column on its west side, and 60,766 standard cells in the final layout of run full.
+Brioude-FSE is one satellite path's equalizer, hardened as the flat block ``fse`` in IHP SG13G2 for a 140 MHz core clock. The receiver carries two identical instances. Each takes samples on its west edge, delivers soft output on its east edge, joins the register ring on its south edge, and passes the terrestrial demodulator's 128-bit bus from west to east in exactly two core cycles. The block holds eight RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs in one column on its west side, and 60,330 standard cells in the layout of release 1.0 (run release-pre).
 
-These notes give what the chip needs to place, power, route, clock and time the block. What is seen at the ports and registers is in "Brioude-FSE interface specification". Figures name the run that gave them (runs/ keeps the run table and records). Run noeco is the first complete sign-off of the layout (flow of commit 39b6cb6), and run closure0 the latest (the closure flow of commit 02e4ca6 through detailed routing, without the ECO stage). Figures not yet measured again on closure0 name run noeco. The clock, slack and IR-drop figures will change as the open items below are closed.
+These notes give what the chip needs to place, power, route, clock and time the block. What is seen at the ports and registers is in "Brioude-FSE interface specification". Figures name the run that gave them (runs/ keeps the run table and records). Run noeco is the first complete sign-off of the layout (flow of commit 39b6cb6), run closure0 the second (the closure flow of commit 02e4ca6 through detailed routing, without the ECO stage), and run release-pre the release 1.0 database (the flow of commit 31c3e56 through detailed routing, finished at e1acbc1 without the ECO stage; the record "Release run 1.0" in runs/). Figures not yet measured again on release-pre name the run that gave them. The clock, slack and IR-drop figures will change as the open items below are closed.
 
 Hand-off views
 --------------
@@ -120,7 +120,7 @@ In MX the Metal5 centres become y = 0.84 + 1.68 k um from the placed block's low
 
 The abstract opens each of these tracks by half the wire width plus the spacing that the kit's spacing table asks next to the obstruction on each side, 0.68 um in all, and 0.70 um beside the SRAM column, where the Metal4 obstruction is wide. A chip wire on a reserved track must be of minimum width (0.20 um).
 
-The block's manufacturability counts on run closure0 (``make count-rules``) were 2 wires on reserved tracks (the two router shorts over the SRAMs), 0 abutting padded cells and 3,182 clock trunk shapes below Metal4. The first and the last are open (see What is not signed off).
+The block's manufacturability counts on run release-pre (``make count-rules``) were 2 wires on reserved tracks (the two router shorts over the SRAMs), 0 abutting padded cells and 3,239 clock trunk shapes below Metal4. The first and the last are open (see What is not signed off).
 
 Power
 -----
@@ -278,7 +278,7 @@ The two clocks are asynchronous to each other. Every crossing inside the block i
 
 Each clock has its own tree inside the block, with its trunks on Metal4 and Metal5 and leaves of at most 8 sinks. The SRAM clock pins are on the ``clk`` tree. The chip's clock tree should treat each block clock pin as a sink with the insertion delay below, which the timing models also carry.
 
-.. list-table:: Insertion delay from the clock pin, and skew (run closure0, ``make clock-figures``)
+.. list-table:: Insertion delay from the clock pin, and skew (run release-pre, ``make clock-figures``)
    :header-rows: 1
 
    * - clock
@@ -289,35 +289,35 @@ Each clock has its own tree inside the block, with its trunks on Metal4 and Meta
    * - ``clk``, registers
      - slow
      - 4,496
-     - 2.765 to 3.254 ns (3.000)
-     - 0.489 ns
+     - 2.902 to 3.359 ns (3.078)
+     - 0.457 ns
    * - ``clk``, SRAM clock pins
      - slow
      - 8
-     - 2.999 to 3.166 ns (3.085)
-     - 0.167 ns
+     - 3.178 to 3.338 ns (3.301)
+     - 0.159 ns
    * - ``ring_clk``
      - slow
      - 449
-     - 1.019 to 1.218 ns (1.175)
-     - 0.198 ns
+     - 0.921 to 1.151 ns (1.083)
+     - 0.230 ns
    * - ``clk``, registers
      - fast
      - 4,496
-     - 1.272 to 1.584 ns (1.404)
-     - 0.312 ns
+     - 1.333 to 1.628 ns (1.447)
+     - 0.295 ns
    * - ``clk``, SRAM clock pins
      - fast
      - 8
-     - 1.405 to 1.513 ns (1.465)
-     - 0.109 ns
+     - 1.508 to 1.606 ns (1.563)
+     - 0.098 ns
    * - ``ring_clk``
      - fast
      - 449
-     - 0.458 to 0.565 ns (0.530)
-     - 0.107 ns
+     - 0.418 to 0.534 ns (0.489)
+     - 0.115 ns
 
-The skew that matters at the ports is that of the 384 ``clk`` registers on port paths, 0.254 ns at the slow corner against a limit of 0.5 ns, and 0.158 ns for the 195 ``ring_clk`` port registers against 1.5 ns (run closure0).
+The skew that matters at the ports is that of the 384 ``clk`` registers on port paths, 0.288 ns at the slow corner against a limit of 0.5 ns, and 0.163 ns for the 195 ``ring_clk`` port registers against 1.5 ns (run release-pre, sign-off's clocks check).
 
 Resets
 ------
@@ -409,7 +409,7 @@ The hand-off SDCs ``fse_func.sdc`` and ``fse_shift.sdc`` are written by OpenSTA 
 What is not signed off
 ----------------------
 
-The block is not signed off. Run closure0 (the closure flow's detailed route, without the ECO stage) ended ``SIGNOFF FAIL`` with 25 checks passing, among them DRC (kit deck), LVS, antennas, the power grid, IR drop, power (56.8 mW on the bench workload), equivalence and the gate-level bench. These items are open:
+The block is not signed off. Run release-pre, the release 1.0 database (the flow's detailed route, without the ECO stage), ended ``SIGNOFF FAIL`` with 25 checks passing, among them DRC (kit deck), LVS, antennas, the power grid, IR drop, power (56.2 mW on the bench workload), equivalence and the gate-level bench. These items are open:
 
 .. list-table::
    :header-rows: 1
@@ -418,25 +418,25 @@ The block is not signed off. Run closure0 (the closure flow's detailed route, wi
      - figure
      - run
    * - setup, functional mode, slow corner
-     - -2.305 ns from the slot buffer's select registers to its capture register, 206 of 10,394 endpoints, TNS -66.6 ns
-     - closure0
+     - -1.841 ns from u_sequencer.advance to the slot buffer's queue, 196 of 10,394 endpoints, TNS -101.4 ns
+     - release-pre
    * - hold
-     - -0.109 ns on scan data pins inside the block, 82 endpoints at the fast corner in func
-     - closure0
-   * - slew, capacitance and fanout
-     - 92, 13 and 2 pins at the slow corner
-     - closure0
+     - -0.129 ns at the fast corner from the sample writer and the sequencer to SRAM address pins (60 endpoints in func), -0.080 ns on scan data pins in shift (47 endpoints)
+     - release-pre
+   * - slew and capacitance
+     - 89 and 12 pins at the slow corner
+     - release-pre
    * - clock pin slew
-     - 362 ps against 150 ps at 6 of 4,945 clock pins
-     - closure0
+     - 412.8 ps against 150 ps at 2 of 4,945 clock pins
+     - release-pre
    * - routing
-     - 2 shorts of Metal5 via pads on reserved-track blockages over the SRAMs, which are also the 2 wires on reserved tracks
-     - closure0
+     - 2 shorts of Metal5 on reserved-track blockages over the SRAMs, which are also the 2 wires on reserved tracks
+     - release-pre
    * - clock trunks below Metal4 outside pin access
-     - 3,182 shapes
-     - closure0, ``make count-rules``
+     - 3,239 shapes
+     - release-pre, ``make count-rules``
    * - abutment of two instances
      - the west instance's soft output and the east instance's samples cannot be reached (design review C14)
      - review
 
-The worst setup and hold paths lie inside the block, not on port paths. The integration trial passes on the views of run closure0.
+The worst setup and hold paths of the sign-off run lie between registers and SRAMs inside the block, not on port paths (the ten worst of each mode and corner are in runs/release_paths.txt), and the integration trial, which times the ports against their budgets on the models, passes on the views of run release-pre.
