@@ -40,7 +40,7 @@ rc,31c3e56,24,global route,,,,-1.228,-312.4,-0.771,0,,2565504,,closure.rst
 eco5,fe354dc,24,ECO global route of every net on run closure's ECO placement (trial scripts of this run; stopped),,,,,,,356 to 700 after five rounds,,2565504,,closure.rst
 release,31c3e56,24,placed,,46676,,-0.185,-0.9,,,,2565504,,release.rst
 release,31c3e56,24,clock tree and repair,,,,-0.508,-3.8,0.050,,,2565504,,release.rst
-release,31c3e56,24,global route,,,,-1.228,-312.4,-0.771,0,,2565504,,release.rst
-release,31c3e56,24,detailed route (17 router markers after antenna rounds),,,,,,,0 after 53 extra iterations of a second round,17,2565504,,release.rst
+release,31c3e56,24,global route,,,,-1.228,-312.4,-0.771,0 after 53 extra iterations of a second round,,2565504,,release.rst
+release,31c3e56,24,detailed route (17 router markers after antenna rounds),,,,,,,,17,2565504,,release.rst
 release,e1acbc1,24,ECO repair estimate on extracted parasitics (stopped in its first antenna round: DRT-0352),,,,-0.055,-0.1,0.080,44,16,2565504,,release.rst
 release-pre,e1acbc1,24,sign-off of the release run's route without ECO,,46676,4945,-1.841,-101.4,-0.129,,2,2565504,57.5,release.rst

@@ -2,44 +2,49 @@
 
 Brioude-FSE is the fractionally spaced, decision-directed QPSK equalizer of one satellite path of the car radio receiver. It takes 12-bit I/Q samples at two samples per symbol (6 Msym/s), runs every 1,024-symbol slot from two SRAM halves in a training, a tracking and a data pass, and delivers two 6-bit LLRs per data symbol. A register ring on its own 20 MHz clock configures it, and the terrestrial demodulator's 128-bit bus passes through it in two register stages. It is one flat hard block, `fse`, in IHP SG13G2 at 140 MHz with eight RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs, and the receiver carries two instances of it.
 
-![final layout](runs/fse_final.png)
+![release layout](runs/fse_final.png)
 
-The specification is "Brioude-FSE block plan" (arithmetic, schedule, floorplan, clocking) and "Brioude-FSE interface specification" (ports, registers, ring frames, resets), both in doc/. "Brioude-FSE integration notes" tells the chip integrator how to place, power, clock and time the block. "Brioude-FSE design review" holds the review findings and what covers each one, "Brioude-FSE testbench plan" the bench runs, and "Brioude-FSE reference model and bench vectors" the model and its cases. runs/ has the run table and a record of each run that decided something.
+The specification is "Brioude-FSE block plan" (arithmetic, schedule, floorplan, clocking) and "Brioude-FSE interface specification" (ports, registers, ring frames, resets), both in doc/. "Brioude-FSE integration notes" tells the chip integrator how to place, power, clock and time the block, and "Brioude-FSE release notes" what release 1.0 holds. "Brioude-FSE design review" holds the review findings and what covers each one, "Brioude-FSE testbench plan" the bench runs, and "Brioude-FSE reference model and bench vectors" the model and its cases. runs/ has the run table and a record of each run that decided something.
 
 ## Status
 
-The block is not signed off. The flow now runs from RTL to GDS with the closure changes of issue 9 (runs/closure.rst): a one-hot read select in the slot buffer (design review C13), a clock tree built with Metal4 wires and balanced after the builder, long wires buffered at placement, the SRAM outlines blocked on Metal4 before global routing, and an ECO stage on the routed database. Run closure0 is run closure's detailed route (flow of commit 02e4ca6, diodes at detailed routing as in 660db9d) finished without the ECO stage and taken through a complete sign-off with `--record`. Its DRC, LVS, antenna, grid, IR-drop, power, equivalence and gate-level checks pass, and setup, hold, slew, capacitance, the clock pins' slew and two router shorts miss. The RTL was frozen at a735f81; the one RTL change since is C13.
+The block is not signed off. Release 1.0 is the database of run release-pre (runs/release.rst): the flow of commit 31c3e56 from a clean checkout through detailed route, finished at commit e1acbc1 without the ECO stage, whose route stopped in its first antenna round (DRT-0352). Its DRC, LVS, antenna, grid, IR-drop, power, equivalence and gate-level checks pass; setup, hold, slew, capacitance, the slew at two clock pins and two router shorts miss, and so do the clock trunk count and the reserved-track count of our own script. The RTL was frozen at a735f81; the one RTL change since is design review C13, and C15 moved the select registers in placement only.
 
 | target | specification | measured | run | commit | state |
 | --- | --- | --- | --- | --- | --- |
-| core clock, setup, func, slow corner | 7.14 ns | -2.305 ns, select register to the slot buffer's capture register, 206 of 10,394 endpoints, TNS -66.6 ns | closure0 | 02e4ca6 | open |
-| hold, both modes, every corner | met | -0.109 ns on scan data pins at the fast corner, 82 endpoints in func | closure0 | 02e4ca6 | open |
-| slew, capacitance, fanout | Liberty and SDC limits | 92 pins over slew, 13 over capacitance, 2 over fanout at the slow corner | closure0 | 02e4ca6 | open |
-| clock pin slew | at most 150 ps (typical corner) | 362 ps at 6 of 4,945 clock pins (the slot buffer's select registers) | closure0 | 02e4ca6 | open |
-| clock tree, slow corner | skew about 0.25 ns or less | clk insertion 2.765 to 3.254 ns, skew 0.489 ns (noeco: 0.717 ns); ring_clk skew 0.198 ns | closure0, `make clock-figures` | 02e4ca6 | open |
-| clock trunks below Metal4 outside pin access | 0 | 3,182 shapes (noeco: 2,203) | closure0, `make count-rules` | 02e4ca6 | open |
-| wires on reserved tracks | 0 | 2 (the two router shorts over the SRAMs) | closure0, `make count-rules` | 02e4ca6 | open |
-| abutting padded cells | 0 | 0 | closure0, `make count-rules` | 02e4ca6 | met |
-| routing | clean | 2 shorts of Metal5 via pads on reserved-track blockages over the SRAMs | closure0 | 02e4ca6 | open |
-| DRC, LVS, antennas | clean | clean | closure0 | 02e4ca6 | met |
-| static IR drop | at most 3% per rail | pass | closure0 | 02e4ca6 | met |
-| outline | 1.6:1, 50% starting utilization | die 1286.40 x 2048.76 um (2.636 mm2), fixed at the freeze; 57.7% used | closure0 | 02e4ca6 | met |
-| cells | about 32,000 estimated | planned size 46,676 at synthesis (46,868 at the freeze), 60,794 as placed and routed; per unit in the block plan, section Planned size | closure0 | 02e4ca6 | planned size |
+| core clock, setup, func, slow corner | 7.14 ns | -1.841 ns, u_sequencer.advance to the slot buffer's queue, 196 of 10,394 endpoints, TNS -101.4 ns (closure0: -2.305 ns from the select registers) | release-pre | e1acbc1 | open |
+| hold, both modes, every corner | met | -0.129 ns at the fast corner, sample writer and sequencer to SRAM addresses, 60 endpoints in func; -0.080 ns on scan data pins in shift | release-pre | e1acbc1 | open |
+| slew, capacitance | Liberty and SDC limits | 89 pins over slew and 12 over capacitance at the slow corner | release-pre | e1acbc1 | open |
+| clock pin slew | at most 150 ps (typical corner) | 412.8 ps at 2 of 4,945 clock pins (select2[3] of the slot buffer) | release-pre | e1acbc1 | open |
+| clock tree, slow corner | skew about 0.25 ns or less | clk registers 2.902 to 3.359 ns, skew 0.457 ns; SRAMs skew 0.159 ns; ring_clk skew 0.230 ns | release-pre, `make clock-figures` | e1acbc1 | open |
+| clock trunks below Metal4 outside pin access | 0 | 3,239 shapes | release-pre, `make count-rules` | e1acbc1 | open |
+| wires on reserved tracks | 0 | 2 (the two router shorts over the SRAMs) | release-pre, `make count-rules` | e1acbc1 | open |
+| abutting padded cells | 0 | 0 | release-pre, `make count-rules` | e1acbc1 | met |
+| routing | clean | 2 shorts of Metal5 on reserved-track blockages over the SRAMs | release-pre | e1acbc1 | open |
+| DRC, LVS, antennas | clean | clean | release-pre | e1acbc1 | met |
+| static IR drop | at most 3% per rail | 0.145% (1.74 mV) | release-pre | e1acbc1 | met |
+| power on the bench workload | reported | 56.2 mW | release-pre | e1acbc1 | reported |
+| outline | 1.6:1, 50% starting utilization | die 1286.40 x 2048.76 um (2.636 mm2), fixed at the freeze; 57.5% used | release-pre | e1acbc1 | met |
+| cells | about 32,000 estimated | planned size 46,676 at synthesis (46,868 at the freeze), 60,330 as placed and routed; per unit in the block plan, section Planned size | release-pre | e1acbc1 | planned size |
 | TAPS | 24 to 36, nearest the planned size | 24 | synth-taps24 | 57f0a24 | set |
-| bench on RTL and netlists | every run passes | bench 16 of 16, gatesim 24 of 24 | closure0 | 02e4ca6 | met |
-| coverage, mutants | 90% lines and branches; mutants killed | pass | closure0 | 02e4ca6 | met |
-| equivalence, structure, crossings | pass | pass | closure0 | 02e4ca6 | met |
+| bench on RTL and netlists | every run passes | bench 16 of 16, gatesim 24 of 24 | release-pre | e1acbc1 | met |
+| coverage, mutants | 90% lines and branches; mutants killed | 99.5% lines, 97.9% branches, mutants 100% | release-pre | e1acbc1 | met |
+| equivalence, structure, crossings | pass | pass | release-pre | e1acbc1 | met |
 | read spacing proof | TAPS 24, 28, 32, 36 | pass at all four, and the faulty sequencer fails | `make formal` in CI | 660db9d | met |
-| four-state reset | no control output unknown | 472 checks, none unknown; the damaged copy is refused | `make reset-sim` | c02f51c | met |
-| scan | eight chains, none across a domain | all eight shift on the closure0 netlist; the netlist with two links swapped is refused | closure0, `make scan-sim` | 02e4ca6 | met |
-| pass-through latency | exactly two cycles | two cycles on RTL and both netlists (bench run `test=passthrough`) | closure0 | 02e4ca6 | met |
-| integration trial | two instances from the views alone | 12 of 12 checks pass; each of 7 damaged views refused | closure0, `make integration-trial` | c02f51c | met |
-| CI | under 20 minutes | 7 passed, 0 failed, 739 s | `bash .ci/run` | 660db9d | met |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, clocks and record fail, slack and electrical open; the run wrote runs/signoff.csv, the record row was then removed and routing and clocks have pending rows | closure0 | 02e4ca6 | open |
+| four-state reset | no control output unknown | 472 checks, none unknown; the damaged copy is refused | release-pre, `make reset-sim` | e1acbc1 | met |
+| scan | eight chains, none across a domain | all eight shift on the release netlist; the netlist with two links swapped is refused | release-pre, `make scan-sim` | e1acbc1 | met |
+| pass-through latency | exactly two cycles | two cycles on RTL and both netlists (bench run `test=passthrough`) | release-pre | e1acbc1 | met |
+| integration trial | two instances from the views alone | 12 of 12 checks pass; each of 7 damaged views refused | release-pre, `make integration-trial` | e1acbc1 | met |
+| CI | under 20 minutes | 7 passed, 0 failed, 616 s | `bash .ci/run` | 278fea9 | met |
+| sign-off | SIGNOFF PASS | @@VERDICT@@ | release-pre | e1acbc1 | open |
 
-What is closed: the specification, the reference model and its vectors, the RTL, the testbench with coverage and mutants in CI, the read spacing proof, the four-state reset simulation, the constraints of both modes, the flow from RTL to GDS and hand-off views, and the integration trial.
+What is closed: the specification, the reference model and its vectors, the RTL, the testbench with coverage and mutants in CI, the read spacing proof, the four-state reset simulation, the constraints of both modes, the flow from RTL to GDS and hand-off views, the integration trial, and release 1.0 with its open items.
 
-What is open: setup and hold, slew and capacitance, the clock tree's skew and its pins' slew, the clock trunk count, the two router shorts over the SRAMs, and design review C14 (the pin groups that abutment covers). runs/closure.rst gives the cause of each, as far as it is known, and what was tried. The ECO stage repaired the closure database on extracted parasitics to an estimated setup of -0.503 ns and hold of +0.080 ns, but its new route did not converge within this session, so no signed figure exists for it (runs/closure.rst). The worst-path excerpt of closure0 is runs/closure0_paths.txt. Release 1.0 has not been made.
+What is open: setup and hold, slew and capacitance, the clock tree's skew and two clock pins' slew, the clock trunk count, the two router shorts over the SRAMs, the ECO stage's route, and design review C14 (the pin groups that abutment covers). runs/closure.rst gives the cause of each, as far as it is known, and what was tried. On the release run's routed database the ECO stage repaired setup to an estimated -0.055 ns and hold to +0.080 ns and routed every net again to 16 violations, then stopped in its first antenna round (runs/release.rst), so no signed figure exists for it.
+
+## Release 1.0
+
+Release 1.0 is commit e1acbc1, built by run release-pre and recorded in runs/release.rst, with release notes in "Brioude-FSE release notes". The block is not signed off: `signoff run signoff/fse.toml --release` on the release database said @@RELEASE@@. The release database went through the flow's own stages of commit 31c3e56 from a clean checkout up to detailed route; the ECO stage of that run did not end, and the database was finished without it at e1acbc1, whose other files are those of 31c3e56. A single `make signoff` from a clean checkout has not run through at the release commit.
 
 ## Hand-off views
 
@@ -84,6 +89,8 @@ The project needs the machine's sign-off command `signoff` (the project's sign-o
 | `make flow-eco` | the ECO stage on the routed database (part of `make flow-route`) |
 | `make signoff-paths FSE_SIGNOFF_OUT=DIR` | the ten worst setup and hold endpoints of each mode and corner of a sign-off run, and the long stages of its worst path |
 | `make signoff` | rebuild from nothing to GDS and views, `signoff run` in full and the project's own scripts |
+| `make signoff-resume` | the same from the stages already built, rerunning only what changed |
+| `make stage-times` | the time of each stage of a flow variant, from its logs |
 | `bash .ci/run` | the CI run; its last line is `ci: N passed, N failed` |
 
 build/ may be a link to a folder outside the checkout. Every result is rebuilt from the committed files.
