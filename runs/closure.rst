@@ -233,8 +233,11 @@ The new hold miss runs from the sample writer's address register (clock at 1.363
 Open after this run
 -------------------
 
-- The read path: keep the AND-OR structure through synthesis (for example by keeping the per-pair gates as cells of their own), place the select registers and the gates next to the capture register, and repair on extracted parasitics.
-- The tree: a shallower tree, and a balance that lowers late branches; ring_clk's skew.
-- The ECO stage's legalization and incremental route (above).
-- The trunk count: no fix has been tried; the cause is given above.
-- The two shorts over the SRAMs.
+Written after run closure0 and brought up to date after the release run (runs/release.rst):
+
+- The read path: done for the select path by design review C15 (the slot buffer's select registers at their mouths; no select path among the ten worst in run release-pre). The worst setup path of release-pre is the sequencer's advance enable into the slot buffer's queue through routed loads of 0.17 to 0.25 pF on cells of the smallest size, which the ECO's repair takes up in its estimate.
+- The ECO stage: it now routes every net again from a new global route (incremental routes do not serve, above), and the trunk rule is off for that global route. In the release run its detailed route reached 16 violations, and the detailed route after the first antenna round stopped on congested guides (DRT-0352). The global route has to end with no overflow (44 left, over the SRAMs), or the antenna rounds need guides without it.
+- The tree: clk skew 0.457 ns at the slow corner in run release-pre (closure0: 0.489 ns), against about 0.25 ns; a shallower tree and a balance that lowers late branches are not tried. Two select registers at their mouths hang on branch nets whose buffers stand 940 and 1,150 um away (clock pin slew 412.8 ps on select2[3]).
+- Hold at the SRAM address pins: with the select registers at the mouths, the writer's and sequencer's address paths reach the SRAMs of pair 0 early (-0.129 ns at the fast corner in release-pre); the SRAM clock leaf serves four macros with 367 fF.
+- The trunk count: no fix has been tried; the cause is given above (3,239 shapes in release-pre).
+- The two shorts over the SRAMs (clknet_leaf_0_clk and net18913 in release-pre).
