@@ -133,7 +133,7 @@ export MAX_ROUTING_LAYER = Metal5
 export SKIP_ANTENNA_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-# ECO on the routed database (flow/eco.tcl). A hold margin of 0.05 ns after extraction left
+# ECO on the routed database (flow/eco.tcl), run only with FSE_ECO=1 (flow/signoff.mk). A hold margin of 0.05 ns after extraction left
 # -0.152 ns at sign-off where the tree was not repaired again (run noeco). Each antenna round
 # there costs a detailed route of 30 to 60 minutes.
 export FSE_ECO_HOLD_MARGIN = 0.08

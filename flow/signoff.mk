@@ -16,14 +16,22 @@ flow-detail-route: flow-global-route
 
 # ECO on the routed database (flow/eco.tcl): the router's database is kept as
 # 5_2_route_pre_eco.odb, and the stage runs again whenever the router writes a new one.
+# The stage runs only with FSE_ECO=1. In the release run its detailed route after the first
+# antenna round stopped on congested guides (DRT-0352, runs/release.rst), so by default the
+# detailed router's database goes on to fill and the final database, as in release 1.0.
+FSE_ECO ?= 0
 FSE_ECO_DONE = $(FSE_RESULTS)/5_2_eco.done
 
 flow-eco: flow-detail-route
+ifeq ($(FSE_ECO),1)
 	@if [ ! -f $(FSE_ECO_DONE) ] || [ $(FSE_RESULTS)/5_2_route.odb -nt $(FSE_ECO_DONE) ]; then \
 	  cp $(FSE_RESULTS)/5_2_route.odb $(FSE_RESULTS)/5_2_route_pre_eco.odb && \
 	  $(FSE_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco && \
 	  touch $(FSE_ECO_DONE); \
 	else echo "flow-eco: 5_2_route.odb already holds the ECO"; fi
+else
+	@echo "flow-eco: the ECO stage is off (FSE_ECO=0); 5_2_route.odb is the detailed router's database"
+endif
 
 flow-route: flow-eco
 	$(FSE_ORFS) route
