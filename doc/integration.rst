@@ -1,9 +1,9 @@
 Brioude-FSE integration notes
 =============================
 
-Brioude-FSE is one satellite path's equalizer, hardened as the flat block ``fse`` in IHP SG13G2 for a 140 MHz core clock. The receiver carries two identical instances. Each takes samples on its west edge, delivers soft output on its east edge, joins the register ring on its south edge, and passes the terrestrial demodulator's 128-bit bus from west to east in exactly two core cycles. The block holds eight RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs in one column on its west side, and 60,330 standard cells in the layout of release 1.0 (run release-pre).
+Brioude-FSE is one satellite path's equalizer, hardened as the flat block ``fse`` in IHP SG13G2 for a 140 MHz core clock. The receiver carries two identical instances. Each takes samples on its west edge, delivers soft output on its east edge, joins the register ring on its south edge, and passes the terrestrial demodulator's 128-bit bus from west to east in exactly two core cycles. The block holds eight RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs in one column on its west side, and 60,330 standard cells in the layout of release 1.0 (run release3).
 
-These notes give what the chip needs to place, power, route, clock and time the block. What is seen at the ports and registers is in "Brioude-FSE interface specification". Figures name the run that gave them (runs/ keeps the run table and records). Run noeco is the first complete sign-off of the layout (flow of commit 39b6cb6), run closure0 the second (the closure flow of commit 02e4ca6 through detailed routing, without the ECO stage), and run release-pre the release 1.0 database (the flow of commit 31c3e56 through detailed routing, finished at e1acbc1 without the ECO stage; the record "Release run 1.0" in runs/). Figures not yet measured again on release-pre name the run that gave them. The clock, slack and IR-drop figures will change as the open items below are closed.
+These notes give what the chip needs to place, power, route, clock and time the block. What is seen at the ports and registers is in "Brioude-FSE interface specification". Figures name the run that gave them (runs/ keeps the run table and records). Run noeco is the first complete sign-off of the layout (flow of commit 39b6cb6), run closure0 the second (the closure flow of commit 02e4ca6 through detailed routing, without the ECO stage), and run release3 the release 1.0 database (``make signoff`` of commit 640ae8b from a clean checkout, without the ECO stage; the record "Release run 1.0" in runs/). Figures not yet measured again on release3 name the run that gave them. The clock, slack and IR-drop figures will change as the open items below are closed.
 
 Hand-off views
 --------------
@@ -120,7 +120,7 @@ In MX the Metal5 centres become y = 0.84 + 1.68 k um from the placed block's low
 
 The abstract opens each of these tracks by half the wire width plus the spacing that the kit's spacing table asks next to the obstruction on each side, 0.68 um in all, and 0.70 um beside the SRAM column, where the Metal4 obstruction is wide. A chip wire on a reserved track must be of minimum width (0.20 um).
 
-The block's manufacturability counts on run release-pre (``make count-rules``) were 2 wires on reserved tracks (the two router shorts over the SRAMs), 0 abutting padded cells and 3,239 clock trunk shapes below Metal4. The first and the last are open (see What is not signed off).
+The block's manufacturability counts on run release3 (``make count-rules``) were 2 wires on reserved tracks (the two router shorts over the SRAMs), 0 abutting padded cells and 3,239 clock trunk shapes below Metal4. The first and the last are open (see What is not signed off).
 
 Power
 -----
@@ -278,7 +278,7 @@ The two clocks are asynchronous to each other. Every crossing inside the block i
 
 Each clock has its own tree inside the block, with its trunks on Metal4 and Metal5 and leaves of at most 8 sinks. The SRAM clock pins are on the ``clk`` tree. The chip's clock tree should treat each block clock pin as a sink with the insertion delay below, which the timing models also carry.
 
-.. list-table:: Insertion delay from the clock pin, and skew (run release-pre, ``make clock-figures``)
+.. list-table:: Insertion delay from the clock pin, and skew (run release3, ``make clock-figures``)
    :header-rows: 1
 
    * - clock
@@ -317,7 +317,7 @@ Each clock has its own tree inside the block, with its trunks on Metal4 and Meta
      - 0.418 to 0.534 ns (0.489)
      - 0.115 ns
 
-The skew that matters at the ports is that of the 384 ``clk`` registers on port paths, 0.288 ns at the slow corner against a limit of 0.5 ns, and 0.163 ns for the 195 ``ring_clk`` port registers against 1.5 ns (run release-pre, sign-off's clocks check).
+The skew that matters at the ports is that of the 384 ``clk`` registers on port paths, 0.288 ns at the slow corner against a limit of 0.5 ns, and 0.163 ns for the 195 ``ring_clk`` port registers against 1.5 ns (run release3, sign-off's clocks check).
 
 Resets
 ------
@@ -409,7 +409,7 @@ The hand-off SDCs ``fse_func.sdc`` and ``fse_shift.sdc`` are written by OpenSTA 
 What is not signed off
 ----------------------
 
-The block is not signed off. Run release-pre, the release 1.0 database (the flow's detailed route, without the ECO stage), ended ``SIGNOFF FAIL`` with 25 checks passing, among them DRC (kit deck), LVS, antennas, the power grid, IR drop, power (56.2 mW on the bench workload), equivalence and the gate-level bench. These items are open:
+The block is not signed off. Run release3, the release 1.0 database (the flow's detailed route, without the ECO stage), ended ``SIGNOFF FAIL`` under the release bars with 26 checks passing, among them DRC (kit deck), LVS, antennas, the power grid, IR drop, power (56.2 mW on the bench workload), equivalence and the gate-level bench. These items are open:
 
 .. list-table::
    :header-rows: 1
@@ -419,24 +419,24 @@ The block is not signed off. Run release-pre, the release 1.0 database (the flow
      - run
    * - setup, functional mode, slow corner
      - -1.841 ns from u_sequencer.advance to the slot buffer's queue, 196 of 10,394 endpoints, TNS -101.4 ns
-     - release-pre
+     - release3
    * - hold
      - -0.129 ns at the fast corner from the sample writer and the sequencer to SRAM address pins (60 endpoints in func), -0.080 ns on scan data pins in shift (47 endpoints)
-     - release-pre
+     - release3
    * - slew and capacitance
      - 89 and 12 pins at the slow corner
-     - release-pre
+     - release3
    * - clock pin slew
      - 412.8 ps against 150 ps at 2 of 4,945 clock pins
-     - release-pre
+     - release3
    * - routing
      - 2 shorts of Metal5 on reserved-track blockages over the SRAMs, which are also the 2 wires on reserved tracks
-     - release-pre
+     - release3
    * - clock trunks below Metal4 outside pin access
      - 3,239 shapes
-     - release-pre, ``make count-rules``
+     - release3, ``make count-rules``
    * - abutment of two instances
      - the west instance's soft output and the east instance's samples cannot be reached (design review C14)
      - review
 
-The worst setup and hold paths of the sign-off run lie between registers and SRAMs inside the block, not on port paths (the ten worst of each mode and corner are in runs/release_paths.txt), and the integration trial, which times the ports against their budgets on the models, passes on the views of run release-pre.
+The worst setup and hold paths of the sign-off run lie between registers and SRAMs inside the block, not on port paths (the ten worst of each mode and corner are in runs/release_paths.txt), and the integration trial, which times the ports against their budgets on the models, passes on the views of run release3.

@@ -8,35 +8,37 @@ The specification is "Brioude-FSE block plan" (arithmetic, schedule, floorplan, 
 
 ## Status
 
-The block is not signed off. Release 1.0 is the database of run release-pre (runs/release.rst): the flow of commit 31c3e56 from a clean checkout through detailed route, finished at commit e1acbc1 without the ECO stage, whose route stopped in its first antenna round (DRT-0352). Its DRC, LVS, antenna, grid, IR-drop, power, equivalence and gate-level checks pass; setup, hold, slew, capacitance, the slew at two clock pins and two router shorts miss, and so do the clock trunk count and the reserved-track count of our own script. The RTL was frozen at a735f81; the one RTL change since is design review C13, and C15 moved the select registers in placement only.
+The block is not signed off. Release 1.0 is commit 640ae8b, whose `make signoff` from a clean checkout is run release3 (runs/release.rst): the flow from RTL through detailed route, then fill and the final database without the ECO stage, which runs only with FSE_ECO=1 since its route does not yet end. Its DRC, LVS, antenna, grid, IR-drop, power, equivalence and gate-level checks pass; setup, hold, slew, capacitance, the slew at two clock pins and two router shorts miss, and so do the clock trunk count and the reserved-track count of our own script. The RTL was frozen at a735f81; the one RTL change since is design review C13, and C15 moved the select registers in placement only.
+
+Figures of run release3 come from its own sign-off run and the project's scripts. The record and the release verdict were made with `signoff run --record` and `--release` (runs/signoff.csv and runs/release.rst).
 
 | target | specification | measured | run | commit | state |
 | --- | --- | --- | --- | --- | --- |
-| core clock, setup, func, slow corner | 7.14 ns | -1.841 ns, u_sequencer.advance to the slot buffer's queue, 196 of 10,394 endpoints, TNS -101.4 ns (closure0: -2.305 ns from the select registers) | release-pre | e1acbc1 | open |
-| hold, both modes, every corner | met | -0.129 ns at the fast corner, sample writer and sequencer to SRAM addresses, 60 endpoints in func; -0.080 ns on scan data pins in shift | release-pre | e1acbc1 | open |
-| slew, capacitance | Liberty and SDC limits | 89 pins over slew and 12 over capacitance at the slow corner | release-pre | e1acbc1 | open |
-| clock pin slew | at most 150 ps (typical corner) | 412.8 ps at 2 of 4,945 clock pins (select2[3] of the slot buffer) | release-pre | e1acbc1 | open |
-| clock tree, slow corner | skew about 0.25 ns or less | clk registers 2.902 to 3.359 ns, skew 0.457 ns; SRAMs skew 0.159 ns; ring_clk skew 0.230 ns | release-pre, `make clock-figures` | e1acbc1 | open |
-| clock trunks below Metal4 outside pin access | 0 | 3,239 shapes | release-pre, `make count-rules` | e1acbc1 | open |
-| wires on reserved tracks | 0 | 2 (the two router shorts over the SRAMs) | release-pre, `make count-rules` | e1acbc1 | open |
-| abutting padded cells | 0 | 0 | release-pre, `make count-rules` | e1acbc1 | met |
-| routing | clean | 2 shorts of Metal5 on reserved-track blockages over the SRAMs | release-pre | e1acbc1 | open |
-| DRC, LVS, antennas | clean | clean | release-pre | e1acbc1 | met |
-| static IR drop | at most 3% per rail | 0.145% (1.74 mV) | release-pre | e1acbc1 | met |
-| power on the bench workload | reported | 56.2 mW | release-pre | e1acbc1 | reported |
-| outline | 1.6:1, 50% starting utilization | die 1286.40 x 2048.76 um (2.636 mm2), fixed at the freeze; 57.5% used | release-pre | e1acbc1 | met |
-| cells | about 32,000 estimated | planned size 46,676 at synthesis (46,868 at the freeze), 60,330 as placed and routed; per unit in the block plan, section Planned size | release-pre | e1acbc1 | planned size |
+| core clock, setup, func, slow corner | 7.14 ns | -1.841 ns, u_sequencer.advance to the slot buffer's queue, 196 of 10,394 endpoints, TNS -101.4 ns (closure0: -2.305 ns from the select registers) | release3 | 640ae8b | open |
+| hold, both modes, every corner | met | -0.129 ns at the fast corner, sample writer and sequencer to SRAM addresses, 60 endpoints in func; -0.080 ns on scan data pins in shift | release3 | 640ae8b | open |
+| slew, capacitance | Liberty and SDC limits | 89 pins over slew and 12 over capacitance at the slow corner | release3 | 640ae8b | open |
+| clock pin slew | at most 150 ps (typical corner) | 412.8 ps at 2 of 4,945 clock pins (select2[3] of the slot buffer) | release3 | 640ae8b | open |
+| clock tree, slow corner | skew about 0.25 ns or less | clk registers 2.902 to 3.359 ns, skew 0.457 ns; SRAMs skew 0.159 ns; ring_clk skew 0.230 ns | release3, `make clock-figures` | 640ae8b | open |
+| clock trunks below Metal4 outside pin access | 0 | 3,239 shapes | release3, `make count-rules` | 640ae8b | open |
+| wires on reserved tracks | 0 | 2 (the two router shorts over the SRAMs) | release3, `make count-rules` | 640ae8b | open |
+| abutting padded cells | 0 | 0 | release3, `make count-rules` | 640ae8b | met |
+| routing | clean | 2 shorts of Metal5 on reserved-track blockages over the SRAMs | release3 | 640ae8b | open |
+| DRC, LVS, antennas | clean | clean | release3 | 640ae8b | met |
+| static IR drop | at most 3% per rail | 0.145% (1.74 mV) | release3 | 640ae8b | met |
+| power on the bench workload | reported | 56.2 mW | release3 | 640ae8b | reported |
+| outline | 1.6:1, 50% starting utilization | die 1286.40 x 2048.76 um (2.636 mm2), fixed at the freeze; 57.5% used | release3 | 640ae8b | met |
+| cells | about 32,000 estimated | planned size 46,676 at synthesis (46,868 at the freeze), 60,330 as placed and routed; per unit in the block plan, section Planned size | release3 | 640ae8b | planned size |
 | TAPS | 24 to 36, nearest the planned size | 24 | synth-taps24 | 57f0a24 | set |
-| bench on RTL and netlists | every run passes | bench 16 of 16, gatesim 24 of 24 | release-pre | e1acbc1 | met |
-| coverage, mutants | 90% lines and branches; mutants killed | 99.5% lines, 97.9% branches, mutants 100% | release-pre | e1acbc1 | met |
-| equivalence, structure, crossings | pass | pass | release-pre | e1acbc1 | met |
+| bench on RTL and netlists | every run passes | bench 16 of 16, gatesim 24 of 24 | release3 | 640ae8b | met |
+| coverage, mutants | 90% lines and branches; mutants killed | 99.5% lines, 97.9% branches, mutants 100% | release3 | 640ae8b | met |
+| equivalence, structure, crossings | pass | pass | release3 | 640ae8b | met |
 | read spacing proof | TAPS 24, 28, 32, 36 | pass at all four, and the faulty sequencer fails | `make formal` in CI | 660db9d | met |
-| four-state reset | no control output unknown | 472 checks, none unknown; the damaged copy is refused | release-pre, `make reset-sim` | e1acbc1 | met |
-| scan | eight chains, none across a domain | all eight shift on the release netlist; the netlist with two links swapped is refused | release-pre, `make scan-sim` | e1acbc1 | met |
-| pass-through latency | exactly two cycles | two cycles on RTL and both netlists (bench run `test=passthrough`) | release-pre | e1acbc1 | met |
-| integration trial | two instances from the views alone | 12 of 12 checks pass; each of 7 damaged views refused | release-pre, `make integration-trial` | e1acbc1 | met |
+| four-state reset | no control output unknown | 472 checks, none unknown; the damaged copy is refused | release3, `make reset-sim` | 640ae8b | met |
+| scan | eight chains, none across a domain | all eight shift on the release netlist; the netlist with two links swapped is refused | release3, `make scan-sim` | 640ae8b | met |
+| pass-through latency | exactly two cycles | two cycles on RTL and both netlists (bench run `test=passthrough`) | release3 | 640ae8b | met |
+| integration trial | two instances from the views alone | 12 of 12 checks pass; each of 7 damaged views refused | release3, `make integration-trial` | 640ae8b | met |
 | CI | under 20 minutes | 7 passed, 0 failed, 616 s | `bash .ci/run` | 278fea9 | met |
-| sign-off | SIGNOFF PASS | @@VERDICT@@ | release-pre | e1acbc1 | open |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL under the release bars (`--release`): 26 passed, routing, slack, clocks and electrical fail; with `--record` SIGNOFF OPEN, every failing item on its pending row; the record is runs/signoff.csv | release3 | 640ae8b | open |
 
 What is closed: the specification, the reference model and its vectors, the RTL, the testbench with coverage and mutants in CI, the read spacing proof, the four-state reset simulation, the constraints of both modes, the flow from RTL to GDS and hand-off views, the integration trial, and release 1.0 with its open items.
 
@@ -44,7 +46,7 @@ What is open: setup and hold, slew and capacitance, the clock tree's skew and tw
 
 ## Release 1.0
 
-Release 1.0 is commit e1acbc1, built by run release-pre and recorded in runs/release.rst, with release notes in "Brioude-FSE release notes". The block is not signed off: `signoff run signoff/fse.toml --release` on the release database said @@RELEASE@@. The release database went through the flow's own stages of commit 31c3e56 from a clean checkout up to detailed route; the ECO stage of that run did not end, and the database was finished without it at e1acbc1, whose other files are those of 31c3e56. A single `make signoff` from a clean checkout has not run through at the release commit.
+Release 1.0 is commit 640ae8b, built by `make signoff FSE_THREADS=8` from a clean checkout (run release3) and recorded in runs/release.rst, with release notes in "Brioude-FSE release notes". The block is not signed off: `signoff run signoff/fse.toml --release` on the release database said `SIGNOFF FAIL fse (not signed off): 26 passed; failed: routing, slack, clocks, electrical`. The runs before it, which found that the ECO stage does not yet end and made the record on the same database, are in the same record. What 1.0 contains, its figures and its known limitations are in the release notes.
 
 ## Hand-off views
 
@@ -86,7 +88,7 @@ The project needs the machine's sign-off command `signoff` (the project's sign-o
 | `make count-rules count-rules-bad clock-figures` | manufacturability counts and clock figures on a database |
 | `make integration-trial integration-trial-bad` | two instances placed, powered, routed over and timed from the hand-off views alone, and each check's bad input |
 | `make unit-breakdown` | synthesis with the hierarchy kept, cells and area by unit against the flat synthesis |
-| `make flow-eco` | the ECO stage on the routed database (part of `make flow-route`) |
+| `make flow-eco FSE_ECO=1` | the ECO stage on the routed database (part of `make flow-route` with FSE_ECO=1; off by default, since its route does not yet end) |
 | `make signoff-paths FSE_SIGNOFF_OUT=DIR` | the ten worst setup and hold endpoints of each mode and corner of a sign-off run, and the long stages of its worst path |
 | `make signoff` | rebuild from nothing to GDS and views, `signoff run` in full and the project's own scripts |
 | `make signoff-resume` | the same from the stages already built, rerunning only what changed |
