@@ -44,3 +44,4 @@ release,31c3e56,24,global route,,,,-1.228,-312.4,-0.771,0 after 53 extra iterati
 release,31c3e56,24,detailed route (17 router markers after antenna rounds),,,,,,,,17,2565504,,release.rst
 release,e1acbc1,24,ECO repair estimate on extracted parasitics (stopped in its first antenna round: DRT-0352),,,,-0.055,-0.1,0.080,44,16,2565504,,release.rst
 release-pre,e1acbc1,24,sign-off of the release run's route without ECO,,46676,4945,-1.841,-101.4,-0.129,,2,2565504,57.5,release.rst
+release3,640ae8b,24,sign-off of make signoff from a clean checkout (the release run; same database as release-pre),,46676,4945,-1.841,-101.4,-0.129,,2,2565504,57.5,release.rst
