@@ -12,7 +12,7 @@ What was run
 4. **Run release-pre, a copy of that checkout and build** taken at 06:56 UTC, with the ECO stage marked done by hand (``touch 5_2_eco.done``), so that the router's database went to fill and the final database without the ECO, then the views, the sign-off run and the project's scripts (``make signoff-resume FSE_THREADS=4``, sign-off with 8 jobs; 06:57 to 07:29 UTC). Its log line ``flow-eco: 5_2_route.odb already holds the ECO`` is the target's message for the marker and is not true of this database. On its database we then ran ``signoff run signoff/fse.toml --record`` and ``signoff run signoff/fse.toml --release`` (below).
 5. **Run release2**, a clean run of e1acbc1, was started at 06:05 UTC and stopped at 06:38 UTC in its global route, to leave the cores to run release.
 6. **Commit 640ae8b** runs the ECO stage only with FSE_ECO=1, so that by default the router's database goes on to fill, as in release-pre.
-7. **Run release3, the release run: ``make signoff FSE_THREADS=8`` in a clean clone of 640ae8b** from 07:36:42 UTC. Synthesis to the views took 62.6 minutes; make printed ``flow-eco: the ECO stage is off (FSE_ECO=0); 5_2_route.odb is the detailed router's database``. Its final database is the same as release-pre's: the netlist, abstract, pin order, both Liberty models and both view SDCs have the same SHA-256, the SPEF differs only in its ``*DATE`` line, and KLayout's LayoutDiff finds the two GDS equal. Its clock figures and rule report are the same too. The sign-off run and the project's scripts of release3 are below, beside release-pre's, and the record and release runs were made on release-pre's database.
+7. **Run release3, the release run: ``make signoff FSE_THREADS=8`` in a clean clone of 640ae8b** from 07:36:42 UTC. Synthesis to the views took 62.6 minutes; make printed ``flow-eco: the ECO stage is off (FSE_ECO=0); 5_2_route.odb is the detailed router's database``. Its final database is the same as release-pre's: the netlist, abstract, pin order, both Liberty models and both view SDCs have the same SHA-256, the SPEF differs only in its ``*DATE`` line, and KLayout's LayoutDiff finds the two GDS equal. Its clock figures and rule report are the same too. The sign-off run and the project's scripts of release3 are below, beside release-pre's. The record run was made on release-pre's database, and the release run on both.
 
 Stages
 ------
@@ -98,7 +98,7 @@ The record still held run closure0's figures. ``signoff run signoff/fse.toml --r
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF FAIL fse (not signed off): 26 passed; failed: routing, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
 
-Under the release bars the four open groups fail, with the figures of the sign-off run above. Release 1.0 is therefore not signed off.
+Under the release bars the four open groups fail, with the figures of the sign-off run above. The same ``--release`` run on release3's own database, with the new record pulled into its checkout (only run records, docs and the pending rows differ from 640ae8b), ended the same way at 09:11 UTC: ``SIGNOFF FAIL fse (not signed off): 26 passed; failed: routing, slack, clocks, electrical``, with record passing. Release 1.0 is therefore not signed off.
 
 Project scripts
 ---------------
