@@ -97,6 +97,7 @@ Known limitations
 - **Release run history.** Release3 is a single ``make signoff`` from a clean checkout of 640ae8b. The runs before it, at 31c3e56 and e1acbc1, found the ECO's stops and, finished without the ECO by hand (run release-pre), gave the same database, on which the record and release runs were made. All are in the record "Release run 1.0" in runs/.
 - **Abutment covers two pin groups.** Two instances abutted directly join their bus pins, but the west instance's soft output pins and the east instance's sample pins then face the neighbouring block and cannot be reached (design review C14). The chip needs a channel between the instances or another way in for those pins.
 - **Cell count.** The cell count is about 1.5 times the requirements' estimate of 32,000. The whole function at the smallest allowed tap count synthesizes to 46,676 cells, and that is the planned size; the outline was fixed at RTL freeze from it.
+- **One SPEF.** The views hold one SPEF, the flow's single extraction with the platform's rules, for both corners, where the hand-off asks for one for each corner. The sign-off command takes its slow and fast RC from the same rules scaled by 1.12 and 0.88.
 - **Timing models.** They describe the functional mode only. They use one extraction with the platform's rules at both corners, carry no power data and leave the derates to the chip.
 - **Scan.** Capture is timed at the 40 ns shift period only, so the chains test for stuck-at faults and not at speed. The SRAMs are held disabled in test, and their BIST inputs are tied off inside the block.
 - **IR drop.** The static IR drop is an estimate for the SRAMs, which are known only by their abstract.
