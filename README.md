@@ -37,7 +37,7 @@ Figures of run release3 come from its own sign-off run and the project's scripts
 | scan | eight chains, none across a domain | all eight shift on the release netlist; the netlist with two links swapped is refused | release3, `make scan-sim` | 640ae8b | met |
 | pass-through latency | exactly two cycles | two cycles on RTL and both netlists (bench run `test=passthrough`) | release3 | 640ae8b | met |
 | integration trial | two instances from the views alone | 12 of 12 checks pass; each of 7 damaged views refused | release3, `make integration-trial` | 640ae8b | met |
-| CI | under 20 minutes | 7 passed, 0 failed, 616 s | `bash .ci/run` | 278fea9 | met |
+| CI | under 20 minutes | 7 passed, 0 failed, 635 s on a clean clone | `bash .ci/run` | 0f931ab | met |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL under the release bars (`--release`): 26 passed, routing, slack, clocks and electrical fail; with `--record` SIGNOFF OPEN, every failing item on its pending row; the record is runs/signoff.csv | release3 | 640ae8b | open |
 
 What is closed: the specification, the reference model and its vectors, the RTL, the testbench with coverage and mutants in CI, the read spacing proof, the four-state reset simulation, the constraints of both modes, the flow from RTL to GDS and hand-off views, the integration trial, and release 1.0 with its open items.
