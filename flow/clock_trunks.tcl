@@ -120,3 +120,153 @@ proc split_clock_nets { nets limit } {
   }
   return $created
 }
+
+# The clock port's net or the clock gate that the net hangs behind, through buffers and inverters
+proc clock_source_key { net } {
+  while { 1 } {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq "NULL" } {
+      return "net [$net getName]"
+    }
+    set inst [$driver getInst]
+    if { ![clock_tree_cell $inst] || [string match *lgcp* [[$inst getMaster] getName]] } {
+      return "cell [$inst getName]"
+    }
+    set input [$inst findITerm A]
+    if { $input eq "NULL" || [$input getNet] eq "NULL" } {
+      return "cell [$inst getName]"
+    }
+    set net [$input getNet]
+  }
+}
+
+# The tree builder hung the select registers of pairs 3 and 7, at their channel mouth at y = 1,845
+# um, on branch nets whose buffers stand 1,020 and 1,409 um away (run release3), and their clock
+# pins then saw 412.8 ps of slew; no leaf of their ungated tree lies within 700 um of them. A
+# register clock pin further than reach um from its net's driver moves to the nearest leaf net of
+# the same clock source (the same port or clock gate) that reaches registers only, if that leaf's
+# buffer is within half the distance and has fewer than limit loads. Otherwise the pin gets a
+# chain of copies of its driver along the line to it, one for every reach um. Macro clock pins
+# stay as they are.
+proc repair_far_clock_sinks { ports reach limit } {
+  set block [ord::get_db_block]
+  lassign [clock_tree_nets $ports] trunks leaves
+  set dbu [$block getDbUnitsPerMicron]
+  # Leaf nets by source: {net driver_x driver_y loads}
+  set candidates [dict create]
+  foreach net $leaves {
+    set driver NULL
+    set loads 0
+    set macro 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      } elseif { [$iterm isInputSignal] } {
+        incr loads
+        if { [[[$iterm getInst] getMaster] isBlock] } {
+          set macro 1
+        }
+      }
+    }
+    if { $macro || $driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    dict lappend candidates [clock_source_key $net] [list $net $x $y $loads]
+  }
+  set moved 0
+  set repeaters 0
+  foreach net [concat $trunks $leaves] {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "NULL" } {
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    set key [clock_source_key $net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] || [clock_tree_cell $inst] || [[$inst getMaster] isBlock] } {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr { (abs($x - $dx) + abs($y - $dy)) / double($dbu) }]
+      if { $distance <= $reach } {
+        continue
+      }
+      set best ""
+      set best_distance [expr { $distance / 2.0 }]
+      set entries [expr { [dict exists $candidates $key] ? [dict get $candidates $key] : {} }]
+      set index 0
+      foreach candidate $entries {
+        lassign $candidate leaf cx cy loads
+        set d [expr { (abs($x - $cx) + abs($y - $cy)) / double($dbu) }]
+        if { $leaf ne $net && $loads < $limit && $d < $best_distance } {
+          set best $index
+          set best_distance $d
+        }
+        incr index
+      }
+      set target $net
+      set tx $dx
+      set ty $dy
+      if { $best ne "" } {
+        lassign [lindex $entries $best] target tx ty loads
+        dict set candidates $key [lreplace $entries $best $best [list $target $tx $ty [expr { $loads + 1 }]]]
+        puts [format "Clock reach: %s from %s (%.0f um) to %s (%.0f um)" [$inst getName] \
+          [$net getName] $distance [$target getName] $best_distance]
+        set distance $best_distance
+        incr moved
+      }
+      # A chain of copies of the driver from the target's driver toward the pin, the first beside
+      # that driver and the others evenly spaced. The chain hangs on the net ahead of that driver,
+      # so that its first copy stands in for the driver's own stage: a chain on the leaf itself
+      # made these two pins the latest of the tree by 0.16 ns at the tree stage.
+      set count [expr { max(0, int(ceil($distance / $reach)) - 1) }]
+      set master [$driver getMaster]
+      set source $target
+      if { $count > 0 } {
+        set target_driver NULL
+        foreach other [$target getITerms] {
+          if { [$other isOutputSignal] } {
+            set target_driver [$other getInst]
+          }
+        }
+        set input [expr { $target_driver eq "NULL" ? "NULL" : [$target_driver findITerm A] }]
+        if { $input ne "NULL" && [$input getNet] ne "NULL" } {
+          set source [$input getNet]
+        }
+      }
+      for { set index 1 } { $index <= $count } { incr index } {
+        set name "clkbuf_reach_$::clock_reach_count"
+        set buffer [odb::dbInst_create $block $master $name]
+        set branch [odb::dbNet_create $block "clknet_reach_$::clock_reach_count"]
+        incr ::clock_reach_count
+        $branch setSigType CLOCK
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm X] connect $branch
+        set fraction [expr { double($index - 1) / $count }]
+        $buffer setLocation [expr { int($tx + $fraction * ($x - $tx)) }] [expr { int($ty + $fraction * ($y - $ty)) }]
+        $buffer setPlacementStatus PLACED
+        set source $branch
+      }
+      $iterm disconnect
+      $iterm connect $source
+      if { $count > 0 } {
+        puts [format "Clock reach: %s %.0f um from the driver of %s, %d repeaters" [$inst getName] \
+          $distance [$target getName] $count]
+      }
+      incr repeaters $count
+    }
+  }
+  return [list $moved $repeaters]
+}

@@ -143,6 +143,76 @@ proc move_sram_cells_from_column_foot { } {
   return $moved
 }
 
+# A buffer in a channel belongs there only if its nets reach SRAM pins of that channel alone. The
+# placement estimate draws nets straight across the macros, and repair_design strings its
+# long-wire buffers along that line: holding_config[76] to the scan output of chain 7 ran through
+# buffers in three channels and 1,766 um of wire for 487 um between its ends, wire18960 in the
+# channel of pair 0 drove the A_DIN[8] pins of pair 1, and 405 buffers whose nets reach no SRAM
+# pin at all stood in the channels (runs release and release3). Routes cannot cross the macros
+# below Metal5, so each such wire went round the column's east end: routed loads came out up to
+# five times the estimate, and the global route of the ECO stage kept an overflow at the macro
+# edges of the channels that it could not clear. Such a buffer moves to the column's east edge,
+# at the mean height of the SRAM pins on its nets, or at its own height if there are none.
+# Returns the moved cells; the caller legalizes.
+proc move_buffers_from_channels { } {
+  set block [ord::get_db_block]
+  lassign [column_extent] east south
+  set margin [ord::microns_to_dbu 1.0]
+  set rows {}
+  foreach sram [slot_buffer_srams] {
+    lappend rows [list [[$sram getBBox] yMin] [[$sram getBBox] yMax]]
+  }
+  set moved {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    # Clock tree buffers stay where the tree builder and flow/clock_column.tcl put them.
+    if { [$master isBlock] || [$inst getPlacementStatus] ne "PLACED" ||
+         ![regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]] ||
+         [regexp {^(clk|delaybuf)} [$inst getName]] } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { [$box xMax] > $east || [$box yMin] < $south } {
+      continue
+    }
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set pin_heights {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if { [[[$other getInst] getMaster] isBlock] } {
+          set pin [$other getBBox]
+          lappend pin_heights [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+        }
+      }
+    }
+    # A macro lies between the buffer and one of its SRAM pins.
+    set crossing [expr { [llength $pin_heights] == 0 }]
+    foreach pin_y $pin_heights {
+      set low [expr { min($y, $pin_y) + $margin }]
+      set high [expr { max($y, $pin_y) - $margin }]
+      foreach row $rows {
+        lassign $row row_low row_high
+        if { $row_low > $low && $row_high < $high } {
+          set crossing 1
+        }
+      }
+    }
+    if { !$crossing } {
+      continue
+    }
+    set target_y [expr { [llength $pin_heights] > 0 ?
+      [tcl::mathop::+ {*}$pin_heights] / [llength $pin_heights] : [$box yMin] }]
+    $inst setLocation [expr { $east + [ord::microns_to_dbu 5.0] }] $target_y
+    lappend moved $inst
+  }
+  puts "Buffers moved from channels that their nets do not serve: [llength $moved]"
+  return $moved
+}
+
 # The whole outline of each SRAM is a routing blockage on Metal4. The kit's abstract leaves gaps
 # in its Metal4 obstructions over the macro's supply pins, where the global router counted free
 # tracks and the detailed router then left shorts (29 in run full).

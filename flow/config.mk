@@ -112,6 +112,11 @@ export POST_CTS_TCL = $(FSE_FLOW)/post_cts.tcl
 export FSE_CLOCK_STEP = 0.10
 export FSE_CLOCK_TOLERANCE = 0.06
 export HOLD_SLACK_MARGIN = 0.05
+# Hold uncertainty at the SRAM clock pins for the tree stage's hold repairs, in ns (flow/post_cts.tcl)
+export FSE_SRAM_HOLD_UNCERTAINTY = 0.28
+# A register clock pin further than this from its clock net's driver, in um, moves to a nearer leaf
+# of the same source (flow/clock_trunks.tcl).
+export FSE_CLOCK_SINK_REACH = 400
 
 # ROUTING
 # The router needed about 60 extra iterations to take the wires between the rows below the column
@@ -138,6 +143,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # there costs a detailed route of 30 to 60 minutes.
 export FSE_ECO_HOLD_MARGIN = 0.08
 export FSE_ECO_ANTENNA_ROUNDS = 2
+# The ECO's global route: 60 extra iterations left an overflow of 44 and 200 left 34 (runs release and
+# ecogrt, before the channel buffers moved out of the channels they do not serve).
+export FSE_ECO_GRT_ITERATIONS = 100
 
 # FINISHING
 # Fill only. Decap cells are left out, because they break M1.b beside some neighbours.

@@ -57,7 +57,9 @@ repair_timing -setup -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(FSE_ECO_HOLD_MARGIN) -verbose
 
 # CELLS BELOW THE COLUMN
-set moved [move_sram_cells_from_column_foot]
+source $::env(FSE_FLOW)/band_ports.tcl
+move_band_port_cells {tbus_in_* smp_*}
+set moved [concat [move_sram_cells_from_column_foot] [move_buffers_from_channels]]
 
 # Cells the repair resized, rewired or added
 set touched {}

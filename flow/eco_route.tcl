@@ -10,6 +10,42 @@
 #   third of its first pass with the plain one, against 8 on the unchanged routed database.
 # - Run closure's fourth ECO routed every net again but kept the old guides, and had 1,419
 #   violations left after twelve passes (about 110 minutes).
+# The global router marks guides through overflowed edges as congested, and the detailed router
+# refuses them: in the release run the first detailed route took the guides of a global route
+# with an overflow of 44, and the one after the first antenna round, whose incremental route
+# rerouted 103 nets, stopped at once with [ERROR DRT-0352] Input route guides are congested. The
+# guides of each net with a congested guide are written again with the same boxes and flags and
+# no congestion mark; the detailed router then routes them as it did in its first call, and
+# what it cannot route stays in its marker report. Returns the number of nets.
+proc clear_guide_congestion { } {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    set guides [$net getGuides]
+    set congested 0
+    foreach guide $guides {
+      if { [$guide isCongested] } {
+        set congested 1
+        break
+      }
+    }
+    if { !$congested } {
+      continue
+    }
+    set saved [lmap guide $guides {
+      list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isConnectedToTerm] [$guide isJumper]
+    }]
+    $net clearGuides
+    foreach entry $saved {
+      lassign $entry layer via_layer box to_term jumper
+      set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
+      $guide setIsConnectedToTerm $to_term
+      $guide setIsJumper $jumper
+    }
+    incr count
+  }
+  return $count
+}
+
 proc eco_route { } {
   set block [ord::get_db_block]
   set destroyed 0
@@ -38,7 +74,7 @@ proc eco_route { } {
     }
   }
   global_route -congestion_report_file $::env(REPORTS_DIR)/fse_eco_congestion.rpt \
-    {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
+    {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_iterations $::env(FSE_ECO_GRT_ITERATIONS) -allow_congestion
   foreach entry $ruled {
     lassign $entry net rule
     $net setNonDefaultRule $rule
@@ -49,9 +85,11 @@ proc eco_route { } {
   set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1]
   detailed_route {*}$drt_args
+  orfs_write_db $::env(RESULTS_DIR)/5_2_eco_routed.odb
   set rounds 0
   while { [check_antennas] && $rounds < $::env(FSE_ECO_ANTENNA_ROUNDS) } {
     repair_antennas
+    puts "ECO: congestion marks taken off the guides of [clear_guide_congestion] nets"
     detailed_route {*}$drt_args
     incr rounds
   }

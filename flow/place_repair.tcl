@@ -41,6 +41,16 @@ if { $::env(FSE_PLACE_REPAIR) } {
   }
   source $::env(FSE_FLOW)/column.tcl
   move_sram_cells_from_column_foot
+  move_buffers_from_channels
+  detailed_placement
+  check_placement -verbose
+  # The moved buffers' wires now run along the column's east edge; a second pass buffers them
+  # where they grew too long, and any buffer that lands in a channel again moves out too.
+  estimate_parasitics -placement
+  repair_design -max_wire_length $::env(FSE_MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN) \
+    -cap_margin $::env(CAP_MARGIN) -verbose
+  move_sram_cells_from_column_foot
+  move_buffers_from_channels
   detailed_placement
   check_placement -verbose
   estimate_parasitics -placement

@@ -14,6 +14,12 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
+# FAR SINKS
+set ::clock_reach_count 0
+lassign [repair_far_clock_sinks {clk ring_clk} $::env(FSE_CLOCK_SINK_REACH) 8] rehung repeaters
+puts "Far clock sinks: $rehung moved to a nearer leaf, $repeaters repeaters added"
+global_connect
+
 # FANOUT LIMIT
 lassign [clock_tree_nets {clk ring_clk}] trunks leaves
 set split [split_clock_nets [concat $trunks $leaves] 8]
@@ -34,15 +40,24 @@ report_clock_skew -digits 3
 source $::env(FSE_FLOW)/gate_enables.tcl
 repair_clock_gate_enables -placement
 repair_setup_without_chains -placement
+# SRAM inputs: hold at the SRAM address pins came out 0.18 ns worse routed than the tree stage
+# estimated (-0.129 ns at the fast corner where this repair left +0.05 ns, run release3), while
+# their setup kept 0.64 ns at the slow corner. For the hold repairs of this stage the SRAM clock
+# pins carry that much more hold uncertainty, taken off again before the stage ends.
+set sram_clock_pins [get_pins -hierarchical */A_CLK]
+set_clock_uncertainty -hold $::env(FSE_SRAM_HOLD_UNCERTAINTY) $sram_clock_pins
 repair_timing_helper -hold
 move_band_port_cells {tbus_in_* smp_*}
 source $::env(FSE_FLOW)/column.tcl
 move_sram_cells_from_column_foot
+move_buffers_from_channels
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 repair_timing_helper -hold
+unset_clock_uncertainty -hold $sram_clock_pins
 move_sram_cells_from_column_foot
+move_buffers_from_channels
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
