@@ -120,8 +120,9 @@ export FSE_CLOCK_SINK_REACH = 400
 
 # ROUTING
 # The router needed about 60 extra iterations to take the wires between the rows below the column
-# and the channels round the column's east end (run route-channels).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
+# and the channels round the column's east end (run route-channels). With the buffers out of the
+# channels that they do not serve, 60 left an overflow of 1, on a bus input over the column (run r5).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FSE_FLOW)/route_global.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FSE_FLOW)/route_global_repair.tcl
 # No repair on the global routes. A repair of our own after the stage's antenna repair stopped
@@ -138,7 +139,7 @@ export MAX_ROUTING_LAYER = Metal5
 export SKIP_ANTENNA_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-# ECO on the routed database (flow/eco.tcl), run only with FSE_ECO=1 (flow/signoff.mk). A hold margin of 0.05 ns after extraction left
+# ECO on the routed database (flow/eco.tcl), skipped with FSE_ECO=0 (flow/signoff.mk). A hold margin of 0.05 ns after extraction left
 # -0.152 ns at sign-off where the tree was not repaired again (run noeco). Each antenna round
 # there costs a detailed route of 30 to 60 minutes.
 export FSE_ECO_HOLD_MARGIN = 0.08

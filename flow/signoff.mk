@@ -16,10 +16,9 @@ flow-detail-route: flow-global-route
 
 # ECO on the routed database (flow/eco.tcl): the router's database is kept as
 # 5_2_route_pre_eco.odb, and the stage runs again whenever the router writes a new one.
-# The stage runs only with FSE_ECO=1. In the release run its detailed route after the first
-# antenna round stopped on congested guides (DRT-0352, runs/release.rst), so by default the
-# detailed router's database goes on to fill and the final database, as in release 1.0.
-FSE_ECO ?= 0
+# FSE_ECO=0 skips it, so that the detailed router's database goes on to fill and the final
+# database, as in release 1.0, whose ECO stopped on congested guides (DRT-0352, runs/release.rst).
+FSE_ECO ?= 1
 FSE_ECO_DONE = $(FSE_RESULTS)/5_2_eco.done
 
 flow-eco: flow-detail-route
