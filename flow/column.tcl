@@ -225,3 +225,27 @@ proc block_sram_outlines_metal4 { } {
   }
   puts "SRAM outlines blocked on Metal4: [llength [slot_buffer_srams]]"
 }
+
+# Metal5 along each SRAM's pin edge. The detailed router brought nets over the macro on Metal5
+# within 9 um of the pin edge and then stepped down to the edge on Metal5, across the reserved
+# tracks' blockages and a VSS strap of the macro grid (2 shorts in run release3, 16 markers after
+# the ECO's route in run eco_v3, all at y = 771 to 780 and 1,535 to 1,541 um on the pin edges of
+# SRAMs 4 and 6). Nothing of the block needs Metal5 there: the pins are on Metal2 and their nets
+# come from the channel. A band of depth um inside the macro along its pin edge is blocked on
+# Metal5 over the macro's width.
+proc block_sram_pin_edges_metal5 { depth } {
+  set block [ord::get_db_block]
+  set metal5 [[ord::get_db_tech] findLayer Metal5]
+  set band [ord::microns_to_dbu $depth]
+  foreach inst [slot_buffer_srams] {
+    set box [$inst getBBox]
+    set clock [[$inst findITerm A_CLK] getBBox]
+    set centre [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    if { [$clock yMin] < $centre } {
+      odb::dbObstruction_create $block $metal5 [$box xMin] [$box yMin] [$box xMax] [expr { [$box yMin] + $band }]
+    } else {
+      odb::dbObstruction_create $block $metal5 [$box xMin] [expr { [$box yMax] - $band }] [$box xMax] [$box yMax]
+    }
+  }
+  puts "SRAM pin edges blocked on Metal5 over $depth um: [llength [slot_buffer_srams]]"
+}

@@ -147,6 +147,8 @@ export FSE_ECO_ANTENNA_ROUNDS = 2
 # The ECO's global route: 60 extra iterations left an overflow of 44 and 200 left 34 (runs release and
 # ecogrt, before the channel buffers moved out of the channels they do not serve).
 export FSE_ECO_GRT_ITERATIONS = 100
+# Depth in um of the Metal5 blockage along each SRAM's pin edge for the ECO's route (flow/column.tcl)
+export FSE_SRAM_EDGE_METAL5_BAND = 10
 
 # FINISHING
 # Fill only. Decap cells are left out, because they break M1.b beside some neighbours.

@@ -56,6 +56,8 @@ proc eco_route { } {
     }
   }
   puts "ECO: wires of $destroyed nets removed"
+  source $::env(FSE_FLOW)/column.tcl
+  block_sram_pin_edges_metal5 $::env(FSE_SRAM_EDGE_METAL5_BAND)
   source $::env(FASTROUTE_TCL)
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
   pin_access
@@ -97,6 +99,8 @@ proc eco_route { } {
   if { ![design_is_routed] } {
     error "ECO: the design has unrouted nets"
   }
-  set markers [exec grep -c {violation type} $::env(REPORTS_DIR)/5_eco_drc.rpt || true]
+  set channel [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
+  set markers [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
   puts "ECO: router markers left $markers"
 }

@@ -47,21 +47,37 @@ $(FSE_RESULTS)/fse_views.sdc: flow/fse_func.sdc
 flow-views: flow-final
 	$(MAKE) --no-print-directory flow-views-only
 
+# SPEF for each corner: the flow's extraction of the final database with the platform's rules is
+# the typical one; the slow corner reads its capacitance 12% higher and the fast corner 12% lower,
+# the corner RC that the specification's sign-off takes for this kit ("about 11% from nominal").
+# Only the SPEF's capacitance unit changes, so every value scales alike; resistance stays nominal.
+FSE_SPEF_CAP_SLOW = 1.12
+FSE_SPEF_CAP_FAST = 0.88
+
+define corner_spef
+	grep -q '^\*C_UNIT 1 PF$$' $(FSE_RESULTS)/6_final.spef
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(2) PF/' $(FSE_RESULTS)/6_final.spef > $(FSE_VIEWS)/fse_$(1).spef
+	grep -q '^\*C_UNIT $(2) PF$$' $(FSE_VIEWS)/fse_$(1).spef
+endef
+
 flow-views-only: $(FSE_RESULTS)/fse_views.sdc
 	mkdir -p $(FSE_VIEWS)
+	rm -f $(FSE_VIEWS)/fse.spef
+	cp $(FSE_RESULTS)/6_final.spef $(FSE_VIEWS)/fse_typ.spef
+	$(call corner_spef,slow,$(FSE_SPEF_CAP_SLOW))
+	$(call corner_spef,fast,$(FSE_SPEF_CAP_FAST))
 	$(FSE_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow \
-	  CORNERS=slow FSE_VIEWS=$(FSE_VIEWS) FSE_VIEW_LAYOUT=1
+	  CORNERS=slow FSE_VIEWS=$(FSE_VIEWS) FSE_VIEW_LAYOUT=1 FSE_VIEW_SPEF=$(FSE_VIEWS)/fse_slow.spef
 	$(FSE_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast \
-	  CORNERS=fast FSE_VIEWS=$(FSE_VIEWS) FSE_VIEW_LAYOUT=0
+	  CORNERS=fast FSE_VIEWS=$(FSE_VIEWS) FSE_VIEW_LAYOUT=0 FSE_VIEW_SPEF=$(FSE_VIEWS)/fse_fast.spef
 	cp $(FSE_RESULTS)/6_final.gds $(FSE_VIEWS)/fse.gds
 	cp $(FSE_RESULTS)/6_final.v $(FSE_VIEWS)/fse.v
-	cp $(FSE_RESULTS)/6_final.spef $(FSE_VIEWS)/fse.spef
 	for mode in func shift; do \
 	  $(FSE_RUN) RUN_SCRIPT=$(CURDIR)/flow/view_sdc.tcl RUN_LOG_NAME_STEM=7_views_sdc_$$mode CORNERS=slow \
 	    FSE_VIEW_SDC_SOURCE=$(CURDIR)/flow/fse_$$mode.sdc FSE_VIEW_SDC=$(FSE_VIEWS)/fse_$$mode.sdc || exit 1; \
 	  ! grep -q '/opt/signoff' $(FSE_VIEWS)/fse_$$mode.sdc || exit 1; \
 	done
-	cd $(FSE_VIEWS) && sha256sum fse.lef fse_slow.lib fse_fast.lib fse_pins.csv fse.gds fse.v fse.spef \
+	cd $(FSE_VIEWS) && sha256sum fse.lef fse_slow.lib fse_fast.lib fse_pins.csv fse.gds fse.v fse_slow.spef fse_typ.spef fse_fast.spef \
 	  fse_func.sdc fse_shift.sdc > fse.sha256
 	@ls -l $(FSE_VIEWS)
 

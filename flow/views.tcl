@@ -8,7 +8,8 @@ set corner $::env(CORNERS)
 set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb fse_views.sdc
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# The corner's own SPEF (flow/signoff.mk)
+read_spef $::env(FSE_VIEW_SPEF)
 
 # TIMING MODEL
 set_clock_latency -source 0 [all_clocks]
