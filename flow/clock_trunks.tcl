@@ -270,3 +270,81 @@ proc repair_far_clock_sinks { ports reach limit } {
   }
   return [list $moved $repeaters]
 }
+
+# After the route the tree looks different from the tree stage's estimate: the select registers
+# that repair_far_clock_sinks gave a copy of clknet_leaf_42_clk_regs' buffer came out the latest
+# clock pins of the block (3.854 ns at the slow corner, routed, against a median of 3.270 ns),
+# and the two copies on the net ahead made that leaf itself 0.33 ns later than in run release3
+# (run r6). In the ECO, a register clock pin on such a copy moves to the nearest leaf net of the
+# same source whose buffer now stands within reach um, with fewer than limit loads, and a copy
+# left without loads goes. Returns the number of pins moved.
+proc rehang_reach_sinks { reach limit } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [clock_tree_nets {clk ring_clk}] trunks leaves
+  set moved 0
+  foreach net $leaves {
+    if { ![string match clknet_reach_* [$net getName]] } {
+      continue
+    }
+    set copy NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set copy [$iterm getInst]
+      }
+    }
+    set key [clock_source_key $net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] || [clock_tree_cell $inst] } {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set best NULL
+      set best_distance $reach
+      foreach leaf $leaves {
+        if { $leaf eq $net || [string match clknet_reach_* [$leaf getName]] } {
+          continue
+        }
+        set driver NULL
+        set loads 0
+        foreach other [$leaf getITerms] {
+          if { [$other isOutputSignal] } {
+            set driver [$other getInst]
+          } elseif { [$other isInputSignal] } {
+            incr loads
+          }
+        }
+        if { $driver eq "NULL" || $loads >= $limit || ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+          continue
+        }
+        lassign [$driver getLocation] cx cy
+        set d [expr { (abs($x - $cx) + abs($y - $cy)) / double($dbu) }]
+        if { $d < $best_distance && [clock_source_key $leaf] eq $key } {
+          set best $leaf
+          set best_distance $d
+        }
+      }
+      if { $best eq "NULL" } {
+        puts "Clock reach: [$inst getName] stays on [$net getName], no leaf within $reach um"
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $best
+      puts [format "Clock reach: %s from %s to %s (%.0f um)" [$inst getName] [$net getName] \
+        [$best getName] $best_distance]
+      incr moved
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
+    if { $loads == 0 && $copy ne "NULL" } {
+      odb::dbInst_destroy $copy
+      odb::dbNet_destroy $net
+    }
+  }
+  return $moved
+}

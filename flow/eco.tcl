@@ -16,12 +16,27 @@ set block [ord::get_db_block]
 set report $::env(REPORTS_DIR)/fse_eco.rpt
 
 # Parasitics from the routes, read for every corner of the session.
+# Each corner reads the extraction with its capacitance scaled as the hand-off SPEF of that corner
+# (FSE_SPEF_CAP_SLOW and _FAST of flow/signoff.mk): with the nominal SPEF at both corners, the
+# ECO of run r6 estimated setup -0.898 ns and hold -0.081 ns where the sign-off, reading its
+# corners' RC, found -1.637 ns and -0.069 ns.
 proc extract_routes { spef } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
+  set channel [open $spef]
+  set text [read $channel]
+  close $channel
+  if { [regexp -all -line {^\*C_UNIT 1 PF$} $text] != 1 } {
+    error "ECO: $spef has no capacitance unit line of 1 PF"
+  }
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    set factor [dict get [list slow $::env(FSE_SPEF_CAP_SLOW) fast $::env(FSE_SPEF_CAP_FAST)] $corner]
+    set scaled [file rootname $spef]_$corner.spef
+    set channel [open $scaled w]
+    puts -nonewline $channel [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF"]
+    close $channel
+    read_spef -corner $corner $scaled
   }
 }
 
@@ -47,6 +62,10 @@ puts [format "ECO: before, setup %.3f ns, hold %.3f ns" $before_setup $before_ho
 # EDITS
 set signatures [instance_signatures]
 source $::env(FSE_FLOW)/column.tcl
+# Far clock pins on a copy of a leaf buffer go to a leaf that now stands near them
+# (flow/clock_trunks.tcl).
+source $::env(FSE_FLOW)/clock_trunks.tcl
+puts "ECO: [rehang_reach_sinks $::env(FSE_CLOCK_SINK_REACH) 8] clock pins moved from copies of leaf buffers"
 repair_clock_gate_enables -placement
 # Parasitics of the routes stand for every net the repair does not touch.
 extract_routes $::env(RESULTS_DIR)/5_2_eco_before.spef
@@ -107,8 +126,11 @@ source $::env(FSE_FLOW)/eco_route.tcl
 eco_route
 
 # RESULT
+# The database is written ahead of the extraction, which rewrites the wires without the detailed
+# router's minimum-area patches: written after it, run r6's ECO database had 0 patches where
+# the router had left 91,904, and the sign-off's DRC found 48,358 Metal2 areas under the minimum.
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 extract_routes $::env(RESULTS_DIR)/5_2_eco_after.spef
 report_route_timing $report
 puts [format "ECO: after, setup %.3f ns, hold %.3f ns (before %.3f and %.3f)" \
   [sta::worst_slack -max] [sta::worst_slack -min] $before_setup $before_hold]
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -51,8 +51,9 @@ flow-views: flow-final
 # the typical one; the slow corner reads its capacitance 12% higher and the fast corner 12% lower,
 # the corner RC that the specification's sign-off takes for this kit ("about 11% from nominal").
 # Only the SPEF's capacitance unit changes, so every value scales alike; resistance stays nominal.
-FSE_SPEF_CAP_SLOW = 1.12
-FSE_SPEF_CAP_FAST = 0.88
+# The ECO stage (flow/eco.tcl) times its corners with the same factors.
+export FSE_SPEF_CAP_SLOW = 1.12
+export FSE_SPEF_CAP_FAST = 0.88
 
 define corner_spef
 	grep -q '^\*C_UNIT 1 PF$$' $(FSE_RESULTS)/6_final.spef
