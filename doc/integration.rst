@@ -24,13 +24,13 @@ Hand-off views
      - outline, signal pins with layer and shape, supply pins on TopMetal1, obstructions (see below)
    * - timing models
      - ``fse_slow.lib``, ``fse_fast.lib``
-     - functional mode at the slow and fast corners
+     - functional mode at the slow and fast corners, each from its corner's SPEF
    * - netlist
      - ``fse.v``
      - the final netlist, SRAMs as instances of the kit cell
    * - parasitics
-     - ``fse.spef``
-     - the flow's extraction of the final database
+     - ``fse_slow.spef``, ``fse_typ.spef``, ``fse_fast.spef``
+     - the flow's extraction of the final database (typical), and the same with the capacitance 12% higher for the slow corner and 12% lower for the fast corner; resistance is nominal in all three
    * - constraints
      - ``fse_func.sdc``, ``fse_shift.sdc``
      - the block's own constraints, one for each mode

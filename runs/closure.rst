@@ -230,6 +230,109 @@ These runs started from run closure's databases (same synthesis, floorplan and, 
 
 The new hold miss runs from the sample writer's address register (clock at 1.363 ns) to the SRAM, whose clock comes at 1.805 ns on a leaf that serves four macros (367 fF, 0.705 ns slew at the pin at the fast corner); the address has setup to spare, and the ECO repairs hold on extracted parasitics.
 
+Runs ecogrt, cal, r4, r5, eco_v2, eco_v3, trunk2 and r6: wires across the column, the ECO's route
+-------------------------------------------------------------------------------------------------
+
+These runs start from the databases of the release runs (release for the ECO experiments, release3 for the readings) and end in run r6, a clean clone of commit 65ac515 on 8 threads, pulled to 7246527 before its ECO stage (below).
+
+**The ECO's global route (run ecogrt).** On the ECO's placed checkpoint of run release, 200 extra iterations with the trunk rule off ended with ``Total 1307009 503563 38.53% 1 / 2 / 34`` after 1,263 s, against 44 after 60 in the release run. With the rule on, the router took it off one trunk net after its first round (``[WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_2_0_0_u_passthrough.stage1_clk``) with 42 left; we stopped it. More iterations alone do not clear it.
+
+**The cause: wires across the column (runs ecogrt and cal).** Almost every overflowed gcell lay one or two rows inside an SRAM's pin edge, with one net each on an edge of no vertical capacity (``comment: capacity:0 usage:1 overflow:1``). The nets were those of repair buffers in channels that they do not serve: ``net18960: u_slot_buffer.g_sram[5]...A_DIN[8]@10 1152 u_slot_buffer.g_sram[1]...A_DIN[8]@10 892 *wire18960/X@103 714``, a buffer in the channel of pair 0 driving the data pins of pair 1, and chains such as ``holding_config[76]`` from the ring registers (141, 464 um) through buffers in three channels to the scan output of chain 7 at the north edge. The placement estimate draws such nets straight across the macros, and repair_design strings its long-wire buffers along that line; the routes cannot cross the macros below Metal5 and go round the column's east end. On run release3's final database 474 buffers stood in channels whose SRAM pins they do not drive, 405 of them on nets that reach no SRAM at all. The extracted loads of the nets on the 900 worst setup paths, against the placement estimate of the same nets (run cal, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - ends apart (HPWL)
+     - routed length
+     - estimate
+     - extracted
+   * - _067933_ (into capture[13])
+     - 178 um
+     - 970 um, 574 um of it on Metal5
+     - 31 fF
+     - 168 fF
+   * - _067803_
+     - 363 um
+     - 1,625 um
+     - 63 fF
+     - 256 fF
+   * - net18995 (holding_config[76] chain)
+     - 487 um
+     - 1,766 um
+     - 84 fF
+     - 291 fF
+   * - net12547 (into product_im[25])
+     - 1,327 um
+     - 2,617 um
+     - 230 fF
+     - 384 fF
+
+In all, those 3,064 nets carried 26.55 pF extracted against 23.54 pF estimated; the long ones carried up to five times their estimate.
+
+**Fix: buffers out of the channels that they do not serve.** A buffer in a channel stays only if every SRAM pin on its nets lies in that channel; otherwise it moves to the column's east edge, at the mean height of its nets' SRAM pins or at its own height, after each repair of the placement, tree and ECO stages (flow/column.tcl). In run r6 the placement repair moved 564 and then 105, the tree stage 54 and 51, the ECO 144. The flow's global route then needed 82 extra iterations for overflow 0 (60 left 1, on a bus input over the column, run r5), with a total wirelength of 4,556,397 um against 4,663,296 um in release3, and the ECO's global route ended with overflow 0 (``Total 1300037 479766 36.90% 0 / 0 / 0``; run eco_v2 on the release database, before the other changes, left 5 after 100 iterations).
+
+**Far clock pins (run r4, r5).** The tree builder hung ``u_slot_buffer.select2[3]`` and ``select2[7]`` at their mouth (y = 1,845 um) on branch nets whose buffers stood 1,409 and 1,020 um away; no leaf of their ungated tree lies within 700 um. A register clock pin more than 400 um from its driver now moves to the nearest register leaf of the same source within half the distance, and where that leaf's buffer is still more than 400 um away, a copy of it beside it, hung on the net ahead, drives the pin (flow/clock_trunks.tcl): ``Clock reach: u_slot_buffer.select2\[3\]$_SDFF_PP0_ from clknet_5_23_0_clk_regs (1409 um) to clknet_leaf_42_clk_regs (460 um)``, one copy each for select2[3] and [7], and u_regressor.first_word[36] from 672 to 162 um. A first version chained the copy on the leaf itself, which made those two pins the latest of the tree by 0.16 ns at the tree stage (run r4, 3.755 ns); hung on the net ahead, the latest tree-stage arrival is 3.688 ns against 3.717 ns in release3.
+
+**Hold at the SRAM pins.** The routed hold misses at the SRAM address pins came from the sample writer and the sequencer (``-0.113 ns``, library hold time 0.350 ns, fast corner), with 0.64 ns of setup at the slow corner on the same pins. For the tree stage's hold repairs the SRAM clock pins carry a hold uncertainty of 0.28 ns in place of 0.05 ns, taken off before the stage ends: 253 hold buffers in place of 179 (run r6).
+
+**The ECO's antenna rounds (run eco_v3).** The incremental route after the diodes marks the guides of the nets it reroutes as congested, and the detailed router refuses them (DRT-0352 in the release run). The ECO now writes those nets' guides again without the mark (flow/eco_route.tcl): ``ECO: congestion marks taken off the guides of 100 nets``, then 4, and ``Found 0 net violations``. The run then stopped on the stage's own marker count (an exec of grep with a shell operator, now read in Tcl), with 16 markers, all shorts of Metal5 steps over the pin edges of SRAMs 4 and 6 across reserved-track blockages and a VSS strap (y = 771 to 780 and 1,535 to 1,541 um), the class of release3's two shorts. For the ECO's route, Metal5 is now blocked 10 um deep along each SRAM's pin edge.
+
+**Trunks below Metal4, attempt 1 (run trunk2).** The global router's Metal2 and Metal3 guides of the 875 trunk nets were removed before the detailed route of release3's global route (5,039 guides). The detailed router refused them: ``[ERROR DRT-0218] Guide is not connected to design for net clknet_1_0_0__091248_`` on most trunk nets, since a pin on Metal1 needs guides on every layer up to the trunk. Guides therefore cannot keep a trunk off Metal2 and Metal3 in its pin gcells, where the count's shapes lie; this attempt is dropped.
+
+**Run r6: the flow and the ECO stage from a clean clone.** Commit 65ac515, cloned into an empty folder, ``make signoff FSE_THREADS=8`` from 10:59 UTC. Its stages to the detailed route gave the same figures as run r5 (placed -0.185 ns, TNS -1.4 ns; after the tree -0.520 ns, TNS -3.8 ns, hold +0.050 ns with 253 hold buffers; global route -1.553 ns, TNS -368.2 ns, overflow 0 after 82 extra iterations; detailed route with 448, 12 and 1 diodes in its antenna rounds, 23 router markers). The ECO stage ran three times on that router database, each time a fix was found; between the runs only the ECO stage's scripts changed, and the checkout was pulled to the commit named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO run
+     - commit
+     - repair estimate on the old routes
+     - global route
+     - after its own route (flow SDC)
+     - outcome
+   * - 1
+     - 65ac515
+     - setup -1.114 ns and hold -0.132 ns before; the same repair as run 2
+     - overflow 8 (no Metal5 blockage along the pin edges yet)
+     - not reached
+     - stopped by hand in its detailed route, since the stage's marker count would have failed (run eco_v3)
+   * - 2
+     - 7246527
+     - setup 0.000 ns, hold +0.080 ns; 53 cells sized up, 331 hold buffers
+     - overflow 0
+     - setup -0.898 ns, hold -0.081 ns, 0 router markers, antenna rounds 1 net then 0
+     - sign-off: setup -1.637 ns, hold -0.069 ns; DRC failed on 48,358 Metal2 areas under the minimum (the patches lost to the closing extraction)
+   * - 3
+     - d6231dc
+     - setup -0.058 ns, hold +0.080 ns (corners on scaled SPEF); 158 cells sized up, 43 buffers, 369 hold buffers
+     - overflow 6 after 100 extra iterations
+     - setup -1.507 ns, hold -0.201 ns, 4 router markers, antenna rounds 88 nets, 2, then 0
+     - the database of the sign-off below
+
+The detailed route after the third ECO's global route took its guides through six overflowed gcells as they were, as the first detailed route of the release run had; the congestion marks are taken off only ahead of the antenna rounds. Runs 2 and 3 of the stage took 26 and 35 minutes.
+
+**What the ECO does not do.** Its repair is right on the routes it reads: the estimate of -0.058 ns came out at -1.507 ns once every net had been routed again, with the worst path again on the select path (``u_slot_buffer.select2[4]`` to ``capture[40]``, an inverter of the smallest size driving 0.30 pF on its new route in ECO run 2). The routes of nets the repair did not touch change too, so the repair does not converge by rounds; the way on is an incremental route of the changed nets only, which needs the global router's state of a session that has routed the design (the flow's global route stage), not one that reads the routed database (run eco5).
+
+**Sign-off of run r6** (``signoff run signoff/fse.toml``, 8 jobs, with the earlier record and pending rows):
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   OPEN  electrical   9 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 59 pins over; worst _158778_/A 5.344 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 16 pins over; worst place18691/X 523.6 fF (at most 300)
+   OPEN  slack        27 of 30 items passed
+           fail setup/func/slow_1p08V_125C: -1.5067 ns (at least 0), u_slot_buffer.select2[4]$_SDFF_PN0_/Q to u_slot_buffer.capture[40]$_DFFE_PP_/D; 199 of 10394 endpoints miss, by 52.13 ns in all
+           fail hold/func/typ_1p20V_25C: -0.099448 ns (at least 0), u_sample_writer.wr_word[2]$_SDFFE_PP0P_/Q to u_slot_buffer.g_sram[6].u_sram.u_macro/A_ADDR[0]; 4 of 10220 endpoints miss
+           fail hold/func/fast_1p32V_m40C: -0.20077 ns (at least 0), ... to u_slot_buffer.g_sram[6].u_sram.u_macro/A_ADDR[0]; 8 of 10220 endpoints miss
+   FAIL  clocks       16 of 17 items passed
+           fail pending/*: nothing fails under the pending row fse:clocks: remove the row
+   FAIL  routing      6 of 7 items passed
+           fail pending/*: nothing fails under the pending row fse:routing: remove the row
+
+The clock pin slew (the select registers on far branch nets) and the router's shorts over the SRAMs are gone, and their pending rows are removed; hold in shift mode passes. The project's scripts on the same database: reset 472 checks, none unknown; scan 8 of 8 chains; integration trial 12 of 12 with every damaged copy refused; counts ``clock_trunk_below_metal4 3425``, ``reserved_track_wires 0``, ``abutting_padded_cells 0``; clk skew 0.514 ns at the slow corner (2.954 to 3.468 ns), SRAM skew 0.237 ns, ring_clk 0.225 ns, clk 0.328 ns at the fast corner.
+
 Open after this run
 -------------------
 

@@ -45,3 +45,11 @@ release,31c3e56,24,detailed route (17 router markers after antenna rounds),,,,,,
 release,e1acbc1,24,ECO repair estimate on extracted parasitics (stopped in its first antenna round: DRT-0352),,,,-0.055,-0.1,0.080,44,16,2565504,,release.rst
 release-pre,e1acbc1,24,sign-off of the release run's route without ECO,,46676,4945,-1.841,-101.4,-0.129,,2,2565504,57.5,release.rst
 release3,640ae8b,24,sign-off of make signoff from a clean checkout (the release run; same database as release-pre),,46676,4945,-1.841,-101.4,-0.129,,2,2565504,57.5,release.rst
+ecogrt,e1acbc1,24,ECO global route of the release run's ECO placement with 200 extra iterations (trunk rule off),,,,,,,34,,2565504,,closure.rst
+eco_v2,7cd0e37,24,ECO global route of the release run's routed database with buffers moved out of the channels they do not serve (100 extra iterations),,,,,,,5,,2565504,,closure.rst
+eco_v3,7cd0e37,24,ECO of the release run's routed database: route and both antenna rounds (stopped on the stage's marker count),,,,,,,5,16,2565504,,closure.rst
+r5,7cd0e37,24,global route (60 extra iterations),,,,-1.553,-368.2,-0.372,1,,2565504,,closure.rst
+r6,65ac515,24,detailed placement,,,,-0.185,-1.4,,,,2565504,,closure.rst
+r6,65ac515,24,clock tree,,,,-0.520,-3.8,0.050,,,2565504,,closure.rst
+r6,65ac515,24,global route (82 extra iterations),,,,-1.553,-368.2,-0.372,0,,2565504,,closure.rst
+r6,65ac515,24,detailed route with antenna rounds,,,,,,,,23,2565504,,closure.rst
