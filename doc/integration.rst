@@ -440,3 +440,5 @@ The block is not signed off. Run release3, the release 1.0 database (the flow's 
      - review
 
 The worst setup and hold paths of the sign-off run lie between registers and SRAMs inside the block, not on port paths (the ten worst of each mode and corner are in runs/release_paths.txt), and the integration trial, which times the ports against their budgets on the models, passes on the views of run release3.
+
+These are the figures of release 1.0. The later run r6 (commit d6231dc, not a release) met the clock pin slew, routing and reserved-track items and gives setup -1.507 ns, hold -0.201 ns at the fast corner (SRAM address pins), 59 and 16 pins over slew and capacitance and 3,425 trunk shapes; its views add a SPEF for each corner. runs/closure.rst records it.

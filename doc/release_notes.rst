@@ -126,3 +126,9 @@ Release run
      - 12 of 12 checks pass on the release views; each of the 7 damaged copies refused
    * - stage times
      - synthesis to the views 62.6 minutes on 8 threads (detailed route 32.9); sign-off 21.3 minutes with the project's scripts alongside
+
+After release 1.0
+-----------------
+
+Not a release; recorded here because it changes two of the limitations above. From commit d6231dc the ECO stage runs by default and ends (run r6, runs/closure.rst), and the views hold a SPEF for each corner (``fse_slow.spef``, ``fse_typ.spef``, ``fse_fast.spef``), each Liberty model written from its corner's SPEF. Run r6 is not signed off either: setup -1.507 ns and hold -0.201 ns, 59 pins over slew and 16 over capacitance, and 3,425 trunk shapes below Metal4 remain open, while the clock pin slew, the router's shorts and the reserved-track count are met there.
+

@@ -8,41 +8,43 @@ The specification is "Brioude-FSE block plan" (arithmetic, schedule, floorplan, 
 
 ## Status
 
-The block is not signed off. Release 1.0 is commit 640ae8b, whose `make signoff` from a clean checkout is run release3 (runs/release.rst): the flow from RTL through detailed route, then fill and the final database without the ECO stage, which runs only with FSE_ECO=1 since its route does not yet end. Its DRC, LVS, antenna, grid, IR-drop, power, equivalence and gate-level checks pass; setup, hold, slew, capacitance, the slew at two clock pins and two router shorts miss, and so do the clock trunk count and the reserved-track count of our own script. The RTL was frozen at a735f81; the one RTL change since is design review C13, and C15 moved the select registers in placement only.
+The block is not signed off. The latest complete run is r6 (runs/closure.rst): a clean clone of commit 65ac515 run by `make signoff FSE_THREADS=8` through the detailed route, then pulled to d6231dc, whose changes touch only the ECO stage and the views, for the ECO stage, fill, the final database, the views, the sign-off run and the project's scripts. Its DRC, LVS, antenna, routing, clock, grid, IR-drop, power, equivalence and gate-level checks pass; setup, hold, slew and capacitance miss, and so does the clock trunk count of our own script. Release 1.0 (commit 640ae8b, run release3, runs/release.rst) is the last release; the figures below are r6's unless a row names release3. The RTL was frozen at a735f81; the one RTL change since is design review C13.
 
-Figures of run release3 come from its own sign-off run and the project's scripts. The record and the release verdict were made with `signoff run --record` and `--release` (runs/signoff.csv and runs/release.rst).
+Figures of run r6 come from its own sign-off run (`signoff run signoff/fse.toml`) and the project's scripts on its final database.
 
 | target | specification | measured | run | commit | state |
 | --- | --- | --- | --- | --- | --- |
-| core clock, setup, func, slow corner | 7.14 ns | -1.841 ns, u_sequencer.advance to the slot buffer's queue, 196 of 10,394 endpoints, TNS -101.4 ns (closure0: -2.305 ns from the select registers) | release3 | 640ae8b | open |
-| hold, both modes, every corner | met | -0.129 ns at the fast corner, sample writer and sequencer to SRAM addresses, 60 endpoints in func; -0.080 ns on scan data pins in shift | release3 | 640ae8b | open |
-| slew, capacitance | Liberty and SDC limits | 89 pins over slew and 12 over capacitance at the slow corner | release3 | 640ae8b | open |
-| clock pin slew | at most 150 ps (typical corner) | 412.8 ps at 2 of 4,945 clock pins (select2[3] of the slot buffer) | release3 | 640ae8b | open |
-| clock tree, slow corner | skew about 0.25 ns or less | clk registers 2.902 to 3.359 ns, skew 0.457 ns; SRAMs skew 0.159 ns; ring_clk skew 0.230 ns | release3, `make clock-figures` | 640ae8b | open |
-| clock trunks below Metal4 outside pin access | 0 | 3,239 shapes | release3, `make count-rules` | 640ae8b | open |
-| wires on reserved tracks | 0 | 2 (the two router shorts over the SRAMs) | release3, `make count-rules` | 640ae8b | open |
-| abutting padded cells | 0 | 0 | release3, `make count-rules` | 640ae8b | met |
-| routing | clean | 2 shorts of Metal5 on reserved-track blockages over the SRAMs | release3 | 640ae8b | open |
-| DRC, LVS, antennas | clean | clean | release3 | 640ae8b | met |
-| static IR drop | at most 3% per rail | 0.145% (1.74 mV) | release3 | 640ae8b | met |
-| power on the bench workload | reported | 56.2 mW | release3 | 640ae8b | reported |
-| outline | 1.6:1, 50% starting utilization | die 1286.40 x 2048.76 um (2.636 mm2), fixed at the freeze; 57.5% used | release3 | 640ae8b | met |
-| cells | about 32,000 estimated | planned size 46,676 at synthesis (46,868 at the freeze), 60,330 as placed and routed; per unit in the block plan, section Planned size | release3 | 640ae8b | planned size |
+| core clock, setup, func, slow corner | 7.14 ns | -1.507 ns, select2[4] to capture[40] in the slot buffer, 199 of 10,394 endpoints, TNS -52.1 ns (release3: -1.841 ns, TNS -101.4 ns) | r6 | d6231dc | open |
+| hold, both modes, every corner | met | -0.201 ns at the fast corner and -0.099 ns at the typical corner, sample writer to SRAM 6 A_ADDR[0], 8 endpoints in func; shift mode met (+0.025 ns at the fast corner) | r6 | d6231dc | open |
+| slew, capacitance | Liberty and SDC limits | 59 pins over slew and 16 over capacitance at the slow corner | r6 | d6231dc | open |
+| clock pin slew | at most 150 ps (typical corner) | 130.1 ps at worst (release3: 412.8 ps on two select registers) | r6 | d6231dc | met |
+| clock tree, slow corner | skew about 0.25 ns or less | clk registers 2.954 to 3.468 ns, skew 0.514 ns; SRAMs skew 0.237 ns; ring_clk skew 0.225 ns | r6, `make clock-figures` | d6231dc | open |
+| clock trunks below Metal4 outside pin access | 0 | 3,425 shapes | r6, `make count-rules` | d6231dc | open |
+| wires on reserved tracks | 0 | 0 | r6, `make count-rules` | d6231dc | met |
+| abutting padded cells | 0 | 0 | r6, `make count-rules` | d6231dc | met |
+| routing | clean | clean (0 router violations) | r6 | d6231dc | met |
+| DRC, LVS, antennas | clean | clean | r6 | d6231dc | met |
+| static IR drop | at most 3% per rail | 0.158% (1.90 mV) | r6 | d6231dc | met |
+| power on the bench workload | reported | 56.7 mW | r6 | d6231dc | reported |
+| outline | 1.6:1, 50% starting utilization | die 1286.40 x 2048.76 um (2.636 mm2), fixed at the freeze; 57.9% used | r6 | d6231dc | met |
+| cells | about 32,000 estimated | planned size 46,662 at synthesis (46,868 at the freeze), 61,020 as placed and routed; per unit in the block plan, section Planned size | r6 | d6231dc | planned size |
 | TAPS | 24 to 36, nearest the planned size | 24 | synth-taps24 | 57f0a24 | set |
-| bench on RTL and netlists | every run passes | bench 16 of 16, gatesim 24 of 24 | release3 | 640ae8b | met |
-| coverage, mutants | 90% lines and branches; mutants killed | 99.5% lines, 97.9% branches, mutants 100% | release3 | 640ae8b | met |
-| equivalence, structure, crossings | pass | pass | release3 | 640ae8b | met |
+| bench on RTL and netlists | every run passes | bench 16 of 16, gatesim 24 of 24 | r6 | d6231dc | met |
+| coverage, mutants | 90% lines and branches; mutants killed | 99.5% lines, 97.9% branches, mutants 100% | r6 | d6231dc | met |
+| equivalence, structure, crossings | pass | pass | r6 | d6231dc | met |
 | read spacing proof | TAPS 24, 28, 32, 36 | pass at all four, and the faulty sequencer fails | `make formal` in CI | 660db9d | met |
-| four-state reset | no control output unknown | 472 checks, none unknown; the damaged copy is refused | release3, `make reset-sim` | 640ae8b | met |
-| scan | eight chains, none across a domain | all eight shift on the release netlist; the netlist with two links swapped is refused | release3, `make scan-sim` | 640ae8b | met |
-| pass-through latency | exactly two cycles | two cycles on RTL and both netlists (bench run `test=passthrough`) | release3 | 640ae8b | met |
-| integration trial | two instances from the views alone | 12 of 12 checks pass; each of 7 damaged views refused | release3, `make integration-trial` | 640ae8b | met |
-| CI | under 20 minutes | 7 passed, 0 failed, 635 s on a clean clone | `bash .ci/run` | 0f931ab | met |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL under the release bars (`--release`): 26 passed, routing, slack, clocks and electrical fail; with `--record` SIGNOFF OPEN, every failing item on its pending row; the record is runs/signoff.csv | release3 | 640ae8b | open |
+| four-state reset | no control output unknown | 472 checks, none unknown; the damaged copy is refused | r6, `make reset-sim` | d6231dc | met |
+| scan | eight chains, none across a domain | all eight shift on the final netlist; the netlist with two links swapped is refused | r6, `make scan-sim` | d6231dc | met |
+| pass-through latency | exactly two cycles | two cycles on RTL and both netlists (bench run `test=passthrough`) | r6 | d6231dc | met |
+| integration trial | two instances from the views alone | 12 of 12 checks pass; each of 7 damaged views refused | r6, `make integration-trial` | d6231dc | met |
+| CI | under 20 minutes | see the CI line of the closing note of this session (runs/closure.rst) | `bash .ci/run` | | |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL with the earlier record: 25 passed; slack and electrical open on their pending rows; clocks and routing fail only because their pending rows were still in place, and record because the figures moved | r6 | d6231dc | open |
 
-What is closed: the specification, the reference model and its vectors, the RTL, the testbench with coverage and mutants in CI, the read spacing proof, the four-state reset simulation, the constraints of both modes, the flow from RTL to GDS and hand-off views, the integration trial, and release 1.0 with its open items.
+The worst paths of r6's sign-off run are in runs/r6_paths.txt, and its layout, with fill, is runs/fse_r6.png.
 
-What is open: setup and hold, slew and capacitance, the clock tree's skew and two clock pins' slew, the clock trunk count, the two router shorts over the SRAMs, the ECO stage's route, and design review C14 (the pin groups that abutment covers). runs/closure.rst gives the cause of each, as far as it is known, and what was tried. On the release run's routed database the ECO stage repaired setup to an estimated -0.055 ns and hold to +0.080 ns and routed every net again to 16 violations, then stopped in its first antenna round (runs/release.rst), so no signed figure exists for it.
+What is closed: the specification, the reference model and its vectors, the RTL, the testbench with coverage and mutants in CI, the read spacing proof, the four-state reset simulation, the constraints of both modes, the flow from RTL to GDS with its ECO stage and the hand-off views (with a SPEF for each corner), the integration trial, clock pin slew, the router's shorts and the reserved-track count, and release 1.0 with its open items.
+
+What is open: setup and hold, slew and capacitance, the clock tree's skew, the clock trunk count, and design review C14 (the pin groups that abutment covers). runs/closure.rst gives the cause of each, as far as it is known, and what was tried. The ECO stage repairs on the extracted routes (setup -0.058 ns and hold +0.080 ns estimated in r6) but must then route every net again, since an incremental route does not work in a session that reads the routed database, and the new routes undo much of the repair; an incremental route in the session of the global route is the next step.
 
 ## Release 1.0
 
@@ -88,7 +90,7 @@ The project needs the machine's sign-off command `signoff` (the project's sign-o
 | `make count-rules count-rules-bad clock-figures` | manufacturability counts and clock figures on a database |
 | `make integration-trial integration-trial-bad` | two instances placed, powered, routed over and timed from the hand-off views alone, and each check's bad input |
 | `make unit-breakdown` | synthesis with the hierarchy kept, cells and area by unit against the flat synthesis |
-| `make flow-eco FSE_ECO=1` | the ECO stage on the routed database (part of `make flow-route` with FSE_ECO=1; off by default, since its route does not yet end) |
+| `make flow-eco` | the ECO stage on the routed database (part of `make flow-route`; FSE_ECO=0 skips it, as in release 1.0): repair on extracted parasitics, legalization, and a new global and detailed route of every net with antenna rounds |
 | `make signoff-paths FSE_SIGNOFF_OUT=DIR` | the ten worst setup and hold endpoints of each mode and corner of a sign-off run, and the long stages of its worst path |
 | `make signoff` | rebuild from nothing to GDS and views, `signoff run` in full and the project's own scripts |
 | `make signoff-resume` | the same from the stages already built, rerunning only what changed |
