@@ -333,6 +333,8 @@ The detailed route after the third ECO's global route took its guides through si
 
 The clock pin slew (the select registers on far branch nets) and the router's shorts over the SRAMs are gone, and their pending rows are removed; hold in shift mode passes. The project's scripts on the same database: reset 472 checks, none unknown; scan 8 of 8 chains; integration trial 12 of 12 with every damaged copy refused; counts ``clock_trunk_below_metal4 3425``, ``reserved_track_wires 0``, ``abutting_padded_cells 0``; clk skew 0.514 ns at the slow corner (2.954 to 3.468 ns), SRAM skew 0.237 ns, ring_clk 0.225 ns, clk 0.328 ns at the fast corner.
 
+With the pending rows of clocks and routing removed and slack, electrical and the trunk count brought to r6's figures, ``signoff run signoff/fse.toml --record`` (12 jobs) on the same database ended ``SIGNOFF OPEN fse (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record`` and wrote runs/signoff.csv. CI on a clean clone of f823b01: ``ci: 7 passed, 0 failed`` (652 s of steps).
+
 Open after this run
 -------------------
 

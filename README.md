@@ -10,7 +10,7 @@ The specification is "Brioude-FSE block plan" (arithmetic, schedule, floorplan, 
 
 The block is not signed off. The latest complete run is r6 (runs/closure.rst): a clean clone of commit 65ac515 run by `make signoff FSE_THREADS=8` through the detailed route, then pulled to d6231dc, whose changes touch only the ECO stage and the views, for the ECO stage, fill, the final database, the views, the sign-off run and the project's scripts. Its DRC, LVS, antenna, routing, clock, grid, IR-drop, power, equivalence and gate-level checks pass; setup, hold, slew and capacitance miss, and so does the clock trunk count of our own script. Release 1.0 (commit 640ae8b, run release3, runs/release.rst) is the last release; the figures below are r6's unless a row names release3. The RTL was frozen at a735f81; the one RTL change since is design review C13.
 
-Figures of run r6 come from its own sign-off run (`signoff run signoff/fse.toml`) and the project's scripts on its final database.
+Figures of run r6 come from its own sign-off run (`signoff run signoff/fse.toml`) and the project's scripts on its final database; `signoff run signoff/fse.toml --record` on the same database wrote runs/signoff.csv.
 
 | target | specification | measured | run | commit | state |
 | --- | --- | --- | --- | --- | --- |
@@ -37,8 +37,8 @@ Figures of run r6 come from its own sign-off run (`signoff run signoff/fse.toml`
 | scan | eight chains, none across a domain | all eight shift on the final netlist; the netlist with two links swapped is refused | r6, `make scan-sim` | d6231dc | met |
 | pass-through latency | exactly two cycles | two cycles on RTL and both netlists (bench run `test=passthrough`) | r6 | d6231dc | met |
 | integration trial | two instances from the views alone | 12 of 12 checks pass; each of 7 damaged views refused | r6, `make integration-trial` | d6231dc | met |
-| CI | under 20 minutes | see the CI line of the closing note of this session (runs/closure.rst) | `bash .ci/run` | | |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL with the earlier record: 25 passed; slack and electrical open on their pending rows; clocks and routing fail only because their pending rows were still in place, and record because the figures moved | r6 | d6231dc | open |
+| CI | under 20 minutes | 7 passed, 0 failed, 652 s of steps on a clean clone | `bash .ci/run` | f823b01 | met |
+| sign-off | SIGNOFF PASS | `signoff run --record` on r6's database: SIGNOFF OPEN, 27 passed, slack and electrical open on their pending rows (runs/signoff.csv); the plain run before the pending rows and record were brought up to date: SIGNOFF FAIL, 25 passed | r6 | d6231dc | open |
 
 The worst paths of r6's sign-off run are in runs/r6_paths.txt, and its layout, with fill, is runs/fse_r6.png.
 
