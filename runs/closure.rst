@@ -338,11 +338,10 @@ With the pending rows of clocks and routing removed and slack, electrical and th
 Open after this run
 -------------------
 
-Written after run closure0 and brought up to date after the release run (runs/release.rst):
+Brought up to date after run r6:
 
-- The read path: done for the select path by design review C15 (the slot buffer's select registers at their mouths; no select path among the ten worst in run release-pre). The worst setup path of release-pre is the sequencer's advance enable into the slot buffer's queue through routed loads of 0.17 to 0.25 pF on cells of the smallest size, which the ECO's repair takes up in its estimate.
-- The ECO stage: it now routes every net again from a new global route (incremental routes do not serve, above), and the trunk rule is off for that global route. In the release run its detailed route reached 16 violations, and the detailed route after the first antenna round stopped on congested guides (DRT-0352). The global route has to end with no overflow (44 left, over the SRAMs), or the antenna rounds need guides without it.
-- The tree: clk skew 0.457 ns at the slow corner in run release-pre (closure0: 0.489 ns), against about 0.25 ns; a shallower tree and a balance that lowers late branches are not tried. Two select registers at their mouths hang on branch nets whose buffers stand 940 and 1,150 um away (clock pin slew 412.8 ps on select2[3]).
-- Hold at the SRAM address pins: with the select registers at the mouths, the writer's and sequencer's address paths reach the SRAMs of pair 0 early (-0.129 ns at the fast corner in release-pre); the SRAM clock leaf serves four macros with 367 fF.
-- The trunk count: no fix has been tried; the cause is given above (3,239 shapes in release-pre).
-- The two shorts over the SRAMs (clknet_leaf_0_clk and net18913 in release-pre).
+- Setup and hold: -1.507 ns (the select path of the slot buffer again, through an inverter of the smallest size on a new route) and -0.201 ns at the SRAM address pins at the fast corner. The ECO repairs on the routes it reads and then routes every net again; an incremental route in the session of the global route, where the router's state lives, is the next step.
+- Slew and capacitance: 59 and 16 pins, the loads of the ECO's new routes.
+- The tree: clk skew 0.514 ns at the slow corner in r6 (release3 0.457 ns), against about 0.25 ns. The select registers of pairs 2 and 6 come late on clknet_leaf_42, whose net ahead also feeds the two copies of run r6's far-pin fix at the tree stage; the ECO moves the far pins to a nearby leaf but the copies' load on that net stays until the tree stage places them better. A shallower tree and a balance that lowers late branches are not tried.
+- The trunk count: 3,425 shapes; attempt 1 (guides without Metal2 and Metal3) refused by the router.
+- Design review C14 (the pin groups that abutment covers).
