@@ -342,6 +342,6 @@ Brought up to date after run r6:
 
 - Setup and hold: -1.507 ns (the select path of the slot buffer again, through an inverter of the smallest size on a new route) and -0.201 ns at the SRAM address pins at the fast corner. The ECO repairs on the routes it reads and then routes every net again; an incremental route in the session of the global route, where the router's state lives, is the next step.
 - Slew and capacitance: 59 and 16 pins, the loads of the ECO's new routes.
-- The tree: clk skew 0.514 ns at the slow corner in r6 (release3 0.457 ns), against about 0.25 ns. The select registers of pairs 2 and 6 come late on clknet_leaf_42, whose net ahead also feeds the two copies of run r6's far-pin fix at the tree stage; the ECO moves the far pins to a nearby leaf but the copies' load on that net stays until the tree stage places them better. A shallower tree and a balance that lowers late branches are not tried.
+- The tree: clk skew 0.514 ns at the slow corner in r6 (release3 0.457 ns), against about 0.25 ns. The ECO moved select2[3] and [7] from the tree stage's two copies to an SRAM clock leaf 76 and 94 um away and removed the copies (none is left in the final netlist); where the remaining spread comes from in r6 has not been read. A shallower tree and a balance that lowers late branches are not tried.
 - The trunk count: 3,425 shapes; attempt 1 (guides without Metal2 and Metal3) refused by the router.
 - Design review C14 (the pin groups that abutment covers).
