@@ -342,6 +342,6 @@ Brought up to date after run r6:
 
 - Setup and hold: -1.507 ns (the select path of the slot buffer again, through an inverter of the smallest size on a new route) and -0.201 ns at the SRAM address pins at the fast corner. The ECO repairs on the routes it reads and then routes every net again; an incremental route in the session of the global route, where the router's state lives, is the next step.
 - Slew and capacitance: 59 and 16 pins, the loads of the ECO's new routes.
-- The tree: clk skew 0.514 ns at the slow corner in r6 (release3 0.457 ns), against about 0.25 ns. The ECO moved select2[3] and [7] from the tree stage's two copies to an SRAM clock leaf 76 and 94 um away and removed the copies (none is left in the final netlist); where the remaining spread comes from in r6 has not been read. A shallower tree and a balance that lowers late branches are not tried.
+- The tree: clk skew 0.514 ns at the slow corner in r6 (release3 0.457 ns), against about 0.25 ns. The ECO moved select2[3] and [7] from the tree stage's two copies to an SRAM clock leaf 76 and 94 um away and removed the copies (none is left in the final netlist); read on r6's final database with its own SPEF at the slow corner (scratch script, pins by leaf net), the latest clock pins hang on the SRAM clock leaves clknet_leaf_0_clk (3.760 to 3.779 ns, 14 loads, registers among them) and delaynet_1_clk (up to 3.867 ns) and on clknet_leaf_42_clk_regs (3.642 ns, select2[2] and [6]), and the earliest on the gate branch of _182894_ (3.102 ns); the median is 3.365 ns. Registers on the SRAM leaves and the select leaf are therefore the late end, and the fix is to take the registers off the SRAM leaves or to balance those leaves down; not tried. A shallower tree and a balance that lowers late branches are not tried.
 - The trunk count: 3,425 shapes; attempt 1 (guides without Metal2 and Metal3) refused by the router.
 - Design review C14 (the pin groups that abutment covers).
