@@ -125,11 +125,17 @@ export FSE_CLOCK_SINK_REACH = 400
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FSE_FLOW)/route_global.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FSE_FLOW)/route_global_repair.tcl
-# No repair on the global routes. A repair of our own after the stage's antenna repair stopped
-# with EST-0104 (inconsistent parasitics state), and the stage's own repair took 26 minutes, left
-# setup at -0.921 ns and ended with congestion (GRT-0116), so timing is repaired after the tree
-# only (run route-channels).
+# The stage's own repair on the global routes is off: it took 26 minutes, left setup at -0.921 ns
+# and ended with congestion (GRT-0116, run route-channels). Our hook repairs there instead, in
+# rounds with a global route of the changed nets after each (flow/route_global_repair.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
+# Repair on the global routes in the routing session (flow/route_global_repair.tcl): the hold
+# margin, the extra hold uncertainty at the SRAM clock pins during that repair, in ns, and the
+# extra iterations of the incremental global route after it.
+export FSE_GRT_REPAIR ?= 1
+export FSE_GRT_HOLD_MARGIN ?= 0.08
+export FSE_GRT_SRAM_HOLD_UNCERTAINTY ?= 0.15
+export FSE_GRT_REPAIR_ITERATIONS ?= 100
 export PRE_DETAIL_ROUTE_TCL = $(FSE_FLOW)/route_detail.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

@@ -1,8 +1,9 @@
 # ECO ON THE ROUTED DATABASE
-# Timing repair with parasitics extracted from the detailed routes, legalization, and a new
-# global and detailed route of every signal net (flow/eco_route.tcl says why not only the
-# touched ones). flow.mk keeps the router's database as 5_2_route_pre_eco.odb; this stage reads
-# it and writes 5_2_route.odb, from which the flow's fill and finishing stages go on.
+# Timing repair with parasitics extracted from the detailed routes, legalization, a global route
+# of the nets that the repair and the legalization changed, and a new detailed route of every
+# signal net along the guides (flow/eco_route.tcl). flow/signoff.mk keeps the router's database as
+# 5_2_route_pre_eco.odb; this stage reads it and writes 5_2_route.odb, from which the flow's fill
+# and finishing stages go on.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
 source $::env(FSE_FLOW)/padding.tcl
@@ -69,6 +70,13 @@ puts "ECO: [rehang_reach_sinks $::env(FSE_CLOCK_SINK_REACH) 8] clock pins moved 
 repair_clock_gate_enables -placement
 # Parasitics of the routes stand for every net the repair does not touch.
 extract_routes $::env(RESULTS_DIR)/5_2_eco_before.spef
+
+# ROUTING STATE
+# The global route of the unchanged design, so that the nets which the edits below change are
+# routed again incrementally against the others (flow/eco_route.tcl).
+source $::env(FSE_FLOW)/eco_route.tcl
+eco_global_route_before_edits
+global_route -start_incremental
 # Slew and capacitance first: the extracted SRAM data-in nets carried more load than the
 # estimates that the placement repair saw.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
@@ -122,7 +130,6 @@ global_connect
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco_placed.odb
 
-source $::env(FSE_FLOW)/eco_route.tcl
 eco_route
 
 # RESULT

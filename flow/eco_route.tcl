@@ -1,9 +1,18 @@
 # ROUTING OF THE ECO (flow/eco.tcl)
-# Every signal net is routed again, globally and in detail, as in the flow's own route stages.
+# The signal wires are removed and the unchanged design is routed globally before the edits, in
+# this session, so that the global router holds every net's route; the edits then run between
+# global_route -start_incremental and -end_incremental, which routes again only the nets that
+# they changed, against the demand of all the others. Every signal net is then routed in detail
+# along its guides.
 #
-# An incremental route did not serve in a session that read the routed database from disk:
-# - The incremental global route rerouted 0 nets, with no demand on any layer (run eco5).
-# - A plain global route there counts the kept wires as used (979,501 resources and 164,039
+# Run r6's ECO routed every net again, globally and in detail, after its edits: its repair
+# estimated setup -0.058 ns and hold +0.080 ns on the extracted routes, and the new routes gave
+# -1.507 ns and -0.201 ns. What was tried before that:
+# - An incremental global route in a session that read the routed database, with no global route
+#   of its own, rerouted 0 nets, with no demand on any layer (run eco5). read_guides loads the
+#   routes of a guide file but no demand either: the nets that the edits change would be routed
+#   as if the block were empty.
+# - A plain global route with the wires kept counts them as used (979,501 resources and 164,039
 #   demand, against 1,307,009 and 495,589 in the flow's own) and ended with an overflow of 168.
 # - The detailed router, started from the kept wires of every unchanged net, reached 551,194
 #   violations after its first pass with the incremental global route's guides and 154,978 at a
@@ -46,8 +55,22 @@ proc clear_guide_congestion { } {
   return $count
 }
 
-proc eco_route { } {
+# Guides of every net as a sorted list of layer and box, to count what a global route changed
+proc guide_signatures { } {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set boxes [lmap guide [$net getGuides] {
+      set box [$guide getBox]
+      list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    dict set signatures [$net getName] [lsort $boxes]
+  }
+  return $signatures
+}
+
+proc eco_global_route_before_edits { } {
   set block [ord::get_db_block]
+  set old_guides [guide_signatures]
   set destroyed 0
   foreach net [$block getNets] {
     if { [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
@@ -62,27 +85,43 @@ proc eco_route { } {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
   pin_access
   # A small overflow left here goes to the detailed router. The trunks' double-width rule is
-  # taken off for the global route and put back for the detailed route: when overflow is left,
+  # taken off for the global routes and put back for the detailed route: when overflow is left,
   # the global router takes the rule off one trunk net and starts its extra iterations again,
   # and in the release run of commit 31c3e56 it did so for three nets in turn over 16 minutes
   # with the overflow at 33 to 51 each time, mostly in gcells of no vertical capacity over the
   # SRAMs (GRT-0273; in run eco5 for four nets, at 356 to 700), and we stopped it.
-  set ruled {}
+  set ::eco_ruled {}
   foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
     if { $rule ne "NULL" } {
-      lappend ruled [list $net $rule]
+      lappend ::eco_ruled [list $net $rule]
       $net setNonDefaultRule NULL
     }
   }
   global_route -congestion_report_file $::env(REPORTS_DIR)/fse_eco_congestion.rpt \
     {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_iterations $::env(FSE_ECO_GRT_ITERATIONS) -allow_congestion
-  foreach entry $ruled {
+  set new_guides [guide_signatures]
+  set changed 0
+  dict for {name boxes} $new_guides {
+    if { ![dict exists $old_guides $name] || [dict get $old_guides $name] ne $boxes } {
+      incr changed
+    }
+  }
+  puts "ECO: global route before the edits, guides of $changed of [dict size $new_guides] nets differ from the routed database's"
+}
+
+proc eco_route { } {
+  set block [ord::get_db_block]
+  global_route -end_incremental -allow_congestion -verbose \
+    -congestion_iterations $::env(FSE_ECO_GRT_ITERATIONS) \
+    -congestion_report_file $::env(REPORTS_DIR)/fse_eco_incremental_congestion.rpt
+  foreach entry $::eco_ruled {
     lassign $entry net rule
     $net setNonDefaultRule $rule
   }
-  puts "ECO: double-width rule back on [llength $ruled] trunk nets for the detailed route"
+  puts "ECO: double-width rule back on [llength $::eco_ruled] trunk nets for the detailed route"
   check_reserved_blockages
+  puts "ECO: congestion marks taken off the guides of [clear_guide_congestion] nets"
 
   set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1]

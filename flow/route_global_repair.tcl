@@ -1,5 +1,74 @@
 source $::env(FSE_FLOW)/route_checks.tcl
 
+# REPAIR ON THE GLOBAL ROUTES
+# In the session that routed, so that only the nets that the repair and the legalization change
+# are routed again (global_route -start_incremental and -end_incremental) and the detailed
+# router follows guides of the repaired design. Repaired after the tree only, run r6 read setup
+# -1.553 ns at this stage (TNS -368.2 ns) against -0.520 ns after the tree, since nets across the
+# SRAM column route several times longer than their placement estimate (runs/closure.rst); the
+# ECO on the routed database then repaired on routes that its full new route replaced.
+proc grt_repair_legalize { } {
+  move_band_port_cells {tbus_in_* smp_*}
+  move_sram_cells_from_column_foot
+  move_buffers_from_channels
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -allow_congestion -verbose \
+    -congestion_iterations $::env(FSE_GRT_REPAIR_ITERATIONS) \
+    -congestion_report_file $::env(REPORTS_DIR)/fse_grt_repair_congestion.rpt
+  estimate_parasitics -global_routing
+  puts [format "Global route repair: setup %.3f ns, hold %.3f ns" \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+if { $::env(FSE_GRT_REPAIR) } {
+  source $::env(FSE_FLOW)/gate_enables.tcl
+  source $::env(FSE_FLOW)/repair_chains.tcl
+  source $::env(FSE_FLOW)/band_ports.tcl
+  source $::env(FSE_FLOW)/column.tcl
+  set ::clock_tree_built 1
+  source $::env(FSE_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+  report_route_timing $::env(REPORTS_DIR)/fse_grt_timing_before.rpt
+  puts [format "Global route repair: before, setup %.3f ns, hold %.3f ns" \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+
+  # Each repair runs between -start_incremental and -end_incremental, and the cells that it adds
+  # are legalized before the nets are routed again. The rebuffer chains are removed in a round
+  # of their own: remove_buffers on a net created in the same incremental round crashed in
+  # grt::GlobalRouter::removeNet (signal 11, run g1).
+  global_route -start_incremental
+  repair_clock_gate_enables -global_routing
+  repair_design_helper
+  estimate_parasitics -global_routing
+  repair_timing_helper -setup
+  grt_repair_legalize
+
+  set chained [rebuffer_chains]
+  puts "Rebuffer cells in chains: [llength $chained]"
+  if { [llength $chained] > 0 } {
+    global_route -start_incremental
+    remove_buffers {*}$chained
+    estimate_parasitics -global_routing
+    repair_timing_helper -setup -sequence "unbuffer,sizeup,swap,clone,split"
+    grt_repair_legalize
+  }
+
+  # The SRAM clock pins carry extra hold uncertainty for this repair, as after the tree
+  # (flow/post_cts.tcl), for the difference between these routes and the detailed ones.
+  global_route -start_incremental
+  set sram_clock_pins [get_pins -hierarchical */A_CLK]
+  set_clock_uncertainty -hold $::env(FSE_GRT_SRAM_HOLD_UNCERTAINTY) $sram_clock_pins
+  repair_timing_helper -hold -hold_margin $::env(FSE_GRT_HOLD_MARGIN)
+  unset_clock_uncertainty -hold $sram_clock_pins
+  grt_repair_legalize
+  estimate_parasitics -global_routing
+  puts [format "Global route repair: after, setup %.3f ns, hold %.3f ns" \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+
 # CHECKS AFTER THE STAGE'S REPAIR
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/fse_grt_antennas.log
