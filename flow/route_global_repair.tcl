@@ -23,7 +23,6 @@ proc grt_repair_legalize { } {
 
 if { $::env(FSE_GRT_REPAIR) } {
   source $::env(FSE_FLOW)/gate_enables.tcl
-  source $::env(FSE_FLOW)/repair_chains.tcl
   source $::env(FSE_FLOW)/band_ports.tcl
   source $::env(FSE_FLOW)/column.tcl
   set ::clock_tree_built 1
@@ -35,25 +34,15 @@ if { $::env(FSE_GRT_REPAIR) } {
     [sta::worst_slack -max] [sta::worst_slack -min]]
 
   # Each repair runs between -start_incremental and -end_incremental, and the cells that it adds
-  # are legalized before the nets are routed again. The rebuffer chains are removed in a round
-  # of their own: remove_buffers on a net created in the same incremental round crashed in
-  # grt::GlobalRouter::removeNet (signal 11, run g1).
+  # are legalized before the nets are routed again. The rebuffer chains stay: remove_buffers
+  # crashed in grt::GlobalRouter::removeNet (signal 11) inside the incremental round that added
+  # them (run g1) and inside a round of their own after it (run r7).
   global_route -start_incremental
   repair_clock_gate_enables -global_routing
   repair_design_helper
   estimate_parasitics -global_routing
   repair_timing_helper -setup
   grt_repair_legalize
-
-  set chained [rebuffer_chains]
-  puts "Rebuffer cells in chains: [llength $chained]"
-  if { [llength $chained] > 0 } {
-    global_route -start_incremental
-    remove_buffers {*}$chained
-    estimate_parasitics -global_routing
-    repair_timing_helper -setup -sequence "unbuffer,sizeup,swap,clone,split"
-    grt_repair_legalize
-  }
 
   # The SRAM clock pins carry extra hold uncertainty for this repair, as after the tree
   # (flow/post_cts.tcl), for the difference between these routes and the detailed ones.
