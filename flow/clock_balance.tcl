@@ -120,7 +120,132 @@ proc arrival_quantile { values fraction } {
   return [lindex $sorted [expr { min([llength $sorted] - 1, int($fraction * [llength $sorted])) }]]
 }
 
-proc balance_clock { port step tolerance } {
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# The clock input net of a clock tree cell, or NULL
+proc clock_cell_input { inst } {
+  foreach pin {A CLK} {
+    set iterm [$inst findITerm $pin]
+    if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# A buffer whose only load is another stage of the tree, or NULL
+proc series_load { inst } {
+  if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+    return NULL
+  }
+  set output [clock_cell_output $inst]
+  if { $output eq "NULL" } {
+    return NULL
+  }
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if { [llength $loads] != 1 || ![clock_tree_cell [lindex $loads 0]] ||
+       [clock_cell_output [lindex $loads 0]] eq "NULL" } {
+    return NULL
+  }
+  return [lindex $loads 0]
+}
+
+# LATE BRANCHES
+# The tree builder matches the macro tree to the gated register trees with chains of delay
+# buffers, and the branch of the SRAM pins came out 0.13 ns above the target at the tree stage
+# and later still when routed (run r6), which the balance below cannot take back. A series stage
+# of the tree goes when the sinks below it are late: the branch moves down by the lateness of
+# its mean, but its earliest sink no further than the tolerance below the target. Outer stages
+# go first, and the arrivals are estimated again after each round. Returns the stages removed.
+proc lower_late_branches { port target step tolerance } {
+  set removed 0
+  for { set round 0 } { $round < 4 } { incr round } {
+    set lowest [dict create]
+    set total [dict create]
+    set count [dict create]
+    dict for {net pins} [clock_sinks_by_driver $port] {
+      set values [lmap pin $pins { pin_arrival $pin }]
+      set net_lowest [tcl::mathfunc::min {*}$values]
+      set net_total [tcl::mathop::+ {*}$values]
+      set walk $net
+      while { [set driver [net_driver $walk]] ne "NULL" } {
+        set name [$driver getName]
+        if { [dict exists $lowest $name] } {
+          dict set lowest $name [expr { min([dict get $lowest $name], $net_lowest) }]
+        } else {
+          dict set lowest $name $net_lowest
+        }
+        dict incr count $name [llength $values]
+        dict set total $name [expr { ([dict exists $total $name] ? [dict get $total $name] : 0.0) + $net_total }]
+        set walk [clock_cell_input $driver]
+        if { $walk eq "NULL" } {
+          break
+        }
+      }
+    }
+
+    set block [ord::get_db_block]
+    set candidates [dict create]
+    dict for {name low} $lowest {
+      set inst [$block findInst $name]
+      if { [series_load $inst] eq "NULL" } {
+        continue
+      }
+      set mean [expr { [dict get $total $name] / [dict get $count $name] }]
+      set shift [expr { min($mean - $target, $low - $target + $tolerance) }]
+      set stages [expr { int(round($shift / $step)) }]
+      if { $shift > $tolerance && $stages > 0 } {
+        dict set candidates $name $stages
+      }
+    }
+
+    set chosen {}
+    dict for {name stages} $candidates {
+      set inst [$block findInst $name]
+      set outer 0
+      set walk [clock_cell_input $inst]
+      while { $walk ne "NULL" && [set driver [net_driver $walk]] ne "NULL" } {
+        if { [dict exists $candidates [$driver getName]] } {
+          set outer 1
+          break
+        }
+        set walk [clock_cell_input $driver]
+      }
+      if { $outer } {
+        continue
+      }
+      while { $stages > 0 && $inst ne "NULL" && [series_load $inst] ne "NULL" } {
+        lappend chosen [$inst getName]
+        incr stages -1
+        set inst [series_load $inst]
+      }
+    }
+    if { [llength $chosen] == 0 } {
+      break
+    }
+    foreach name $chosen {
+      remove_clock_stage $name
+    }
+    incr removed [llength $chosen]
+    estimate_parasitics -placement
+    puts "Clock balance $port: [llength $chosen] series stages removed from late branches in round $round"
+  }
+  return $removed
+}
+
+proc balance_clock { port step tolerance fraction } {
   set ::clock_balance_count [expr { [info exists ::clock_balance_count] ? $::clock_balance_count : 0 }]
   set sinks [clock_sinks_by_driver $port]
   set arrivals {}
@@ -129,9 +254,11 @@ proc balance_clock { port step tolerance } {
       lappend arrivals [pin_arrival $pin]
     }
   }
-  set target [arrival_quantile $arrivals 0.9]
+  set target [arrival_quantile $arrivals $fraction]
   puts [format "Clock balance %s: %d sinks, %.3f to %.3f ns, target %.3f ns" $port \
     [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
+  lower_late_branches $port $target $step $tolerance
+  set sinks [clock_sinks_by_driver $port]
 
   # GATE BRANCHES
   # Gates stand behind other gates, so the outer ones are balanced first and the arrivals are

@@ -308,14 +308,20 @@ proc rehang_reach_sinks { reach limit } {
         }
         set driver NULL
         set loads 0
+        set macro 0
         foreach other [$leaf getITerms] {
           if { [$other isOutputSignal] } {
             set driver [$other getInst]
           } elseif { [$other isInputSignal] } {
             incr loads
+            if { [[[$other getInst] getMaster] isBlock] } {
+              set macro 1
+            }
           }
         }
-        if { $driver eq "NULL" || $loads >= $limit || ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+        # SRAM clock leaves stay free of registers (split_macro_clock_leaves).
+        if { $macro || $driver eq "NULL" || $loads >= $limit ||
+             ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
           continue
         }
         lassign [$driver getLocation] cx cy
@@ -347,4 +353,116 @@ proc rehang_reach_sinks { reach limit } {
     }
   }
   return $moved
+}
+
+# The tree builder hung the eight SRAM clock pins on three leaf nets, with a dummy load each in
+# the pin channels, and the global route stage then moved their buffers to the channel mouths.
+# Each leaf ran from the mouth into up to four channels, and the SRAM pins came out 0.25 to
+# 0.35 ns later routed than balanced (run r6). Each macro clock pin now gets a leaf buffer of its
+# own at the column's east edge, at the pin's height, and the dummy loads on the old leaf go, so
+# that the net ahead of it is a trunk along the column edge. Returns the number of buffers added.
+proc split_macro_clock_leaves { ports master_name } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set x [expr { [column_east_edge] + [ord::microns_to_dbu 2.0] }]
+  lassign [clock_tree_nets $ports] trunks leaves
+  set created 0
+  foreach net $leaves {
+    set pins {}
+    set dummies {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [[$inst getMaster] isBlock] } {
+        lappend pins $iterm
+      } elseif { [clock_tree_cell $inst] && [clock_cell_output $inst] eq "NULL" } {
+        lappend dummies $inst
+      }
+    }
+    if { [llength $pins] == 0 } {
+      continue
+    }
+    foreach iterm $pins {
+      set name "clkbuf_macro_$created"
+      set buffer [odb::dbInst_create $block $master $name]
+      set leaf [odb::dbNet_create $block "clknet_macro_$created"]
+      $leaf setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $leaf
+      $iterm disconnect
+      $iterm connect $leaf
+      set box [$iterm getBBox]
+      $buffer setLocation $x [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      $buffer setPlacementStatus PLACED
+      incr created
+    }
+    foreach inst $dummies {
+      odb::dbInst_destroy $inst
+    }
+  }
+  return $created
+}
+
+# The output net of a clock tree cell, or NULL for a dummy load
+proc clock_cell_output { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# The tree builder hangs a few registers directly on nets that also drive clock buffers
+# (select2[5] beside the leaf of select2[2] and [6] in run r6). The balance then chained the
+# driver for the early register and made its sibling leaves up to 0.3 ns late. The registers of
+# such a net move to a copy of its driver on the same net, placed at their centre, and form a
+# leaf of their own. Returns the number of buffers added.
+proc split_mixed_clock_nets { ports } {
+  set block [ord::get_db_block]
+  lassign [clock_tree_nets $ports] trunks leaves
+  set created 0
+  foreach net $leaves {
+    set sinks {}
+    set stages 0
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] } {
+        set driver $inst
+      } elseif { [$iterm isInputSignal] } {
+        if { ![clock_tree_cell $inst] } {
+          lappend sinks $iterm
+        } elseif { [clock_cell_output $inst] ne "NULL" } {
+          incr stages
+        }
+      }
+    }
+    if { $stages == 0 || [llength $sinks] == 0 || $driver eq "NULL" ||
+         ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+      continue
+    }
+    set name "clkbuf_mixed_$created"
+    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    set leaf [odb::dbNet_create $block "clknet_mixed_$created"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      incr sum_x $sink_x
+      incr sum_y $sink_y
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    $buffer setLocation [expr { $sum_x / [llength $sinks] }] [expr { $sum_y / [llength $sinks] }]
+    $buffer setPlacementStatus PLACED
+    puts "Clock net [$net getName]: [llength $sinks] registers moved to $name"
+    incr created
+  }
+  return $created
 }

@@ -111,6 +111,9 @@ export POST_CTS_TCL = $(FSE_FLOW)/post_cts.tcl
 # and the earliness that is left alone, in ns
 export FSE_CLOCK_STEP = 0.10
 export FSE_CLOCK_TOLERANCE = 0.06
+# Balance target: the fraction of the clk sink arrivals at or below it. The median (0.5) put the
+# tree 0.18 ns earlier with 0.04 ns more spread at global route than 0.9.
+export FSE_CLOCK_TARGET = 0.9
 export HOLD_SLACK_MARGIN = 0.05
 # Hold uncertainty at the SRAM clock pins for the tree stage's hold repairs, in ns (flow/post_cts.tcl)
 export FSE_SRAM_HOLD_UNCERTAINTY = 0.28

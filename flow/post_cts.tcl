@@ -2,13 +2,20 @@ source $::env(FSE_FLOW)/padding.tcl
 source $::env(FSE_FLOW)/clock_trunks.tcl
 source $::env(FSE_FLOW)/repair_chains.tcl
 source $::env(FSE_FLOW)/band_ports.tcl
+source $::env(FSE_FLOW)/band_anchor.tcl
+source $::env(FSE_FLOW)/clock_column.tcl
 
 # TIMING WITH THE TREE
 # The SDC is read again now that the tree is built, so clocks are propagated and the port
 # budgets count from the mean clock arrival at the registers.
 set ::clock_tree_built 1
 source $::env(FSE_SDC)
-set_wire_rc -clock -layer Metal4
+# The tree is balanced and repaired with the clock wires estimated on Metal4 and Metal5, where
+# the global router puts the trunks. Against the parasitics of the global route that followed,
+# the Metal4 estimate was 0.11 ns late on the mean and off by 0.025 ns (standard deviation) from
+# sink to sink, with the soft output branches 0.06 ns early; the estimate on both layers was off
+# by 0.018 and 0.013 ns (tree stage on the placement of run r6).
+set_wire_rc -clock -layers {Metal4 Metal5}
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -20,16 +27,31 @@ lassign [repair_far_clock_sinks {clk ring_clk} $::env(FSE_CLOCK_SINK_REACH) 8] r
 puts "Far clock sinks: $rehung moved to a nearer leaf, $repeaters repeaters added"
 global_connect
 
+# SRAM LEAVES AND MIXED NETS
+puts "Clock buffers added for the SRAM clock pins: [split_macro_clock_leaves clk sg13g2_buf_16]"
+puts "Clock buffers added for registers on trunk nets: [split_mixed_clock_nets clk]"
+global_connect
+
 # FANOUT LIMIT
 lassign [clock_tree_nets {clk ring_clk}] trunks leaves
 set split [split_clock_nets [concat $trunks $leaves] 8]
 puts "Clock buffers added for the fanout limit: $split"
 global_connect
+
+# CLOCK BUFFERS OUT OF THE CHANNELS
+# The global route stage moves the clock buffers in the pin channels to the channel mouths
+# (flow/clock_column.tcl). They move here already, so that the tree is balanced with the buffers
+# where they are routed.
+lassign [clock_tree_nets {clk ring_clk}] trunks leaves
+foreach net [concat $trunks $leaves] {
+  $net setSigType CLOCK
+}
+move_clock_buffers_to_mouths
 estimate_parasitics -placement
 
 # BALANCE
 source $::env(FSE_FLOW)/clock_balance.tcl
-balance_clock clk $::env(FSE_CLOCK_STEP) $::env(FSE_CLOCK_TOLERANCE)
+balance_clock clk $::env(FSE_CLOCK_STEP) $::env(FSE_CLOCK_TOLERANCE) $::env(FSE_CLOCK_TARGET)
 global_connect
 detailed_placement
 check_placement -verbose
