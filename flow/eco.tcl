@@ -76,7 +76,7 @@ extract_routes $::env(RESULTS_DIR)/5_2_eco_before.spef
 # routed again incrementally against the others (flow/eco_route.tcl).
 source $::env(FSE_FLOW)/eco_route.tcl
 eco_global_route_before_edits
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 # Slew and capacitance first: the extracted SRAM data-in nets carried more load than the
 # estimates that the placement repair saw.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose

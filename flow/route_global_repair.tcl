@@ -36,8 +36,10 @@ if { $::env(FSE_GRT_REPAIR) } {
   # Each repair runs between -start_incremental and -end_incremental, and the cells that it adds
   # are legalized before the nets are routed again. The rebuffer chains stay: remove_buffers
   # crashed in grt::GlobalRouter::removeNet (signal 11) inside the incremental round that added
-  # them (run g1) and inside a round of their own after it (run r7).
-  global_route -start_incremental
+  # them (run g1) and inside a round of their own after it (run r7). The repairs route the nets
+  # that they change as they go, and -allow_congestion is set again with each -start_incremental:
+  # without it the hold repair stopped with GRT-0232 (routing congestion too high, run r7).
+  global_route -start_incremental -allow_congestion
   repair_clock_gate_enables -global_routing
   repair_design_helper
   estimate_parasitics -global_routing
@@ -46,7 +48,7 @@ if { $::env(FSE_GRT_REPAIR) } {
 
   # The SRAM clock pins carry extra hold uncertainty for this repair, as after the tree
   # (flow/post_cts.tcl), for the difference between these routes and the detailed ones.
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion
   set sram_clock_pins [get_pins -hierarchical */A_CLK]
   set_clock_uncertainty -hold $::env(FSE_GRT_SRAM_HOLD_UNCERTAINTY) $sram_clock_pins
   repair_timing_helper -hold -hold_margin $::env(FSE_GRT_HOLD_MARGIN)
