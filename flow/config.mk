@@ -151,7 +151,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # ECO on the routed database (flow/eco.tcl), skipped with FSE_ECO=0 (flow/signoff.mk). A hold margin of 0.05 ns after extraction left
 # -0.152 ns at sign-off where the tree was not repaired again (run noeco). Each antenna round
 # there costs a detailed route of 30 to 60 minutes.
-export FSE_ECO_HOLD_MARGIN = 0.08
+export FSE_ECO_HOLD_MARGIN ?= 0.08
+export FSE_ECO_SETUP ?= 1
 export FSE_ECO_ANTENNA_ROUNDS = 2
 # The ECO's global route: 60 extra iterations left an overflow of 44 and 200 left 34 (runs release and
 # ecogrt, before the channel buffers moved out of the channels they do not serve).

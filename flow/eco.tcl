@@ -78,9 +78,12 @@ source $::env(FSE_FLOW)/eco_route.tcl
 eco_global_route_before_edits
 global_route -start_incremental -allow_congestion
 # Slew and capacitance first: the extracted SRAM data-in nets carried more load than the
-# estimates that the placement repair saw.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-repair_timing -setup -skip_last_gasp -verbose
+# estimates that the placement repair saw. FSE_ECO_SETUP=0 leaves the hold repair alone, for a
+# routed design whose setup was repaired on its global routes.
+if { $::env(FSE_ECO_SETUP) } {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+  repair_timing -setup -skip_last_gasp -verbose
+}
 repair_timing -hold -hold_margin $::env(FSE_ECO_HOLD_MARGIN) -verbose
 
 # CELLS BELOW THE COLUMN
