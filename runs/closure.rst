@@ -335,6 +335,72 @@ The clock pin slew (the select registers on far branch nets) and the router's sh
 
 With the pending rows of clocks and routing removed and slack, electrical and the trunk count brought to r6's figures, ``signoff run signoff/fse.toml --record`` (12 jobs) on the same database ended ``SIGNOFF OPEN fse (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record`` and wrote runs/signoff.csv. CI on a clean clone of f823b01: ``ci: 7 passed, 0 failed`` (652 s of steps).
 
+Runs e4, g1, cts and r7/r8: repair on the global routes, an incremental ECO, the tree's late end
+--------------------------------------------------------------------------------------------------
+
+Run r6 showed that repair on the routes of one session does not survive a new route of every net. These runs move the repair to where the routes are made, and try the ECO with an incremental route.
+
+**ECO with an incremental route (run e4).** On r6's router database, the ECO stage now removes the signal wires and routes the unchanged design globally first, in its own session, then makes its edits between ``global_route -start_incremental`` and ``-end_incremental`` and routes every net in detail along the guides (flow/eco_route.tcl). A guide file read back with ``read_guides`` would have been quicker, but it loads no demand (``Total 1307009 185`` after two rerouted nets), so the changed nets would route as if the block were empty. The stage's own figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figure
+   * - before (extracted, scaled corners)
+     - setup -1.737 ns, hold -0.138 ns
+   * - global route before the edits
+     - overflow 0, ``Total 1300037 471389 36.26%``; guides of 9,829 of 60,165 nets differ from the router database's
+   * - repair
+     - setup estimate -0.200 ns (79 cells sized up, no buffer), 36 buffers for slew and capacitance, 483 hold buffers
+   * - legalization
+     - 2,183 cells moved, at most 66.4 um; 125 buffers moved out of channels
+   * - detailed route
+     - 0 markers, 175 diodes in two antenna rounds, 41 minutes for the stage
+   * - after
+     - setup -2.673 ns (TNS -51.4 ns), hold -0.045 ns
+
+Hold came out close to its estimate, setup did not. The worst path is again the select path (``u_slot_buffer.select2[4]`` to ``capture[39]``), with the same cells as before the ECO but longer routes. The AND-OR output ``_067323_`` runs from (636, 1217) to (686, 1421) um, 254 um apart, and was routed 597 um long out to x = 851 um before the ECO and 1,179 um out to x = 1,145 um after it; ``net18608`` went from 929 to 1,403 um. Every cell that legalization moves has its nets routed again, and east of the column between y = 1,060 and 1,440 um, where the SRAM pin nets, the read mux, the capture register and now the hold buffers meet, the router finds room only 300 to 500 um further east. An ECO that moves two thousand cells there cannot keep its repair, with either kind of route.
+
+**Repair on the global routes (runs g1 and r7).** The flow now repairs in the global route stage, in the session that routed (flow/route_global_repair.tcl): setup first, then hold with 0.15 ns of extra hold uncertainty at the SRAM clock pins, each in an incremental round that legalizes and routes the changed nets again. The stage's own repair (SKIP_INCREMENTAL_REPAIR) stays off. Three faults were met on r6's tree database:
+
+- ``remove_buffers`` for the repair's rebuffer chains crashed the router in incremental mode (``Signal 11`` in ``grt::GlobalRouter::removeNet``), in the round that made the chains (run g1) and in a round of its own (run r7, first try). The chains now stay.
+- The hold repair stopped with ``[ERROR GRT-0232] Routing congestion too high``, since each ``global_route -start_incremental`` clears ``-allow_congestion`` (run r7, second try). It is now given with each round.
+- The setup round alone takes 16 minutes: ``Repairing 604 out of 604 (100.00%) violating endpoints``, 1,209 buffers, 1,277 cells sized, then ``rerouting 2803 nets`` and ``Global route repair: setup -0.886 ns, hold -0.365 ns`` on the global routes, against -1.553 ns and -0.372 ns before. The worst path left is ``u_phase_tracker.z_data`` to ``u_soft_output.high_im[22]``, about 40 gates of the soft output's arithmetic, which no round moved from -0.862 ns.
+
+**The tree's late end (runs cts v1 to v5).** Read on r6's databases, the SRAM clock pins were 0.25 to 0.35 ns later routed than at the tree stage, the soft output gate's branch 0.24 ns earlier. The tree builder had hung the eight SRAM clock pins on three leaves with a dummy load each in the pin channels, the global route stage then moved those buffers to the channel mouths, and each leaf ran from a mouth into up to four channels. Ten of the 14 extra loads of ``clknet_leaf_0_clk``, read in r6's open items as registers, are antenna diodes and a dummy load; the only registers on SRAM leaves were select2[3] and [7], hung there by the ECO. The builder also hangs single registers on 37 nets that drive further buffers, and the balance chained their drivers, which made the siblings late (``clknet_leaf_42_clk_regs``, 3.634 ns). The tree stage now gives each SRAM clock pin a leaf buffer of its own at the column edge, moves registers on trunk nets to a leaf of their own, moves the clock buffers to the mouths before the balance, removes the builder's series delay stages above branches that are late, and balances on a clock wire estimated on Metal4 and Metal5 (flow/post_cts.tcl, flow/clock_balance.tcl, flow/clock_trunks.tcl). Against the global route parasitics of the same flow, the Metal4 estimate had been 0.11 ns late on the mean and off by 0.025 ns from sink to sink, the two layers 0.018 and 0.013 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree (r6's placement)
+     - clk arrivals at the tree stage
+     - clk arrivals at the global route
+     - tree stage setup, TNS, hold
+     - clock buffers
+   * - r6
+     - 3.324 to 3.688 ns (0.364)
+     - 3.191 to 4.000 ns (0.809)
+     - -0.520 ns, -3.78 ns, +0.050 ns
+     - 1,777
+   * - v1 (leaves, mixed nets, mouths, late stages)
+     - 3.339 to 3.505 ns (0.166)
+     - 3.189 to 3.501 ns (0.312)
+     - -0.372 ns, -1.90 ns, +0.047 ns
+     - 1,516
+   * - v3 (v1 and the two-layer estimate), taken
+     - 3.220 to 3.401 ns (0.181)
+     - 3.247 to 3.462 ns (0.215)
+     - -0.482 ns, -2.62 ns, +0.050 ns
+     - 1,518
+   * - v4 (v3 balanced to the median)
+     - 3.040 to 3.207 ns (0.167)
+     - 3.057 to 3.318 ns (0.261)
+     - -0.392 ns, -2.32 ns, +0.045 ns
+     - 1,488
+
+A variant with a buffer after the far gates (v2) evened the soft output branch but cost setup, and is dropped. The SRAM pins are still 0.12 to 0.15 ns above the median at the global route, on one trunk (``delaynet_7_clk``, 680 um up the column's east edge) whose stage is 0.09 to 0.1 ns slower routed than estimated, for a reason not found. The global route setup of these variants (-1.3 to -2.4 ns before repair) moves with data paths, not with the tree.
+
 Open after this run
 -------------------
 
