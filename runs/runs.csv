@@ -56,7 +56,7 @@ r6,65ac515,24,detailed route with antenna rounds,,,,,,,,23,2565504,,closure.rst
 e4,ff1d4b9,24,ECO before its edits (r6 router database; extracted; scaled corners),,,,-1.737,,-0.138,,,2565504,,closure.rst
 e4,ff1d4b9,24,ECO after its incremental route (r6 router database),,,,-2.673,-51.4,-0.045,0,0,2565504,,closure.rst
 r7-try1,ff1d4b9,24,global route repair after its setup round (r6 tree; then signal 11 in remove_buffers),,,,-0.886,,-0.365,,,2565504,,closure.rst
-cts-v1,h_cts,24,clock tree (r6 placement),,,,-0.372,-1.9,0.047,,,2565504,,closure.rst
+cts-v1,uncommitted,24,clock tree (r6 placement; f98ee8e without the two-layer estimate),,,,-0.372,-1.9,0.047,,,2565504,,closure.rst
 cts-v3,f98ee8e,24,clock tree (r6 placement),,,,-0.482,-2.6,0.050,,,2565504,,closure.rst
 cts-v3,f98ee8e,24,global route before repair (r6 placement),,,,-2.438,-354,-0.050,,,2565504,,closure.rst
-cts-v4,h_cts,24,clock tree (r6 placement),,,,-0.392,-2.3,0.045,,,2565504,,closure.rst
+cts-v4,f98ee8e,24,clock tree (r6 placement; FSE_CLOCK_TARGET=0.5),,,,-0.392,-2.3,0.045,,,2565504,,closure.rst
