@@ -401,6 +401,8 @@ Hold came out close to its estimate, setup did not. The worst path is again the 
 
 A variant with a buffer after the far gates (v2) evened the soft output branch but cost setup, and is dropped. The SRAM pins are still 0.12 to 0.15 ns above the median at the global route, on one trunk (``delaynet_7_clk``, 680 um up the column's east edge) whose stage is 0.09 to 0.1 ns slower routed than estimated, for a reason not found. The global route setup of these variants (-1.3 to -2.4 ns before repair) moves with data paths, not with the tree.
 
+**Trunks below Metal4, attempts 2 and 3 (runs trunk3 and trunk4, on r6's global route).** Attempt 2 pre-routed each trunk pin as a stack of Via1, Via2 and Via3 to a free Metal4 track, written into the net's wire ahead of the detailed route: ``Trunk stacks: 877 nets, 2563 pins, 2555 stacks, 8 pins without a stack``. The detailed router routed as if they were not there and kept none (``stacks kept 0, lost 2555``; 19,122 violations after its first pass against r6's 18,887), so pre-routed stacks cannot hold a trunk off Metal2 and Metal3 either. A second pass on r6's detailed route, with the trunk wires removed and Metal4 as the lowest routing layer, gave the count 0 but 8,574 router violations on the trunks against the wires already in place, still 6,464 after three passes, and 378 wires on reserved tracks; it was stopped. Attempt 3 routes the 877 trunk nets alone first, on Metal4 and Metal5 with the other nets' guides held back (85,722 um of trunk wire, none on Metal2 or Metal3, 137 violations after ten passes, all Metal4 spacing, and 17 wires on reserved tracks), and then the flow's own detailed route of every other net. The count on the trunk-only database is 0. The flow's route after it had not finished when this record was written, so the count, the router's violations and the antenna rounds of attempt 3 on a finished route are not known; it is not part of the flow.
+
 Open after this run
 -------------------
 
