@@ -139,6 +139,8 @@ export FSE_GRT_REPAIR ?= 1
 export FSE_GRT_HOLD_MARGIN ?= 0.08
 export FSE_GRT_SRAM_HOLD_UNCERTAINTY ?= 0.15
 export FSE_GRT_REPAIR_ITERATIONS ?= 100
+# Share of the violating endpoints that the setup round repairs, in percent
+export FSE_GRT_REPAIR_TNS ?= 20
 export PRE_DETAIL_ROUTE_TCL = $(FSE_FLOW)/route_detail.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

@@ -43,7 +43,9 @@ if { $::env(FSE_GRT_REPAIR) } {
   repair_clock_gate_enables -global_routing
   repair_design_helper
   estimate_parasitics -global_routing
-  repair_timing_helper -setup
+  # The whole violating set at 100% took over 80 minutes and had not ended (run r8), with the
+  # worst path fixed from the first minutes, so this round works on the worst share only.
+  repair_timing_helper -setup -repair_tns $::env(FSE_GRT_REPAIR_TNS)
   grt_repair_legalize
 
   # The SRAM clock pins carry extra hold uncertainty for this repair, as after the tree
