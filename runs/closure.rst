@@ -403,13 +403,16 @@ A variant with a buffer after the far gates (v2) evened the soft output branch b
 
 **Trunks below Metal4, attempts 2 and 3 (runs trunk3 and trunk4, on r6's global route).** Attempt 2 pre-routed each trunk pin as a stack of Via1, Via2 and Via3 to a free Metal4 track, written into the net's wire ahead of the detailed route: ``Trunk stacks: 877 nets, 2563 pins, 2555 stacks, 8 pins without a stack``. The detailed router routed as if they were not there and kept none (``stacks kept 0, lost 2555``; 19,122 violations after its first pass against r6's 18,887), so pre-routed stacks cannot hold a trunk off Metal2 and Metal3 either. A second pass on r6's detailed route, with the trunk wires removed and Metal4 as the lowest routing layer, gave the count 0 but 8,574 router violations on the trunks against the wires already in place, still 6,464 after three passes, and 378 wires on reserved tracks; it was stopped. Attempt 3 routes the 877 trunk nets alone first, on Metal4 and Metal5 with the other nets' guides held back (85,722 um of trunk wire, none on Metal2 or Metal3, 137 violations after ten passes, all Metal4 spacing, and 17 wires on reserved tracks), and then the flow's own detailed route of every other net. The count on the trunk-only database is 0. The flow's route after it had not finished when this record was written, so the count, the router's violations and the antenna rounds of attempt 3 on a finished route are not known; it is not part of the flow.
 
+**Run r8: the new tree stage with the repair on the global routes.** Commit f98ee8e's tree stage on r6's placement (stages to placement copied from r6, whose flow files they share), then the global route stage of later commits (dd06493 for the figures below). The tree stage gave the figures of variant v3 (``Clock balance clk after: 3.216 to 3.391 ns``; setup -0.482 ns, TNS -2.6 ns, hold +0.050 ns) with 8 SRAM leaf buffers and 37 leaves split from trunk nets. The global route took 207 s and ended with overflow 0 (``Total 1307009 488030 37.34% 0 / 0 / 0``, 4,540,442 um) and ``Global route repair: before, setup -2.438 ns, hold -0.002 ns``, against -1.553 ns and -0.372 ns in r6: hold at the SRAM pins is met on the global routes with the new tree, setup is not. The setup round over all 645 violating endpoints fixed its worst path (-0.733 ns, the soft output's arithmetic) in the first minutes and then worked through the rest one endpoint at a time; after 80 minutes it stood at TNS -104 ns with 1,054 cells sized and 1,184 buffers added and had not ended, and we stopped it. The round now repairs the worst 20% of the endpoints (FSE_GRT_REPAIR_TNS); its second start followed the same steps as the first (``1640* ... -0.733 -183.4``, the same line in both), so the share shortens only the end of the round. It ended after 24 minutes (``Repairing 129 out of 645 (20.00%) violating endpoints``, 748 cells sized, 654 buffers, ``rerouting 1677 nets``) at ``Global route repair: setup -0.781 ns, hold -0.001 ns`` on the new global routes, against -0.886 ns and -0.365 ns after the same round on r6's tree (run r7).
+
 Open after this run
 -------------------
 
-Brought up to date after run r6:
+Brought up to date after runs e4 and r8. r6 is still the latest complete run, and its sign-off figures stand until a run with the commits after d6231dc has been through the detailed route and the sign-off.
 
-- Setup and hold: -1.507 ns (the select path of the slot buffer again, through an inverter of the smallest size on a new route) and -0.201 ns at the SRAM address pins at the fast corner. The ECO repairs on the routes it reads and then routes every net again; an incremental route in the session of the global route, where the router's state lives, is the next step.
-- Slew and capacitance: 59 and 16 pins, the loads of the ECO's new routes.
-- The tree: clk skew 0.514 ns at the slow corner in r6 (release3 0.457 ns), against about 0.25 ns. The ECO moved select2[3] and [7] from the tree stage's two copies to an SRAM clock leaf 76 and 94 um away and removed the copies (none is left in the final netlist); read on r6's final database with its own SPEF at the slow corner (scratch script, pins by leaf net), the latest clock pins hang on the SRAM clock leaves clknet_leaf_0_clk (3.760 to 3.779 ns, 14 loads, registers among them) and delaynet_1_clk (up to 3.867 ns) and on clknet_leaf_42_clk_regs (3.642 ns, select2[2] and [6]), and the earliest on the gate branch of _182894_ (3.102 ns); the median is 3.365 ns. Registers on the SRAM leaves and the select leaf are therefore the late end, and the fix is to take the registers off the SRAM leaves or to balance those leaves down; not tried. A shallower tree and a balance that lowers late branches are not tried.
-- The trunk count: 3,425 shapes; attempt 1 (guides without Metal2 and Metal3) refused by the router.
+- Setup and hold: r6 signed off at -1.507 ns and -0.201 ns. With the new tree and the repair on the global routes, r8 reached -0.781 ns and -0.001 ns on its global routes after the setup round; its hold round, detailed route and sign-off are not yet run. The worst path left there is the soft output's arithmetic (``u_phase_tracker.z_data`` to ``u_soft_output.high_im[22]``, about 40 gates), which no repair round moved.
+- The ECO stage: the incremental route holds hold (-0.045 ns in run e4) but not setup (-2.673 ns), since legalization moves thousands of cells whose nets are then routed again through the crowded strip east of the column. FSE_ECO_SETUP=0 runs its hold repair alone, for a design repaired on its global routes; not yet run.
+- Slew and capacitance: r6's 59 and 16 pins; the repair on the global routes sees the routed loads, not yet checked on a routed database.
+- The tree: 0.215 ns of clk spread on the global routes with the new tree stage (variant v3, against 0.809 ns in r6); the routed, extracted skew is not yet measured. The SRAM pins are the late end, 0.12 to 0.15 ns above the median.
+- The trunk count: 3,425 shapes in r6. Attempts 1 (guides) and 2 (pre-routed via stacks) were refused or discarded by the router; attempt 3 (trunks routed first on Metal4 and Metal5) gave 0 on the trunk-only route, and the route of the other nets after it is not finished.
 - Design review C14 (the pin groups that abutment covers).

@@ -60,3 +60,8 @@ cts-v1,uncommitted,24,clock tree (r6 placement; f98ee8e without the two-layer es
 cts-v3,f98ee8e,24,clock tree (r6 placement),,,,-0.482,-2.6,0.050,,,2565504,,closure.rst
 cts-v3,f98ee8e,24,global route before repair (r6 placement),,,,-2.438,-354,-0.050,,,2565504,,closure.rst
 cts-v4,f98ee8e,24,clock tree (r6 placement; FSE_CLOCK_TARGET=0.5),,,,-0.392,-2.3,0.045,,,2565504,,closure.rst
+trunk3,uncommitted,24,detailed route first pass with pre-routed trunk via stacks (r6 global route),,,,,,,,19122,2565504,,closure.rst
+trunk4,uncommitted,24,trunk nets alone on Metal4 and Metal5 (r6 global route; 10 passes),,,,,,,,137,2565504,,closure.rst
+r8,f98ee8e,24,clock tree (r6 placement),,,,-0.482,-2.6,0.050,,,2565504,,closure.rst
+r8,dd06493,24,global route before repair,,,,-2.438,,-0.002,0,,2565504,,closure.rst
+r8,dd06493,24,global route after the setup round (worst 20%),,,,-0.781,,-0.001,,,2565504,,closure.rst
