@@ -135,7 +135,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Repair on the global routes in the routing session (flow/route_global_repair.tcl): the hold
 # margin, the extra hold uncertainty at the SRAM clock pins during that repair, in ns, and the
 # extra iterations of the incremental global route after it.
-export FSE_GRT_REPAIR ?= 1
+# Off by default: in run r8 the hold round's legalization (75 band port cells and 77 channel
+# buffers moved, 1,376 nets routed again) took setup on the global routes from -0.781 to -3.602 ns.
+export FSE_GRT_REPAIR ?= 0
 export FSE_GRT_HOLD_MARGIN ?= 0.08
 export FSE_GRT_SRAM_HOLD_UNCERTAINTY ?= 0.15
 export FSE_GRT_REPAIR_ITERATIONS ?= 100

@@ -405,12 +405,14 @@ A variant with a buffer after the far gates (v2) evened the soft output branch b
 
 **Run r8: the new tree stage with the repair on the global routes.** Commit f98ee8e's tree stage on r6's placement (stages to placement copied from r6, whose flow files they share), then the global route stage of later commits (dd06493 for the figures below). The tree stage gave the figures of variant v3 (``Clock balance clk after: 3.216 to 3.391 ns``; setup -0.482 ns, TNS -2.6 ns, hold +0.050 ns) with 8 SRAM leaf buffers and 37 leaves split from trunk nets. The global route took 207 s and ended with overflow 0 (``Total 1307009 488030 37.34% 0 / 0 / 0``, 4,540,442 um) and ``Global route repair: before, setup -2.438 ns, hold -0.002 ns``, against -1.553 ns and -0.372 ns in r6: hold at the SRAM pins is met on the global routes with the new tree, setup is not. The setup round over all 645 violating endpoints fixed its worst path (-0.733 ns, the soft output's arithmetic) in the first minutes and then worked through the rest one endpoint at a time; after 80 minutes it stood at TNS -104 ns with 1,054 cells sized and 1,184 buffers added and had not ended, and we stopped it. The round now repairs the worst 20% of the endpoints (FSE_GRT_REPAIR_TNS); its second start followed the same steps as the first (``1640* ... -0.733 -183.4``, the same line in both), so the share shortens only the end of the round. It ended after 24 minutes (``Repairing 129 out of 645 (20.00%) violating endpoints``, 748 cells sized, 654 buffers, ``rerouting 1677 nets``) at ``Global route repair: setup -0.781 ns, hold -0.001 ns`` on the new global routes, against -0.886 ns and -0.365 ns after the same round on r6's tree (run r7).
 
+The hold round then inserted 18 hold buffers, and its legalization moved 75 band port cells east of the column and 77 buffers out of channels (``max displacement 71.4 u``), after which ``rerouting 1376 nets`` gave ``Global route repair: after, setup -3.602 ns, hold 0.076 ns`` (TNS -151.5 ns). The worst path is the select path again (``u_slot_buffer.select2[4]`` to ``capture[31]``), with the placement stage's own buffers, none of which the setup round had touched, and an o21ai_1 whose rerouted output now carries 0.371 pF (slew 5.54 ns). Each incremental round therefore moves the select and read mux nets east of the column to new detours, as the ECO of run e4 did; the repair there does not converge while that strip has no routing room. We stopped r8 before its detailed route, and the repair on the global routes is off by default (FSE_GRT_REPAIR=0) until it does.
+
 Open after this run
 -------------------
 
 Brought up to date after runs e4 and r8. r6 is still the latest complete run, and its sign-off figures stand until a run with the commits after d6231dc has been through the detailed route and the sign-off.
 
-- Setup and hold: r6 signed off at -1.507 ns and -0.201 ns. With the new tree and the repair on the global routes, r8 reached -0.781 ns and -0.001 ns on its global routes after the setup round; its hold round, detailed route and sign-off are not yet run. The worst path left there is the soft output's arithmetic (``u_phase_tracker.z_data`` to ``u_soft_output.high_im[22]``, about 40 gates), which no repair round moved.
+- Setup and hold: r6 signed off at -1.507 ns and -0.201 ns. With the new tree and the repair on the global routes, r8 reached -0.781 ns and -0.001 ns on its global routes after the setup round, and -3.602 ns and +0.076 ns after the hold round, whose legalization routed 1,376 nets again. The cause common to r6's ECO, e4 and r8 is the routing room east of the column between the channel mouths, where every net that is routed again detours by 300 to 500 um. The next step is to give that strip room (a lower cell density beside the column, or the read mux and capture placed further east) before any repair that routes again. The soft output's arithmetic (``u_phase_tracker.z_data`` to ``u_soft_output.high_im[22]``, about 40 gates, -0.733 ns on the global routes) is a second, separate limit.
 - The ECO stage: the incremental route holds hold (-0.045 ns in run e4) but not setup (-2.673 ns), since legalization moves thousands of cells whose nets are then routed again through the crowded strip east of the column. FSE_ECO_SETUP=0 runs its hold repair alone, for a design repaired on its global routes; not yet run.
 - Slew and capacitance: r6's 59 and 16 pins; the repair on the global routes sees the routed loads, not yet checked on a routed database.
 - The tree: 0.215 ns of clk spread on the global routes with the new tree stage (variant v3, against 0.809 ns in r6); the routed, extracted skew is not yet measured. The SRAM pins are the late end, 0.12 to 0.15 ns above the median.

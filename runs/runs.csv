@@ -65,3 +65,4 @@ trunk4,uncommitted,24,trunk nets alone on Metal4 and Metal5 (r6 global route; 10
 r8,f98ee8e,24,clock tree (r6 placement),,,,-0.482,-2.6,0.050,,,2565504,,closure.rst
 r8,dd06493,24,global route before repair,,,,-2.438,,-0.002,0,,2565504,,closure.rst
 r8,dd06493,24,global route after the setup round (worst 20%),,,,-0.781,,-0.001,,,2565504,,closure.rst
+r8,dd06493,24,global route after the hold round (stopped before the detailed route),,,,-3.602,-151.5,0.076,,,2565504,,closure.rst

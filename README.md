@@ -44,7 +44,7 @@ The worst paths of r6's sign-off run are in runs/r6_paths.txt, and its layout, w
 
 What is closed: the specification, the reference model and its vectors, the RTL, the testbench with coverage and mutants in CI, the read spacing proof, the four-state reset simulation, the constraints of both modes, the flow from RTL to GDS with its ECO stage and the hand-off views (with a SPEF for each corner), the integration trial, clock pin slew, the router's shorts and the reserved-track count, and release 1.0 with its open items.
 
-What is open: setup and hold, slew and capacitance, the clock tree's skew, the clock trunk count, and design review C14 (the pin groups that abutment covers). runs/closure.rst gives the cause of each, as far as it is known, and what was tried. Since r6 the flow repairs timing on the global routes, in the session that routed, builds the tree with a leaf for each SRAM clock pin and balances it on a Metal4 and Metal5 wire estimate, and its ECO stage routes only the nets that its edits change. These changes have been run up to the global route only: run r8 reached setup -0.781 ns and hold -0.001 ns on its global routes (r6: -1.553 ns and -0.372 ns before its ECO), with 0.215 ns of clk spread there against 0.809 ns. No run with them has yet been through the detailed route and the sign-off, so the table above still gives r6, and the global route stage now takes about 40 minutes.
+What is open: setup and hold, slew and capacitance, the clock tree's skew, the clock trunk count, and design review C14 (the pin groups that abutment covers). runs/closure.rst gives the cause of each, as far as it is known, and what was tried. Since r6 the flow repairs timing on the global routes, in the session that routed, builds the tree with a leaf for each SRAM clock pin and balances it on a Metal4 and Metal5 wire estimate, and its ECO stage routes only the nets that its edits change. These changes have been run up to the global route only. Run r8 reached setup -0.781 ns and hold -0.001 ns on its global routes after the setup round (r6: -1.553 ns and -0.372 ns before its ECO), with 0.215 ns of clk spread there against 0.809 ns, but -3.602 ns after the hold round, whose legalization routed 1,376 nets again through the crowded strip east of the column; the repair on the global routes is therefore off by default (FSE_GRT_REPAIR=0). No run with these changes has yet been through the detailed route and the sign-off, so the table above still gives r6.
 
 ## Release 1.0
 
