@@ -129,8 +129,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 export PRE_GLOBAL_ROUTE_TCL = $(FSE_FLOW)/route_global.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FSE_FLOW)/route_global_repair.tcl
 # The stage's own repair on the global routes is off: it took 26 minutes, left setup at -0.921 ns
-# and ended with congestion (GRT-0116, run route-channels). Our hook repairs there instead, in
-# rounds with a global route of the changed nets after each (flow/route_global_repair.tcl).
+# and ended with congestion (GRT-0116, run route-channels). Our hook can repair there instead, in
+# rounds with a global route of the changed nets after each (FSE_GRT_REPAIR, flow/route_global_repair.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
 # Repair on the global routes in the routing session (flow/route_global_repair.tcl): the hold
 # margin, the extra hold uncertainty at the SRAM clock pins during that repair, in ns, and the
