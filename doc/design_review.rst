@@ -178,3 +178,7 @@ The RTL, the bench and the trial runs changed the plan where it proved wrong. Ea
      - After C13 the select path still missed by 2.305 ns at the slow corner (run closure0). The placer had put six of the eight select registers together near the column's middle, so each drove the gates of its macro's word at a channel mouth up to 600 um away (381 fF on a cell of the smallest size), and one clock net reached two of them 780 um apart (clock pin slew 362 ps).
      - for global placement the select register of macro k is fixed with the cells on the pins of its pair (k mod 4) at that pair's channel mouth, like the other interface cells, and released afterwards (flow/sram_anchors.tcl). No RTL change. At global route the slot buffer left the ten worst setup paths (worst -1.228 ns, in a multiplier, against -2.276 ns from select2 in run closure; run rc)
      - runs/closure.rst
+   * - C16
+     - After C13 and C15 the select path still crossed the column in one cycle: select2 drove its macro's AND-OR at the mouth, and the pair words were ORed near the capture register up to 700 um away. Its routes detoured through the crowded rows east of the column each time nets were routed again, so its setup moved by up to 3 ns between runs (-1.507 ns in run r6 with a sg13g2_buf_1 driving 523 fF, -2.673 ns after the ECO of run e4, -0.779 ns at global route in run r9). This change was made after the RTL freeze.
+     - each pair has its own 48-bit capture register at its mouth behind a 2:1 mux, loaded when one of its two select bits is set; select2 is now set only for a read (zero otherwise). A 4-bit register records the pair of the captured word, and the word crosses the column from the pair registers as an AND-OR. Latency and behaviour at the ports are unchanged. The pair registers are fixed with their pair's interface cells for global placement. At global route the worst path from select2 has +4.055 ns and the slot buffer's worst register +0.598 ns (run r10), against -0.779 ns and -1.001 ns in run r9 on the same flow. An assertion checks each captured word against the read macro's output one cycle later, and fails when the pair register is indexed wrongly.
+     - runs/closure.rst

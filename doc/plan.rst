@@ -205,7 +205,9 @@ Slot buffer
 
 The eight macros are two halves of four. Slot k fills half k mod 2, 1,024 words, and word w is in macro w mod 4, row w div 4 of that half. Within a window the step is +1. Between windows the step would be 2 - N, which stays in one macro when N is 14 or 18, and that boundary read is the one that the word-0 register removes. At the two jumps (slot start, and back to the pilot start after the training flush) the first word is read, and the step there is -(63 + N) or larger and odd. A macro is therefore read at most once in any two cycles at every allowed N. The sequencer asserts this rule, and a formal proof at TAPS 24, 28, 32 and 36 backs the multicycle exception.
 
-The read data of a macro is stable for two cycles after its read, and the capture register after the 8:1 mux samples it two cycles after the read. This is a two-cycle multicycle path from the macro clock pins, because the slow-corner clock to data out is 5.3 to 5.5 ns of the 7.14 ns period.
+The read data of a macro is stable for two cycles after its read, and the capture register of its pair samples it two cycles after the read. This is a two-cycle multicycle path from the macro clock pins, because the slow-corner clock to data out is 5.3 to 5.5 ns of the 7.14 ns period.
+
+Each pair of macros has its own 48-bit capture register at its channel mouth, behind a 2:1 mux. One select register per macro, also at the mouth, is set one cycle before the capture and enables only that pair's register. A 4-bit register beside the engine records which pair holds the word, and the word crosses the column to the engine from the capture registers as an AND-OR of the four pairs. No single-cycle path from a select register leaves its mouth.
 
 The writer works in the other half. The first windows of slot k read the last N/2 words of slot k-1, which sit in the writer's half. The reader always has the port. The writer holds one word and retries. It never takes a macro in the cycle after that macro's read, nor in the cycle of a read, so a read word is never disturbed before its capture. A word arrives every 23.3 cycles and a macro is read at most every other cycle, so a held word is written within four cycles and none is lost.
 

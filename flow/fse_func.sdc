@@ -81,8 +81,8 @@ set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # SRAM READ
-# The capture register behind the 8:1 read mux samples a macro's data out two core cycles after
-# the read. The sequencer never reads one macro in consecutive cycles, which a formal proof of
+# The capture register of each macro pair samples a macro's data out two core cycles after the
+# read. The sequencer never reads one macro in consecutive cycles, which a formal proof of
 # the read spacing rule covers at every allowed tap count, so data out holds for both cycles.
 set srams [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x48_c2_bm_bist"]
 set sram_clocks [get_pins -of_objects $srams -filter "name == A_CLK"]

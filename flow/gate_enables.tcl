@@ -2,7 +2,9 @@
 # A clock gate takes its clock about 2 ns before the registers that launch its enable, and
 # repair_timing leaves paths into a gate's enable unchanged (setup -0.284 ns after the clock tree
 # over 400 passes, run route-channels). Each slow stage on the worst path into a failing gate
-# takes the strongest cell of its kind, and a buffer where the load stays large.
+# takes the strongest cell of its kind, and a buffer where the load stays large. The parasitics are
+# estimated again after each change: the timing update after a second change stopped with
+# EST-0104 (inconsistent parasitics state) in the tree stage of run r10.
 proc strongest_variant { master } {
   if { ![regexp {^(.*_)([0-9]+)$} $master -> stem drive] } {
     return $master
@@ -21,7 +23,7 @@ proc strongest_variant { master } {
 
 set ::gate_enable_buffers 0
 
-proc repair_gate_enables { } {
+proc repair_gate_enables { parasitics } {
   set changed 0
   foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
     set enable [get_pins -of_objects $gate -filter "lib_pin_name == GATE"]
@@ -47,6 +49,7 @@ proc repair_gate_enables { } {
       if { $stronger ne $master } {
         replace_cell $inst [lindex [get_lib_cells */$stronger] 0]
         puts "Gate enable [get_full_name $gate]: [get_full_name $inst] $master to $stronger"
+        estimate_parasitics $parasitics
         incr changed
       } else {
         set net [get_nets -of_objects $pin]
@@ -54,6 +57,7 @@ proc repair_gate_enables { } {
         incr ::gate_enable_buffers
         insert_buffer -net $net -buffer_cell sg13g2_buf_8 -buffer_name $name -net_name ${name}_net
         puts "Gate enable [get_full_name $gate]: buffer $name on [get_full_name $net]"
+        estimate_parasitics $parasitics
         incr changed
       }
     }
@@ -63,7 +67,7 @@ proc repair_gate_enables { } {
 
 proc repair_clock_gate_enables { parasitics } {
   for { set round 0 } { $round < 3 } { incr round } {
-    set changed [repair_gate_enables]
+    set changed [repair_gate_enables $parasitics]
     puts "Clock gate enable repair round $round: $changed changes"
     if { $changed == 0 } {
       break

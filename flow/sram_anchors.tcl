@@ -55,6 +55,18 @@ proc sram_interface_cells { } {
   if { $selects != [llength $srams] } {
     error "found $selects slot buffer select registers for [llength $srams] SRAMs"
   }
+  # The capture register of pair p and its input mux belong at the same mouth, so that the
+  # single-cycle path from the select registers stays inside it.
+  set captures 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [regexp {^u_slot_buffer\.g_pair\\?\[(\d+)\\?\]\.capture\\?\[} [$inst getName] -> pair] } {
+      dict set pairs_of_cell $inst $pair 1
+      incr captures
+    }
+  }
+  if { $captures != 48 * [llength $srams] / 2 } {
+    error "found $captures slot buffer pair capture registers, expected [expr { 48 * [llength $srams] / 2 }]"
+  }
   set members [dict create]
   dict for {inst pairs} $pairs_of_cell {
     dict lappend members [lsort -integer [dict keys $pairs]] $inst

@@ -78,8 +78,8 @@ module fse_slot_buffer (
   logic [2:0]  macro1;
   logic        issued2;
   logic        zero2;
-  logic [2:0]  macro2;               // for the checks only
-  logic [MACROS-1:0] select2;        // one-hot macro2, one register at each macro
+  logic [2:0]  macro2;
+  logic [MACROS-1:0] select2;        // one-hot macro2 on a read, else zero, one register at each macro
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -99,35 +99,38 @@ module fse_slot_buffer (
   end
 
   // READ SELECT
-  // The binary select drove 384 mux inputs spread over the column, a single-cycle path that
-  // missed by 1.58 ns at the slow corner. Each macro has its own select bit instead, next to
-  // its channel, and the word is an AND-OR of the macro outputs, per pair at its channel first.
+  // Each macro has its own select bit, next to its channel, since a binary select drove 384 mux
+  // inputs spread over the column.
   always_ff @(posedge clk) begin
-    select2 <= MACROS'(1) << macro1;
+    select2 <= (issued1 && !zero1) ? MACROS'(1) << macro1 : '0;
   end
 
   // CAPTURE
   // Multicycle path of two cycles from the macro clock pins: the macro output is
   // stable from about 5.4 ns after the read edge until after the next edge but one.
-  // Only the AND-OR of the selects lies on that path, so a zero word is marked by a flag.
-  logic [47:0] capture;
-  logic        capture_zero;
-  logic [47:0] capture_word;
-  logic        capture_full;         // capture holds a word not yet delivered
-
-  logic [47:0] pair_data [MACROS/2];  // pair p holds macros p and p + 4
-  logic [47:0] read_word;
+  // Each pair captures its own word at its channel mouth, so no select path crosses the column.
+  // The word goes across to the engine from these registers, picked by the pair register.
+  logic [MACROS/2-1:0] capture_pair;             // one-hot pair of the captured word
+  logic                capture_zero;
+  logic [47:0]         capture_word;
+  logic                capture_full;             // a captured word not yet delivered
+  logic [47:0]         pair_word [MACROS/2];
 
   for (genvar p = 0; p < MACROS / 2; p++) begin : g_pair
-    assign pair_data[p] = ({48{select2[p]}} & macro_data[p])
-                        | ({48{select2[p + MACROS / 2]}} & macro_data[p + MACROS / 2]);
-  end
+    logic [47:0] capture;            // pair p holds macros p and p + 4
 
-  assign read_word = (pair_data[0] | pair_data[1]) | (pair_data[2] | pair_data[3]);
+    always_ff @(posedge clk) begin
+      if (select2[p] || select2[p + MACROS / 2]) begin
+        capture <= select2[p] ? macro_data[p] : macro_data[p + MACROS / 2];
+      end
+    end
+
+    assign pair_word[p] = {48{capture_pair[p]}} & capture;
+  end
 
   always_ff @(posedge clk) begin
     if (issued2 && !zero2) begin
-      capture <= read_word;
+      capture_pair <= (MACROS / 2)'(1) << macro2[1:0];
     end
   end
 
@@ -137,7 +140,7 @@ module fse_slot_buffer (
     end
   end
 
-  assign capture_word = capture_zero ? 48'h0 : capture;
+  assign capture_word = capture_zero ? 48'h0 : (pair_word[0] | pair_word[1]) | (pair_word[2] | pair_word[3]);
 
   // DELIVERY STEPS
   // Step-timed: a token moves only when the engine advances and is delivered in
@@ -204,12 +207,29 @@ module fse_slot_buffer (
   end
 
   // CHECKS
+  // The word of each capture, for the check one cycle later
+  logic        check_valid;
+  logic [47:0] check_word;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      check_valid <= 1'b0;
+    end else begin
+      check_valid <= issued2 && !zero2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_word <= macro_data[macro2];
+  end
+
   always_ff @(posedge clk) begin
     if (!core_reset) begin
       assert (!(move && !(deliver && from_queue) && queue_count == 2'd2));
       assert (!(deliver && !from_queue && !capture_full));
       assert (!(read_issue && last_read && read_macro == last_read_macro));
-      assert (!(issued2 && !zero2) || (select2 == MACROS'(1) << macro2 && read_word == macro_data[macro2]));
+      assert (select2 == ((issued2 && !zero2) ? MACROS'(1) << macro2 : '0));
+      assert (!check_valid || capture_word == check_word);
     end
   end
 
