@@ -55,9 +55,67 @@ Abutment and halo
 
 The block needs no halo for its own sake, since its cells are at least 10.08 um inside its outline. The abstract obstructs Metal1 to Metal3 and TopMetal1 up to the outline, so the chip's router keeps its spacing there by itself.
 
-Two instances in R0 can be abutted west to east. Each bus pin is 1.0 x 0.2 um on Metal5 at the die edge, and bit i leaves the east edge at the same y at which it enters the west edge. Abutment therefore joins every bus pin of the west instance to the matching pin of the east instance in metal, with no chip wire. Because the width is a whole number of reserved Metal4 periods (670 x 1.92 um), the reserved Metal4 tracks of the east instance continue those of the west instance.
+Two instances in R0 cannot be abutted. Each bus pin is 1.0 x 0.2 um on Metal5 at the die edge, and bit i leaves the east edge at the same y at which it enters the west edge, so abutment would join the bus pin to pin. But the west instance's soft output pins (Metal3, east edge) and the east instance's sample pins (Metal5, west edge) would then face a neighbour whose abstract obstructs Metal1 to Metal3 and every Metal5 track but the reserved ones, and neither group could be reached (design review C14). The requirements fix both groups to these edges. The chip must therefore leave a routing channel between the two instances.
 
-Note that direct abutment covers two pin groups. The west instance's soft output pins (Metal3, east edge) and the east instance's sample pins (Metal5, west edge) then face a neighbour whose abstract obstructs Metal1 to Metal3 and every Metal5 track but the reserved ones. Neither group can be reached. The chip must either leave a routing channel between the two instances, across which the bus pins are joined by straight Metal5 wires at their own y, or bring those two groups in some other way. We have not measured the narrowest such channel.
+.. list-table:: Pins that face the channel (``fse_pins.csv``)
+   :header-rows: 1
+
+   * - instance
+     - edge
+     - pins
+     - layer
+     - in the channel
+   * - west
+     - east
+     - ``tbus_out_valid``, ``tbus_out_data[127:0]``
+     - Metal5
+     - joined to the east instance's input of the same bit
+   * - west
+     - east
+     - ``llr_valid``, ``llr_ready``, ``llr_data[11:0]``
+     - Metal3
+     - routed out of the channel
+   * - east
+     - west
+     - ``tbus_in_valid``, ``tbus_in_data[127:0]``
+     - Metal5
+     - joined to the west instance's output of the same bit
+   * - east
+     - west
+     - ``smp_valid``, ``smp_data[23:0]``
+     - Metal5
+     - routed out of the channel
+
+No other pin lies on these two edges. The channel must be at least 10.56 um wide, which is 22 Metal4 pitches, the grid on which the block's origin is placed (see Outline and placement). Each bus bit crosses it on a straight Metal5 wire at its own y, and the 39 other nets run along it on Metal2 and Metal4 to one of its ends.
+
+The width follows from the tracks. Below the lowest facing pin all 39 nets run side by side, each on its own vertical track, and a wire that runs beside an outline for more than 10 um must keep the kit's spacing from the abstract's obstruction along it. On Metal2 that obstruction covers the whole outline and the table asks 0.6 um, so only the tracks at least 0.96 um inside the channel can be used. On Metal4 the reserved tracks cut the obstruction into strips narrower than 10 um, the table asks 0.24 um, and the tracks 0.48 um inside can be used. A channel of k pitches therefore holds k - 3 tracks on Metal2 and k - 1 on Metal4. At 21 pitches (10.08 um) that is 38 tracks for 39 nets. At 22 pitches (10.56 um) the detailed router routed every net clean.
+
+We measured this with the channel session of the integration trial (``make integration-trial``, check ``channel_routes``), which uses only the views and the kit:
+
+- the two instances stand the channel apart above a strip of 20.16 um, which stands for the chip's routing south of them;
+- the bus is joined by fixed Metal5 wires between the facing pins;
+- the 39 other nets are routed by OpenROAD's detailed router on Metal2 to Metal5, from the facing pins to die pins at the south edge below the channel, along guides that keep them to the channel and the strip;
+- the instances' reserved tracks are blocked for this session, so that no net borrows them;
+- narrow routing blockages along the outlines keep the router off the tracks that the spacing table forbids, because on its own it left a Metal2 wire 0.38 um from the wide obstruction and reported no violation;
+- the check passes when the router reports no violation, every net reaches both its pins, and no wire enters a block off its own pin or comes nearer an obstruction than the kit's spacing table allows.
+
+``make integration-channel`` finds the width by bisection in Metal4 pitches. On the views of commit 7bab6be it gave 22 pitches (10.56 um), with 21 pitches failing on the track count and 0 pitches (abutment) failing because all 39 pins have the other instance's obstruction in front of them. The router's own figures at 10.56 um are in the table below.
+
+.. list-table:: Detailed route of the channel nets at 10.56 um (views of commit 7bab6be)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - router violations
+     - 0, after the first iteration
+   * - wire length
+     - 48,460 um: Metal2 23,594, Metal3 123, Metal4 24,552, Metal5 188
+   * - vias
+     - 79: 24 from Metal2 to Metal3, 22 from Metal3 to Metal4, 33 from Metal4 to Metal5
+   * - bus
+     - 129 fixed Metal5 wires of 10.56 um, each at its bit's own y
+
+Note that the trial takes every net out at the south end, where the whole group shares one cross-section. A chip that takes some nets out at the north end can need fewer tracks, and we have not tried it. A chip that wants the reserved Metal4 tracks of both instances on one 1.92 um grid rounds the channel up to a whole number of reserved periods, 24 pitches (11.52 um).
 
 The SRAM column
 ---------------
@@ -371,7 +429,7 @@ The bus passes through two register stages on ``clk``. ``tbus_out_valid`` at edg
 
 The latency of exactly two cycles was shown by the bench run ``test=passthrough`` on the RTL and on both netlists of run noeco, with 40 core resets in long bursts of bus words.
 
-Between two abutted instances the first one's output budget meets the second one's input budget with no wire. If each instance just meets its 3.6 ns budget, its own part of the path is at most 7.14 - 3.6 - 0.21 = 3.33 ns, so the chained path is at most 6.66 ns against 6.93 ns. That leaves 0.27 ns for the difference between the two instances' mean clock arrivals. On the hold side both budgets are 0 ns, so any lateness of the second instance's mean clock arrival against the first's comes out of the two blocks' own hold slack.
+Between the two instances the bus crosses the channel on a straight Metal5 wire of 10.56 um, which the budgets below neglect. If each instance just meets its 3.6 ns budget, its own part of the path is at most 7.14 - 3.6 - 0.21 = 3.33 ns, so the chained path is at most 6.66 ns against 6.93 ns. That leaves 0.27 ns for the difference between the two instances' mean clock arrivals. On the hold side both budgets are 0 ns, so any lateness of the second instance's mean clock arrival against the first's comes out of the two blocks' own hold slack.
 
 Timing models
 -------------
@@ -435,9 +493,6 @@ The block is not signed off. Run release3, the release 1.0 database (the flow's 
    * - clock trunks below Metal4 outside pin access
      - 3,239 shapes
      - release3, ``make count-rules``
-   * - abutment of two instances
-     - the west instance's soft output and the east instance's samples cannot be reached (design review C14)
-     - review
 
 The worst setup and hold paths of the sign-off run lie between registers and SRAMs inside the block, not on port paths (the ten worst of each mode and corner are in runs/release_paths.txt), and the integration trial, which times the ports against their budgets on the models, passes on the views of run release3.
 

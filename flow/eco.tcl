@@ -31,6 +31,11 @@ proc extract_routes { spef } {
   if { [regexp -all -line {^\*C_UNIT 1 PF$} $text] != 1 } {
     error "ECO: $spef has no capacitance unit line of 1 PF"
   }
+  # Nets that the repair changes or adds have no extracted parasitics. Without an estimate to
+  # fall back on, the resizer timed them by wire load models (EST-0027), and in run r10 the hold
+  # repair then inserted 399 buffers, and 47 with this estimate (run e5).
+  # The placement estimate stands for those nets; the extraction read after it holds for the rest.
+  estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     set factor [dict get [list slow $::env(FSE_SPEF_CAP_SLOW) fast $::env(FSE_SPEF_CAP_FAST)] $corner]
     set scaled [file rootname $spef]_$corner.spef
@@ -82,7 +87,9 @@ global_route -start_incremental -allow_congestion
 # routed design whose setup was repaired on its global routes.
 if { $::env(FSE_ECO_SETUP) } {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-  repair_timing -setup -skip_last_gasp -verbose
+  # No unbuffering: with the placement estimate behind the extraction, removing a buffer stopped
+  # the incremental global route (GRT-0013, net not present when merging, run e5).
+  repair_timing -setup -skip_last_gasp -sequence sizeup,swap,buffer,clone,split -verbose
 }
 repair_timing -hold -hold_margin $::env(FSE_ECO_HOLD_MARGIN) -verbose
 

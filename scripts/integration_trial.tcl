@@ -341,8 +341,8 @@ if { $session in {slow fast} } {
   }
 }
 
-# LAYOUT SESSION
-if { $session eq "layout" } {
+# LAYOUT AND CHANNEL SESSIONS
+if { $session in {layout channel} } {
   set metal4 [$tech findLayer Metal4]
   set metal5 [$tech findLayer Metal5]
   set topmetal1 [$tech findLayer TopMetal1]
@@ -488,6 +488,112 @@ if { $session eq "layout" } {
     return 1
   }
 
+  # Obstructions of the placed instances in floorplan coordinates, on every routing layer
+  proc place_obstructions { insts } {
+    foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+      set ::placed($layer_name) {}
+      foreach inst $insts {
+        set box [$inst getBBox]
+        foreach rect [layer_rects $layer_name] {
+          lassign $rect x0 y0 x1 y1
+          lappend ::placed($layer_name) [list [expr { $x0 + [$box xMin] }] [expr { $y0 + [$box yMin] }] \
+            [expr { $x1 + [$box xMin] }] [expr { $y1 + [$box yMin] }]]
+        }
+      }
+    }
+  }
+
+  proc touches { a b } {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr { $ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1 }]
+  }
+
+  # First obstruction that a wire shape overlaps or comes too near, as text, or nothing. Pins are
+  # {layer x0 y0 x1 y1} of the shape's own net: the abstract covers each pin with its layer's
+  # obstruction, so a shape on the pin passes over the obstructions that meet it.
+  proc obstruction_problem { name kind layer_name shape pins } {
+    lassign $shape x0 y0 x1 y1
+    set layer [$::tech findLayer $layer_name]
+    set own {}
+    foreach pin $pins {
+      if { [lindex $pin 0] eq $layer_name && [touches [lrange $pin 1 4] $shape] } {
+        lappend own [lrange $pin 1 4]
+      }
+    }
+    foreach rect $::placed($layer_name) {
+      lassign $rect rx0 ry0 rx1 ry1
+      set over_pin 0
+      foreach pin $own {
+        if { [touches $pin $rect] } {
+          set over_pin 1
+        }
+      }
+      if { $over_pin } {
+        continue
+      }
+      set gap_x [expr { max($rx0 - $x1, $x0 - $rx1) }]
+      set gap_y [expr { max($ry0 - $y1, $y0 - $ry1) }]
+      if { $gap_x >= 0 && $gap_y >= 0 } {
+        set needed [spacing $layer 0 0 0]
+        set gap [expr { hypot($gap_x, $gap_y) }]
+      } elseif { $gap_x >= 0 || $gap_y >= 0 } {
+        set gap [expr { max($gap_x, $gap_y) }]
+        set run [expr { $gap_x >= 0 ? min($y1, $ry1) - max($y0, $ry0) : min($x1, $rx1) - max($x0, $rx0) }]
+        set shape_width [expr { min($x1 - $x0, $y1 - $y0) }]
+        set rect_width [expr { min($rx1 - $rx0, $ry1 - $ry0) }]
+        set needed [spacing $layer $shape_width $rect_width $run]
+      } else {
+        return "$name $layer_name $kind [box_text $shape] overlaps the obstruction [box_text $rect]"
+      }
+      if { $gap < $needed } {
+        return "$name $layer_name $kind [box_text $shape] is [um $gap] um from the obstruction [box_text $rect],\
+          needs [um $needed]"
+      }
+    }
+    return ""
+  }
+
+  # Router markers in a DRC report as {count first}
+  proc router_markers { report } {
+    if { ![file exists $report] } {
+      return {0 {}}
+    }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set first {}
+    regexp {violation type:\s*([^\n]*)\n\s*srcs:\s*([^\n]*)\n[^\n]*bbox = ([^\n]*)} $text -> type sources where
+    if { [info exists type] } {
+      set first "[string trim $type] of [string trim $sources] at [string trim $where]"
+    }
+    return [list [regexp -all -line {^\s*violation type:} $text] $first]
+  }
+
+  # Tracks of the test floorplans: the technology LEF pitches from the origin on Metal1 to Metal5,
+  # and the kit's own on TopMetal1 and TopMetal2
+  proc make_floorplan_tracks { } {
+    foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+      make_tracks $layer_name -x_offset 0 -x_pitch [ord::dbu_to_microns [[$::tech findLayer Metal2] getPitch]] \
+        -y_offset 0 -y_pitch [ord::dbu_to_microns [[$::tech findLayer Metal1] getPitch]]
+    }
+    foreach layer [list $::topmetal1 $::topmetal2] {
+      set pitch [ord::dbu_to_microns [$layer getPitch]]
+      set offset [ord::dbu_to_microns [$layer getOffset]]
+      make_tracks [$layer getName] -x_offset $offset -x_pitch $pitch -y_offset $offset -y_pitch $pitch
+    }
+  }
+
+  # The channel between the instances is a trial setting in microns. The chip places blocks on
+  # the Metal4 pitch, so the channel must be a whole number of Metal4 pitches.
+  set channel_width [ord::microns_to_dbu $::env(FSE_TRIAL_CHANNEL)]
+  if { $channel_width < 0 || $channel_width % [$metal4 getPitch] != 0 } {
+    error "channel of $::env(FSE_TRIAL_CHANNEL) um is not a whole number of Metal4 pitches"
+  }
+}
+
+# LAYOUT SESSION
+if { $session eq "layout" } {
   # PIN ORDER
   check pin_order {
     set channel [open [file join $views fse_pins.csv]]
@@ -659,10 +765,12 @@ if { $session eq "layout" } {
   }
 
   # TEST FLOORPLAN
-  # Two instances abutted west to east in R0, with chip nets on the reserved tracks. Each chip
-  # net joins two die pins, given as {layer x y} in microns.
+  # Two instances west to east in R0, the channel apart, with chip nets on the reserved tracks.
+  # Each chip net joins two die pins, given as {layer x y} in microns.
   set block_width [ord::dbu_to_microns $width]
   set block_height [ord::dbu_to_microns $height]
+  set east_x [ord::dbu_to_microns [expr { $width + $channel_width }]]
+  set die_width [expr { $east_x + $block_width }]
   proc nearest_reserved { layer_name microns } {
     set period $::period($layer_name)
     return [ord::dbu_to_microns [expr { round([ord::microns_to_dbu $microns] / double($period)) * $period }]]
@@ -671,19 +779,19 @@ if { $session eq "layout" } {
   set bus_y [ord::dbu_to_microns [expr { ([lindex $bus_pin 5] + [lindex $bus_pin 7]) / 2 }]]
   set chip_nets [dict create \
     chip_m5_south [list Metal5 0 [nearest_reserved Metal5 [expr { 0.2 * $block_height }]] \
-                        Metal5 [expr { 2 * $block_width }] [nearest_reserved Metal5 [expr { 0.25 * $block_height }]]] \
+                        Metal5 $die_width [nearest_reserved Metal5 [expr { 0.25 * $block_height }]]] \
     chip_m5_middle [list Metal5 0 [nearest_reserved Metal5 [expr { 0.5 * $block_height }]] \
-                         Metal5 [expr { 2 * $block_width }] [nearest_reserved Metal5 [expr { 0.5 * $block_height }]]] \
+                         Metal5 $die_width [nearest_reserved Metal5 [expr { 0.5 * $block_height }]]] \
     chip_m5_bus [list Metal5 0 [nearest_reserved Metal5 $bus_y] \
-                      Metal5 [expr { 2 * $block_width }] [nearest_reserved Metal5 [expr { $bus_y + 20 }]]] \
+                      Metal5 $die_width [nearest_reserved Metal5 [expr { $bus_y + 20 }]]] \
     chip_m5_north [list Metal5 0 [nearest_reserved Metal5 [expr { 0.9 * $block_height }]] \
-                        Metal5 [expr { 2 * $block_width }] [nearest_reserved Metal5 [expr { 0.8 * $block_height }]]] \
+                        Metal5 $die_width [nearest_reserved Metal5 [expr { 0.8 * $block_height }]]] \
     chip_m4_east [list Metal4 [nearest_reserved Metal4 [expr { 0.7 * $block_width }]] 0 \
-                       Metal4 [nearest_reserved Metal4 [expr { 1.4 * $block_width }]] $block_height] \
+                       Metal4 [expr { $east_x + [nearest_reserved Metal4 [expr { 0.4 * $block_width }]] }] $block_height] \
     chip_m4_edge [list Metal4 [nearest_reserved Metal4 [expr { 0.95 * $block_width }]] 0 \
-                       Metal4 [nearest_reserved Metal4 [expr { 1.9 * $block_width }]] $block_height] \
+                       Metal4 [expr { $east_x + [nearest_reserved Metal4 [expr { 0.9 * $block_width }]] }] $block_height] \
     chip_m4_under [list Metal4 [nearest_reserved Metal4 [expr { 0.25 * $block_width }]] 0 \
-                        Metal4 [nearest_reserved Metal4 [expr { 1.25 * $block_width }]] 0]]
+                        Metal4 [expr { $east_x + [nearest_reserved Metal4 [expr { 0.25 * $block_width }]] }] 0]]
 
   set netlist [file join $out satellite_path_layout.v]
   set channel [open $netlist w]
@@ -698,21 +806,13 @@ if { $session eq "layout" } {
   link_design satellite_path_layout
   set block [ord::get_db_block]
 
-  initialize_floorplan -die_area [list 0 0 [expr { 2 * $block_width }] $block_height] \
-    -core_area [list 0 0 [expr { 2 * $block_width }] $block_height] -site CoreSite
-  foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    make_tracks $layer_name -x_offset 0 -x_pitch [ord::dbu_to_microns [[$tech findLayer Metal2] getPitch]] \
-      -y_offset 0 -y_pitch [ord::dbu_to_microns [[$tech findLayer Metal1] getPitch]]
-  }
-  foreach layer [list $topmetal1 $topmetal2] {
-    set pitch [ord::dbu_to_microns [$layer getPitch]]
-    set offset [ord::dbu_to_microns [$layer getOffset]]
-    make_tracks [$layer getName] -x_offset $offset -x_pitch $pitch -y_offset $offset -y_pitch $pitch
-  }
+  initialize_floorplan -die_area [list 0 0 $die_width $block_height] -core_area [list 0 0 $die_width $block_height] \
+    -site CoreSite
+  make_floorplan_tracks
   foreach index {0 1} {
     set inst [$block findInst u_sat$index]
     $inst setOrient R0
-    $inst setOrigin [expr { $index * $width }] 0
+    $inst setOrigin [expr { $index * ($width + $channel_width) }] 0
     $inst setPlacementStatus FIRM
   }
 
@@ -723,8 +823,8 @@ if { $session eq "layout" } {
     set problems {}
     set west_box [$west getBBox]
     set east_box [$east getBBox]
-    if { [$west_box xMax] != [$east_box xMin] || [$west_box yMin] != [$east_box yMin] } {
-      lappend problems "instances do not abut"
+    if { [$east_box xMin] - [$west_box xMax] != $channel_width || [$west_box yMin] != [$east_box yMin] } {
+      lappend problems "instances not [um $channel_width] um apart at the same y"
     }
     set bits 0
     foreach shape $pin_shapes {
@@ -756,8 +856,8 @@ if { $session eq "layout" } {
     if { [llength $problems] > 0 } {
       fail "[llength $problems] bits misaligned, first [join [lrange $problems 0 2] {; }]"
     }
-    format "u_sat0 east edge on u_sat1 west edge at x %s um; %d bus bits meet on the same layer and y" \
-      [um [$west_box xMax]] $bits
+    format "u_sat0 east edge at x %s um, u_sat1 west edge at x %s um (channel %s um); %d bus bits face each other on\
+      the same layer and y" [um [$west_box xMax]] [um [$east_box xMin]] [um $channel_width] $bits
   }
 
   # SUPPLY
@@ -862,27 +962,11 @@ if { $session eq "layout" } {
     set problems {}
     set used [dict create Metal4 {} Metal5 {}]
     set segments 0
-    set markers 0
-    if { [file exists $drc_report] } {
-      set channel [open $drc_report]
-      set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-      close $channel
-    }
+    lassign [router_markers $drc_report] markers
     if { $markers > 0 } {
       lappend problems "router reports $markers violations in [file tail $drc_report]"
     }
-
-    # Obstructions of both instances in die coordinates
-    foreach layer_name {Metal4 Metal5} {
-      set placed($layer_name) {}
-      foreach inst $insts {
-        set x_offset [[$inst getBBox] xMin]
-        foreach rect [layer_rects $layer_name] {
-          lassign $rect x0 y0 x1 y1
-          lappend placed($layer_name) [list [expr { $x0 + $x_offset }] $y0 [expr { $x1 + $x_offset }] $y1]
-        }
-      }
-    }
+    place_obstructions $insts
 
     dict for {name pins} $chip_nets {
       set net [$block findNet ${name}_a]
@@ -898,44 +982,29 @@ if { $session eq "layout" } {
         }
         set layer [$tech findLayer $layer_name]
         set vertical [expr { [$layer getDirection] eq "VERTICAL" }]
-        set inst [lindex $insts [expr { $centre >= $width ? 1 : 0 }]]
-        set local [expr { $vertical ? $centre - [[$inst getBBox] xMin] : $centre }]
+        # Over a block a shape must lie on one of its reserved tracks, and in the channel it is free.
+        set over_block 0
+        foreach inst $insts {
+          set box [$inst getBBox]
+          if { $x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin] } {
+            set over_block 1
+            set local [expr { $vertical ? $centre - [$box xMin] : $centre - [$box yMin] }]
+          }
+        }
         if { $kind eq "segment" } {
           incr segments
           if { ($vertical && $x1 - $x0 > $y1 - $y0 && $y1 - $y0 > 0) || (!$vertical && $y1 - $y0 > $x1 - $x0 && $x1 - $x0 > 0) } {
             lappend problems "$name runs across $layer_name at [box_text [list $x0 $y0 $x1 $y1]]"
           }
         }
-        if { ![on_reserved $layer_name $local] } {
+        if { $over_block && ![on_reserved $layer_name $local] } {
           lappend problems "$name $layer_name $kind off the reserved tracks at [box_text [list $x0 $y0 $x1 $y1]]"
-        } else {
+        } elseif { $over_block } {
           dict lappend used $layer_name [um $centre]
         }
-        foreach rect $placed($layer_name) {
-          lassign $rect rx0 ry0 rx1 ry1
-          set gap_x [expr { max($rx0 - $x1, $x0 - $rx1) }]
-          set gap_y [expr { max($ry0 - $y1, $y0 - $ry1) }]
-          if { $gap_x >= 0 && $gap_y >= 0 } {
-            set needed [spacing $layer 0 0 0]
-            set gap [expr { hypot($gap_x, $gap_y) }]
-          } elseif { $gap_x >= 0 || $gap_y >= 0 } {
-            set gap [expr { max($gap_x, $gap_y) }]
-            set run [expr { $gap_x >= 0 ? min($y1, $ry1) - max($y0, $ry0) : min($x1, $rx1) - max($x0, $rx0) }]
-            set shape_width [expr { min($x1 - $x0, $y1 - $y0) }]
-            set rect_width [expr { min($rx1 - $rx0, $ry1 - $ry0) }]
-            set needed [spacing $layer $shape_width $rect_width $run]
-          } else {
-            set gap -1
-            set needed 0
-          }
-          if { $gap < 0 } {
-            lappend problems "$name $layer_name $kind [box_text [list $x0 $y0 $x1 $y1]] overlaps the obstruction [box_text $rect]"
-            break
-          } elseif { $gap < $needed } {
-            lappend problems "$name $layer_name $kind [box_text [list $x0 $y0 $x1 $y1]] is [um $gap] um from the obstruction\
-              [box_text $rect], needs [um $needed]"
-            break
-          }
+        set problem [obstruction_problem $name $kind $layer_name [list $x0 $y0 $x1 $y1] {}]
+        if { $problem ne "" } {
+          lappend problems $problem
         }
       }
     }
@@ -947,6 +1016,344 @@ if { $session eq "layout" } {
     }]
     format "%d chip nets routed in %d segments, none near an obstruction, router clean; tracks used %s" \
       [dict size $chip_nets] $segments [join $tracks {; }]
+  }
+}
+
+# CHANNEL SESSION
+# The two instances stand the channel apart above a strip of chip floorplan. The bus is joined
+# across the channel by straight Metal5 wires at each bit's own y, and every other pin on the two
+# facing edges is routed out of the channel to the floorplan's south edge.
+if { $session eq "channel" } {
+  set netlist [file join $out satellite_path_channel.v]
+  set channel [open $netlist w]
+  puts $channel "module satellite_path_channel ();\n  fse u_sat0 ();\n  fse u_sat1 ();\nendmodule"
+  close $channel
+  read_verilog $netlist
+  link_design satellite_path_channel
+  set block [ord::get_db_block]
+
+  # The strip below the instances is 12 reserved Metal5 periods deep, so the instances stay on
+  # the chip's Metal5 tracks.
+  set strip [expr { 12 * $period(Metal5) }]
+  set east_x [expr { $width + $channel_width }]
+  set die_width [expr { $east_x + $width }]
+  set die_height [expr { $strip + $height }]
+  initialize_floorplan -die_area [list 0 0 [ord::dbu_to_microns $die_width] [ord::dbu_to_microns $die_height]] \
+    -core_area [list 0 0 [ord::dbu_to_microns $die_width] [ord::dbu_to_microns $die_height]] -site CoreSite
+  make_floorplan_tracks
+  foreach index {0 1} x [list 0 $east_x] {
+    set inst [$block findInst u_sat$index]
+    $inst setOrient R0
+    $inst setOrigin $x $strip
+    $inst setPlacementStatus FIRM
+  }
+  set insts [list [$block findInst u_sat0] [$block findInst u_sat1]]
+
+  # Pins that face the channel, as listed in the pin order: the east edge of u_sat0 and the
+  # west edge of u_sat1
+  set channel [open [file join $views fse_pins.csv]]
+  set rows [lrange [split [string trim [read $channel]] \n] 1 end]
+  close $channel
+  set facing {}
+  foreach row $rows {
+    lassign [split $row ,] name direction edge
+    if { $edge eq "east" } {
+      lappend facing [list 0 $name $direction]
+    } elseif { $edge eq "west" } {
+      lappend facing [list 1 $name $direction]
+    }
+  }
+
+  # Pin shapes of one instance pin in floorplan coordinates, as {layer x0 y0 x1 y1}
+  proc placed_pin { inst pin_name } {
+    set box [$inst getBBox]
+    set shapes {}
+    foreach shape [lsearch -all -inline -exact -index 0 $::pin_shapes $pin_name] {
+      lassign $shape - - - layer_name x0 y0 x1 y1
+      lappend shapes [list $layer_name [expr { $x0 + [$box xMin] }] [expr { $y0 + [$box yMin] }] \
+        [expr { $x1 + [$box xMin] }] [expr { $y1 + [$box yMin] }]]
+    }
+    return $shapes
+  }
+
+  # Distance from an outline edge (west, east or south) of an instance to the nearest track
+  # outside it on which a long wire of the layer, along that edge, keeps the spacing table to the
+  # instance's obstructions
+  proc clear_offset { inst layer_name edge } {
+    set layer [$::tech findLayer $layer_name]
+    set half [expr { [$layer getWidth] / 2 }]
+    set box [$inst getBBox]
+    set line [dict get [dict create west [$box xMin] east [$box xMax] south [$box yMin]] $edge]
+    set needed [spacing $layer 0 0 0]
+    foreach rect $::placed($layer_name) {
+      lassign $rect rx0 ry0 rx1 ry1
+      set gap [dict get [dict create west [expr { $rx0 - $line }] east [expr { $line - $rx1 }] \
+        south [expr { $ry0 - $line }]] $edge]
+      if { $rx0 >= [$box xMin] && $rx1 <= [$box xMax] && $gap < [spacing $layer 0 1000000 1000000] } {
+        set run [expr { $edge eq "south" ? $rx1 - $rx0 : $ry1 - $ry0 }]
+        set rect_width [expr { min($rx1 - $rx0, $ry1 - $ry0) }]
+        set needed [expr { max($needed, [spacing $layer [$layer getWidth] $rect_width $run] - $gap) }]
+      }
+    }
+    set pitch [$layer getPitch]
+    return [expr { ($half + $needed + $pitch - 1) / $pitch * $pitch }]
+  }
+
+  check channel_routes {
+    set problems {}
+
+    # Bus bits: u_sat0's output joined to u_sat1's input of the same name by a fixed Metal5 wire
+    # between the two pins. The router takes the wires as they stand.
+    set bus_nets {}
+    set channel_nets {}
+    foreach pin $facing {
+      lassign $pin index name direction
+      if { $index == 0 && [regexp {^tbus_out_(.*)$} $name -> rest] } {
+        set net [odb::dbNet_create $block tbus_chain_$rest]
+        [[lindex $insts 0] findITerm $name] connect $net
+        [[lindex $insts 1] findITerm tbus_in_$rest] connect $net
+        $net setSpecial
+        set ends [concat [placed_pin [lindex $insts 0] $name] [placed_pin [lindex $insts 1] tbus_in_$rest]]
+        lassign [lindex $ends 0] out_layer - out_y0 out_x1 out_y1
+        lassign [lindex $ends 1] in_layer in_x0 in_y0
+        if { [llength $ends] != 2 || $out_layer ne $in_layer || $out_y0 != $in_y0 } {
+          lappend problems "bus bit $rest has no facing pin pair"
+          continue
+        }
+        if { $in_x0 > $out_x1 } {
+          set wire [odb::dbSWire_create $net ROUTED]
+          odb::dbSBox_create $wire [$tech findLayer $out_layer] $out_x1 $out_y0 $in_x0 $out_y1 STRIPE
+        }
+        lappend bus_nets [list $net $ends]
+      } elseif { ![regexp {^tbus_in_} $name] } {
+        # Die pin names without brackets, which the pin placer would take for a bus
+        set net_name sat${index}_[regsub -all {\[([0-9]+)\]} $name {_\1}]
+        set net [odb::dbNet_create $block $net_name]
+        [[lindex $insts $index] findITerm $name] connect $net
+        set bterm [odb::dbBTerm_create $net $net_name]
+        $bterm setIoType [string toupper $direction]
+        lappend channel_nets [list $net [placed_pin [lindex $insts $index] $name]]
+      }
+    }
+    if { [llength $channel_nets] == 0 || [llength $bus_nets] == 0 } {
+      fail "no pins face the channel ([llength $bus_nets] bus bits, [llength $channel_nets] other pins)"
+    }
+
+    # Die pins at the south edge below the middle of the channel, on Metal2 and Metal4 in turn,
+    # one pair to each track, in the order of the pin list
+    set pitch [$metal4 getPitch]
+    set tracks [expr { ([llength $channel_nets] + 1) / 2 }]
+    set first_x [expr { (($width + $east_x) / 2 / $pitch - $tracks / 2) * $pitch }]
+    set die_pins {}
+    set index 0
+    foreach entry $channel_nets {
+      set net [lindex $entry 0]
+      set layer_name [expr { $index % 2 ? "Metal4" : "Metal2" }]
+      set x [expr { $first_x + ($index / 2) * $pitch }]
+      place_pin -pin_name [$net getName] -layer $layer_name -location [list [ord::dbu_to_microns $x] 0] \
+        -pin_size {0.2 0.5} -force_to_die_boundary
+      foreach bpin [[lindex [$net getBTerms] 0] getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend die_pins [$net getName] [list $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      incr index
+    }
+
+    # The router would borrow the instances' reserved tracks for its jogs, which belong to the
+    # chip's routes across the blocks, so Metal4 and Metal5 are blocked over both instances but
+    # for the 1.5 um along the facing edges where the pins lie.
+    set edge_band [ord::microns_to_dbu 1.5]
+    foreach layer [list $metal4 $metal5] {
+      odb::dbObstruction_create $block $layer 0 $strip [expr { $width - $edge_band }] $die_height
+      odb::dbObstruction_create $block $layer [expr { $east_x + $edge_band }] $strip $die_width $die_height
+    }
+
+    # The router judged a long wire beside an outline by minimum spacing, where the kit's table asks
+    # more beside a wide obstruction (0.6 um on Metal2). Narrow blockages along the facing edges on
+    # the vertical layers, and along the south edges on the horizontal ones, keep such wires off
+    # the tracks nearer than that.
+    place_obstructions $insts
+    set clear [dict create]
+    foreach layer_name {Metal2 Metal3 Metal4 Metal5} {
+      set layer [$tech findLayer $layer_name]
+      set margin [expr { [$layer getWidth] / 2 + [spacing $layer [$layer getWidth] 0 1000000] }]
+      if { [$layer getDirection] eq "VERTICAL" } {
+        dict set clear $layer_name [list [clear_offset [lindex $insts 0] $layer_name east] \
+          [clear_offset [lindex $insts 1] $layer_name west]]
+        lassign [dict get $clear $layer_name] west_offset east_offset
+        if { $west_offset - $margin > 0 } {
+          odb::dbObstruction_create $block $layer $width $strip [expr { $width + $west_offset - $margin }] $die_height
+        }
+        if { $east_offset - $margin > 0 } {
+          odb::dbObstruction_create $block $layer [expr { $east_x - $east_offset + $margin }] $strip $east_x $die_height
+        }
+      } else {
+        set south_offset [clear_offset [lindex $insts 0] $layer_name south]
+        if { $south_offset - $margin > 0 } {
+          odb::dbObstruction_create $block $layer 0 [expr { $strip - $south_offset + $margin }] $die_width $strip
+        }
+      }
+    }
+
+    # Guides in place of a global route: each net keeps to the channel, the bands along its edges
+    # and the strip. FastRoute's cells straddle the channel and the blocks, and its guides led the
+    # detailed router into the blocks' obstructions.
+    set cell [expr { 8 * $pitch }]
+    set grid [odb::dbGCellGrid_create $block]
+    $grid addGridPatternX 0 [expr { $die_width / $cell + 1 }] $cell
+    $grid addGridPatternY 0 [expr { $die_height / $cell + 1 }] $cell
+    set guides [file join $out channel_routes.guide]
+    set channel [open $guides w]
+    foreach entry $channel_nets {
+      lassign $entry net pins
+      set top [expr { max([join [lmap pin $pins { lindex $pin 4 }] ,]) + $cell }]
+      set die_x [lindex [dict get $die_pins [$net getName]] 1]
+      set low [expr { min($width - $edge_band, $die_x - $pitch) }]
+      set high [expr { max($east_x + $edge_band, $die_x + $pitch) }]
+      puts $channel "[$net getName]\n("
+      foreach layer_name {Metal2 Metal3 Metal4 Metal5} {
+        puts $channel "$low 0 $high $top $layer_name"
+      }
+      puts $channel ")"
+    }
+    close $channel
+
+    set_routing_layers -signal Metal2-Metal5
+    set drc_report [file join $out channel_routes_drc.rpt]
+    file delete $drc_report
+
+    # A pin with the other instance's obstruction right in front of it cannot be reached, and the
+    # router's search for it does not end in useful time, so such pins fail the check at once.
+    set blocked {}
+    foreach entry $channel_nets {
+      lassign $entry net pins
+      set iterm [lindex [$net getITerms] 0]
+      set other [lindex $insts [expr { [$iterm getInst] eq [lindex $insts 0] }]]
+      set other_box [$other getBBox]
+      foreach pin $pins {
+        lassign $pin layer_name x0 y0 x1 y1
+        set layer [$tech findLayer $layer_name]
+        set reach [expr { [$layer getWidth] + [spacing $layer 0 0 0] }]
+        set front [expr { $x1 == $width ? [list $x1 $y0 [expr { $x1 + $reach }] $y1] : [list [expr { $x0 - $reach }] $y0 $x0 $y1] }]
+        foreach rect $placed($layer_name) {
+          lassign $rect rx0 ry0 rx1 ry1
+          if { $rx0 >= [$other_box xMin] && $rx1 <= [$other_box xMax] &&
+               [lindex $front 0] < $rx1 && [lindex $front 2] > $rx0 && $y0 < $ry1 && $y1 > $ry0 } {
+            lappend blocked [$iterm getName]
+            break
+          }
+        }
+      }
+    }
+    if { [llength $blocked] > 0 } {
+      fail "channel [um $channel_width] um: [llength $blocked] of [llength $channel_nets] facing pins have the other\
+        instance's obstruction in front of them, first [join [lrange $blocked 0 3] {, }]"
+    }
+
+    # Below the lowest facing pin every net runs south on its own vertical track, clear of both
+    # outlines. A channel with fewer such tracks than nets fails at once for the same reason.
+    set slots 0
+    set counts {}
+    foreach layer_name {Metal2 Metal4} {
+      lassign [dict get $clear $layer_name] west_offset east_offset
+      set pitch [[$tech findLayer $layer_name] getPitch]
+      set tracks [expr { max(0, ($channel_width - $west_offset - $east_offset) / $pitch + 1) }]
+      incr slots $tracks
+      lappend counts "$tracks on $layer_name"
+    }
+    if { $slots < [llength $channel_nets] } {
+      fail "channel [um $channel_width] um: [join $counts { and }] clear of both outlines, $slots tracks for\
+        [llength $channel_nets] nets"
+    }
+
+    if { [catch {
+      read_guides $guides
+      detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1
+    } message] } {
+      fail "channel [um $channel_width] um: router stopped: [lindex [split $message \n] 0]"
+    }
+    write_def [file join $out satellite_path_channel.def]
+    lassign [router_markers $drc_report] markers first_marker
+    if { $markers > 0 } {
+      lappend problems "router reports $markers violations in [file tail $drc_report], first $first_marker"
+    }
+
+    set outlines [lmap inst $insts { set box [$inst getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+    set segments 0
+    foreach entry $channel_nets {
+      lassign $entry net pins
+      set name [$net getName]
+      set ends [concat $pins [lmap {pin_name shape} $die_pins { if { $pin_name eq $name } { set shape } else { continue } }]]
+      if { [$net getWire] eq "NULL" } {
+        lappend problems "$name not routed"
+        continue
+      }
+      set reached {}
+      foreach shape [wire_shapes [$net getWire]] {
+        lassign $shape kind layer_name x0 y0 x1 y1
+        set rect [list $x0 $y0 $x1 $y1]
+        if { $kind eq "segment" } {
+          incr segments
+        }
+        if { $layer_name ni {Metal2 Metal3 Metal4 Metal5} } {
+          lappend problems "$name has a $kind on $layer_name"
+          continue
+        }
+        foreach end $ends {
+          if { [lindex $end 0] eq $layer_name && [touches [lrange $end 1 4] $rect] } {
+            lappend reached $end
+          }
+        }
+
+        # Inside an outline a channel net may only lie on its own pin.
+        foreach outline $outlines {
+          lassign $outline ox0 oy0 ox1 oy1
+          set inside [list [expr { max($x0, $ox0) }] [expr { max($y0, $oy0) }] [expr { min($x1, $ox1) }] [expr { min($y1, $oy1) }]]
+          lassign $inside ix0 iy0 ix1 iy1
+          if { $ix1 <= $ix0 || $iy1 <= $iy0 } {
+            continue
+          }
+          set covered 0
+          foreach pin $pins {
+            lassign $pin pin_layer px0 py0 px1 py1
+            if { $pin_layer eq $layer_name && $ix0 >= $px0 && $iy0 >= $py0 && $ix1 <= $px1 && $iy1 <= $py1 } {
+              set covered 1
+            }
+          }
+          if { !$covered } {
+            lappend problems "$name $layer_name $kind [box_text $rect] enters a block off its pin"
+          }
+        }
+        set problem [obstruction_problem $name $kind $layer_name $rect $pins]
+        if { $problem ne "" } {
+          lappend problems $problem
+        }
+      }
+      if { [llength [lsort -unique $reached]] < [llength $ends] } {
+        lappend problems "$name reaches [llength [lsort -unique $reached]] of its [llength $ends] pins"
+      }
+    }
+
+    foreach entry $bus_nets {
+      lassign $entry net ends
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          set problem [obstruction_problem [$net getName] wire [[$box getTechLayer] getName] $rect $ends]
+          if { $problem ne "" } {
+            lappend problems $problem
+          }
+        }
+      }
+    }
+
+    if { [llength $problems] > 0 } {
+      fail "channel [um $channel_width] um: [llength $problems] problems, first [join [lrange $problems 0 2] {; }]"
+    }
+    format "channel %s um: %d nets routed from the facing pins to the south edge in %d segments on Metal2 to\
+      Metal5, %d bus bits joined by straight Metal5 wires; router clean, no wire on an obstruction" \
+      [um $channel_width] [llength $channel_nets] $segments [llength $bus_nets]
   }
 }
 

@@ -105,6 +105,10 @@ switch $case {
     write_file fse.lef [string replace $text $first $last ""]
     set delivered 0
   }
+  abutted {
+    # The views are sound, and channel.txt runs this case with the instances abutted.
+    puts "damage: none, channel 0 um"
+  }
   missing_view {
     file delete fse_fast.lib
     puts "damage: fse_fast.lib removed"
