@@ -144,6 +144,14 @@ export FSE_GRT_REPAIR_ITERATIONS ?= 100
 # Share of the violating endpoints that the setup round repairs, in percent
 export FSE_GRT_REPAIR_TNS ?= 20
 export PRE_DETAIL_ROUTE_TCL = $(FSE_FLOW)/route_detail.tcl
+export POST_DETAIL_ROUTE_TCL = $(FSE_FLOW)/route_detail_post.tcl
+# Clock trunks routed first, alone, on Metal4 and Metal5 (flow/route_trunks.tcl). Off: it took the
+# trunk shapes on Metal2 and Metal3 from 2,618 to 331 but left 757 Metal4 spacing errors on the
+# held trunks in the router's own check, and the ECO stage's route was not tried with it (run trunk5).
+export FSE_TRUNK_ROUTE ?= 0
+# Passes of the trunk route. Its violations, all between trunk shapes and Metal4 blockages, fell
+# only from 114 to 107 between the 10th and the 16th pass.
+export FSE_TRUNK_ITERATIONS ?= 16
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 # Diodes go in at detailed routing. At global route, the incremental route after the first 302

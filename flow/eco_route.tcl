@@ -123,6 +123,12 @@ proc eco_route { } {
   check_reserved_blockages
   puts "ECO: congestion marks taken off the guides of [clear_guide_congestion] nets"
 
+  # Trunks first, held until the antenna rounds have ended (flow/route_trunks.tcl)
+  source $::env(FSE_FLOW)/route_trunks.tcl
+  if { $::env(FSE_TRUNK_ROUTE) } {
+    route_clock_trunks 5_2_eco_trunks
+  }
+
   set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1]
   detailed_route {*}$drt_args
@@ -134,6 +140,7 @@ proc eco_route { } {
     detailed_route {*}$drt_args
     incr rounds
   }
+  release_clock_trunks
   check_antennas -report_file $::env(REPORTS_DIR)/fse_eco_antennas.log
   if { ![design_is_routed] } {
     error "ECO: the design has unrouted nets"
