@@ -99,9 +99,9 @@ We measured this with the channel session of the integration trial (``make integ
 - narrow routing blockages along the outlines keep the router off the tracks that the spacing table forbids, because on its own it left a Metal2 wire 0.38 um from the wide obstruction and reported no violation;
 - the check passes when the router reports no violation, every net reaches both its pins, and no wire enters a block off its own pin or comes nearer an obstruction than the kit's spacing table allows.
 
-``make integration-channel`` finds the width by bisection in Metal4 pitches. On the views of commit 7bab6be it gave 22 pitches (10.56 um), with 21 pitches failing on the track count and 0 pitches (abutment) failing because all 39 pins have the other instance's obstruction in front of them. The router's own figures at 10.56 um are in the table below.
+``make integration-channel`` finds the width by bisection in Metal4 pitches. On the views of run r9 it gave 22 pitches (10.56 um), with 21 pitches failing on the track count and 0 pitches (abutment) failing because all 39 pins have the other instance's obstruction in front of them. The router's own figures at 10.56 um are in the table below.
 
-.. list-table:: Detailed route of the channel nets at 10.56 um (views of commit 7bab6be)
+.. list-table:: Detailed route of the channel nets at 10.56 um (views of run r9)
    :header-rows: 1
 
    * - figure
