@@ -173,7 +173,7 @@ The RTL, the bench and the trial runs changed the plan where it proved wrong. Ea
    * - C14
      - Two instances abutted west to east join the bus pin to pin, but the west instance's soft output pins (Metal3, east edge) and the east instance's sample pins (Metal5, west edge) then face a neighbour whose abstract obstructs Metal1 to Metal3 and every Metal5 track except the reserved ones, so neither group can be reached. Found while writing the integration notes. With the instances abutted, the integration trial finds all 39 of these pins with the other instance's obstruction in front of them.
      - no change to the block, since the requirements fix both groups to these edges. The chip leaves a channel of at least 10.56 um (22 Metal4 pitches) between the instances, joins the bus across it by straight Metal5 wires at each bit's own y, and takes the 39 other nets out along it on Metal2 and Metal4. At 21 pitches the channel holds 38 tracks for 39 nets.
-     - integration trial, check ``channel_routes`` (router clean at 10.56 um on the views of commit 7bab6be; case ``abutted`` of ``make integration-trial-bad`` fails it at 0 um); ``make integration-channel``; doc/integration.rst
+     - integration trial, check ``channel_routes`` (router clean at 10.56 um on the views of run r9; case ``abutted`` of ``make integration-trial-bad`` fails it at 0 um); ``make integration-channel``; doc/integration.rst
    * - C15
      - After C13 the select path still missed by 2.305 ns at the slow corner (run closure0). The placer had put six of the eight select registers together near the column's middle, so each drove the gates of its macro's word at a channel mouth up to 600 um away (381 fF on a cell of the smallest size), and one clock net reached two of them 780 um apart (clock pin slew 362 ps).
      - for global placement the select register of macro k is fixed with the cells on the pins of its pair (k mod 4) at that pair's channel mouth, like the other interface cells, and released afterwards (flow/sram_anchors.tcl). No RTL change. At global route the slot buffer left the ten worst setup paths (worst -1.228 ns, in a multiplier, against -2.276 ns from select2 in run closure; run rc)

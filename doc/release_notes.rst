@@ -133,4 +133,4 @@ After release 1.0
 Not a release; recorded here because it changes two of the limitations above. From commit d6231dc the ECO stage runs by default and ends (run r6, runs/closure.rst), and the views hold a SPEF for each corner (``fse_slow.spef``, ``fse_typ.spef``, ``fse_fast.spef``), each Liberty model written from its corner's SPEF. Run r6 is not signed off either: setup -1.507 ns and hold -0.201 ns, 59 pins over slew and 16 over capacitance, and 3,425 trunk shapes below Metal4 remain open, while the clock pin slew, the router's shorts and the reserved-track count are met there.
 
 
-Later commits change the tree stage (a leaf for each SRAM clock pin, balance on a Metal4 and Metal5 wire estimate), add a timing repair on the global routes (off by default), and give the ECO stage an incremental route. They have been run only to the global route (run r8), so no figure above changes yet.
+Later commits change the tree stage (a leaf for each SRAM clock pin, balance on a Metal4 and Metal5 wire estimate), add an optional timing repair on the global routes, give the ECO stage an incremental route and a placement estimate for the nets that it changes, and move the slot buffer's read capture to the channel mouths (design review C16). Run e5 (commit e1df76c, runs/closure.rst) is the latest complete run with them. It is not signed off either: setup -1.235 ns, hold -0.077 ns, one pin over capacitance and 2,753 trunk shapes below Metal4 remain open. Two instances need a channel of at least 10.56 um between them (design review C14).

@@ -66,3 +66,13 @@ r8,f98ee8e,24,clock tree (r6 placement),,,,-0.482,-2.6,0.050,,,2565504,,closure.
 r8,dd06493,24,global route before repair,,,,-2.438,,-0.002,0,,2565504,,closure.rst
 r8,dd06493,24,global route after the setup round (worst 20%),,,,-0.781,,-0.001,,,2565504,,closure.rst
 r8,dd06493,24,global route after the hold round (stopped before the detailed route),,,,-3.602,-151.5,0.076,,,2565504,,closure.rst
+r9,7bab6be,24,clock tree,,,,-0.482,-2.6,0.050,,,2565504,,closure.rst
+r9,7bab6be,24,global route,,,,-2.438,-353.9,-0.050,0,,2565504,,closure.rst
+r9,7bab6be,24,detailed route (router database),,,,-1.753,,-0.053,,3,2565504,,closure.rst
+r9,7bab6be,24,ECO (not signed off),,,,-4.296,,-0.115,,16,2565504,,closure.rst
+r10,fac908d,24,clock tree,,,,-0.746,-30.1,0.051,,,2565504,,closure.rst
+r10,fac908d,24,global route,,,,-1.352,-332.3,-0.154,0,,2565504,,closure.rst
+r10,fac908d,24,detailed route (router database),,,,-0.897,-42.3,-0.054,,8,2565504,,closure.rst
+r10,fac908d,24,sign-off (SIGNOFF FAIL: record; open: slack and electrical),,,,-1.707,-46.2,-0.115,,0,2565504,57.8,closure.rst
+trunk5,7bab6be,24,detailed route with the trunks routed first (r9 global route),,,,,,,,4,2565504,,closure.rst
+e5,e1df76c,24,sign-off (SIGNOFF FAIL: record; open: slack and electrical),,,,-1.235,-78.3,-0.077,,0,2565504,58.0,closure.rst
