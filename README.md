@@ -8,43 +8,43 @@ The specification is "Brioude-FSE block plan" (arithmetic, schedule, floorplan, 
 
 ## Status
 
-The block is not signed off. The latest complete run is r6 (runs/closure.rst): a clean clone of commit 65ac515 run by `make signoff FSE_THREADS=8` through the detailed route, then pulled to d6231dc, whose changes touch only the ECO stage and the views, for the ECO stage, fill, the final database, the views, the sign-off run and the project's scripts. Its DRC, LVS, antenna, routing, clock, grid, IR-drop, power, equivalence and gate-level checks pass; setup, hold, slew and capacitance miss, and so does the clock trunk count of our own script. Release 1.0 (commit 640ae8b, run release3, runs/release.rst) is the last release; the figures below are r6's unless a row names release3. The RTL was frozen at a735f81; the one RTL change since is design review C13.
+The block is not signed off. The latest complete run is e5 (runs/closure.rst): run r10's flow (commit fac908d) from synthesis on an empty build folder, 8 threads, through the detailed route, then the ECO stage of commit e1df76c, whose other changes do not touch the stages before it,, fill, the final database, the views, the sign-off run and the project's scripts. Its DRC, LVS, antenna, routing, clock, grid, IR-drop, power, equivalence and gate-level checks are in the table below; setup, hold and one capacitance pin miss, and so does the clock trunk count of our own script. Release 1.0 (commit 640ae8b, run release3, runs/release.rst) is the last release. The RTL was frozen at a735f81; the RTL changes since are design review C13 and C16.
 
-Figures of run r6 come from its own sign-off run (`signoff run signoff/fse.toml`) and the project's scripts on its final database; `signoff run signoff/fse.toml --record` on the same database wrote runs/signoff.csv.
+Figures of run e5 come from its own sign-off run (`signoff run signoff/fse.toml`) and the project's scripts on its final database; `signoff run signoff/fse.toml --record` on the same database wrote runs/signoff.csv.
 
 | target | specification | measured | run | commit | state |
 | --- | --- | --- | --- | --- | --- |
-| core clock, setup, func, slow corner | 7.14 ns | -1.507 ns, select2[4] to capture[40] in the slot buffer, 199 of 10,394 endpoints, TNS -52.1 ns (release3: -1.841 ns, TNS -101.4 ns) | r6 | d6231dc | open |
-| hold, both modes, every corner | met | -0.201 ns at the fast corner and -0.099 ns at the typical corner, sample writer to SRAM 6 A_ADDR[0], 8 endpoints in func; shift mode met (+0.025 ns at the fast corner) | r6 | d6231dc | open |
-| slew, capacitance | Liberty and SDC limits | 59 pins over slew and 16 over capacitance at the slow corner | r6 | d6231dc | open |
+| core clock, setup, func, slow corner | 7.14 ns | -1.235 ns, sequencer word[2] to rd_half, 242 of 10,697 endpoints, TNS -78.3 ns (r6: -1.507 ns from the select path, now closed by design review C16) | e5 | e1df76c | open |
+| hold, both modes, every corner | met | -0.077 ns at the fast corner and -0.029 ns at the typical corner, sample input smp_data[9] to the sample writer, 27 endpoints at the fast corner in each mode; met at the slow corner | e5 | e1df76c | open |
+| slew, capacitance | Liberty and SDC limits | no pin over slew; 1 pin over capacitance at the slow corner (hold22645/X 327.3 fF against 300 fF); r6 had 59 and 16 | e5 | e1df76c | open |
 | clock pin slew | at most 150 ps (typical corner) | 130.1 ps at worst (release3: 412.8 ps on two select registers) | r6 | d6231dc | met |
-| clock tree, slow corner | skew about 0.25 ns or less | clk registers 2.954 to 3.468 ns, skew 0.514 ns; SRAMs skew 0.237 ns; ring_clk skew 0.225 ns | r6, `make clock-figures` | d6231dc | open |
-| clock trunks below Metal4 outside pin access | 0 | 3,425 shapes | r6, `make count-rules` | d6231dc | open |
-| wires on reserved tracks | 0 | 0 | r6, `make count-rules` | d6231dc | met |
-| abutting padded cells | 0 | 0 | r6, `make count-rules` | d6231dc | met |
-| routing | clean | clean (0 router violations) | r6 | d6231dc | met |
-| DRC, LVS, antennas | clean | clean | r6 | d6231dc | met |
-| static IR drop | at most 3% per rail | 0.158% (1.90 mV) | r6 | d6231dc | met |
-| power on the bench workload | reported | 56.7 mW | r6 | d6231dc | reported |
-| outline | 1.6:1, 50% starting utilization | die 1286.40 x 2048.76 um (2.636 mm2), fixed at the freeze; 57.9% used | r6 | d6231dc | met |
-| cells | about 32,000 estimated | planned size 46,662 at synthesis (46,868 at the freeze), 61,020 as placed and routed; per unit in the block plan, section Planned size | r6 | d6231dc | planned size |
+| clock tree, slow corner | skew about 0.25 ns or less | clk registers 2.924 to 3.278 ns, skew 0.354 ns; SRAMs skew 0.135 ns; ring_clk skew 0.198 ns; clk 0.275 ns at the fast corner | e5, `make clock-figures` | e1df76c | open |
+| clock trunks below Metal4 outside pin access | 0 | 2,753 shapes (r6: 3,425); three attempts, the best 331 with new spacing errors (run trunk5) | e5, `make count-rules` | e1df76c | open |
+| wires on reserved tracks | 0 | 0 | e5, `make count-rules` | e1df76c | met |
+| abutting padded cells | 0 | 0 | e5, `make count-rules` | e1df76c | met |
+| routing | clean | clean (0 router violations after the ECO) | e5 | e1df76c | met |
+| DRC, LVS, antennas | clean | clean | e5 | e1df76c | met |
+| static IR drop | at most 3% per rail | 0.203% (2.44 mV) | e5 | e1df76c | met |
+| power on the bench workload | reported | 54.5 mW | e5 | e1df76c | reported |
+| outline | 1.6:1, 50% starting utilization | die 1286.40 x 2048.76 um (2.636 mm2), fixed at the freeze; 58.0% used | e5 | e1df76c | met |
+| cells | about 32,000 estimated | planned size 46,662 at synthesis (46,868 at the freeze, 46,968 with the pair capture registers of design review C16), 61,443 as placed and routed; per unit in the block plan, section Planned size | e5 | e1df76c | planned size |
 | TAPS | 24 to 36, nearest the planned size | 24 | synth-taps24 | 57f0a24 | set |
-| bench on RTL and netlists | every run passes | bench 16 of 16, gatesim 24 of 24 | r6 | d6231dc | met |
-| coverage, mutants | 90% lines and branches; mutants killed | 99.5% lines, 97.9% branches, mutants 100% | r6 | d6231dc | met |
-| equivalence, structure, crossings | pass | pass | r6 | d6231dc | met |
+| bench on RTL and netlists | every run passes | bench 16 of 16, gatesim 24 of 24 | e5 | e1df76c | met |
+| coverage, mutants | 90% lines and branches; mutants killed | 99.5% lines, 97.9% branches, mutants 100% | e5 | e1df76c | met |
+| equivalence, structure, crossings | pass | pass | e5 | e1df76c | met |
 | read spacing proof | TAPS 24, 28, 32, 36 | pass at all four, and the faulty sequencer fails | `make formal` in CI | 660db9d | met |
-| four-state reset | no control output unknown | 472 checks, none unknown; the damaged copy is refused | r6, `make reset-sim` | d6231dc | met |
-| scan | eight chains, none across a domain | all eight shift on the final netlist; the netlist with two links swapped is refused | r6, `make scan-sim` | d6231dc | met |
+| four-state reset | no control output unknown | 472 checks, none unknown; the damaged copy is refused | e5, `make reset-sim` | e1df76c | met |
+| scan | eight chains, none across a domain | all eight shift on the final netlist; the netlist with two links swapped is refused | e5, `make scan-sim` | e1df76c | met |
 | pass-through latency | exactly two cycles | two cycles on RTL and both netlists (bench run `test=passthrough`) | r6 | d6231dc | met |
-| integration trial | two instances from the views alone | 12 of 12 checks pass; each of 7 damaged views refused | r6, `make integration-trial` | d6231dc | met |
-| CI | under 20 minutes | 7 passed, 0 failed, 652 s of steps on a clean clone | `bash .ci/run` | f823b01 | met |
-| sign-off | SIGNOFF PASS | `signoff run --record` on r6's database: SIGNOFF OPEN, 27 passed, slack and electrical open on their pending rows (runs/signoff.csv); the plain run before the pending rows and record were brought up to date: SIGNOFF FAIL, 25 passed | r6 | d6231dc | open |
+| integration trial | two instances from the views alone | 14 of 14 checks pass, with the instances 10.56 um apart (design review C14); each of 8 damaged views refused, abutment among them | e5, `make integration-trial` | e1df76c | met |
+| CI | under 20 minutes | 7 passed, 0 failed, 695 s of steps on a clean clone | `bash .ci/run` | 2c138af | met |
+| sign-off | SIGNOFF PASS | `signoff run` on e5's database: SIGNOFF FAIL, 26 passed, record failed on r6's recorded row, slack and electrical open on their pending rows; `signoff run --record` on the same database: SIGNOFF OPEN, 26 passed, slack and electrical open (runs/signoff.csv) | e5 | e1df76c | open |
 
-The worst paths of r6's sign-off run are in runs/r6_paths.txt, and its layout, with fill, is runs/fse_r6.png.
+The worst paths of e5's sign-off run are in runs/e5_paths.txt, and its layout, with fill, is runs/fse_e5.png (r6's: runs/r6_paths.txt, runs/fse_r6.png).
 
 What is closed: the specification, the reference model and its vectors, the RTL, the testbench with coverage and mutants in CI, the read spacing proof, the four-state reset simulation, the constraints of both modes, the flow from RTL to GDS with its ECO stage and the hand-off views (with a SPEF for each corner), the integration trial, clock pin slew, the router's shorts and the reserved-track count, and release 1.0 with its open items.
 
-What is open: setup and hold, slew and capacitance, the clock tree's skew, the clock trunk count, and design review C14 (the pin groups that abutment covers). runs/closure.rst gives the cause of each, as far as it is known, and what was tried. Since r6 the flow repairs timing on the global routes, in the session that routed, builds the tree with a leaf for each SRAM clock pin and balances it on a Metal4 and Metal5 wire estimate, and its ECO stage routes only the nets that its edits change. These changes have been run up to the global route only. Run r8 reached setup -0.781 ns and hold -0.001 ns on its global routes after the setup round (r6: -1.553 ns and -0.372 ns before its ECO), with 0.215 ns of clk spread there against 0.809 ns, but -3.602 ns after the hold round, whose legalization routed 1,376 nets again through the crowded strip east of the column; the repair on the global routes is therefore off by default (FSE_GRT_REPAIR=0). No run with these changes has yet been through the detailed route and the sign-off, so the table above still gives r6.
+What is open: setup and hold, one capacitance pin, the clock tree's skew and the clock trunk count. runs/closure.rst gives the cause of each, as far as it is known, and what was tried. Since r6 the tree stage builds a leaf for each SRAM clock pin and balances on a Metal4 and Metal5 wire estimate, the slot buffer captures each pair's word at its channel mouth (design review C16), and the ECO stage routes only the nets that its edits change, with a placement estimate for them. The select path that set r6's worst slack is closed (+4.1 ns at global route in run r10), and slew and capacitance fell from 59 and 16 pins to 0 and 1. Design review C14 is answered in the integration notes: two instances need a channel of at least 10.56 um between them, which the integration trial routes.
 
 ## Release 1.0
 
