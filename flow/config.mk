@@ -164,7 +164,11 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # -0.152 ns at sign-off where the tree was not repaired again (run noeco). Each antenna round
 # there costs a detailed route of 30 to 60 minutes.
 export FSE_ECO_HOLD_MARGIN ?= 0.08
+# Extra hold margin on the data inputs, for the clock routes that the ECO changes (flow/eco.tcl)
+export FSE_ECO_PORT_HOLD_MARGIN ?= 0.2
 export FSE_ECO_SETUP ?= 1
+# Setup moves of the ECO's repair (flow/eco.tcl): sizing and pin swaps, no buffering
+export FSE_ECO_SETUP_MOVES ?= sizeup,swap
 export FSE_ECO_ANTENNA_ROUNDS = 2
 # The ECO's global route: 60 extra iterations left an overflow of 44 and 200 left 34 (runs release and
 # ecogrt, before the channel buffers moved out of the channels they do not serve).

@@ -89,8 +89,26 @@ if { $::env(FSE_ECO_SETUP) } {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
   # No unbuffering: with the placement estimate behind the extraction, removing a buffer stopped
   # the incremental global route (GRT-0013, net not present when merging, run e5).
-  repair_timing -setup -skip_last_gasp -sequence sizeup,swap,buffer,clone,split -verbose
+  # No buffer or split moves (FSE_ECO_SETUP_MOVES, flow/config.mk): in run e5 they inserted 735
+  # buffers, 28 of them chains of 5 to 37 sg13g2_buf_1 in series on one branch of a net, each
+  # taken for a small gain on the net's other branch; the branch with the chain then ended
+  # 1.24 ns worse (u_phase_tracker.error_re[0], -0.049 ns before the ECO, -1.285 ns after).
+  # Placement and the tree met the same chains and take them out again (flow/place_repair.tcl,
+  # flow/repair_chains.tcl); here the unbuffering that would do so stops the incremental route.
+  # An empty list leaves setup to the routes.
+  if { $::env(FSE_ECO_SETUP_MOVES) ne "" } {
+    repair_timing -setup -skip_last_gasp -sequence $::env(FSE_ECO_SETUP_MOVES) -verbose
+  }
 }
+# PORT HOLD MARGIN
+# The ECO routes the clock nets again with every other net. In run e5 the sample writer's clock
+# arrived 0.17 ns later after the ECO's route than before it (u_sample_writer.wr_data[9], slow
+# corner), and its paths from smp_data, repaired here to the hold margin, ended at -0.077 ns at
+# sign-off. The data inputs timed on clk are repaired against a minimum input delay earlier by
+# FSE_ECO_PORT_HOLD_MARGIN, in this session only; sign-off reads the mode SDCs unchanged.
+set hold_ports [get_ports {smp_valid smp_data[*] tbus_in_valid tbus_in_data[*] llr_ready}]
+set_input_delay {*}$core -min [expr { -$::env(FSE_ECO_PORT_HOLD_MARGIN) }] $hold_ports
+puts "ECO: minimum input delay -$::env(FSE_ECO_PORT_HOLD_MARGIN) ns on [llength $hold_ports] data inputs"
 repair_timing -hold -hold_margin $::env(FSE_ECO_HOLD_MARGIN) -verbose
 
 # CELLS BELOW THE COLUMN

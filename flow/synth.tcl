@@ -2,6 +2,16 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# READ ADDRESS REGISTERS
+# The sequencer's read word (rd_word) is the low ten bits of its word counter, in a register of
+# its own in the RTL, and opt_merge made the two one. The counter's bits then also drove the SRAM
+# address pins, and the tree stage's hold repair for those pins put delay cells on the counter's
+# own paths: in run e5 the worst path, u_sequencer.word[2] to rd_half at -1.235 ns, ran through
+# hold22703 (sg13g2_dlygate4sd3_1, 0.676 ns) on the net rd_word[2]. keep on both registers holds
+# them apart (with keep on one of two identical registers, opt_merge still merges them).
+setattr -set keep 1 {fse_sequencer*/c:$driver$word} {fse_sequencer*/c:$driver$rd_word}
+select -assert-count 2 {fse_sequencer*/c:$driver$word} {fse_sequencer*/c:$driver$rd_word}
+
 # COARSE
 set adder_map [list -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -run :fine {*}$adder_map
