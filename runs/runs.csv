@@ -76,3 +76,5 @@ r10,fac908d,24,detailed route (router database),,,,-0.897,-42.3,-0.054,,8,256550
 r10,fac908d,24,sign-off (SIGNOFF FAIL: record; open: slack and electrical),,,,-1.707,-46.2,-0.115,,0,2565504,57.8,closure.rst
 trunk5,7bab6be,24,detailed route with the trunks routed first (r9 global route),,,,,,,,4,2565504,,closure.rst
 e5,e1df76c,24,sign-off (SIGNOFF FAIL: record; open: slack and electrical),,,,-1.235,-78.3,-0.077,,0,2565504,58.0,closure.rst
+e6a,b13a02a,24,ECO on r10's router database with sizing and swaps only (the setting of 2066e95; ECO's own extraction),,,,-1.299,-39.2,-0.102,,0,2565504,,closure.rst
+e6b,b13a02a,24,ECO on r10's router database without setup repair (ECO's own extraction),,,,-1.150,-40.5,-0.098,,0,2565504,,closure.rst
