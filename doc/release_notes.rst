@@ -1,6 +1,86 @@
 Brioude-FSE release notes
 =========================
 
+Release 1.1
+-----------
+
+Release 1.1 is commit b13a02a, built by ``make signoff FSE_THREADS=8`` from a clean checkout with an empty build folder (run rel1, 24 December 2026, record "Release run 1.1" in runs/). It is made from the closure's best routed database as it stood then: rel1's final database is that of run e5 (the same netlist and DEF by SHA-1, the same views). How to place, power, clock and time the block is in "Brioude-FSE integration notes".
+
+**The block is not signed off.** The sign-off run of the release database ends SIGNOFF OPEN with 27 groups passed and slack and electrical open; under the release bars (``--release``) it ends ``SIGNOFF FAIL fse (not signed off): 27 passed; failed: slack, electrical``.
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Design review C16: the slot buffer captures each SRAM pair's word in a register at its channel mouth, so that no single-cycle select path crosses the SRAM column (release 1.0's worst path).
+- The tree stage builds a leaf for each SRAM clock pin and balances on a Metal4 and Metal5 wire estimate; the clock pin slew and the router's shorts over the SRAMs are closed.
+- The ECO stage runs by default and ends: repair on extracted parasitics with each corner's scaled capacitance, an incremental global route of the changed nets, a detailed route of every net, antenna rounds.
+- The views hold a SPEF for each corner, and each Liberty model is written from its corner's SPEF in a session with only that corner loaded.
+- The integration trial places the two instances 10.56 um apart (design review C14) and routes the 39 soft-output and sample nets that face the channel; 14 checks.
+
+Figures
+~~~~~~~
+
+All from run rel1's database, from its sign-off run and the project's scripts ("Release run 1.1" in runs/).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - specification
+     - measured
+   * - setup, functional mode, slow corner
+     - 7.14 ns met
+     - -1.235 ns, u_sequencer.word[2] to rd_half, 242 of 10,697 endpoints, TNS -78.3 ns
+   * - hold, every mode and corner
+     - met
+     - -0.077 ns at the fast corner (27 endpoints) and -0.029 ns at the typical corner (6), smp_data[9] to the sample writer, in each mode; met at the slow corner
+   * - slew and capacitance
+     - Liberty and SDC limits
+     - no pin over slew; 1 over capacitance at the slow corner (hold22645/X 327.3 fF against 300 fF)
+   * - ``clk`` insertion and skew, slow corner, registers
+     - skew about 0.25 ns or less
+     - 2.924 to 3.278 ns, skew 0.354 ns (SRAMs 3.025 to 3.160 ns, skew 0.135 ns)
+   * - ``ring_clk`` insertion and skew, slow corner
+     - (no target)
+     - 0.930 to 1.128 ns, skew 0.198 ns
+   * - wires on reserved tracks, abutting padded cells
+     - 0 and 0
+     - 0 and 0
+   * - clock trunk shapes below Metal4 outside pin access
+     - 0
+     - 2,753
+   * - DRC, LVS, antennas, routing
+     - clean
+     - clean
+   * - static IR drop
+     - at most 3% per rail
+     - within the limit (the ir group passes; e5's figure 0.203%, the same database)
+   * - power on the bench workload
+     - reported
+     - 54.5 mW (e5, the same database)
+   * - outline and cells
+     - 1.6:1, 50% starting utilization; about 32,000 cells estimated
+     - die 1286.40 x 2048.76 um, 58.0% used, 61,443 cells in the layout
+   * - scan chains, four-state reset
+     - eight chains shift; no control output unknown
+     - 8 of 8 chains; 472 checks, none unknown
+   * - integration trial
+     - two instances from the views alone
+     - 14 of 14 checks pass, with the instances 10.56 um apart; each damaged copy refused, abutment among them
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF OPEN (27 passed; slack, electrical open); under the release bars SIGNOFF FAIL
+
+Known limitations of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- **Not signed off.** Setup (-1.235 ns), hold (-0.077 ns on the sample inputs), one pin over capacitance, the clock skew (0.354 ns) and the clock trunk count (2,753) are open. The pending list of the sign-off configuration carries each with its figure and cause; runs/closure.rst gives what was tried.
+- **A channel between the instances.** Two instances need at least 10.56 um between them, so that the soft output pins of the west instance and the sample pins of the east one can be reached (design review C14).
+- **Timing models.** They describe the functional mode only, carry no power data and leave the derates to the chip.
+- **Scan.** Capture is timed at the 40 ns shift period only, so the chains test for stuck-at faults and not at speed. The SRAMs are held disabled in test, and their BIST inputs are tied off inside the block.
+- **IR drop.** The static IR drop is an estimate for the SRAMs, which are known only by their abstract.
+- **Cell count.** The layout holds about twice the requirements' estimate of 32,000 cells; the planned size at synthesis is about 46,700 (block plan, section Planned size).
+
 Release 1.0
 -----------
 

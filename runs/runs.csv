@@ -78,3 +78,4 @@ trunk5,7bab6be,24,detailed route with the trunks routed first (r9 global route),
 e5,e1df76c,24,sign-off (SIGNOFF FAIL: record; open: slack and electrical),,,,-1.235,-78.3,-0.077,,0,2565504,58.0,closure.rst
 e6a,b13a02a,24,ECO on r10's router database with sizing and swaps only (the setting of 2066e95; ECO's own extraction),,,,-1.299,-39.2,-0.102,,0,2565504,,closure.rst
 e6b,b13a02a,24,ECO on r10's router database without setup repair (ECO's own extraction),,,,-1.150,-40.5,-0.098,,0,2565504,,closure.rst
+rel1,b13a02a,24,release run 1.1: sign-off (SIGNOFF OPEN: slack and electrical; --release: SIGNOFF FAIL on slack and electrical),,,,-1.235,-78.3,-0.077,,0,2565504,58.0,release11.rst

@@ -2,13 +2,13 @@
 
 Brioude-FSE is the fractionally spaced, decision-directed QPSK equalizer of one satellite path of the car radio receiver. It takes 12-bit I/Q samples at two samples per symbol (6 Msym/s), runs every 1,024-symbol slot from two SRAM halves in a training, a tracking and a data pass, and delivers two 6-bit LLRs per data symbol. A register ring on its own 20 MHz clock configures it, and the terrestrial demodulator's 128-bit bus passes through it in two register stages. It is one flat hard block, `fse`, in IHP SG13G2 at 140 MHz with eight RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs, and the receiver carries two instances of it.
 
-![release layout](runs/fse_final.png)
+![release 1.1 layout (run rel1, the same database as run e5)](runs/fse_e5.png)
 
 The specification is "Brioude-FSE block plan" (arithmetic, schedule, floorplan, clocking) and "Brioude-FSE interface specification" (ports, registers, ring frames, resets), both in doc/. "Brioude-FSE integration notes" tells the chip integrator how to place, power, clock and time the block, and "Brioude-FSE release notes" what release 1.0 holds. "Brioude-FSE design review" holds the review findings and what covers each one, "Brioude-FSE testbench plan" the bench runs, and "Brioude-FSE reference model and bench vectors" the model and its cases. runs/ has the run table and a record of each run that decided something.
 
 ## Status
 
-The block is not signed off. The latest complete run is e5 (runs/closure.rst): run r10's flow (commit fac908d) from synthesis on an empty build folder, 8 threads, through the detailed route, then the ECO stage of commit e1df76c, whose other changes do not touch the stages before it,, fill, the final database, the views, the sign-off run and the project's scripts. Its DRC, LVS, antenna, routing, clock, grid, IR-drop, power, equivalence and gate-level checks are in the table below; setup, hold and one capacitance pin miss, and so does the clock trunk count of our own script. Release 1.0 (commit 640ae8b, run release3, runs/release.rst) is the last release. The RTL was frozen at a735f81; the RTL changes since are design review C13 and C16.
+The block is not signed off. The latest complete run is e5 (runs/closure.rst): run r10's flow (commit fac908d) from synthesis on an empty build folder, 8 threads, through the detailed route, then the ECO stage of commit e1df76c, whose other changes do not touch the stages before it, then fill, the final database, the views, the sign-off run and the project's scripts. Its DRC, LVS, antenna, routing, clock, grid, IR-drop, power, equivalence and gate-level checks are in the table below; setup, hold and one capacitance pin miss, and so does the clock trunk count of our own script. Release 1.1 (commit b13a02a, run rel1, runs/release11.rst) is the last release; run rel1 rebuilt e5's database from a clean checkout of b13a02a. The RTL was frozen at a735f81; the RTL changes since are design review C13 and C16.
 
 Figures of run e5 come from its own sign-off run (`signoff run signoff/fse.toml`) and the project's scripts on its final database; `signoff run signoff/fse.toml --record` on the same database wrote runs/signoff.csv.
 
@@ -38,7 +38,7 @@ Figures of run e5 come from its own sign-off run (`signoff run signoff/fse.toml`
 | pass-through latency | exactly two cycles | two cycles on RTL and both netlists (bench run `test=passthrough`) | r6 | d6231dc | met |
 | integration trial | two instances from the views alone | 14 of 14 checks pass, with the instances 10.56 um apart (design review C14); each of 8 damaged views refused, abutment among them | e5, `make integration-trial` | e1df76c | met |
 | CI | under 20 minutes | 7 passed, 0 failed, 695 s of steps on a clean clone | `bash .ci/run` | 2c138af | met |
-| sign-off | SIGNOFF PASS | `signoff run` on e5's database: SIGNOFF FAIL, 26 passed, record failed on r6's recorded row, slack and electrical open on their pending rows; `signoff run --record` on the same database: SIGNOFF OPEN, 26 passed, slack and electrical open (runs/signoff.csv) | e5 | e1df76c | open |
+| sign-off | SIGNOFF PASS | `signoff run` on e5's database: SIGNOFF FAIL, 26 passed, record failed on r6's recorded row; `signoff run --record` on the same database: SIGNOFF OPEN, 26 passed, slack and electrical open (runs/signoff.csv); release run rel1 (the same database, rebuilt from a clean checkout of b13a02a): SIGNOFF OPEN, 27 passed, slack and electrical open, and SIGNOFF FAIL on slack and electrical under `--release` | e5, rel1 | e1df76c, b13a02a | open |
 
 The worst paths of e5's sign-off run are in runs/e5_paths.txt, and its layout, with fill, is runs/fse_e5.png (r6's: runs/r6_paths.txt, runs/fse_r6.png).
 
@@ -46,9 +46,11 @@ What is closed: the specification, the reference model and its vectors, the RTL,
 
 What is open: setup and hold, one capacitance pin, the clock tree's skew and the clock trunk count. runs/closure.rst gives the cause of each, as far as it is known, and what was tried. Since r6 the tree stage builds a leaf for each SRAM clock pin and balances on a Metal4 and Metal5 wire estimate, the slot buffer captures each pair's word at its channel mouth (design review C16), and the ECO stage routes only the nets that its edits change, with a placement estimate for them. The select path that set r6's worst slack is closed (+4.1 ns at global route in run r10), and slew and capacitance fell from 59 and 16 pins to 0 and 1. Design review C14 is answered in the integration notes: two instances need a channel of at least 10.56 um between them, which the integration trial routes.
 
-## Release 1.0
+## Release
 
-Release 1.0 is commit 640ae8b, built by `make signoff FSE_THREADS=8` from a clean checkout (run release3) and recorded in runs/release.rst, with release notes in "Brioude-FSE release notes". The block is not signed off: `signoff run signoff/fse.toml --release` on the release database said `SIGNOFF FAIL fse (not signed off): 26 passed; failed: routing, slack, clocks, electrical`. The runs before it, which found that the ECO stage does not yet end and made the record on the same database, are in the same record. What 1.0 contains, its figures and its known limitations are in the release notes.
+Release 1.1 is commit b13a02a, built by `make signoff FSE_THREADS=8` from a clean checkout with an empty build folder (run rel1, 24 December 2026) and recorded in runs/release11.rst, with release notes in "Brioude-FSE release notes". Its final database is that of run e5 (the same netlist and DEF by SHA-1), so the figures of e5 in the table above are the release's. The block is not signed off: the sign-off run of the release ended `SIGNOFF OPEN fse (not signed off): 27 passed; open: slack, electrical`, and `signoff run signoff/fse.toml --release` on the release database said `SIGNOFF FAIL fse (not signed off): 27 passed; failed: slack, electrical`. What 1.1 contains, its figures and its known limitations are in the release notes.
+
+Release 1.0 (commit 640ae8b, run release3, runs/release.rst) was made before the closure runs and without the ECO stage; under the release bars it failed on routing, slack, clocks and electrical.
 
 ## Hand-off views
 
