@@ -8,7 +8,7 @@ What was run
 
 Run rel1: ``make signoff FSE_THREADS=8`` in a clean clone of b13a02a with an empty build folder, on this machine (15 cores, 47 GB), from 01:58:36 to 04:10:50 UTC on 24 December 2026 (2 hours 12 minutes). Two ECO runs of 3 threads each (e6a and e6b, runs/closure.rst) shared the machine until 03:10 UTC, and run r11 from 03:22 UTC. make exited with 2, and only because count-rules exits non-zero while the clock trunk count is above zero (below); every other target passed.
 
-The flow is deterministic at a pinned thread count: the ECO stage of rel1 read ``ECO: before, setup -0.897 ns, hold -0.054 ns`` and ended ``ECO: after, setup -1.235 ns, hold -0.092 ns``, as e5 did, and rel1's final netlist (6_final.v) and DEF (6_final.def) have the same SHA-1 as e5's. The abstract LEF and the slow Liberty model have the same SHA-256 as e5's. The layout picture of e5, runs/fse_e5.png, is therefore the picture of the release database.
+The flow is deterministic at a pinned thread count: the ECO stage of rel1 read ``ECO: before, setup -0.897 ns, hold -0.054 ns`` and ended ``ECO: after, setup -1.235 ns, hold -0.092 ns``, as e5 did, and rel1's final netlist (6_final.v) and DEF (6_final.def) have the same SHA-1 as e5's. The abstract LEF and the slow Liberty model have the same SHA-256 as e5's. The database files (6_final.odb) and the GDS differ by SHA-1; we did not compare them further. The layout picture of e5, runs/fse_e5.png, is therefore the picture of the release database.
 
 Stages
 ------
