@@ -164,7 +164,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # -0.152 ns at sign-off where the tree was not repaired again (run noeco). Each antenna round
 # there costs a detailed route of 30 to 60 minutes.
 export FSE_ECO_HOLD_MARGIN ?= 0.08
-# Extra hold margin on the data inputs, for the clock routes that the ECO changes (flow/eco.tcl)
+# Extra hold margin on the sample inputs, for the clock routes that the ECO changes (flow/eco.tcl)
 export FSE_ECO_PORT_HOLD_MARGIN ?= 0.2
 export FSE_ECO_SETUP ?= 1
 # Setup moves of the ECO's repair (flow/eco.tcl): sizing and pin swaps, no buffering

@@ -104,9 +104,12 @@ if { $::env(FSE_ECO_SETUP) } {
 # The ECO routes the clock nets again with every other net. In run e5 the sample writer's clock
 # arrived 0.17 ns later after the ECO's route than before it (u_sample_writer.wr_data[9], slow
 # corner), and its paths from smp_data, repaired here to the hold margin, ended at -0.077 ns at
-# sign-off. The data inputs timed on clk are repaired against a minimum input delay earlier by
+# sign-off. The sample inputs are repaired against a minimum input delay earlier by
 # FSE_ECO_PORT_HOLD_MARGIN, in this session only; sign-off reads the mode SDCs unchanged.
-set hold_ports [get_ports {smp_valid smp_data[*] tbus_in_valid tbus_in_data[*] llr_ready}]
+# Not the bus inputs: with them, run r11's hold repair put a delay cell at tbus_in_data[50]
+# itself, driving the 0.31 pF wire to the pass-through's first stage, and that path then missed
+# setup by 1.217 ns; their hold passed in e5 without the extra margin.
+set hold_ports [get_ports {smp_valid smp_data[*]}]
 set_input_delay {*}$core -min [expr { -$::env(FSE_ECO_PORT_HOLD_MARGIN) }] $hold_ports
 puts "ECO: minimum input delay -$::env(FSE_ECO_PORT_HOLD_MARGIN) ns on [llength $hold_ports] data inputs"
 repair_timing -hold -hold_margin $::env(FSE_ECO_HOLD_MARGIN) -verbose
