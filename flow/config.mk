@@ -143,6 +143,11 @@ export FSE_GRT_SRAM_HOLD_UNCERTAINTY ?= 0.15
 export FSE_GRT_REPAIR_ITERATIONS ?= 100
 # Share of the violating endpoints that the setup round repairs, in percent
 export FSE_GRT_REPAIR_TNS ?= 20
+# Moves of the setup round (repair_timing -sequence); empty gives the resizer's own sequence,
+# buffers included. The round's aim is the cells that placement sized for estimated wires: run
+# r11's router database missed setup by 1.105 ns through a sg13g2_buf_1 of placement's repair
+# driving 278 fF, and e5's final one by 1.235 ns through a sg13g2_inv_1 driving 151 fF.
+export FSE_GRT_SETUP_MOVES ?= sizeup,swap
 export PRE_DETAIL_ROUTE_TCL = $(FSE_FLOW)/route_detail.tcl
 export POST_DETAIL_ROUTE_TCL = $(FSE_FLOW)/route_detail_post.tcl
 # Clock trunks routed first, alone, on Metal4 and Metal5 (flow/route_trunks.tcl). Off: it took the

@@ -45,7 +45,14 @@ if { $::env(FSE_GRT_REPAIR) } {
   estimate_parasitics -global_routing
   # The whole violating set at 100% took over 80 minutes and had not ended (run r8), with the
   # worst path fixed from the first minutes, so this round works on the worst share only.
-  repair_timing_helper -setup -repair_tns $::env(FSE_GRT_REPAIR_TNS)
+  # Sizing and pin swaps only (FSE_GRT_SETUP_MOVES, flow/config.mk): the buffer moves strung
+  # chains of up to 37 sg13g2_buf_1 on side branches in the ECO of run e5, and 1,184 buffers in
+  # this round in run r8, which no later stage can take out again under an incremental route.
+  set moves {}
+  if { $::env(FSE_GRT_SETUP_MOVES) ne "" } {
+    set moves [list -sequence $::env(FSE_GRT_SETUP_MOVES)]
+  }
+  repair_timing_helper -setup -repair_tns $::env(FSE_GRT_REPAIR_TNS) {*}$moves
   grt_repair_legalize
 
   # The SRAM clock pins carry extra hold uncertainty for this repair, as after the tree
