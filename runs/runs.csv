@@ -79,3 +79,7 @@ e5,e1df76c,24,sign-off (SIGNOFF FAIL: record; open: slack and electrical),,,,-1.
 e6a,b13a02a,24,ECO on r10's router database with sizing and swaps only (the setting of 2066e95; ECO's own extraction),,,,-1.299,-39.2,-0.102,,0,2565504,,closure.rst
 e6b,b13a02a,24,ECO on r10's router database without setup repair (ECO's own extraction),,,,-1.150,-40.5,-0.098,,0,2565504,,closure.rst
 rel1,b13a02a,24,release run 1.1: sign-off (SIGNOFF OPEN: slack and electrical; --release: SIGNOFF FAIL on slack and electrical),,,,-1.235,-78.3,-0.077,,0,2565504,58.0,release11.rst
+r11,2066e95,24,detailed placement,,,,-0.458,-8.6,,,,2565504,,closure.rst
+r11,2066e95,24,global route,,,,-1.489,-337.8,-0.054,,,2565504,,closure.rst
+r11,2066e95,24,detailed route (router database),,,,-1.105,-33.8,-0.168,,,2565504,,closure.rst
+r11,2066e95,24,ECO (ECO's own extraction; finishing and sign-off lost with the machine),,,,-1.661,-51.3,-0.099,,,2565504,,closure.rst
