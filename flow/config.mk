@@ -135,9 +135,13 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Repair on the global routes in the routing session (flow/route_global_repair.tcl): the hold
 # margin, the extra hold uncertainty at the SRAM clock pins during that repair, in ns, and the
 # extra iterations of the incremental global route after it.
-# Off by default: in run r8 the hold round's legalization (75 band port cells and 77 channel
-# buffers moved, 1,376 nets routed again) took setup on the global routes from -0.781 to -3.602 ns.
-export FSE_GRT_REPAIR ?= 0
+# On since run r13: in run r8 the hold round's legalization (75 band port cells and 77 channel
+# buffers moved, 1,376 nets routed again) took setup on the global routes from -0.781 to -3.602 ns,
+# through the slot buffer's select path, which design review C16 has since removed. In r13 the two
+# rounds took the global route estimate from -1.489 to -1.292 ns and hold from -0.054 to -0.002 ns,
+# and the router's database from -1.105 to -0.615 ns (setup) and -0.168 to -0.097 ns (hold)
+# against run r12, the same flow with the rounds off; after the ECO, -0.644 ns against -1.336 ns.
+export FSE_GRT_REPAIR ?= 1
 export FSE_GRT_HOLD_MARGIN ?= 0.08
 export FSE_GRT_SRAM_HOLD_UNCERTAINTY ?= 0.15
 export FSE_GRT_REPAIR_ITERATIONS ?= 100

@@ -44,7 +44,7 @@ The worst paths of e5's sign-off run are in runs/e5_paths.txt, and its layout, w
 
 What is closed: the specification, the reference model and its vectors, the RTL, the testbench with coverage and mutants in CI, the read spacing proof, the four-state reset simulation, the constraints of both modes, the flow from RTL to GDS with its ECO stage and the hand-off views (with a SPEF for each corner), the integration trial, clock pin slew, the router's shorts and the reserved-track count, and release 1.0 with its open items.
 
-What is open: setup and hold, one capacitance pin, the clock tree's skew and the clock trunk count. runs/closure.rst gives the cause of each, as far as it is known, and what was tried. Since r6 the tree stage builds a leaf for each SRAM clock pin and balances on a Metal4 and Metal5 wire estimate, the slot buffer captures each pair's word at its channel mouth (design review C16), and the ECO stage routes only the nets that its edits change, with a placement estimate for them. The select path that set r6's worst slack is closed (+4.1 ns at global route in run r10), and slew and capacitance fell from 59 and 16 pins to 0 and 1. Design review C14 is answered in the integration notes: two instances need a channel of at least 10.56 um between them, which the integration trial routes.
+What is open: setup and hold, one capacitance pin, the clock tree's skew and the clock trunk count. runs/closure.rst gives the cause of each, as far as it is known, and what was tried. Since r6 the tree stage builds a leaf for each SRAM clock pin and balances on a Metal4 and Metal5 wire estimate, the slot buffer captures each pair's word at its channel mouth (design review C16), and the ECO stage routes globally only the nets that its edits change, with a placement estimate for them, but routes every net again in detail (runs/closure.rst gives why). The select path that set r6's worst slack is closed (+4.1 ns at global route in run r10), and slew and capacitance fell from 59 and 16 pins to 0 and 1. Design review C14 is answered in the integration notes: two instances need a channel of at least 10.56 um between them, which the integration trial routes.
 
 ## Release
 
