@@ -83,3 +83,9 @@ r11,2066e95,24,detailed placement,,,,-0.458,-8.6,,,,2565504,,closure.rst
 r11,2066e95,24,global route,,,,-1.489,-337.8,-0.054,,,2565504,,closure.rst
 r11,2066e95,24,detailed route (router database),,,,-1.105,-33.8,-0.168,,,2565504,,closure.rst
 r11,2066e95,24,ECO (ECO's own extraction; finishing and sign-off lost with the machine),,,,-1.661,-51.3,-0.099,,,2565504,,closure.rst
+r12,62b8c81,24,detailed placement,,,,-0.458,-8.6,,,,2565504,,closure.rst
+r12,62b8c81,24,global route,,,,-1.489,-337.8,-0.054,0,,2565504,,closure.rst
+r12,62b8c81,24,detailed route (router database),,,,-1.105,-33.8,-0.168,,5,2565504,,closure.rst
+r12,62b8c81,24,sign-off (SIGNOFF FAIL: clocks and record; open: slack and electrical),,,,-1.336,-32.6,-0.112,,0,2565504,57.6,closure.rst
+r13,94e0e94,24,global route with the repair on the global routes (r12's tree),,,,-1.292,-222.3,-0.002,,,2565504,,closure.rst
+r13,94e0e94,24,detailed route (router database),,,,-0.615,-18.1,-0.097,,0,2565504,,closure.rst

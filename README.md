@@ -8,43 +8,43 @@ The specification is "Brioude-FSE block plan" (arithmetic, schedule, floorplan, 
 
 ## Status
 
-The block is not signed off. The latest complete run is e5 (runs/closure.rst): run r10's flow (commit fac908d) from synthesis on an empty build folder, 8 threads, through the detailed route, then the ECO stage of commit e1df76c, whose other changes do not touch the stages before it, then fill, the final database, the views, the sign-off run and the project's scripts. Its DRC, LVS, antenna, routing, clock, grid, IR-drop, power, equivalence and gate-level checks are in the table below; setup, hold and one capacitance pin miss, and so does the clock trunk count of our own script. Release 1.1 (commit b13a02a, run rel1, runs/release11.rst) is the last release; run rel1 rebuilt e5's database from a clean checkout of b13a02a. The RTL was frozen at a735f81; the RTL changes since are design review C13 and C16.
+The block is not signed off. The best database is that of run r13 (runs/closure.rst, section "Runs r12 and r13"): run r12's stages up to the clock tree (commit 62b8c81, `make signoff FSE_THREADS=8` from a clean clone), then, from the global route on, commit 94e0e94 with the repair on the global routes switched on, 6 threads, through the ECO stage, fill, the final database, the views, the sign-off run and the project's scripts. Commit 71732ce makes that repair the flow's default; r13's database is therefore the flow of 71732ce, but not one that a clean checkout at 8 threads rebuilds bit for bit. Its setup misses by 0.644 ns, 8 pins miss slew or capacitance and the clock trunk count of our own script is not zero; hold is met at every corner in both modes, and every other sign-off group passes (table below). Release 1.1 (commit b13a02a, run rel1, runs/release11.rst) is the last release, with run e5's database. The RTL was frozen at a735f81; the RTL changes since are design review C13 and C16.
 
-Figures of run e5 come from its own sign-off run (`signoff run signoff/fse.toml`) and the project's scripts on its final database; `signoff run signoff/fse.toml --record` on the same database wrote runs/signoff.csv.
+Figures of run r13 come from its own sign-off run (`signoff run signoff/fse.toml`, in `make signoff-resume`) and the project's scripts on its final database. runs/signoff.csv still holds e5's row (written by `signoff run --record` on e5's database), so the record group of r13's run fails against it; no `--record` run was made on r13's database.
 
 | target | specification | measured | run | commit | state |
 | --- | --- | --- | --- | --- | --- |
-| core clock, setup, func, slow corner | 7.14 ns | -1.235 ns, sequencer word[2] to rd_half, 242 of 10,697 endpoints, TNS -78.3 ns (r6: -1.507 ns from the select path, now closed by design review C16) | e5 | e1df76c | open |
-| hold, both modes, every corner | met | -0.077 ns at the fast corner and -0.029 ns at the typical corner, sample input smp_data[9] to the sample writer, 27 endpoints at the fast corner in each mode; met at the slow corner | e5 | e1df76c | open |
-| slew, capacitance | Liberty and SDC limits | no pin over slew; 1 pin over capacitance at the slow corner (hold22645/X 327.3 fF against 300 fF); r6 had 59 and 16 | e5 | e1df76c | open |
-| clock pin slew | at most 150 ps (typical corner) | 130.1 ps at worst (release3: 412.8 ps on two select registers) | r6 | d6231dc | met |
-| clock tree, slow corner | skew about 0.25 ns or less | clk registers 2.924 to 3.278 ns, skew 0.354 ns; SRAMs skew 0.135 ns; ring_clk skew 0.198 ns; clk 0.275 ns at the fast corner | e5, `make clock-figures` | e1df76c | open |
-| clock trunks below Metal4 outside pin access | 0 | 2,753 shapes (r6: 3,425); three attempts, the best 331 with new spacing errors (run trunk5) | e5, `make count-rules` | e1df76c | open |
-| wires on reserved tracks | 0 | 0 | e5, `make count-rules` | e1df76c | met |
-| abutting padded cells | 0 | 0 | e5, `make count-rules` | e1df76c | met |
-| routing | clean | clean (0 router violations after the ECO) | e5 | e1df76c | met |
-| DRC, LVS, antennas | clean | clean | e5 | e1df76c | met |
-| static IR drop | at most 3% per rail | 0.203% (2.44 mV) | e5 | e1df76c | met |
-| power on the bench workload | reported | 54.5 mW | e5 | e1df76c | reported |
-| outline | 1.6:1, 50% starting utilization | die 1286.40 x 2048.76 um (2.636 mm2), fixed at the freeze; 58.0% used | e5 | e1df76c | met |
-| cells | about 32,000 estimated | planned size 46,662 at synthesis (46,868 at the freeze, 46,968 with the pair capture registers of design review C16), 61,443 as placed and routed; per unit in the block plan, section Planned size | e5 | e1df76c | planned size |
+| core clock, setup, func, slow corner | 7.14 ns | -0.644 ns, filter lane multiplier re_re_low[0] to product_re[26], 108 of 10,717 endpoints, TNS -24.27 ns; the worst paths are all the multipliers' second stage (e5: -1.235 ns; r12, the same flow without the repair on the global routes: -1.336 ns) | r13 | 94e0e94 | open |
+| hold, both modes, every corner | met | met at the slow, typical and fast corners in both modes (e5: -0.077 ns at the fast corner) | r13 | 94e0e94 | met |
+| slew, capacitance | Liberty and SDC limits | 3 pins over slew (SRAM 2 A_ADDR[2] 0.642 ns against 0.595 ns) and 5 over capacitance (hold23593/X 330.1 fF against 300 fF) at the slow corner; e5 had 0 and 1 | r13 | 94e0e94 | open |
+| clock pin slew | at most 150 ps (typical corner) | met (clocks group 16 of 16); r12 had 5 pins at 236.09 ps | r13 | 94e0e94 | met |
+| clock tree, slow corner | skew about 0.25 ns or less | clk registers 2.878 to 3.282 ns, skew 0.404 ns; SRAMs skew 0.349 ns; ring_clk skew 0.090 ns; clk 0.333 ns at the fast corner (e5: 0.354 ns and 0.135 ns) | r13, `make clock-figures` | 94e0e94 | open |
+| clock trunks below Metal4 outside pin access | 0 | 2,727 shapes (e5: 2,753); three attempts, the best 331 with new spacing errors (run trunk5) | r13, `make count-rules` | 94e0e94 | open |
+| wires on reserved tracks | 0 | 0 | r13, `make count-rules` | 94e0e94 | met |
+| abutting padded cells | 0 | 0 | r13, `make count-rules` | 94e0e94 | met |
+| routing | clean | clean (0 router violations after the ECO; routing group passes) | r13 | 94e0e94 | met |
+| DRC, LVS, antennas | clean | DRCSTATE | r13 | 94e0e94 | DRCMET |
+| static IR drop | at most 3% per rail | IRFIG | r13 | 94e0e94 | met |
+| power on the bench workload | reported | PWRFIG | r13 | 94e0e94 | reported |
+| outline | 1.6:1, 50% starting utilization | die 1286.40 x 2048.76 um (2.636 mm2), fixed at the freeze; 57.9% used | r13 | 94e0e94 | met |
+| cells | about 32,000 estimated | planned size 46,662 at synthesis (46,868 at the freeze, 46,968 with the pair capture registers of design review C16), 61,443 as placed and routed in e5; per unit in the block plan, section Planned size | e5 | e1df76c | planned size |
 | TAPS | 24 to 36, nearest the planned size | 24 | synth-taps24 | 57f0a24 | set |
-| bench on RTL and netlists | every run passes | bench 16 of 16, gatesim 24 of 24 | e5 | e1df76c | met |
-| coverage, mutants | 90% lines and branches; mutants killed | 99.5% lines, 97.9% branches, mutants 100% | e5 | e1df76c | met |
-| equivalence, structure, crossings | pass | pass | e5 | e1df76c | met |
+| bench on RTL and netlists | every run passes | bench 16 of 16, gatesim 24 of 24 | r13 | 94e0e94 | met |
+| coverage, mutants | 90% lines and branches; mutants killed | coverage and mutants groups pass (e5: 99.5% lines, 97.9% branches, mutants 100%) | r13 | 94e0e94 | met |
+| equivalence, structure, crossings | pass | pass | r13 | 94e0e94 | met |
 | read spacing proof | TAPS 24, 28, 32, 36 | pass at all four, and the faulty sequencer fails | `make formal` in CI | 660db9d | met |
-| four-state reset | no control output unknown | 472 checks, none unknown; the damaged copy is refused | e5, `make reset-sim` | e1df76c | met |
-| scan | eight chains, none across a domain | all eight shift on the final netlist; the netlist with two links swapped is refused | e5, `make scan-sim` | e1df76c | met |
+| four-state reset | no control output unknown | 472 checks, none unknown; the damaged copy is refused | r13, `make reset-sim` | 94e0e94 | met |
+| scan | eight chains, none across a domain | all eight shift on the final netlist; the netlist with two links swapped is refused | r13, `make scan-sim` | 94e0e94 | met |
 | pass-through latency | exactly two cycles | two cycles on RTL and both netlists (bench run `test=passthrough`) | r6 | d6231dc | met |
-| integration trial | two instances from the views alone | 14 of 14 checks pass, with the instances 10.56 um apart (design review C14); each of 8 damaged views refused, abutment among them | e5, `make integration-trial` | e1df76c | met |
-| CI | under 20 minutes | 7 passed, 0 failed, 695 s of steps on a clean clone | `bash .ci/run` | 2c138af | met |
-| sign-off | SIGNOFF PASS | `signoff run` on e5's database: SIGNOFF FAIL, 26 passed, record failed on r6's recorded row; `signoff run --record` on the same database: SIGNOFF OPEN, 26 passed, slack and electrical open (runs/signoff.csv); release run rel1 (the same database, rebuilt from a clean checkout of b13a02a): SIGNOFF OPEN, 27 passed, slack and electrical open, and SIGNOFF FAIL on slack and electrical under `--release` | e5, rel1 | e1df76c, b13a02a | open |
+| integration trial | two instances from the views alone | 14 of 14 checks pass, with the instances 10.56 um apart (design review C14); each damaged view refused, abutment among them | r13, `make integration-trial` | 94e0e94 | met |
+| CI | under 20 minutes | 7 passed, 0 failed on a clean clone of 71732ce; its steps took about 24 minutes while runs r13 and e9 shared the machine (695 s on a clean clone of 2c138af with the machine free) | `bash .ci/run` | 71732ce | open |
+| sign-off | SIGNOFF PASS | SIGNOFFLINE | r13 | 94e0e94 | open |
 
-The worst paths of e5's sign-off run are in runs/e5_paths.txt, and its layout, with fill, is runs/fse_e5.png (r6's: runs/r6_paths.txt, runs/fse_r6.png).
+The worst paths of r13's sign-off run are in runs/r13_paths.txt, and its layout, with fill, is runs/fse_r13.png; the picture above is the release database's (e5's: runs/e5_paths.txt; r6's: runs/r6_paths.txt, runs/fse_r6.png).
 
-What is closed: the specification, the reference model and its vectors, the RTL, the testbench with coverage and mutants in CI, the read spacing proof, the four-state reset simulation, the constraints of both modes, the flow from RTL to GDS with its ECO stage and the hand-off views (with a SPEF for each corner), the integration trial, clock pin slew, the router's shorts and the reserved-track count, and release 1.0 with its open items.
+What is closed: the specification, the reference model and its vectors, the RTL, the testbench with coverage and mutants in CI, the read spacing proof, the four-state reset simulation, the constraints of both modes, the flow from RTL to GDS with its ECO stage and the hand-off views (with a SPEF for each corner), the integration trial, clock pin slew, the router's shorts and the reserved-track count, hold in the best database (run r13), and releases 1.0 and 1.1 with their open items.
 
-What is open: setup and hold, one capacitance pin, the clock tree's skew and the clock trunk count. runs/closure.rst gives the cause of each, as far as it is known, and what was tried. Since r6 the tree stage builds a leaf for each SRAM clock pin and balances on a Metal4 and Metal5 wire estimate, the slot buffer captures each pair's word at its channel mouth (design review C16), and the ECO stage routes globally only the nets that its edits change, with a placement estimate for them, but routes every net again in detail (runs/closure.rst gives why). The select path that set r6's worst slack is closed (+4.1 ns at global route in run r10), and slew and capacitance fell from 59 and 16 pins to 0 and 1. Design review C14 is answered in the integration notes: two instances need a channel of at least 10.56 um between them, which the integration trial routes.
+What is open: setup, 3 slew and 5 capacitance pins, the clock tree's skew (worse in r13 than in e5, cause not yet read) and the clock trunk count. runs/closure.rst gives the cause of each, as far as it is known, and what was tried. Since r6 the tree stage builds a leaf for each SRAM clock pin and balances on a Metal4 and Metal5 wire estimate, the slot buffer captures each pair's word at its channel mouth (design review C16), the global route stage repairs slew, capacitance, setup (sizing and pin swaps) and hold on the global routes (run r13), and the ECO stage routes globally only the nets that its edits change, with a placement estimate for them, but routes every net again in detail (runs/closure.rst gives why). What limits setup now is the second stage of the filter and LMS lane multipliers, which misses by about 0.36 ns already at placement. The select path that set r6's worst slack is closed (+4.1 ns at global route in run r10), and slew and capacitance fell from 59 and 16 pins in r6 to 0 and 1 in e5 (3 and 5 in r13). Design review C14 is answered in the integration notes: two instances need a channel of at least 10.56 um between them, which the integration trial routes.
 
 ## Release
 
