@@ -89,3 +89,4 @@ r12,62b8c81,24,detailed route (router database),,,,-1.105,-33.8,-0.168,,5,256550
 r12,62b8c81,24,sign-off (SIGNOFF FAIL: clocks and record; open: slack and electrical),,,,-1.336,-32.6,-0.112,,0,2565504,57.6,closure.rst
 r13,94e0e94,24,global route with the repair on the global routes (r12's tree),,,,-1.292,-222.3,-0.002,,,2565504,,closure.rst
 r13,94e0e94,24,detailed route (router database),,,,-0.615,-18.1,-0.097,,0,2565504,,closure.rst
+r13,94e0e94,24,sign-off (SIGNOFF FAIL: record; open: slack and electrical),,,,-0.644,-24.3,0.001,,0,2565504,57.9,closure.rst

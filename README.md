@@ -15,7 +15,7 @@ Figures of run r13 come from its own sign-off run (`signoff run signoff/fse.toml
 | target | specification | measured | run | commit | state |
 | --- | --- | --- | --- | --- | --- |
 | core clock, setup, func, slow corner | 7.14 ns | -0.644 ns, filter lane multiplier re_re_low[0] to product_re[26], 108 of 10,717 endpoints, TNS -24.27 ns; the worst paths are all the multipliers' second stage (e5: -1.235 ns; r12, the same flow without the repair on the global routes: -1.336 ns) | r13 | 94e0e94 | open |
-| hold, both modes, every corner | met | met at the slow, typical and fast corners in both modes (e5: -0.077 ns at the fast corner) | r13 | 94e0e94 | met |
+| hold, both modes, every corner | met | met at the slow, typical and fast corners in both modes, by +0.001 ns at the fast corner (u_phase_tracker.e_valid to a scan data pin; e5: -0.077 ns) | r13 | 94e0e94 | met |
 | slew, capacitance | Liberty and SDC limits | 3 pins over slew (SRAM 2 A_ADDR[2] 0.642 ns against 0.595 ns) and 5 over capacitance (hold23593/X 330.1 fF against 300 fF) at the slow corner; e5 had 0 and 1 | r13 | 94e0e94 | open |
 | clock pin slew | at most 150 ps (typical corner) | met (clocks group 16 of 16); r12 had 5 pins at 236.09 ps | r13 | 94e0e94 | met |
 | clock tree, slow corner | skew about 0.25 ns or less | clk registers 2.878 to 3.282 ns, skew 0.404 ns; SRAMs skew 0.349 ns; ring_clk skew 0.090 ns; clk 0.333 ns at the fast corner (e5: 0.354 ns and 0.135 ns) | r13, `make clock-figures` | 94e0e94 | open |
@@ -23,9 +23,9 @@ Figures of run r13 come from its own sign-off run (`signoff run signoff/fse.toml
 | wires on reserved tracks | 0 | 0 | r13, `make count-rules` | 94e0e94 | met |
 | abutting padded cells | 0 | 0 | r13, `make count-rules` | 94e0e94 | met |
 | routing | clean | clean (0 router violations after the ECO; routing group passes) | r13 | 94e0e94 | met |
-| DRC, LVS, antennas | clean | DRCSTATE | r13 | 94e0e94 | DRCMET |
-| static IR drop | at most 3% per rail | IRFIG | r13 | 94e0e94 | met |
-| power on the bench workload | reported | PWRFIG | r13 | 94e0e94 | reported |
+| DRC, LVS, antennas | clean | clean (drc 3 of 3, lvs 10 of 10, antenna 1 of 1) | r13 | 94e0e94 | met |
+| static IR drop | at most 3% per rail | 0.13% on VDD (1.56 mV) and 0.15% on VSS (1.76 mV) | r13 | 94e0e94 | met |
+| power on the bench workload | reported | 55.2 mW | r13 | 94e0e94 | reported |
 | outline | 1.6:1, 50% starting utilization | die 1286.40 x 2048.76 um (2.636 mm2), fixed at the freeze; 57.9% used | r13 | 94e0e94 | met |
 | cells | about 32,000 estimated | planned size 46,662 at synthesis (46,868 at the freeze, 46,968 with the pair capture registers of design review C16), 61,443 as placed and routed in e5; per unit in the block plan, section Planned size | e5 | e1df76c | planned size |
 | TAPS | 24 to 36, nearest the planned size | 24 | synth-taps24 | 57f0a24 | set |
@@ -38,7 +38,7 @@ Figures of run r13 come from its own sign-off run (`signoff run signoff/fse.toml
 | pass-through latency | exactly two cycles | two cycles on RTL and both netlists (bench run `test=passthrough`) | r6 | d6231dc | met |
 | integration trial | two instances from the views alone | 14 of 14 checks pass, with the instances 10.56 um apart (design review C14); each damaged view refused, abutment among them | r13, `make integration-trial` | 94e0e94 | met |
 | CI | under 20 minutes | 7 passed, 0 failed on a clean clone of 71732ce; its steps took about 24 minutes while runs r13 and e9 shared the machine (695 s on a clean clone of 2c138af with the machine free) | `bash .ci/run` | 71732ce | open |
-| sign-off | SIGNOFF PASS | SIGNOFFLINE | r13 | 94e0e94 | open |
+| sign-off | SIGNOFF PASS | `signoff run` on r13's database: `SIGNOFF FAIL fse (not signed off): 26 passed; failed: record; open: slack, electrical`; the record fails only against e5's recorded row (setup_slack_ns -0.6439 recorded as -1.2352, excepted_endpoints 6234 as 6226). Release run rel1 (e5's database, from a clean checkout of b13a02a): SIGNOFF OPEN, 27 passed, and SIGNOFF FAIL on slack and electrical under `--release` | r13 | 94e0e94 | open |
 
 The worst paths of r13's sign-off run are in runs/r13_paths.txt, and its layout, with fill, is runs/fse_r13.png; the picture above is the release database's (e5's: runs/e5_paths.txt; r6's: runs/r6_paths.txt, runs/fse_r6.png).
 
