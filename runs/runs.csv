@@ -90,3 +90,4 @@ r12,62b8c81,24,sign-off (SIGNOFF FAIL: clocks and record; open: slack and electr
 r13,94e0e94,24,global route with the repair on the global routes (r12's tree),,,,-1.292,-222.3,-0.002,,,2565504,,closure.rst
 r13,94e0e94,24,detailed route (router database),,,,-0.615,-18.1,-0.097,,0,2565504,,closure.rst
 r13,94e0e94,24,sign-off (SIGNOFF FAIL: record; open: slack and electrical),,,,-0.644,-24.3,0.001,,0,2565504,57.9,closure.rst
+e9,94e0e94,24,ECO on r13's router database without setup repair (ECO's own extraction),,,,-0.671,,-0.048,,0,2565504,,closure.rst
