@@ -4,7 +4,8 @@ source $::env(FSE_FLOW)/fse_func.sdc
 unset_case_analysis [get_ports scan_en]
 
 # SCAN ENABLE
-# scan_en is freed again and timed on clk in the flow, so that the shift paths get hold repair.
+# scan_en is freed again and timed on clk and ring_clk in the flow, so that the shift paths get
+# hold repair.
 # Sign-off holds it low in the functional mode and times it only in shift, against the 40 ns
 # shift period. At the core period the flow chased its paths into the clock gates' test enables and,
 # across the clk-to-ring_clk bound, into the ring flops (setup -0.567 ns after the clock tree,

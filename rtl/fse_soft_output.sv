@@ -232,38 +232,40 @@ module fse_soft_output #(
 
   // SLOT ACCOUNTING
   // After an overrun the pairs of the slot that never entered the FIFO follow as erasures, ahead of
-  // every pair of the next slot.
+  // every pair of the next slot. While erasures are owed the engine holds, so every slot of a long
+  // llr_ready stall overruns and adds 960. The count has 64 bits and never wraps: at the fastest
+  // legal sample spacing (a slot every 8,192 clk cycles at 140 MHz) it would take over 30,000
+  // years of stall to fill it.
+  localparam int ERASURE_WIDTH = 64;
   logic [COUNT_WIDTH-1:0] count;
   logic        discard;
   logic [10:0] pushed;
-  logic [15:0] erasures;
+  logic [ERASURE_WIDTH-1:0] erasures;
   logic        push_pair;
   logic        push_erasure;
   logic        pop;
   logic        room;
   logic [10:0] pushed_next;
-  logic [16:0] erasures_added;
-  logic [15:0] erasures_next;
+  logic [ERASURE_WIDTH-1:0] erasures_next;
 
   assign pop = llr_valid & llr_ready;
   assign push_pair = advance & llr_stage[1] & !discard;
   assign room = (count != COUNT_WIDTH'(DEPTH));
-  assign push_erasure = (erasures != 16'd0) & !push_pair & room;
+  assign push_erasure = (erasures != '0) & !push_pair & room;
   assign pushed_next = slot_start ? 11'd0 : pushed + 11'(push_pair);
 
   always_comb begin
-    erasures_added = 17'(erasures) - 17'(push_erasure);
+    erasures_next = erasures - ERASURE_WIDTH'(push_erasure);
     if (overrun) begin
-      erasures_added = erasures_added + 17'(DATA_SYMBOLS - pushed_next);
+      erasures_next = erasures_next + ERASURE_WIDTH'(DATA_SYMBOLS - pushed_next);
     end
-    erasures_next = erasures_added[16] ? 16'hFFFF : erasures_added[15:0];
   end
 
   always_ff @(posedge clk) begin
     if (engine_clear) begin
       discard <= 1'b0;
       pushed <= 11'd0;
-      erasures <= 16'd0;
+      erasures <= '0;
     end else begin
       pushed <= pushed_next;
       erasures <= erasures_next;
@@ -315,7 +317,7 @@ module fse_soft_output #(
   // ENGINE HOLD
   // Taken from registers and this cycle's engine push only, so that llr_ready does not reach the
   // sequencer. A pop in this cycle frees its entry one cycle later.
-  assign hold = ((count + COUNT_WIDTH'(push_pair)) >= COUNT_WIDTH'(DEPTH)) | (erasures != 16'd0);
+  assign hold = ((count + COUNT_WIDTH'(push_pair)) >= COUNT_WIDTH'(DEPTH)) | (erasures != '0);
   assign active = z_strobe | e_strobe | (|llr_stage) | (|power_stage) | noise_strobe | dividing;
 
   // CHECKS

@@ -379,7 +379,9 @@ if { $signal_wires == 0 } {
 }
 
 # ABUTTING PADDED CELLS
-# Two padded cells in one row with less than a site between their own boxes.
+# A padded cell and its neighbour in the row, padded or not, with less than a site between their
+# own boxes. Fill cells and macros are left out, as in the placed-design check; every other cell
+# counts, so clock tree buffers, hold buffers and antenna diodes added after placement do too.
 set padded [padded_masters]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set rows [dict create]
@@ -389,11 +391,13 @@ foreach inst [$block getInsts] {
     continue
   }
   incr placed
-  if { [[$inst getMaster] getName] ni $padded } {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master isFiller] } {
     continue
   }
+  set kind [expr { [$master getName] in $padded ? "padded" : "unpadded" }]
   set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] "[$inst getName] ($kind [$master getName])" $kind]
 }
 puts "padded masters: [llength $padded]; placed cells $placed"
 if { $placed == 0 } {
@@ -401,14 +405,10 @@ if { $placed == 0 } {
 } else {
   dict for {y cells} $rows {
     set cells [lsort -integer -index 0 $cells]
-    set total [llength $cells]
-    for { set left 0 } { $left < $total } { incr left } {
-      lassign [lindex $cells $left] left_x0 left_x1 left_name
-      for { set right [expr { $left + 1 }] } { $right < $total } { incr right } {
-        lassign [lindex $cells $right] right_x0 right_x1 right_name
-        if { $right_x0 - $left_x1 >= $site_width } {
-          break
-        }
+    for { set index 1 } { $index < [llength $cells] } { incr index } {
+      lassign [lindex $cells [expr { $index - 1 }]] left_x0 left_x1 left_name left_kind
+      lassign [lindex $cells $index] right_x0 right_x1 right_name right_kind
+      if { ($left_kind eq "padded" || $right_kind eq "padded") && $right_x0 - $left_x1 < $site_width } {
         hit abutting_padded_cells "$left_name and $right_name at y [um $y], gap [um [expr { $right_x0 - $left_x1 }]] um"
       }
     }

@@ -1,4 +1,5 @@
-# deliberate test bug: a clock trunk wire on Metal2, a signal wire on a reserved Metal4 track, two padded cells abutted
+# deliberate test bug: a clock trunk wire on Metal2, a signal wire on a reserved Metal4 track, two padded cells abutted,
+# an unpadded cell abutted to a padded one
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(FSE_FLOW)/tracks.tcl
@@ -81,5 +82,29 @@ $right setPlacementStatus PLACED
 $right setOrient [$left getOrient]
 $right setLocation [[$left getBBox] xMax] [[$left getBBox] yMin]
 puts "damage: [$right getName] moved against [$left getName]"
+
+# AN UNPADDED CELL AGAINST A PADDED ONE
+# A buffer is moved against the left edge of a third flop.
+set flop NULL
+set buffer NULL
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [[$inst getBBox] xMin] <= $east + 20 * $step || $inst in $pair } {
+    continue
+  }
+  if { $flop eq "NULL" && [$master getName] in $padded && [$master findMTerm CLK] ne "NULL" } {
+    set flop $inst
+  } elseif { $buffer eq "NULL" && [string match sg13g2_buf_* [$master getName]] &&
+             [$master getName] ni $padded } {
+    set buffer $inst
+  }
+  if { $flop ne "NULL" && $buffer ne "NULL" } {
+    break
+  }
+}
+$buffer setPlacementStatus PLACED
+$buffer setOrient [$flop getOrient]
+$buffer setLocation [expr { [[$flop getBBox] xMin] - [[$buffer getMaster] getWidth] }] [[$flop getBBox] yMin]
+puts "damage: [$buffer getName] moved against [$flop getName]"
 
 write_db $::env(FSE_DAMAGED_DB)
