@@ -416,7 +416,7 @@ The block has full scan with eight chains, stitched in placement order, and no c
      - 449
 
 - ``scan_mode`` is static. It is held high for the whole test and low in functional use. In test it bypasses both reset synchronizers, so ``rst_n`` and ``ring_rst_n`` reach the registers directly and must be held high while the chains shift. It also holds the SRAMs disabled.
-- ``scan_en`` selects shift and opens every clock gate. The shift mode times it against ``clk``, and the functional mode holds it low.
+- ``scan_en`` selects shift and opens every clock gate. It drives chain 7 and the ring domain's clock gates as well as the core's, so the shift mode times it against both ``clk`` and ``ring_clk``, setup and hold, and the functional mode holds it low.
 - The shift mode runs both clocks at 40 ns. Capture is timed at that period only, so the chains test for stuck-at faults and not at speed.
 - One load of the longest chain takes 642 cycles, 25.7 us.
 

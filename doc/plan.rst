@@ -211,7 +211,7 @@ Each pair of macros has its own 48-bit capture register at its channel mouth, be
 
 The writer works in the other half. The first windows of slot k read the last N/2 words of slot k-1, which sit in the writer's half. The reader always has the port. The writer holds one word and retries. It never takes a macro in the cycle after that macro's read, nor in the cycle of a read, so a read word is never disturbed before its capture. A word arrives every 23.3 cycles and a macro is read at most every other cycle, so a held word is written within four cycles and none is lost.
 
-An overrun is the writer starting word 0 of slot k+2 while the engine is still in slot k. The engine then stops slot k. It finishes the window in progress and one flush window without waiting for the FIFO, so that the bank is back at pair 0 and the last update is applied, and starts slot k+1. The symbol whose window was in progress still updates the loop and the taps, and the next slot's training pass starts from the phase that results. The stopped slot counts as completed in the slot count. Every data symbol of slot k that has not entered the output FIFO is delivered as an erasure, so every slot delivers exactly 960 pairs, in order, before any pair of the next slot. The overrun counter increments.
+An overrun is the writer starting word 0 of slot k+2 while the engine is still in slot k. The engine then stops slot k. It finishes the window in progress and one flush window without waiting for the FIFO, so that the bank is back at pair 0 and the last update is applied, and starts slot k+1. The symbol whose window was in progress still updates the loop and the taps, and the next slot's training pass starts from the phase that results. The stopped slot counts as completed in the slot count. Every data symbol of slot k that has not entered the output FIFO is delivered as an erasure, so every slot delivers exactly 960 pairs, in order, before any pair of the next slot. The overrun counter increments. While erasures are owed the engine waits at its next data window, so each further slot of a long stall overruns too and adds 960 erasures. The count of owed erasures is 64 bits wide and never saturates. At the fastest legal sample spacing it would fill only after more than 30,000 years of stall.
 
 Configuration and status
 ------------------------
@@ -300,7 +300,7 @@ The chains are stitched after global placement, in placement order. Every flop t
 
 - The first stage of each synchronizer is followed on its chain by its own second stage. Its Q then feeds that flop alone, as the two-flop structure requires, and no chain ends on a first stage.
 - Chains stitched before the final global placement pulled the flops along them and cost about 1 ns of placed slack, so the stitch follows it.
-- The functional constraints leave ``scan_en`` free, so the shift paths get their hold repair with the functional paths.
+- ``scan_en`` reaches the scan enables of every chain and the test enables of the clock gates of both domains. The shift mode times it against ``clk`` and ``ring_clk``, and the functional mode holds it low. The flow's constraints free it again with the same delays against both clocks, so its paths get their hold repair with the functional paths.
 - A scan shift simulation on the netlist written from the database flushes a random pattern through all eight chains at once and compares each ``scan_out`` with the pattern delayed by the chain's length.
 
 .. list-table::
