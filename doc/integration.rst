@@ -392,7 +392,7 @@ Resets
      - engine, taps, phase and frequency, sample writer, slot buffer control, output FIFO (``llr_valid`` low), counters, the core's staged and active configuration (engine disabled)
      - ring registers, holding set, status copy, pass-through
    * - ``ring_rst_n``
-     - ring registers (to their defaults), ring node (frames in it are lost, ``ring_out_strobe`` low), status copy and FLAGS
+     - ring registers (to their defaults), ring node (frames in it are lost, ``ring_out_strobe`` low), status copy and FLAGS.enabled
      - holding set, the whole ``clk`` domain, which runs on its own copy
 
 No port takes a transfer while its domain is in reset. After a core reset the engine stays disabled until a commit sets the enable again, and it sends the ring a status snapshot with the enabled flag clear. The upstream must then start a slot at the first valid sample after the enable takes effect, because the sample port has no slot marker. A misaligned stream shows as a rising pilot mismatch count. The pass-through has no reset and keeps running through a core reset.

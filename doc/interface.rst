@@ -119,19 +119,19 @@ Samples
 
 A sample is taken at every edge at which ``smp_valid`` is high and the engine is enabled. There is no ready. Valid samples must be at least four cycles apart; the nominal rate is one every 11.67 cycles (12 Msample/s). Samples 2w and 2w+1 of a slot form word w. The block has no slot marker: the first sample taken after the engine's enable takes effect is sample 0 of a slot, and the upstream must start a slot there. Every later slot starts 2,048 samples after the previous one. After a core reset the enable must be given again, and samples are ignored until then.
 
-A misaligned stream is not detected as such, but its pilot error energy exceeds the mismatch threshold, and the pilot mismatch count then increments once per slot.
+A misaligned stream is not detected as such. A misalignment of up to about half the filter span (12 samples at TAPS 24 through a three-echo channel) is absorbed by the taps, so the LLRs are those of the right symbols and no mismatch is counted. A misalignment that the taps cannot absorb raises the pilot error energy above the mismatch threshold, and the pilot mismatch count then increments once per slot.
 
 Soft output
 -----------
 
-A pair is transferred at every edge at which ``llr_valid`` and ``llr_ready`` are both high. Once ``llr_valid`` is high it stays high, with ``llr_data`` unchanged, until the transfer, except when a core reset takes effect. ``llr_ready`` may follow any pattern, and the output does not depend on it. Each slot delivers exactly 960 pairs, for data symbols 64 to 1023 in order, and all pairs of a slot come before any pair of the next. An erasure is a pair of zero LLRs.
+A pair is transferred at every edge at which ``llr_valid`` and ``llr_ready`` are both high. Once ``llr_valid`` is high it stays high, with ``llr_data`` unchanged, until the transfer, except when a core reset takes effect. ``llr_ready`` may follow any pattern. Each slot delivers exactly 960 pairs, for data symbols 64 to 1023 in order, and all pairs of a slot come before any pair of the next. An erasure is a pair of zero LLRs.
 
-When ``llr_ready`` is held low the output FIFO fills and the engine stops in place. Its results are the same as without the stall. If the stall lasts until the writer starts the slot after next, the slot in the engine overruns: its remaining pairs are erasures, the overrun count increments, and the engine goes on with the next slot.
+When ``llr_ready`` is held low the output FIFO fills and the engine stops in place. A stall changes no result unless the engine, delayed by all stalls together, is still in slot k when the writer starts slot k+2. Slot k then overruns. Its remaining pairs are erasures, the overrun count increments, and the engine goes on with slot k+1. Many short stalls can add up to an overrun as well as one long one. At TAPS 36 the engine needs 19,656 of the 23,893 cycles of a slot at the nominal sample rate, so ``llr_ready`` low about a third of the time can overrun slots.
 
 Terrestrial bus
 ---------------
 
-``tbus_out_valid`` at edge n+2 equals ``tbus_in_valid`` sampled at edge n. When ``tbus_in_valid`` is sampled high at edge n, ``tbus_out_data`` after edge n+2 equals the ``tbus_in_data`` sampled at edge n; otherwise ``tbus_out_data`` keeps its value. The latency is exactly two cycles, with no reset, so the bus runs through a core reset. ``tbus_out_valid`` is defined from the second edge after ``tbus_in_valid`` is defined.
+``tbus_out_valid`` sampled at edge n+2 equals ``tbus_in_valid`` sampled at edge n. When ``tbus_in_valid`` is sampled high at edge n, ``tbus_out_data`` sampled at edge n+2 equals the ``tbus_in_data`` sampled at edge n. Otherwise ``tbus_out_data`` sampled at edge n+2 equals its value at edge n+1. The latency is exactly two cycles, with no reset, so the bus runs through a core reset. ``tbus_out_valid`` is defined from the second edge after ``tbus_in_valid`` is defined.
 
 Ring
 ----
@@ -173,7 +173,7 @@ A frame of one, two, four or more bytes, or with done set, is passed on unchange
 Registers
 ---------
 
-Addresses not listed read as 0 and ignore writes. Writes to read-only registers are ignored.
+Addresses not listed read as 0 and ignore writes. Bits outside a field read as 0 and ignore writes. Writes to read-only registers are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -267,14 +267,16 @@ Registers 0x00 to 0x1F are the ring registers, always writable. A write to COMMI
 - at once, when the engine is disabled or has not started its first slot, or when the set clears the enable;
 - otherwise at the next slot start, to the whole slot. A set staged in the cycle of a slot start applies to that slot.
 
+The engine starts slot k in the third clk cycle after the edge that takes sample N-1 of slot k+1 (N = TAPS/2), or as soon as slot k-1 ends if that is later.
+
 Setting the enable (0 to 1) clears the taps, phase and frequency to their starting values, and the next valid sample is sample 0 of a slot. Clearing it stops the engine and the writer at once. The slot in progress delivers no more pairs and no pending erasures, and pairs already in the FIFO are still delivered.
 
-The core sees a commit within three clk cycles. The transfer closes, and busy clears, five to seven ring cycles after the commit executes, so a commit in the next frame (sent after one idle cycle) is refused, and one sent ten or more ring cycles later is accepted. A pilot word written byte by byte between two commits takes effect whole at one slot start.
+Setting the enable takes effect at the fifth or sixth clk edge after the commit executes. A valid sample before that edge is ignored, and the first one from it on is sample 0. The transfer closes, and busy clears, five to seven ring cycles after the commit executes, so a commit in the next frame (sent after one idle cycle) is refused, and one sent ten or more ring cycles later is accepted. A pilot word written byte by byte between two commits takes effect whole at one slot start.
 
 Status
 ------
 
-The status registers 0x30 to 0x38 and FLAGS.enabled are a snapshot from the core, sent at each slot end, when a configuration is applied, and when a core reset ends (with everything zero and enabled clear). A snapshot is taken whole, but a field read in two frames can straddle two snapshots, so software reads a multi-byte field until two reads agree. When a snapshot is due while the previous one is still in transfer, the newer one is sent once the transfer closes.
+The status registers 0x30 to 0x38 and FLAGS.enabled are a snapshot from the core, sent at each slot end, when a configuration is applied, and when a core reset ends (with everything zero and enabled clear). A snapshot is taken whole, but a field read in two frames can straddle two snapshots, so software reads a multi-byte field until two reads agree. When a snapshot is due while the previous one is still in transfer, the newer one is sent once the transfer closes. A snapshot carries the values of the cycle in which it fell due. A slot stopped by clearing the enable is not counted in SLOT_COUNT. Its noise estimate and pilot mismatch are taken if its tracking pass has ended.
 
 Resets
 ------
@@ -291,10 +293,10 @@ Each reset pin passes through a two-flop synchronizer on both edges and resets i
      - engine, taps, phase, frequency, writer, slot buffer control, output FIFO (``llr_valid`` low), counters, the core's staged and active configuration (enable off)
      - ring registers, holding set, status copy, pass-through
    * - ``ring_rst_n``
-     - ring registers to their defaults, ring node (frames in it are lost, ``ring_out_strobe`` low), status copy and FLAGS
+     - ring registers to their defaults, ring node (frames in it are lost, ``ring_out_strobe`` low), status copy and FLAGS.enabled
      - holding set, everything in the core domain
 
-After a core reset the core sends a snapshot with the enabled flag clear, so FLAGS.enabled reads 0 once it arrives. A transfer that was open during a core reset still closes: if the request is still high when the reset ends, the core stages the holding set and applies it. After a ring reset FLAGS.busy stays set until the core's acknowledge is seen low, so a new commit cannot overtake the old transfer. A ring reset during an open transfer never changes the holding set, so the core applies either the whole set or nothing. A frame cut by a ring reset reaches the next node as a short frame and is not executed.
+After a core reset the core sends a snapshot with the enabled flag clear, so FLAGS.enabled reads 0 once it arrives. A transfer that was open during a core reset still closes. A set committed while the core is in reset is applied when the reset ends. One committed less than five ring cycles before the reset takes effect may be applied then or not, and an earlier one is cleared by the reset. After a ring reset FLAGS.busy stays set until the core's acknowledge is seen low, so a new commit cannot overtake the old transfer. A ring reset during an open transfer never changes the holding set, so the core applies either the whole set or nothing. A frame cut by a ring reset reaches the next node as a short frame and is not executed. A frame that would execute at the edge at which a ring reset clears the domain is not executed.
 
 Where requests meet
 -------------------
@@ -311,15 +313,17 @@ Where requests meet
    * - ring write while a transfer is open
      - the register changes; the holding set does not; the value goes with the next commit
    * - configuration staged against a slot start
-     - applied at that slot start if staged in or before its cycle, else at the next
+     - applied at that slot start if staged in or before its cycle, else at the next; slot k starts in the third clk cycle after the edge that takes sample N-1 of slot k+1, or when slot k-1 ends if that is later
    * - ``llr_ready`` low
-     - the engine freezes; no result changes
-   * - stall until the slot after next starts
-     - overrun: erasures for the rest of the slot, 960 pairs per slot in order, count increments
+     - the engine freezes; no result changes unless the engine, delayed by all stalls together, is still in slot k when the writer starts slot k+2
+   * - engine still in slot k when the writer starts slot k+2
+     - overrun: erasures for the rest of slot k, 960 pairs per slot in order, count increments
    * - snapshot and register read in one cycle
      - the read returns the value after the snapshot
    * - ring reset during an open transfer
      - holding set unchanged; core applies it whole or not at all; busy stays set until the acknowledge is low
+   * - commit against a core reset
+     - a set committed during the reset is applied when it ends; one committed less than five ring cycles before it takes effect may be applied then or not; an earlier one is cleared
    * - core reset during a status transfer
      - the core waits at least 40 cycles and until the acknowledge is low, then sends the reset snapshot
    * - frame cut by a reset or too short or too long

@@ -211,7 +211,7 @@ Each pair of macros has its own 48-bit capture register at its channel mouth, be
 
 The writer works in the other half. The first windows of slot k read the last N/2 words of slot k-1, which sit in the writer's half. The reader always has the port. The writer holds one word and retries. It never takes a macro in the cycle after that macro's read, nor in the cycle of a read, so a read word is never disturbed before its capture. A word arrives every 23.3 cycles and a macro is read at most every other cycle, so a held word is written within four cycles and none is lost.
 
-An overrun is the writer starting word 0 of slot k+2 while the engine is still in slot k. The engine then stops slot k. It finishes the window in progress and one flush window without waiting for the FIFO, so that the bank is back at pair 0 and the last update is applied, and starts slot k+1. The symbol whose window was in progress still updates the loop and the taps, and the next slot's training pass starts from the phase that results. The stopped slot counts as completed in the slot count. Every data symbol of slot k that has not entered the output FIFO is delivered as an erasure, so every slot delivers exactly 960 pairs, in order, before any pair of the next slot. The overrun counter increments. While erasures are owed the engine waits at its next data window, so each further slot of a long stall overruns too and adds 960 erasures. The count of owed erasures is 64 bits wide and never saturates. At the fastest legal sample spacing it would fill only after more than 30,000 years of stall.
+An overrun is the writer starting word 0 of slot k+2 while the engine is still in slot k. The engine then stops slot k. It finishes the window in progress and one flush window without waiting for the FIFO, so that the bank is back at pair 0 and the last update is applied, and starts slot k+1. The symbol whose window was in progress still updates the loop and the taps. It is 0 to 2 symbols after the last data symbol of slot k delivered as a real pair, and the next slot's training pass starts from the phase that results. The stopped slot counts as completed in the slot count. Every data symbol of slot k that has not entered the output FIFO is delivered as an erasure, so every slot delivers exactly 960 pairs, in order, before any pair of the next slot. The overrun counter increments. While erasures are owed the engine waits at its next data window, so each further slot of a long stall overruns too and adds 960 erasures. The count of owed erasures is 64 bits wide and never saturates. At the fastest legal sample spacing it would fill only after more than 30,000 years of stall.
 
 Configuration and status
 ------------------------
@@ -239,7 +239,7 @@ Clocks, resets and modes
      - 50 ns (20 MHz), asynchronous to ``clk``
      - 40 ns (25 MHz)
 
-``rst_n`` and ``ring_rst_n`` each pass through a two-flop synchronizer on both edges, and the result resets the domain synchronously, with every clock gate open while reset is active. No flop of either domain changes between clock edges, so neither ``llr_valid`` nor ``ring_out_strobe`` can see an asynchronous change at its input. The reset takes effect two edges after the pin falls and ends two edges after it rises.
+``rst_n`` and ``ring_rst_n`` each pass through a two-flop synchronizer on both edges, and the result resets the domain synchronously, with every clock gate open while reset is active. No flop of either domain changes between clock edges, so neither ``llr_valid`` nor ``ring_out_strobe`` can see an asynchronous change at its input. The edges at which a domain is cleared and runs again are given in "Brioude-FSE interface specification", section Resets.
 
 - A core reset alone clears the engine, writer, FIFO, counters and the core's configuration copy, and leaves the engine disabled until the next transfer. The ring registers stay as they are, and a status snapshot with the enabled flag cleared goes to the ring when the reset ends.
 - The pass-through has no reset. The terrestrial bus has no ready, so it keeps running through a core reset.
