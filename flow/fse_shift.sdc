@@ -59,14 +59,19 @@ set_output_delay {*}$ring -min 0.0 $ring_out
 
 # TEST
 # Chain 7 shifts on ring_clk and the others on clk.
-set core_scan_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core -max 10.0 $core_scan_in
 set_input_delay {*}$core -min 0.0 $core_scan_in
 # scan_en also drives the scan enables of chain 7 and the test enables of the ring domain's clock
 # gates. Those paths are neither synchronized nor held data, so the hold false path between the
-# clocks (CLOCK CROSSINGS) must not cover them: scan_en is timed against ring_clk as well.
-set_input_delay {*}$ring -max 10.0 -add_delay [get_ports scan_en]
-set_input_delay {*}$ring -min 0.0 -add_delay [get_ports scan_en]
+# clocks (CLOCK CROSSINGS) must not cover them: scan_en is timed against ring_clk as well. Each
+# delay is added, since a delay set without -add_delay deletes the port's delay on the other
+# clock, and OpenSTA crashed later in the flow's repair once one with a reference pin had gone.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$core -max 10.0 -add_delay $scan_enable
+set_input_delay {*}$core -min 0.0 -add_delay $scan_enable
+set_input_delay {*}$ring -max 10.0 -add_delay $scan_enable
+set_input_delay {*}$ring -min 0.0 -add_delay $scan_enable
 set_input_delay {*}$ring -max 10.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
