@@ -66,7 +66,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring",
-      "+test=overrun",
+      "+test=overrun +long_stall",
       "+test=misaligned",
       "+test=cfo",
       "+test=config_alt",

@@ -183,9 +183,9 @@ The RTL, the bench and the trial runs changed the plan where it proved wrong. Ea
      - each pair has its own 48-bit capture register at its mouth behind a 2:1 mux, loaded when one of its two select bits is set; select2 is now set only for a read (zero otherwise). A 4-bit register records the pair of the captured word, and the word crosses the column from the pair registers as an AND-OR. Latency and behaviour at the ports are unchanged. The pair registers are fixed with their pair's interface cells for global placement. At global route the worst path from select2 has +4.055 ns and the slot buffer's worst register +0.598 ns (run r10), against -0.779 ns and -1.001 ns in run r9 on the same flow. An assertion checks each captured word against the read macro's output one cycle later, and fails when the pair register is indexed wrongly.
      - runs/closure.rst
    * - C17
-     - A stall of llr_ready over 69 slots or more lost owed erasures. While erasures are owed the engine holds, so every slot of the stall overruns and adds 960, and the 16-bit count saturated at 65,535. With 71 slots stalled at the fastest sample spacing, 68,156 erasures were owed at the release and 65,535 came out, then the next slot's real pairs while 2,621 were still owed, so a deinterleaver that frames by 960 pairs lost step. This change was made after the RTL freeze.
+     - A stall of llr_ready over 69 slots or more lost owed erasures. While erasures are owed the engine waits at its next data window, so every slot of the stall overruns and adds 960, and the 16-bit count saturated at 65,535. With 71 slots stalled at the fastest sample spacing, 68,156 erasures were owed at the release and 65,535 came out, then the next slot's real pairs while 2,621 were still owed, so a deinterleaver that frames by 960 pairs lost step. This change was made after the RTL freeze.
      - the count of owed erasures is 64 bits wide without saturation, which no stall that the block can meet fills
-     - ``test=long_stall`` (71 slots stalled at a sample every 4 cycles, then every slot checked for 960 pairs in order) in every sign-off bench run, and at TAPS 24 and 36 by ``make bench-long-stall``. It fails on the 16-bit count.
+     - the long stall (at least 71 slots stalled at a sample every 4 cycles, then every slot checked for 960 pairs in order), run after ``test=overrun`` in the sign-off bench on RTL and netlists, and alone at TAPS 24 and 36 by ``make bench-long-stall`` in CI. It fails on the 16-bit count at both tap counts (3,517 and 3,580 owed erasures lost).
    * - C18
      - The shift SDC timed ``scan_en`` against ``clk`` only, and its hold false path from ``clk`` to ``ring_clk`` then covered the paths from ``scan_en`` into chain 7 and the ring domain's clock gates, which are neither synchronized nor held data. Their hold was checked in no mode, and the flow repaired none.
      - ``scan_en`` gets input delays against ``ring_clk`` as well in both mode SDCs, so the shift mode checks setup and hold on these paths, and the flow SDC, which frees it, repairs them

@@ -1,7 +1,7 @@
 Brioude-FSE testbench plan
 ==========================
 
-The top-level testbench (``fse_tb`` in tb/fse_tb.sv, with the terrestrial bus driver and checker in tb/fse_tb_bus.sv) drives the block only at its ports and checks it against "Brioude-FSE interface specification" and the vectors of the reference model in tests/cases/. It was written from the specification, not from the RTL. The sign-off command builds it with Verilator and runs it once for each entry of the bench's plusargs in design.json. A run passes when its last line is ``BENCH PASS``.
+The top-level testbench (``fse_tb`` in tb/fse_tb.sv, with the terrestrial bus driver and checker in tb/fse_tb_bus.sv) drives the block only at its ports and checks it against "Brioude-FSE interface specification" and the vectors of the reference model in tests/cases/. It was written from the specification, not from the RTL. The sign-off command builds it with Verilator and runs it once for each entry of the bench's plusargs in design.json. A run passes when its last line is ``BENCH PASS``. The command takes at most twelve entries, so the long stall shares one with ``test=overrun``. It also builds the bench at the RTL's default TAPS only, so ``make bench-long-stall`` builds it at TAPS 24 and 36 (with ``FSE_TB_TAPS`` defined) and runs the long stall alone at each.
 
 Clocks and drivers
 ------------------
@@ -31,7 +31,7 @@ Checks in every run
    * - resets
      - the core and ring domains are taken as cleared at the third edge at which the pin is sampled low, and running again at the third edge at which it is sampled high
    * - watchdog
-     - 200,000 cycles (600,000 in ``config_alt``, and in ``core_reset`` 280,000 and another 320,000 for its reset sweep)
+     - 200,000 cycles (600,000 in ``config_alt``, in ``core_reset`` 280,000 and another 320,000 for its reset sweep, and 800,000 from the start of the long stall)
 
 A run fails when a vector file is missing or short, or when a test compares fewer items than it expects (pairs, status snapshots, bus words, stall events).
 
@@ -69,6 +69,10 @@ Runs
      - ``overrun``, 5 slots, ``llr_ready`` low from the first pair of slot 1 until the writer has started slot 3
      - slot 0 bit for bit, slot 1 as the model up to its first erasure and zero to its 960th pair, SLOT_COUNT 2 and OVERRUN_COUNT 1 after slot 1, slots 2 to 4 within the allowed bit errors against bits.hex, SLOT_COUNT 5 at the end
      - S4
+   * - ``+long_stall``, after ``test=overrun`` in the same run, or ``test=long_stall`` alone
+     - ``workload`` repeated slot after slot with a sample every 4 cycles; ``llr_ready`` low from the first pair after sample 2,650, in slot 0's data pass, for at least 71 slots and until 162 samples into a writer slot; then ``llr_ready`` high for good and samples at the nominal rate
+     - slot 0 as the model up to the stall (when the bench runs at the vectors' TAPS) and at most four pairs after it; erasures up to exactly the end of every slot that the writer overtook before the last erasure left, so the first real pair starts a slot; two whole slots after them within the allowed bit errors against bits.hex of their case slot (the first slot after the erasures may overrun while the engine catches up, and two whole slots follow it then); SLOT_COUNT and OVERRUN_COUNT equal to the slots overrun late in the stall, and both again at the end
+     - C17
    * - ``test=misaligned``
      - ``misaligned``, 4 slots
      - every pair and status; MISMATCH_COUNT 1 to 4
@@ -149,8 +153,7 @@ The coverage check on the committed RTL reached 93.2% of lines (799 of 857) and 
 
 - an overrun pending at the end of a training or tracking flush or the reciprocal window (``fse_sequencer`` line 128), since the FIFO cannot stall the engine before the data pass;
 - a delivery from the slot buffer's queue in the same cycle as a move into it (``fse_slot_buffer`` lines 174 and 175);
-- the arms of the soft output that run on its clock without ``advance`` (lines 88, 133, 158, 204), because that gate opens only on ``advance`` or during the clear that those registers obey first;
-- the erasure count saturating at 16 bits (line 259), which 960 erasures a slot cannot reach.
+- the arms of the soft output that run on its clock without ``advance`` (lines 88, 133, 158, 204), because that gate opens only on ``advance`` or during the clear that those registers obey first.
 
 Observations
 ------------

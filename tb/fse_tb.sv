@@ -76,7 +76,17 @@ module fse_tb;
   logic         scan_mode = 1'b0;
   logic [7:0]   scan_out;
 
+  // Only make bench-long-stall defines FSE_TB_TAPS. The sign-off bench is built without it,
+  // because the netlists have no parameter.
+`ifdef FSE_TB_TAPS
+  localparam int TAPS_OVERRIDE = `FSE_TB_TAPS;
+
+  fse #(.TAPS(`FSE_TB_TAPS)) dut (
+`else
+  localparam int TAPS_OVERRIDE = 0;         // the RTL's own, which the vectors are made for
+
   fse dut (
+`endif
     .clk             (clk),
     .rst_n           (rst_n),
     .ring_clk        (ring_clk),
@@ -312,6 +322,50 @@ module fse_tb;
     stream_stop = 1'b1;
     wait (!stream_running);
   endtask
+
+  // The case's slots repeat in turn, one sample every 4 cycles while fast_samples is set and at the
+  // nominal spacing after it, up to stream_end, which may move while the stream runs.
+  bit fast_samples = 1'b0;
+  int stream_end = 0;
+  int slot_start_edge [$];
+
+  task automatic drive_repeated_case();
+    int gaps [3] = '{12, 12, 11};
+    int gap = 0;
+    int spacing;
+    int length = case_slots * SLOT_SAMPLES;
+
+    stream_running = 1'b1;
+    for (int i = 0; i < stream_end && !stream_stop; i++) begin
+      @(negedge clk);
+      smp_valid = 1'b1;
+      smp_data = samples[i % length];
+      if (i % SLOT_SAMPLES == 0)
+        slot_start_edge.push_back(cycle + 1);
+      samples_sent = i + 1;
+      spacing = fast_samples ? 4 : gaps[gap];
+      for (int k = 1; k < spacing; k++) begin
+        @(negedge clk);
+        smp_valid = 1'b0;
+        smp_data = 24'($urandom);
+      end
+      if (!fast_samples)
+        gap = (gap + 1) % 3;
+    end
+    @(negedge clk);
+    smp_valid = 1'b0;
+    stream_running = 1'b0;
+  endtask
+
+  // Slots that the writer had started at an edge
+  function automatic int slots_started_at(input int edge_index);
+    int count = 0;
+
+    foreach (slot_start_edge[i])
+      if (slot_start_edge[i] <= edge_index)
+        count = count + 1;
+    return count;
+  endfunction
 
   // SOFT OUTPUT MONITOR
   // Values read at an edge are those set at the edge before.
@@ -1510,6 +1564,216 @@ module fse_tb;
                      actual.slot_count, actual.overrun_count, slots, overruns));
   endtask
 
+  // LONG STALL
+  // From the enable, samples come every 4 cycles and the case's slots repeat in turn. llr_ready
+  // falls in slot 0's data pass and stays low for at least 71 slots, so that every slot of the
+  // stall overruns and about 68,000 erasures are owed. It then rises for good, with samples at the
+  // nominal spacing. The erasures must end at a slot boundary, and the slots after them must carry
+  // the transmitted bits in order.
+  localparam int STALL_FROM_SAMPLE = 2650;
+  localparam int STALL_SLOTS = 71;
+  localparam int REAL_SLOTS = 2;
+  localparam int FIFO_DEPTH = 4;
+  localparam int LONG_STALL_CYCLES = 800000;
+
+  // The erasures drain at up to one pair a cycle for about three slot times, in which the writer
+  // overtakes three more slots. A release 162 samples into a writer slot ends the drain early in
+  // one, so that the slot after the erasures does not overrun even at 36 taps.
+  localparam int RELEASE_OFFSET = 162;
+
+  task automatic test_long_stall();
+    bit exact;
+    bit overran = 1'b0;
+    bit erasure_seen = 1'b0;
+    int pairs_before;
+    int stall_sample;
+    int release_sample;
+    int release_edge;
+    int started;
+    int next;
+    int first_real = -1;
+    int prefix = 0;
+    int erased_slots;
+    int first_slot;
+    int slots;
+    int owed;
+    int delivered;
+    int overruns;
+    int whole_slots = 0;
+
+    load_case("workload");
+    exact = (TAPS_OVERRIDE == 0 || TAPS_OVERRIDE == case_taps);
+    watchdog_cycles = cycle + LONG_STALL_CYCLES;
+    reset_both();
+    enable_case("long stall");
+    expect_pairs(CHECK_RECORD, (STALL_SLOTS + 16) * SLOT_PAIRS);
+    stream_stop = 1'b0;
+    samples_sent = 0;
+    slot_start_edge.delete();
+    fast_samples = 1'b1;
+    stream_end = (STALL_SLOTS + 16) * SLOT_SAMPLES + 36;
+    fork
+      drive_repeated_case();
+    join_none
+    wait (stream_running);
+
+    // Stall in slot 0's data pass
+    while (samples_sent < STALL_FROM_SAMPLE || pairs_received == 0)
+      @(posedge clk);
+    ready_mode = READY_LOW;
+    @(negedge clk);
+    pairs_before = pairs_received;
+    stall_sample = samples_sent;
+    release_sample = stall_sample + STALL_SLOTS * SLOT_SAMPLES - RELEASE_OFFSET;
+    release_sample = (release_sample + SLOT_SAMPLES - 1) / SLOT_SAMPLES * SLOT_SAMPLES + RELEASE_OFFSET;
+    $display("long stall: llr_ready low from sample %0d, after %0d pairs of slot 0", stall_sample, pairs_before);
+
+    // Every slot of the stall overruns
+    while (samples_sent < release_sample - RELEASE_OFFSET - SLOT_SAMPLES + 64)
+      @(posedge clk);
+    started = slot_start_edge.size();
+    check_overrun_count(started - 2 > 255 ? 255 : started - 2, started - 2,
+                        $sformatf("in the long stall, with %0d slots started", started));
+    if (slot_start_edge.size() != started)
+      fail("long stall: the writer started a slot while the status was read");
+
+    // Release at the nominal sample rate
+    while (samples_sent < release_sample)
+      @(posedge clk);
+    fast_samples = 1'b0;
+    ready_mode = READY_HIGH;
+    release_edge = cycle;
+    started = slot_start_edge.size();
+    $display("long stall: llr_ready high from sample %0d, %0d samples of stall, %0d slots started, %0d overrun",
+             release_sample, release_sample - stall_sample, started, started - 2);
+
+    // The first pair after the erasures
+    next = pairs_before;
+    while (first_real < 0 && cycle - release_edge < 6 * 24000) begin
+      @(posedge clk);
+      while (next < pairs_received && first_real < 0) begin
+        if (received[next] === 12'h000)
+          erasure_seen = 1'b1;
+        else if (erasure_seen)
+          first_real = next;
+        next = next + 1;
+      end
+    end
+    if (first_real < 0) begin
+      fail($sformatf("long stall: no pair other than an erasure in %0d cycles after the release, %0d pairs",
+                     cycle - release_edge, pairs_received));
+      stop_stream();
+      return;
+    end
+
+    $display("long stall: first pair after the erasures is pair %0d, at cycle %0d, %0d cycles after the release",
+             first_real, pair_edge[first_real], pair_edge[first_real] - release_edge);
+
+    // Slot 0 up to the stall
+    if (exact) begin
+      while (prefix < first_real && received[prefix] === expected_llr[prefix])
+        prefix = prefix + 1;
+      pairs_compared = pairs_compared + prefix;
+      $display("long stall: slot 0 delivered %0d pairs as the model, %0d of them after llr_ready fell", prefix,
+               prefix - pairs_before);
+    end else begin
+      while (prefix < first_real && received[prefix] !== 12'h000)
+        prefix = prefix + 1;
+      $display("long stall: slot 0 delivered %0d pairs, %0d of them after llr_ready fell, not compared with the model, whose vectors are for TAPS %0d",
+               prefix, prefix - pairs_before, case_taps);
+    end
+    if (prefix < pairs_before)
+      fail($sformatf("long stall slot 0 pair %0d: expected %h, got %h", prefix, expected_llr[prefix],
+                     received[prefix]));
+    if (prefix > pairs_before + FIFO_DEPTH)
+      fail($sformatf("long stall: %0d pairs of slot 0 after llr_ready fell, the FIFO holds %0d", prefix - pairs_before,
+                     FIFO_DEPTH));
+
+    // Erasures up to the slot boundary after every slot that the writer overtook before the
+    // last erasure left
+    for (int i = prefix; i < first_real; i++)
+      if (received[i] !== 12'h000)
+        fail($sformatf("long stall: pair %0d is %h, an erasure expected after %0d pairs of slot 0", i, received[i],
+                       prefix));
+    erased_slots = slots_started_at(pair_edge[first_real - 1]) - 2;
+    owed = erased_slots * SLOT_PAIRS - prefix;
+    delivered = first_real - prefix;
+    pairs_compared = pairs_compared + delivered;
+    $display("long stall: %0d erasures delivered; slots 0 to %0d overran, so %0d were owed (%0d + %0d x %0d)",
+             delivered, erased_slots - 1, owed, SLOT_PAIRS - prefix, erased_slots - 1, SLOT_PAIRS);
+    if (delivered != owed) begin
+      if (delivered < owed)
+        fail($sformatf("long stall: %0d owed erasures lost; %0d delivered of %0d, and real pairs began at pair %0d, %0d pairs into slot %0d",
+                       owed - delivered, delivered, owed, first_real, first_real % SLOT_PAIRS, first_real / SLOT_PAIRS));
+      else
+        fail($sformatf("long stall: %0d erasures delivered, %0d more than the %0d owed", delivered, delivered - owed,
+                       owed));
+      stop_stream();
+      return;
+    end
+
+    // The first slot after the erasures may overrun while the engine catches up, and the stream
+    // then carries one slot more.
+    first_slot = erased_slots;
+    slots = first_slot + REAL_SLOTS + 1;
+    stream_end = slots * SLOT_SAMPLES + 36;
+    pairs_expected = slots * SLOT_PAIRS;
+    wait_pairs((first_slot + 1) * SLOT_PAIRS, 2 * 24000);
+    if (pairs_received < (first_slot + 1) * SLOT_PAIRS) begin
+      stop_stream();
+      return;
+    end
+    if (received[(first_slot + 1) * SLOT_PAIRS - 1] !== 12'h000) begin
+      slots = slots - 1;
+      stream_end = slots * SLOT_SAMPLES + 36;
+      pairs_expected = slots * SLOT_PAIRS;
+    end
+    wait_pairs(slots * SLOT_PAIRS, (REAL_SLOTS + 1) * 24000);
+    stop_stream();
+    if (pairs_received < slots * SLOT_PAIRS)
+      return;
+
+    // Slots after the erasures against the transmitted bits
+    for (int slot = first_slot; slot < slots; slot++) begin
+      int base = slot * SLOT_PAIRS;
+      int source = (slot % case_slots) * SLOT_PAIRS;
+      int real_pairs = SLOT_PAIRS;
+      int bit_errors = 0;
+
+      while (real_pairs > 0 && received[base + real_pairs - 1] === 12'h000)
+        real_pairs = real_pairs - 1;
+      for (int i = 0; i < real_pairs; i++) begin
+        logic [11:0] pair = received[base + i];
+        logic [1:0] bits = sent_bits[source + i];
+
+        if (pair[11:6] == 0 || pair[11] != bits[1])
+          bit_errors = bit_errors + 1;
+        if (pair[5:0] == 0 || pair[5] != bits[0])
+          bit_errors = bit_errors + 1;
+      end
+      pairs_compared = pairs_compared + SLOT_PAIRS;
+      $display("long stall: slot %0d (case slot %0d) has %0d pairs and %0d erasures, %0d bit errors (limit %0d)", slot,
+               slot % case_slots, real_pairs, SLOT_PAIRS - real_pairs, bit_errors, error_limit);
+      if (real_pairs == SLOT_PAIRS)
+        whole_slots = whole_slots + 1;
+      else if (slot == first_slot && real_pairs > 0)
+        overran = 1'b1;
+      else
+        fail($sformatf("long stall: slot %0d has %0d pairs and %0d erasures after the drain", slot, real_pairs,
+                       SLOT_PAIRS - real_pairs));
+      if (bit_errors > error_limit)
+        fail($sformatf("long stall: slot %0d has %0d bit errors against case slot %0d, limit %0d", slot, bit_errors,
+                       slot % case_slots, error_limit));
+    end
+    if (whole_slots < REAL_SLOTS)
+      fail($sformatf("long stall: %0d whole slots after the erasures, %0d expected", whole_slots, REAL_SLOTS));
+
+    overruns = erased_slots + overran;
+    check_overrun_count(overruns > 255 ? 255 : overruns, slots, "at the end of the long stall");
+    $display("long stall: %0d slots, %0d overrun, %0d cycles from the release to the last pair", slots, overruns,
+             pair_edge[slots * SLOT_PAIRS - 1] - release_edge);
+  endtask
+
   // CORE RESET
   task automatic wait_core_clear();
     while (!core_in_reset)
@@ -1846,8 +2110,11 @@ module fse_tb;
       "overdrive":   test_overdrive();
       "core_reset":  test_core_reset();
       "ring_reset":  test_ring_reset();
+      "long_stall":  test_long_stall();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
+    if ($test$plusargs("long_stall"))
+      test_long_stall();
     finish_bench();
   end
 

@@ -86,6 +86,7 @@ The project needs the machine's sign-off command `signoff` (the project's sign-o
 | `make reset-sim reset-sim-bad` | four-state reset simulation in Icarus, and its bad input |
 | `make bench` | `signoff run signoff/fse.toml --only lock,design,bench` |
 | `make signoff-function` | lock, design, bench and mutants |
+| `make bench-long-stall` | the bench built at TAPS 24 and 36 and the long `llr_ready` stall (`test=long_stall`) run at each; fails unless both runs end with `BENCH PASS` |
 | `make flow-place` | synthesis, floorplan, power grid and placement in build/flow/ |
 | `make flow-ci` | the flow through placement with the CI checks, the placed-design check and `signoff --early` |
 | `make scan-sim scan-sim-bad` | scan shift simulation of every chain on the placed netlist, and its bad input |
