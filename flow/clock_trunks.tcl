@@ -348,8 +348,33 @@ proc rehang_reach_sinks { reach limit } {
       }
     }
     if { $loads == 0 && $copy ne "NULL" } {
+      set source [[$copy findITerm A] getNet]
       odb::dbInst_destroy $copy
       odb::dbNet_destroy $net
+      # Buffers that fed only the copy go too. Left in place, the balance buffer ahead of the
+      # copy drove a net with no load, which has no guide, and the ECO's detailed route stopped
+      # on its output pin (DRT-0222, run r14).
+      while { $source ne "NULL" } {
+        set driver NULL
+        set sinks 0
+        foreach other [$source getITerms] {
+          if { [$other isOutputSignal] } {
+            set driver [$other getInst]
+          } elseif { [$other isInputSignal] } {
+            incr sinks
+          }
+        }
+        if { $sinks > 0 || $driver eq "NULL" || [llength [$source getBTerms]] > 0 ||
+             !([string match sg13g2_buf_* [[$driver getMaster] getName]] ||
+               [string match sg13g2_inv_* [[$driver getMaster] getName]]) } {
+          break
+        }
+        set upstream [[$driver findITerm A] getNet]
+        puts "Clock reach: [$driver getName] removed, it fed only the removed copy"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $source
+        set source $upstream
+      }
     }
   }
   return $moved

@@ -7,6 +7,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
 source $::env(FSE_FLOW)/padding.tcl
+source $::env(FSE_FLOW)/diode_padding.tcl
 source $::env(FSE_FLOW)/gate_enables.tcl
 source $::env(FSE_FLOW)/route_checks.tcl
 

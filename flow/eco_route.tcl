@@ -136,6 +136,9 @@ proc eco_route { } {
   set rounds 0
   while { [check_antennas] && $rounds < $::env(FSE_ECO_ANTENNA_ROUNDS) } {
     repair_antennas
+    global_route -start_incremental -allow_congestion
+    legalize_diodes
+    global_route -end_incremental -allow_congestion
     puts "ECO: congestion marks taken off the guides of [clear_guide_congestion] nets"
     detailed_route {*}$drt_args
     incr rounds
