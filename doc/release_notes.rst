@@ -80,6 +80,8 @@ Known limitations of release 1.1
 - **Scan.** Capture is timed at the 40 ns shift period only, so the chains test for stuck-at faults and not at speed. The SRAMs are held disabled in test, and their BIST inputs are tied off inside the block.
 - **IR drop.** The static IR drop is an estimate for the SRAMs, which are known only by their abstract.
 - **Cell count.** The layout holds about twice the requirements' estimate of 32,000 cells; the planned size at synthesis is about 46,700 (block plan, section Planned size).
+- **Owed erasures after a long stall.** The count of owed erasures saturates at 65,535, so a stall of ``llr_ready`` over 69 slots or more loses the excess, and the next slot's real pairs come out while erasures are still owed (design review C17). Shorter stalls are not affected. Mended after the release with a 64-bit count.
+- **scan_en timing.** The shift-mode constraints of this release time ``scan_en`` against ``clk`` only, so its hold into chain 7 and the ring domain's clock gates is not checked (design review C18).
 
 Release 1.0
 -----------

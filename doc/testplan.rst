@@ -149,10 +149,10 @@ Of the other survivors we judge these unreachable from the ports:
 Coverage
 --------
 
-The coverage check on the committed RTL reached 93.2% of lines (799 of 857) and 90.6% of branches (336 of 371) before the ``overdrive`` case. Nearly every missed branch was a saturation or clamp. With ``test=overdrive`` it reaches 99.5% of lines (853 of 857) and 97.8% of branches (363 of 371). What it still misses:
+The coverage check on the committed RTL reached 93.2% of lines (799 of 857) and 90.6% of branches (336 of 371) before the ``overdrive`` case. Nearly every missed branch was a saturation or clamp. With ``test=overdrive`` it reaches 99.5% of lines (853 of 857) and 97.8% of branches (363 of 371). Those figures were taken before design review C16 and C17. In the sign-off run of run r14 the coverage group passes, and the items that it lists as not covered are these seven:
 
 - an overrun pending at the end of a training or tracking flush or the reciprocal window (``fse_sequencer`` line 128), since the FIFO cannot stall the engine before the data pass;
-- a delivery from the slot buffer's queue in the same cycle as a move into it (``fse_slot_buffer`` lines 174 and 175);
+- a delivery from the slot buffer's queue in the same cycle as a move into it (``fse_slot_buffer`` lines 196 and 197);
 - the arms of the soft output that run on its clock without ``advance`` (lines 88, 133, 158, 204), because that gate opens only on ``advance`` or during the clear that those registers obey first.
 
 Observations

@@ -91,3 +91,10 @@ r13,94e0e94,24,global route with the repair on the global routes (r12's tree),,,
 r13,94e0e94,24,detailed route (router database),,,,-0.615,-18.1,-0.097,,0,2565504,,closure.rst
 r13,94e0e94,24,sign-off (SIGNOFF FAIL: record; open: slack and electrical),,,,-0.644,-24.3,0.001,,0,2565504,57.9,closure.rst
 e9,94e0e94,24,ECO on r13's router database without setup repair (ECO's own extraction),,,,-0.671,,-0.048,,0,2565504,,closure.rst
+r14,76dd21a,24,synthesis (outline step),,47490,,,,,,,,,closure.rst
+r14,76dd21a,24,placement,,,,-0.693,-32.2,,,,2565504,,closure.rst
+r14,76dd21a,24,clock tree,,,,-0.893,-52.1,0.050,,,2565504,,closure.rst
+r14,00b79d3,24,global route after its repair,,,,-1.626,-308.3,0.052,0,,2565504,,closure.rst
+r14,00b79d3,24,detailed route (router database),,,,-1.306,,0.002,,5,2565504,,closure.rst
+r14,8f23bf0,24,ECO (ECO's own extraction),,,,-1.506,-89.5,-0.058,,0,2565504,,closure.rst
+r14,8f23bf0,24,sign-off (SIGNOFF FAIL: record; open: slack and electrical),,,,-1.506,-89.7,-0.058,,0,2565504,58.9,closure.rst
