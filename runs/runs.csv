@@ -97,4 +97,4 @@ r14,76dd21a,24,clock tree,,,,-0.893,-52.1,0.050,,,2565504,,closure.rst
 r14,00b79d3,24,global route after its repair,,,,-1.626,-308.3,0.052,0,,2565504,,closure.rst
 r14,00b79d3,24,detailed route (router database),,,,-1.306,,0.002,,5,2565504,,closure.rst
 r14,8f23bf0,24,ECO (ECO's own extraction),,,,-1.506,-89.5,-0.058,,0,2565504,,closure.rst
-r14,8f23bf0,24,sign-off (SIGNOFF FAIL: record; open: slack and electrical),,,,-1.506,-89.7,-0.058,,0,2565504,58.9,closure.rst
+r14,8f23bf0,24,sign-off (SIGNOFF FAIL: record; open: slack and electrical; with --record SIGNOFF OPEN),,,,-1.506,-89.7,-0.058,,0,2565504,58.9,closure.rst
