@@ -37,7 +37,7 @@ Figures of run r14 come from its own sign-off run (`signoff run signoff/fse.toml
 | scan | eight chains, none across a domain | all eight shift on the final netlist; the netlist with two links swapped is refused | r14, `make scan-sim` | 8f23bf0 | met |
 | pass-through latency | exactly two cycles | two cycles on RTL and both netlists (bench run `test=passthrough`) | r14 | 8f23bf0 | met |
 | integration trial | two instances from the views alone | 14 of 14 checks pass, with the instances 10.56 um apart (design review C14); each damaged view refused, abutment among them | r14, `make integration-trial` | 8f23bf0 | met |
-| CI | under 20 minutes | 7 passed, 0 failed on a clean clone of 4741b07; its steps took about 27 minutes while runs shared the machine (695 s on a clean clone of 2c138af with the machine free) | `bash .ci/run` | 4741b07 | open |
+| CI | under 20 minutes | 8 passed, 0 failed on a clean clone of 20303cc, 821 s of steps (the long-stall step 65 s of them) with the machine otherwise idle | `bash .ci/run` | 20303cc | met |
 | sign-off | SIGNOFF PASS | `signoff run signoff/fse.toml --record` on r14's database: `SIGNOFF OPEN fse (not signed off): 26 passed; open: slack, electrical`; the run in `make signoff-resume` before it failed only the record against e5's row (setup_slack_ns -1.5055 recorded as -1.2352, excepted_endpoints 15,816 as 6,226, cell_area_um2 and wire_length_um). Release run rel1 (e5's database, from a clean checkout of b13a02a): SIGNOFF OPEN, 27 passed, and SIGNOFF FAIL on slack and electrical under `--release` | r14 | 8f23bf0 | open |
 
 The worst paths of r14's sign-off run are in runs/r14_paths.txt, and its layout, with fill, is runs/fse_r14.png, the picture above; r13's are runs/r13_paths.txt and runs/fse_r13.png, the release database's runs/e5_paths.txt and runs/fse_e5.png.
