@@ -262,7 +262,7 @@ Addresses not listed read as 0 and ignore writes. Bits outside a field read as 0
 Configuration transfer
 ----------------------
 
-Registers 0x00 to 0x1F are the ring registers, always writable. A write to COMMIT copies them into the holding set and opens a transfer to the core, and FLAGS.busy is set until the transfer has closed. A commit while busy is refused: the frame returns with refused set, and neither the holding set nor the transfer changes. The core stages a set when it sees the request and applies it:
+Registers 0x00 to 0x1F are the ring registers, always writable. A write to COMMIT copies them into the holding set and opens a transfer to the core, and FLAGS.busy is set until the transfer has closed. A commit while busy is refused: the frame returns with refused set, and neither the holding set nor the transfer changes. The core stages a set at the third or fourth clk edge after the commit executes, and applies it:
 
 - at once, when the engine is disabled or has not started its first slot, or when the set clears the enable;
 - otherwise at the next slot start, to the whole slot. A set staged in the cycle of a slot start applies to that slot.
