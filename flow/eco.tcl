@@ -114,6 +114,10 @@ set hold_ports [get_ports {smp_valid smp_data[*]}]
 set_input_delay {*}$core -min [expr { -$::env(FSE_ECO_PORT_HOLD_MARGIN) }] $hold_ports
 puts "ECO: minimum input delay -$::env(FSE_ECO_PORT_HOLD_MARGIN) ns on [llength $hold_ports] data inputs"
 repair_timing -hold -hold_margin $::env(FSE_ECO_HOLD_MARGIN) -verbose
+# Endpoints that the resizer leaves short of the margin get a delay cell of their own
+# (flow/hold_links.tcl).
+source $::env(FSE_FLOW)/hold_links.tcl
+repair_hold_links $::env(FSE_ECO_HOLD_MARGIN) $::env(FSE_HOLD_LINK_CELL) $::env(FSE_HOLD_LINK_SETUP) 3
 
 # CELLS BELOW THE COLUMN
 source $::env(FSE_FLOW)/band_ports.tcl
