@@ -13,10 +13,10 @@ unset_case_analysis [get_ports scan_en]
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports scan_en]
 
 # TRANSITION
-# The flow's repairs hold every net to a transition of 1.0 ns at the slow corner, a seventh of the
+# The flow's repairs hold every net to a transition of 0.8 ns at the slow corner, a ninth of the
 # clock period, where the library allows up to about 2.5 ns; sign-off reads the library's limits.
 # Against those alone the repairs after placement only sized cells, and a driver without a larger
 # size kept its long net: in run r14 a sg13g2_nand3_1 drove 140 fF to the phase tracker with a
 # 1.90 ns transition, and two sg13g2_buf_1 drove 130 and 232 fF, on the worst setup paths. With
 # this limit repair_design buffers such nets at placement, on the global routes and in the ECO.
-set_max_transition 1.0 [current_design]
+set_max_transition 0.8 [current_design]
