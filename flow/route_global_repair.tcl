@@ -39,8 +39,14 @@ if { $::env(FSE_GRT_REPAIR) } {
   # them (run g1) and inside a round of their own after it (run r7). The repairs route the nets
   # that they change as they go, and -allow_congestion is set again with each -start_incremental:
   # without it the hold repair stopped with GRT-0232 (routing congestion too high, run r7).
+  # The clock gate enables are repaired in a round of their own, closed by a legalization and a
+  # route of the changed nets: in run r15b its eight changes and legalization left the open round's
+  # parasitics inconsistent, and the repair_design after them stopped with EST-0104.
   global_route -start_incremental -allow_congestion
   repair_clock_gate_enables -global_routing
+  grt_repair_legalize
+
+  global_route -start_incremental -allow_congestion
   repair_design_helper
   estimate_parasitics -global_routing
   # The whole violating set at 100% took over 80 minutes and had not ended (run r8), with the
