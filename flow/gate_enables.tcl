@@ -31,10 +31,14 @@ proc repair_gate_enables { parasitics } {
     if { [llength $path] == 0 || [get_property $path slack] >= 0 } {
       continue
     }
+    # The path's points are read whole before any change, since the timing update after a change
+    # frees them (a crash in sta::Properties::getProperty in a session on run r15b's global routes).
+    set points [lmap point [get_property $path points] {
+      list [get_property $point pin] [get_property $point arrival]
+    }]
     set previous_arrival 0
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set arrival [get_property $point arrival]
+    foreach point $points {
+      lassign $point pin arrival
       set delay [expr { $arrival - $previous_arrival }]
       set previous_arrival $arrival
       if { [get_property $pin direction] ne "output" || $delay < 0.4e-9 || [get_property $pin is_clock] } {

@@ -39,11 +39,14 @@ if { $::env(FSE_GRT_REPAIR) } {
   # them (run g1) and inside a round of their own after it (run r7). The repairs route the nets
   # that they change as they go, and -allow_congestion is set again with each -start_incremental:
   # without it the hold repair stopped with GRT-0232 (routing congestion too high, run r7).
-  # The clock gate enables are repaired in a round of their own, closed by a legalization and a
-  # route of the changed nets: in run r15b its eight changes and legalization left the open round's
-  # parasitics inconsistent, and the repair_design after them stopped with EST-0104.
+  # The clock gate enables are repaired on the placement estimate, in a round of their own closed
+  # by a legalization and a route of the changed nets. Repaired on the global routes, in run r15b,
+  # their eight cell replacements left the parasitics in a state that the repair_design after them
+  # refused (EST-0104, inconsistent parasitics state), also with the round closed in between. On
+  # the same global routes the placement estimate left no gate to change, and repair_design ran.
   global_route -start_incremental -allow_congestion
-  repair_clock_gate_enables -global_routing
+  estimate_parasitics -placement
+  repair_clock_gate_enables -placement
   grt_repair_legalize
 
   global_route -start_incremental -allow_congestion
