@@ -83,6 +83,8 @@ extract_routes $::env(RESULTS_DIR)/5_2_eco_before.spef
 source $::env(FSE_FLOW)/eco_route.tcl
 eco_global_route_before_edits
 global_route -start_incremental -allow_congestion
+source $::env(FSE_FLOW)/port_buffers.tcl
+puts "ECO: [buffer_bare_inputs $::env(FSE_PORT_BUFFER)] input pins given a buffer"
 # Slew and capacitance first: the extracted SRAM data-in nets carried more load than the
 # estimates that the placement repair saw. FSE_ECO_SETUP=0 leaves the hold repair alone, for a
 # routed design whose setup was repaired on its global routes.
