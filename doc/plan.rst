@@ -321,7 +321,7 @@ One load of the longest chain takes 642 cycles, 25.7 us at the 40 ns shift clock
 Constraints
 -----------
 
-One SDC for each mode, arranged by clock and interface. Port budgets count from the mean clock arrival at the registers. The exceptions are the SRAM read multicycle, and bounded crossings between ``clk`` and ``ring_clk`` and from the asynchronous reset pins (set_max_delay of one core period, no hold). There is no false path inside a clock.
+One SDC for each mode, arranged by clock and interface. Port budgets count from the mean clock arrival at the registers. The exceptions are the SRAM read multicycle, and bounded crossings between ``clk`` and ``ring_clk`` and from the asynchronous reset pins (set_max_delay of one core period, no hold). There is no false path inside a clock. The flow's own SDC adds a transition bound of 0.8 ns on every net, which its repairs hold; sign-off reads the library's limits.
 
 Verification
 ------------

@@ -98,3 +98,18 @@ r14,00b79d3,24,global route after its repair,,,,-1.626,-308.3,0.052,0,,2565504,,
 r14,00b79d3,24,detailed route (router database),,,,-1.306,,0.002,,5,2565504,,closure.rst
 r14,8f23bf0,24,ECO (ECO's own extraction),,,,-1.506,-89.5,-0.058,,0,2565504,,closure.rst
 r14,8f23bf0,24,sign-off (SIGNOFF FAIL: record; open: slack and electrical; with --record SIGNOFF OPEN),,,,-1.506,-89.7,-0.058,,0,2565504,58.9,closure.rst
+d0,94e0e94,24,placement (placement only; r12's flow and RTL),,,,-0.458,-8.6,,,,2565504,,closure.rst
+d3,b905e13,24,placement (placement only; the 16-bit count of 94e0e94 in this flow),,,,-0.458,-8.6,,,,2565504,,closure.rst
+d2,b905e13,24,placement (placement only; fse_func.sdc of 94e0e94),,,,-0.693,-32.2,,,,2565504,,closure.rst
+r15a,f4c277a,24,placement,,,,-0.773,-28.2,,,,2565504,,closure.rst
+r15a,f4c277a,24,clock tree,,,,-0.901,-45.5,0.050,,,2565504,,closure.rst
+r15a,f4c277a,24,global route (stopped: GRT-0116),,,,,,,1,,2565504,,closure.rst
+r15b,1e0d78b,24,placement,,,,-0.290,-12.5,,,,2565504,,closure.rst
+r15b,1e0d78b,24,clock tree,,,,-0.667,-33.9,0.050,,,2565504,,closure.rst
+r15b,1e0d78b,24,global route before its repair (repair stopped: EST-0104),,,,-2.620,-376.0,-0.236,0,,2565504,,closure.rst
+r17,7901a9f,24,placement,,,,-0.290,-12.5,,,,2565504,,closure.rst
+r17,7901a9f,24,clock tree,,,,-0.667,-33.9,0.050,,,2565504,,closure.rst
+r17,7901a9f,24,global route after its repair,,,,-1.486,-278.6,0.033,0,,2565504,,closure.rst
+r17,7901a9f,24,detailed route (router database),,,,-1.132,-31.9,-0.062,,10,2565504,,closure.rst
+r17,7901a9f,24,ECO (ECO's own extraction),,,,-1.089,-43.2,0.025,,0,2565504,,closure.rst
+r17,7901a9f,24,sign-off (SIGNOFF FAIL: record; open: slack and electrical),,,,-1.089,-43.2,0.025,,0,2565504,59.0,closure.rst

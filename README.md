@@ -2,49 +2,49 @@
 
 Brioude-FSE is the fractionally spaced, decision-directed QPSK equalizer of one satellite path of the car radio receiver. It takes 12-bit I/Q samples at two samples per symbol (6 Msym/s), runs every 1,024-symbol slot from two SRAM halves in a training, a tracking and a data pass, and delivers two 6-bit LLRs per data symbol. A register ring on its own 20 MHz clock configures it, and the terrestrial demodulator's 128-bit bus passes through it in two register stages. It is one flat hard block, `fse`, in IHP SG13G2 at 140 MHz with eight RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs, and the receiver carries two instances of it.
 
-![layout of run r14, with fill](runs/fse_r14.png)
+![layout of run r17, with fill](runs/fse_r17.png)
 
 The specification is "Brioude-FSE block plan" (arithmetic, schedule, floorplan, clocking) and "Brioude-FSE interface specification" (ports, registers, ring frames, resets), both in doc/. "Brioude-FSE integration notes" tells the chip integrator how to place, power, clock and time the block, and "Brioude-FSE release notes" what release 1.0 holds. "Brioude-FSE design review" holds the review findings and what covers each one, "Brioude-FSE testbench plan" the bench runs, and "Brioude-FSE reference model and bench vectors" the model and its cases. runs/ has the run table and a record of each run that decided something.
 
 ## Status
 
-The block is not signed off. The design of this checkout, with the owed-erasure count and the scan enable constraints of design review C17 and C18, is laid out in run r14 (runs/closure.rst, section "Run r14"): `make signoff FSE_THREADS=8` from a clean clone of 76dd21a, continued with `make signoff-resume FSE_THREADS=8` from the global route at 00b79d3 and from the ECO at 8f23bf0 after two stops that those commits mend. Its setup misses by 1.506 ns and its hold by 0.058 ns at the fast corner on 13 scan data pins, 8 pins miss slew or capacitance and the clock trunk count of our own script is not zero; the padding and reserved-track counts are zero and every other sign-off group passes (table below). Run r13 had better timing (setup -0.644 ns, hold met) on the RTL before design review C17, which loses owed erasures after a long `llr_ready` stall, so its database is not one of this design. Release 1.1 (commit b13a02a, run rel1, runs/release11.rst) is the last release, with run e5's database. The RTL was frozen at a735f81; the RTL changes since are design review C13, C16 and C17.
+The block is not signed off. The design of this checkout is laid out in run r17 (runs/closure.rst, section "Runs r15 to r18"): `make signoff FSE_THREADS=7` from a clean clone of 7901a9f with an empty build folder. Its setup misses by 1.089 ns, 50 pins of the `scan_mode` net miss slew, and the clock trunk count of our own script is not zero; hold is met at every corner in both modes, no pin misses capacitance, the padding and reserved-track counts are zero and every other sign-off group passes (table below). The checkout's ECO stage also buffers the `scan_mode` input (commit 12e9e9f), which r17's flow did not; no layout of that commit has been signed off. Release 1.1 (commit b13a02a, run rel1, runs/release11.rst) is the last release, with run e5's database. The RTL was frozen at a735f81; the RTL changes since are design review C13, C16 and C17.
 
-Figures of run r14 come from its own sign-off run (`signoff run signoff/fse.toml`, in `make signoff-resume`) and the project's scripts on its final database. That run's record group failed against e5's row in runs/signoff.csv. `signoff run signoff/fse.toml --record` on r14's final database then wrote r14's row and ended `SIGNOFF OPEN fse (not signed off): 26 passed; open: slack, electrical`.
+Figures of run r17 come from its own sign-off run (`signoff run signoff/fse.toml`, in `make signoff`) and the project's scripts on its final database. That run ended `SIGNOFF FAIL fse (not signed off): 26 passed; failed: record; open: slack, electrical`; its record group failed only against r14's row in runs/signoff.csv, and no `--record` run has been made on r17's database.
 
 | target | specification | measured | run | commit | state |
 | --- | --- | --- | --- | --- | --- |
-| core clock, setup, func, slow corner | 7.14 ns | -1.506 ns, u_filter_lane_even.sum_low_im[1] to u_phase_tracker.operand_im[7], 290 of 10,813 endpoints, TNS -89.72 ns; a sg13g2_nand3_1 (no larger size in the library) drives 140 fF to the tracker (r13, RTL before C17: -0.644 ns) | r14 | 8f23bf0 | open |
-| hold, both modes, every corner | met | met at the slow and typical corners; -0.058 ns at the fast corner in both modes on 13 scan data pins fed by direct scan links (u_config_sync.staged_config[132] to u_sequencer.active[159]); scan_en into the ring_clk domain met by +1.06 ns at the fast corner (runs/r14_scan_en.txt) | r14 | 8f23bf0 | open |
-| slew, capacitance | Liberty and SDC limits | 7 pins over slew (_166777_/C 2.713 ns against 2.507 ns) and 1 over capacitance (u_slot_buffer.g_pair[3].capture[25]/Q 305.6 fF against 300 fF) at the slow corner | r14 | 8f23bf0 | open |
-| clock pin slew | at most 150 ps (typical corner) | met (clocks group 16 of 16) | r14 | 8f23bf0 | met |
-| clock tree, slow corner | skew about 0.25 ns or less | clk registers 2.943 to 3.214 ns, skew 0.271 ns; SRAMs skew 0.186 ns; ring_clk skew 0.088 ns; clk 0.207 ns at the fast corner (r13: 0.404 ns) | r14, `make clock-figures` | 8f23bf0 | open |
-| clock trunks below Metal4 outside pin access | 0 | 2,553 shapes (r13: 2,727); three attempts, the best 331 with new spacing errors (run trunk5) | r14, `make count-rules` | 8f23bf0 | open |
-| wires on reserved tracks | 0 | 0 | r14, `make count-rules` | 8f23bf0 | met |
-| abutting padded cells | 0 | 0, counted between a padded cell and any neighbour other than fill (48 antenna diodes in padding sites on the router's database, cleared by the ECO); the damaged copy with a buffer against a flop is refused | r14, `make count-rules` | 8f23bf0 | met |
-| routing | clean | clean (0 router violations after the ECO; routing group passes) | r14 | 8f23bf0 | met |
-| DRC, LVS, antennas | clean | clean (drc 3 of 3 in 1,560 s, lvs 10 of 10, antenna 1 of 1) | r14 | 8f23bf0 | met |
-| static IR drop | at most 3% per rail | 0.12% on VDD (1.44 mV) and 0.18% on VSS (2.20 mV) | r14 | 8f23bf0 | met |
-| power on the bench workload | reported | 54.9 mW | r14 | 8f23bf0 | reported |
-| outline | 1.6:1, 50% starting utilization | die 1286.40 x 2048.76 um (2.636 mm2), fixed at the freeze; 58.9% used | r14 | 8f23bf0 | met |
-| cells | about 32,000 estimated | planned size 46,662 at synthesis (46,868 at the freeze, 46,968 with the pair capture registers of design review C16, 47,490 with the 64-bit erasure count of C17), 61,443 as placed and routed in e5 and 63,204 in r14; per unit in the block plan, section Planned size | r14 | 8f23bf0 | planned size |
+| core clock, setup, func, slow corner | 7.14 ns | -1.089 ns, u_regressor.filter_word[47] to u_filter_lane_even.u_multiplier.im_re_high[18], 213 of 10,813 endpoints, TNS -43.2 ns (r13, RTL before C17: -0.644 ns) | r17 | 7901a9f | open |
+| hold, both modes, every corner | met | met: +0.025 ns at the fast corner in both modes (u_sequencer.active[110] to u_config_sync.staged_config[109], a scan link) | r17 | 7901a9f | met |
+| slew, capacitance | Liberty and SDC limits | 50 pins over slew at the slow corner, all on the `scan_mode` net with the router's 58 antenna diodes (ANTENNA_392/A 3.046 ns against 2.507 ns); none over capacitance | r17 | 7901a9f | open |
+| clock pin slew | at most 150 ps (typical corner) | met (clocks group 16 of 16) | r17 | 7901a9f | met |
+| clock tree, slow corner | skew about 0.25 ns or less | clk registers 3.007 to 3.293 ns, skew 0.286 ns; SRAMs skew 0.206 ns; ring_clk skew 0.085 ns; clk 0.199 ns at the fast corner | r17, `make clock-figures` | 7901a9f | open |
+| clock trunks below Metal4 outside pin access | 0 | 2,592 shapes; three attempts, the best 331 with new spacing errors (run trunk5) | r17, `make count-rules` | 7901a9f | open |
+| wires on reserved tracks | 0 | 0 | r17, `make count-rules` | 7901a9f | met |
+| abutting padded cells | 0 | 0, counted between a padded cell and any neighbour other than fill; the damaged copy with a buffer against a flop is refused | r17, `make count-rules` | 7901a9f | met |
+| routing | clean | clean (0 router violations after the ECO; routing group passes) | r17 | 7901a9f | met |
+| DRC, LVS, antennas | clean | clean (drc 3 of 3 in 1,394 s, lvs 10 of 10, antenna 1 of 1) | r17 | 7901a9f | met |
+| static IR drop | at most 3% per rail | 0.11% on VDD (1.32 mV) and 0.16% on VSS (1.98 mV) | r17 | 7901a9f | met |
+| power on the bench workload | reported | 55.4 mW | r17 | 7901a9f | reported |
+| outline | 1.6:1, 50% starting utilization | die 1286.40 x 2048.76 um (2.636 mm2), fixed at the freeze; 59.0% used | r17 | 7901a9f | met |
+| cells | about 32,000 estimated | planned size 46,662 at synthesis (46,868 at the freeze, 46,968 with the pair capture registers of design review C16, 47,490 with the 64-bit erasure count of C17), 63,183 as placed and routed in r17; per unit in the block plan, section Planned size | r17 | 7901a9f | planned size |
 | TAPS | 24 to 36, nearest the planned size | 24 | synth-taps24 | 57f0a24 | set |
-| bench on RTL and netlists | every run passes | bench 16 of 16, gatesim 24 of 24, with the long `llr_ready` stall after `test=overrun`; `make bench-long-stall` passes at TAPS 24 and 36 and fails on the 16-bit count | r14 | 8f23bf0 | met |
-| coverage, mutants | 90% lines and branches; mutants killed | coverage and mutants groups pass (e5: 99.5% lines, 97.9% branches, mutants 100%) | r14 | 8f23bf0 | met |
-| equivalence, structure, crossings | pass | pass | r14 | 8f23bf0 | met |
+| bench on RTL and netlists | every run passes | bench 16 of 16, gatesim 24 of 24, with the long `llr_ready` stall after `test=overrun`; `make bench-long-stall` passes at TAPS 24 and 36 and fails on the 16-bit count | r17 | 7901a9f | met |
+| coverage, mutants | 90% lines and branches; mutants killed | coverage and mutants groups pass (e5: 99.5% lines, 97.9% branches, mutants 100%) | r17 | 7901a9f | met |
+| equivalence, structure, crossings | pass | pass | r17 | 7901a9f | met |
 | read spacing proof | TAPS 24, 28, 32, 36 | pass at all four, and the faulty sequencer fails | `make formal` in CI | 660db9d | met |
-| four-state reset | no control output unknown | 472 checks, none unknown; the damaged copy is refused | r14, `make reset-sim` | 8f23bf0 | met |
-| scan | eight chains, none across a domain | all eight shift on the final netlist; the netlist with two links swapped is refused | r14, `make scan-sim` | 8f23bf0 | met |
-| pass-through latency | exactly two cycles | two cycles on RTL and both netlists (bench run `test=passthrough`) | r14 | 8f23bf0 | met |
-| integration trial | two instances from the views alone | 14 of 14 checks pass, with the instances 10.56 um apart (design review C14); each damaged view refused, abutment among them | r14, `make integration-trial` | 8f23bf0 | met |
-| CI | under 20 minutes | 8 passed, 0 failed on a clean clone of 20303cc, 821 s of steps (the long-stall step 65 s of them) with the machine otherwise idle | `bash .ci/run` | 20303cc | met |
-| sign-off | SIGNOFF PASS | `signoff run signoff/fse.toml --record` on r14's database: `SIGNOFF OPEN fse (not signed off): 26 passed; open: slack, electrical`; the run in `make signoff-resume` before it failed only the record against e5's row (setup_slack_ns -1.5055 recorded as -1.2352, excepted_endpoints 15,816 as 6,226, cell_area_um2 and wire_length_um). Release run rel1 (e5's database, from a clean checkout of b13a02a): SIGNOFF OPEN, 27 passed, and SIGNOFF FAIL on slack and electrical under `--release` | r14 | 8f23bf0 | open |
+| four-state reset | no control output unknown | 472 checks, none unknown; the damaged copy is refused | r17, `make reset-sim` | 7901a9f | met |
+| scan | eight chains, none across a domain | all eight shift on the final netlist; the netlist with two links swapped is refused | r17, `make scan-sim` | 7901a9f | met |
+| pass-through latency | exactly two cycles | two cycles on RTL and both netlists (bench run `test=passthrough`) | r17 | 7901a9f | met |
+| integration trial | two instances from the views alone | 14 of 14 checks pass, with the instances 10.56 um apart (design review C14); each damaged view refused, abutment among them | r17, `make integration-trial` | 7901a9f | met |
+| CI | under 20 minutes | 8 passed, 0 failed on a clean clone of 12e9e9f, 998 s of steps, run at low priority beside two layout runs | `bash .ci/run` | 12e9e9f | met |
+| sign-off | SIGNOFF PASS | `SIGNOFF FAIL fse (not signed off): 26 passed; failed: record; open: slack, electrical` on r17's database, the record against r14's row. Release run rel1 (e5's database, from a clean checkout of b13a02a): SIGNOFF OPEN, 27 passed, and SIGNOFF FAIL on slack and electrical under `--release` | r17 | 7901a9f | open |
 
-The worst paths of r14's sign-off run are in runs/r14_paths.txt, and its layout, with fill, is runs/fse_r14.png, the picture above; r13's are runs/r13_paths.txt and runs/fse_r13.png, the release database's runs/e5_paths.txt and runs/fse_e5.png.
+The worst paths of r17's sign-off run are in runs/r17_paths.txt, and its layout, with fill, is runs/fse_r17.png, the picture above; the release database's are runs/e5_paths.txt and runs/fse_e5.png.
 
-What is closed: the specification, the reference model and its vectors, the RTL, the testbench with coverage and mutants in CI, the read spacing proof, the four-state reset simulation, the constraints of both modes, the flow from RTL to GDS with its ECO stage and the hand-off views (with a SPEF for each corner), the integration trial, clock pin slew, the router's shorts, the reserved-track and padding counts, and releases 1.0 and 1.1 with their open items.
+What is closed: the specification, the reference model and its vectors, the RTL, the testbench with coverage and mutants in CI, the read spacing proof, the four-state reset simulation, the constraints of both modes, the flow from RTL to GDS with its ECO stage and the hand-off views (with a SPEF for each corner), the integration trial, hold, capacitance, clock pin slew, the router's shorts, the reserved-track and padding counts, and releases 1.0 and 1.1 with their open items.
 
-What is open: setup, hold on 13 scan data pins at the fast corner, 7 slew and 1 capacitance pin, the clock tree's skew (0.271 ns against about 0.25 ns) and the clock trunk count. runs/closure.rst gives the cause of each, as far as it is known, and what was tried. Since r6 the tree stage builds a leaf for each SRAM clock pin and balances on a Metal4 and Metal5 wire estimate, the slot buffer captures each pair's word at its channel mouth (design review C16), the global route stage repairs slew, capacitance, setup (sizing and pin swaps) and hold on the global routes (run r13), and the ECO stage routes globally only the nets that its edits change, with a placement estimate for them, but routes every net again in detail (runs/closure.rst gives why). In r14 setup is limited by nets that a gate of the smallest and only size drives across the block (a nand3 from the filter lane to the phase tracker), which the repairs after placement, limited to sizing and pin swaps, cannot mend; r14's placement was 0.24 ns worse than r12's on the same flow. The lane multipliers' second stage, which limited r13, misses by about 0.36 ns at placement. Design review C14 is answered in the integration notes: two instances need a channel of at least 10.56 um between them, which the integration trial routes.
+What is open: setup, slew on the `scan_mode` net, the clock tree's skew (0.286 ns against about 0.25 ns) and the clock trunk count. runs/closure.rst gives the cause of each, as far as it is known, and what was tried. The flow's repairs hold every net to a transition of 0.8 ns (flow/fse_flow.sdc), so repair_design buffers the long nets of small drivers at placement, on the global routes and in the ECO; the tree stage builds a leaf for each SRAM clock pin and balances on a Metal4 and Metal5 wire estimate; the global route stage repairs slew, capacitance, setup (sizing and pin swaps) and hold on the global routes; and the ECO stage repairs on the extracted routes, puts a delay cell in front of any endpoint that its hold repair leaves short of the margin, routes globally only the nets that its edits change, and routes every net again in detail. Setup is limited by the filter multiplier's first stage and the soft output's LLR product, where the ECO's new route of every net gives back about 0.35 ns of what its repair gained, and the placement moves with any change of the netlist. Design review C14 is answered in the integration notes: two instances need a channel of at least 10.56 um between them, which the integration trial routes.
 
 ## Release
 
