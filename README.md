@@ -10,7 +10,7 @@ The specification is "Brioude-FSE block plan" (arithmetic, schedule, floorplan, 
 
 The block is not signed off. The design of this checkout is laid out in run r17 (runs/closure.rst, section "Runs r15 to r18"): `make signoff FSE_THREADS=7` from a clean clone of 7901a9f with an empty build folder. Its setup misses by 1.089 ns, 50 pins of the `scan_mode` net miss slew, and the clock trunk count of our own script is not zero; hold is met at every corner in both modes, no pin misses capacitance, the padding and reserved-track counts are zero and every other sign-off group passes (table below). The checkout's ECO stage also buffers the `scan_mode` input (commit 12e9e9f), which r17's flow did not; no layout of that commit has been signed off. Release 1.1 (commit b13a02a, run rel1, runs/release11.rst) is the last release, with run e5's database. The RTL was frozen at a735f81; the RTL changes since are design review C13, C16 and C17.
 
-Figures of run r17 come from its own sign-off run (`signoff run signoff/fse.toml`, in `make signoff`) and the project's scripts on its final database. That run ended `SIGNOFF FAIL fse (not signed off): 26 passed; failed: record; open: slack, electrical`; its record group failed only against r14's row in runs/signoff.csv, and no `--record` run has been made on r17's database.
+Figures of run r17 come from its own sign-off run (`signoff run signoff/fse.toml`, in `make signoff`) and the project's scripts on its final database. That run ended `SIGNOFF FAIL fse (not signed off): 26 passed; failed: record; open: slack, electrical`; its record group failed only against r14's row in runs/signoff.csv. `signoff run signoff/fse.toml --record` on r17's final database then wrote r17's row and ended `SIGNOFF OPEN fse (not signed off): 26 passed; open: slack, electrical`.
 
 | target | specification | measured | run | commit | state |
 | --- | --- | --- | --- | --- | --- |
@@ -38,7 +38,7 @@ Figures of run r17 come from its own sign-off run (`signoff run signoff/fse.toml
 | pass-through latency | exactly two cycles | two cycles on RTL and both netlists (bench run `test=passthrough`) | r17 | 7901a9f | met |
 | integration trial | two instances from the views alone | 14 of 14 checks pass, with the instances 10.56 um apart (design review C14); each damaged view refused, abutment among them | r17, `make integration-trial` | 7901a9f | met |
 | CI | under 20 minutes | 8 passed, 0 failed on a clean clone of 12e9e9f, 998 s of steps, run at low priority beside two layout runs | `bash .ci/run` | 12e9e9f | met |
-| sign-off | SIGNOFF PASS | `SIGNOFF FAIL fse (not signed off): 26 passed; failed: record; open: slack, electrical` on r17's database, the record against r14's row. Release run rel1 (e5's database, from a clean checkout of b13a02a): SIGNOFF OPEN, 27 passed, and SIGNOFF FAIL on slack and electrical under `--release` | r17 | 7901a9f | open |
+| sign-off | SIGNOFF PASS | `signoff run signoff/fse.toml --record` on r17's database: `SIGNOFF OPEN fse (not signed off): 26 passed; open: slack, electrical`; the run in `make signoff` before it failed only the record against r14's row (setup_slack_ns -1.0894 recorded as -1.5055, excepted_endpoints, wire_length_um). Release run rel1 (e5's database, from a clean checkout of b13a02a): SIGNOFF OPEN, 27 passed, and SIGNOFF FAIL on slack and electrical under `--release` | r17 | 7901a9f | open |
 
 The worst paths of r17's sign-off run are in runs/r17_paths.txt, and its layout, with fill, is runs/fse_r17.png, the picture above; the release database's are runs/e5_paths.txt and runs/fse_e5.png.
 
