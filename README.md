@@ -2,49 +2,49 @@
 
 Brioude-FSE is the fractionally spaced, decision-directed QPSK equalizer of one satellite path of the car radio receiver. It takes 12-bit I/Q samples at two samples per symbol (6 Msym/s), runs every 1,024-symbol slot from two SRAM halves in a training, a tracking and a data pass, and delivers two 6-bit LLRs per data symbol. A register ring on its own 20 MHz clock configures it, and the terrestrial demodulator's 128-bit bus passes through it in two register stages. It is one flat hard block, `fse`, in IHP SG13G2 at 140 MHz with eight RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs, and the receiver carries two instances of it.
 
-![layout of run r17, with fill](runs/fse_r17.png)
+![layout of run r18, with fill](runs/fse_r18.png)
 
 The specification is "Brioude-FSE block plan" (arithmetic, schedule, floorplan, clocking) and "Brioude-FSE interface specification" (ports, registers, ring frames, resets), both in doc/. "Brioude-FSE integration notes" tells the chip integrator how to place, power, clock and time the block, and "Brioude-FSE release notes" what release 1.0 holds. "Brioude-FSE design review" holds the review findings and what covers each one, "Brioude-FSE testbench plan" the bench runs, and "Brioude-FSE reference model and bench vectors" the model and its cases. runs/ has the run table and a record of each run that decided something.
 
 ## Status
 
-The block is not signed off. The design of this checkout is laid out in run r17 (runs/closure.rst, section "Runs r15 to r18"): `make signoff FSE_THREADS=7` from a clean clone of 7901a9f with an empty build folder. Its setup misses by 1.089 ns, 50 pins of the `scan_mode` net miss slew, and the clock trunk count of our own script is not zero; hold is met at every corner in both modes, no pin misses capacitance, the padding and reserved-track counts are zero and every other sign-off group passes (table below). The checkout's ECO stage also buffers the `scan_mode` input (commit 12e9e9f), which r17's flow did not; no layout of that commit has been signed off. Release 1.1 (commit b13a02a, run rel1, runs/release11.rst) is the last release, with run e5's database. The RTL was frozen at a735f81; the RTL changes since are design review C13, C16 and C17.
+The block is not signed off. The design of this checkout is laid out in run r18 (runs/closure.rst, section "Runs r15 to r18"): `make signoff FSE_THREADS=7` from a clean clone of 12e9e9f with an empty build folder. Its setup misses by 1.007 ns, its hold by 0.009 ns at the fast corner on one SRAM address pin, and the clock trunk count of our own script is not zero; no pin misses slew or capacitance, the padding and reserved-track counts are zero and every other sign-off group passes (table below). Run r17, the same flow without the ECO's buffer on the `scan_mode` input, met hold (+0.025 ns) with setup at -1.089 ns and 50 slew pins on that net. Release 1.1 (commit b13a02a, run rel1, runs/release11.rst) is the last release, with run e5's database. The RTL was frozen at a735f81; the RTL changes since are design review C13, C16 and C17.
 
-Figures of run r17 come from its own sign-off run (`signoff run signoff/fse.toml`, in `make signoff`) and the project's scripts on its final database. That run ended `SIGNOFF FAIL fse (not signed off): 26 passed; failed: record; open: slack, electrical`; its record group failed only against r14's row in runs/signoff.csv. `signoff run signoff/fse.toml --record` on r17's final database then wrote r17's row and ended `SIGNOFF OPEN fse (not signed off): 26 passed; open: slack, electrical`.
+Figures of run r18 come from its own sign-off run (`signoff run signoff/fse.toml`, in `make signoff`) and the project's scripts on its final database. That run ended `SIGNOFF FAIL fse (not signed off): 26 passed; failed: electrical, record; open: slack`. Electrical failed only on the pending row that r17's slew pins had needed, which no item failed under (every slew and capacitance item passes), and record only against r14's row in runs/signoff.csv. runs/signoff.csv holds r17's row, written by `signoff run signoff/fse.toml --record` on r17's database, which ended `SIGNOFF OPEN fse (not signed off): 26 passed; open: slack, electrical`.
 
 | target | specification | measured | run | commit | state |
 | --- | --- | --- | --- | --- | --- |
-| core clock, setup, func, slow corner | 7.14 ns | -1.089 ns, u_regressor.filter_word[47] to u_filter_lane_even.u_multiplier.im_re_high[18], 213 of 10,813 endpoints, TNS -43.2 ns (r13, RTL before C17: -0.644 ns) | r17 | 7901a9f | open |
-| hold, both modes, every corner | met | met: +0.025 ns at the fast corner in both modes (u_sequencer.active[110] to u_config_sync.staged_config[109], a scan link) | r17 | 7901a9f | met |
-| slew, capacitance | Liberty and SDC limits | 50 pins over slew at the slow corner, all on the `scan_mode` net with the router's 58 antenna diodes (ANTENNA_392/A 3.046 ns against 2.507 ns); none over capacitance | r17 | 7901a9f | open |
-| clock pin slew | at most 150 ps (typical corner) | met (clocks group 16 of 16) | r17 | 7901a9f | met |
-| clock tree, slow corner | skew about 0.25 ns or less | clk registers 3.007 to 3.293 ns, skew 0.286 ns; SRAMs skew 0.206 ns; ring_clk skew 0.085 ns; clk 0.199 ns at the fast corner | r17, `make clock-figures` | 7901a9f | open |
-| clock trunks below Metal4 outside pin access | 0 | 2,592 shapes; three attempts, the best 331 with new spacing errors (run trunk5) | r17, `make count-rules` | 7901a9f | open |
-| wires on reserved tracks | 0 | 0 | r17, `make count-rules` | 7901a9f | met |
-| abutting padded cells | 0 | 0, counted between a padded cell and any neighbour other than fill; the damaged copy with a buffer against a flop is refused | r17, `make count-rules` | 7901a9f | met |
-| routing | clean | clean (0 router violations after the ECO; routing group passes) | r17 | 7901a9f | met |
-| DRC, LVS, antennas | clean | clean (drc 3 of 3 in 1,394 s, lvs 10 of 10, antenna 1 of 1) | r17 | 7901a9f | met |
-| static IR drop | at most 3% per rail | 0.11% on VDD (1.32 mV) and 0.16% on VSS (1.98 mV) | r17 | 7901a9f | met |
-| power on the bench workload | reported | 55.4 mW | r17 | 7901a9f | reported |
-| outline | 1.6:1, 50% starting utilization | die 1286.40 x 2048.76 um (2.636 mm2), fixed at the freeze; 59.0% used | r17 | 7901a9f | met |
-| cells | about 32,000 estimated | planned size 46,662 at synthesis (46,868 at the freeze, 46,968 with the pair capture registers of design review C16, 47,490 with the 64-bit erasure count of C17), 63,183 as placed and routed in r17; per unit in the block plan, section Planned size | r17 | 7901a9f | planned size |
+| core clock, setup, func, slow corner | 7.14 ns | -1.007 ns, u_regressor.filter_word[47] to u_filter_lane_even.u_multiplier.im_re_high[18], 215 of 10,813 endpoints, TNS -42.79 ns (r13, RTL before C17: -0.644 ns) | r18 | 12e9e9f | open |
+| hold, both modes, every corner | met | -0.009 ns at the fast corner in func on one endpoint, u_sample_writer.wr_word[9] to SRAM 0's A_ADDR[7]; met in the shift mode (+0.027 ns) and at the slow and typical corners (r17: met, +0.025 ns) | r18 | 12e9e9f | open |
+| slew, capacitance | Liberty and SDC limits | none over slew or capacitance | r18 | 12e9e9f | met |
+| clock pin slew | at most 150 ps (typical corner) | met (clocks group 16 of 16) | r18 | 12e9e9f | met |
+| clock tree, slow corner | skew about 0.25 ns or less | clk registers 3.004 to 3.281 ns, skew 0.277 ns; SRAMs skew 0.195 ns; ring_clk skew 0.084 ns; clk 0.188 ns at the fast corner | r18, `make clock-figures` | 12e9e9f | open |
+| clock trunks below Metal4 outside pin access | 0 | 2,631 shapes; three attempts, the best 331 with new spacing errors (run trunk5) | r18, `make count-rules` | 12e9e9f | open |
+| wires on reserved tracks | 0 | 0 | r18, `make count-rules` | 12e9e9f | met |
+| abutting padded cells | 0 | 0, counted between a padded cell and any neighbour other than fill; the damaged copy with a buffer against a flop is refused | r18, `make count-rules` | 12e9e9f | met |
+| routing | clean | clean (0 router violations after the ECO; routing group passes) | r18 | 12e9e9f | met |
+| DRC, LVS, antennas | clean | clean (drc 3 of 3 in 1,236 s, lvs 10 of 10, antenna 1 of 1) | r18 | 12e9e9f | met |
+| static IR drop | at most 3% per rail | 0.11% on VDD (1.33 mV) and 0.17% on VSS (1.99 mV) | r18 | 12e9e9f | met |
+| power on the bench workload | reported | 55.4 mW | r18 | 12e9e9f | reported |
+| outline | 1.6:1, 50% starting utilization | die 1286.40 x 2048.76 um (2.636 mm2), fixed at the freeze; 59.0% used | r18 | 12e9e9f | met |
+| cells | about 32,000 estimated | planned size 46,662 at synthesis (46,868 at the freeze, 46,968 with the pair capture registers of design review C16, 47,490 with the 64-bit erasure count of C17), 63,169 as placed and routed in r18; per unit in the block plan, section Planned size | r18 | 12e9e9f | planned size |
 | TAPS | 24 to 36, nearest the planned size | 24 | synth-taps24 | 57f0a24 | set |
-| bench on RTL and netlists | every run passes | bench 16 of 16, gatesim 24 of 24, with the long `llr_ready` stall after `test=overrun`; `make bench-long-stall` passes at TAPS 24 and 36 and fails on the 16-bit count | r17 | 7901a9f | met |
-| coverage, mutants | 90% lines and branches; mutants killed | coverage and mutants groups pass (e5: 99.5% lines, 97.9% branches, mutants 100%) | r17 | 7901a9f | met |
-| equivalence, structure, crossings | pass | pass | r17 | 7901a9f | met |
+| bench on RTL and netlists | every run passes | bench 16 of 16, gatesim 24 of 24, with the long `llr_ready` stall after `test=overrun`; `make bench-long-stall` passes at TAPS 24 and 36 and fails on the 16-bit count | r18 | 12e9e9f | met |
+| coverage, mutants | 90% lines and branches; mutants killed | coverage and mutants groups pass (e5: 99.5% lines, 97.9% branches, mutants 100%) | r18 | 12e9e9f | met |
+| equivalence, structure, crossings | pass | pass | r18 | 12e9e9f | met |
 | read spacing proof | TAPS 24, 28, 32, 36 | pass at all four, and the faulty sequencer fails | `make formal` in CI | 660db9d | met |
-| four-state reset | no control output unknown | 472 checks, none unknown; the damaged copy is refused | r17, `make reset-sim` | 7901a9f | met |
-| scan | eight chains, none across a domain | all eight shift on the final netlist; the netlist with two links swapped is refused | r17, `make scan-sim` | 7901a9f | met |
-| pass-through latency | exactly two cycles | two cycles on RTL and both netlists (bench run `test=passthrough`) | r17 | 7901a9f | met |
-| integration trial | two instances from the views alone | 14 of 14 checks pass, with the instances 10.56 um apart (design review C14); each damaged view refused, abutment among them | r17, `make integration-trial` | 7901a9f | met |
+| four-state reset | no control output unknown | 472 checks, none unknown; the damaged copy is refused | r18, `make reset-sim` | 12e9e9f | met |
+| scan | eight chains, none across a domain | all eight shift on the final netlist; the netlist with two links swapped is refused | r18, `make scan-sim` | 12e9e9f | met |
+| pass-through latency | exactly two cycles | two cycles on RTL and both netlists (bench run `test=passthrough`) | r18 | 12e9e9f | met |
+| integration trial | two instances from the views alone | 14 of 14 checks pass, with the instances 10.56 um apart (design review C14); each damaged view refused, abutment among them | r18, `make integration-trial` | 12e9e9f | met |
 | CI | under 20 minutes | 8 passed, 0 failed on a clean clone of 12e9e9f, 998 s of steps, run at low priority beside two layout runs | `bash .ci/run` | 12e9e9f | met |
-| sign-off | SIGNOFF PASS | `signoff run signoff/fse.toml --record` on r17's database: `SIGNOFF OPEN fse (not signed off): 26 passed; open: slack, electrical`; the run in `make signoff` before it failed only the record against r14's row (setup_slack_ns -1.0894 recorded as -1.5055, excepted_endpoints, wire_length_um). Release run rel1 (e5's database, from a clean checkout of b13a02a): SIGNOFF OPEN, 27 passed, and SIGNOFF FAIL on slack and electrical under `--release` | r17 | 7901a9f | open |
+| sign-off | SIGNOFF PASS | `SIGNOFF FAIL fse (not signed off): 26 passed; failed: electrical, record; open: slack` in `make signoff` on r18's database, electrical on the stale pending row alone and record against r14's row. Release run rel1 (e5's database, from a clean checkout of b13a02a): SIGNOFF OPEN, 27 passed, and SIGNOFF FAIL on slack and electrical under `--release` Release run rel1 (e5's database, from a clean checkout of b13a02a): SIGNOFF OPEN, 27 passed, and SIGNOFF FAIL on slack and electrical under `--release` | r18 | 12e9e9f | open |
 
-The worst paths of r17's sign-off run are in runs/r17_paths.txt, and its layout, with fill, is runs/fse_r17.png, the picture above; the release database's are runs/e5_paths.txt and runs/fse_e5.png.
+The worst paths of r18's sign-off run are in runs/r18_paths.txt, and its layout, with fill, is runs/fse_r18.png, the picture above; r17's are runs/r17_paths.txt and runs/fse_r17.png; the release database's are runs/e5_paths.txt and runs/fse_e5.png.
 
-What is closed: the specification, the reference model and its vectors, the RTL, the testbench with coverage and mutants in CI, the read spacing proof, the four-state reset simulation, the constraints of both modes, the flow from RTL to GDS with its ECO stage and the hand-off views (with a SPEF for each corner), the integration trial, hold, capacitance, clock pin slew, the router's shorts, the reserved-track and padding counts, and releases 1.0 and 1.1 with their open items.
+What is closed: the specification, the reference model and its vectors, the RTL, the testbench with coverage and mutants in CI, the read spacing proof, the four-state reset simulation, the constraints of both modes, the flow from RTL to GDS with its ECO stage and the hand-off views (with a SPEF for each corner), the integration trial, slew and capacitance, clock pin slew, the router's shorts, the reserved-track and padding counts, and releases 1.0 and 1.1 with their open items.
 
-What is open: setup, slew on the `scan_mode` net, the clock tree's skew (0.286 ns against about 0.25 ns) and the clock trunk count. runs/closure.rst gives the cause of each, as far as it is known, and what was tried. The flow's repairs hold every net to a transition of 0.8 ns (flow/fse_flow.sdc), so repair_design buffers the long nets of small drivers at placement, on the global routes and in the ECO; the tree stage builds a leaf for each SRAM clock pin and balances on a Metal4 and Metal5 wire estimate; the global route stage repairs slew, capacitance, setup (sizing and pin swaps) and hold on the global routes; and the ECO stage repairs on the extracted routes, puts a delay cell in front of any endpoint that its hold repair leaves short of the margin, routes globally only the nets that its edits change, and routes every net again in detail. Setup is limited by the filter multiplier's first stage and the soft output's LLR product, where the ECO's new route of every net gives back about 0.35 ns of what its repair gained, and the placement moves with any change of the netlist. Design review C14 is answered in the integration notes: two instances need a channel of at least 10.56 um between them, which the integration trial routes.
+What is open: setup, hold on one SRAM address pin at the fast corner (0.009 ns), the clock tree's skew (0.277 ns against about 0.25 ns) and the clock trunk count. runs/closure.rst gives the cause of each, as far as it is known, and what was tried. The flow's repairs hold every net to a transition of 0.8 ns (flow/fse_flow.sdc), so repair_design buffers the long nets of small drivers at placement, on the global routes and in the ECO; the tree stage builds a leaf for each SRAM clock pin and balances on a Metal4 and Metal5 wire estimate; the global route stage repairs slew, capacitance, setup (sizing and pin swaps) and hold on the global routes; and the ECO stage repairs on the extracted routes, puts a delay cell in front of any endpoint that its hold repair leaves short of the margin, gives an input pin that drives more than one cell a buffer, routes globally only the nets that its edits change, and routes every net again in detail. Setup is limited by the filter multiplier's first stage and the soft output's LLR product, where the ECO's new route of every net gives back about 0.35 ns of what its repair gained, and the placement moves with any change of the netlist. Design review C14 is answered in the integration notes: two instances need a channel of at least 10.56 um between them, which the integration trial routes.
 
 ## Release
 
