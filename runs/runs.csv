@@ -118,4 +118,4 @@ r18,12e9e9f,24,clock tree,,,,-0.667,-33.9,0.050,,,2565504,,closure.rst
 r18,12e9e9f,24,global route after its repair,,,,-1.486,-278.6,0.033,0,,2565504,,closure.rst
 r18,12e9e9f,24,detailed route (router database),,,,-1.132,-31.9,-0.062,,10,2565504,,closure.rst
 r18,12e9e9f,24,ECO (ECO's own extraction),,,,-1.007,-42.8,-0.009,,0,2565504,,closure.rst
-r18,12e9e9f,24,sign-off (SIGNOFF FAIL: electrical on a stale pending row and record; open: slack),,,,-1.007,-42.8,-0.009,,0,2565504,59.0,closure.rst
+r18,12e9e9f,24,sign-off (SIGNOFF FAIL: electrical on a stale pending row and record; open: slack; with --record SIGNOFF OPEN),,,,-1.007,-42.8,-0.009,,0,2565504,59.0,closure.rst

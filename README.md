@@ -10,7 +10,7 @@ The specification is "Brioude-FSE block plan" (arithmetic, schedule, floorplan, 
 
 The block is not signed off. The design of this checkout is laid out in run r18 (runs/closure.rst, section "Runs r15 to r18"): `make signoff FSE_THREADS=7` from a clean clone of 12e9e9f with an empty build folder. Its setup misses by 1.007 ns, its hold by 0.009 ns at the fast corner on one SRAM address pin, and the clock trunk count of our own script is not zero; no pin misses slew or capacitance, the padding and reserved-track counts are zero and every other sign-off group passes (table below). Run r17, the same flow without the ECO's buffer on the `scan_mode` input, met hold (+0.025 ns) with setup at -1.089 ns and 50 slew pins on that net. Release 1.1 (commit b13a02a, run rel1, runs/release11.rst) is the last release, with run e5's database. The RTL was frozen at a735f81; the RTL changes since are design review C13, C16 and C17.
 
-Figures of run r18 come from its own sign-off run (`signoff run signoff/fse.toml`, in `make signoff`) and the project's scripts on its final database. That run ended `SIGNOFF FAIL fse (not signed off): 26 passed; failed: electrical, record; open: slack`. Electrical failed only on the pending row that r17's slew pins had needed, which no item failed under (every slew and capacitance item passes), and record only against r14's row in runs/signoff.csv. runs/signoff.csv holds r17's row, written by `signoff run signoff/fse.toml --record` on r17's database, which ended `SIGNOFF OPEN fse (not signed off): 26 passed; open: slack, electrical`.
+Figures of run r18 come from its own sign-off run (`signoff run signoff/fse.toml`, in `make signoff`) and the project's scripts on its final database. That run ended `SIGNOFF FAIL fse (not signed off): 26 passed; failed: electrical, record; open: slack`. Electrical failed only on the pending row that r17's slew pins had needed, which no item failed under (every slew and capacitance item passes), and record only against r14's row in runs/signoff.csv. `signoff run signoff/fse.toml --record` on r18's final database, with the pending row removed, then wrote r18's row in runs/signoff.csv and ended `SIGNOFF OPEN fse (not signed off): 27 passed; open: slack`.
 
 | target | specification | measured | run | commit | state |
 | --- | --- | --- | --- | --- | --- |
@@ -38,7 +38,7 @@ Figures of run r18 come from its own sign-off run (`signoff run signoff/fse.toml
 | pass-through latency | exactly two cycles | two cycles on RTL and both netlists (bench run `test=passthrough`) | r18 | 12e9e9f | met |
 | integration trial | two instances from the views alone | 14 of 14 checks pass, with the instances 10.56 um apart (design review C14); each damaged view refused, abutment among them | r18, `make integration-trial` | 12e9e9f | met |
 | CI | under 20 minutes | 8 passed, 0 failed on a clean clone of 12e9e9f, 998 s of steps, run at low priority beside two layout runs | `bash .ci/run` | 12e9e9f | met |
-| sign-off | SIGNOFF PASS | `SIGNOFF FAIL fse (not signed off): 26 passed; failed: electrical, record; open: slack` in `make signoff` on r18's database, electrical on the stale pending row alone and record against r14's row. Release run rel1 (e5's database, from a clean checkout of b13a02a): SIGNOFF OPEN, 27 passed, and SIGNOFF FAIL on slack and electrical under `--release` Release run rel1 (e5's database, from a clean checkout of b13a02a): SIGNOFF OPEN, 27 passed, and SIGNOFF FAIL on slack and electrical under `--release` | r18 | 12e9e9f | open |
+| sign-off | SIGNOFF PASS | `SIGNOFF FAIL fse (not signed off): 26 passed; failed: electrical, record; open: slack` in `make signoff` on r18's database, electrical on the stale pending row alone and record against r14's row; `signoff run signoff/fse.toml --record` on the same database after the row was removed: `SIGNOFF OPEN fse (not signed off): 27 passed; open: slack`. Release run rel1 (e5's database, from a clean checkout of b13a02a): SIGNOFF OPEN, 27 passed, and SIGNOFF FAIL on slack and electrical under `--release` Release run rel1 (e5's database, from a clean checkout of b13a02a): SIGNOFF OPEN, 27 passed, and SIGNOFF FAIL on slack and electrical under `--release` | r18 | 12e9e9f | open |
 
 The worst paths of r18's sign-off run are in runs/r18_paths.txt, and its layout, with fill, is runs/fse_r18.png, the picture above; r17's are runs/r17_paths.txt and runs/fse_r17.png; the release database's are runs/e5_paths.txt and runs/fse_e5.png.
 
