@@ -175,6 +175,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export FSE_ECO_HOLD_MARGIN ?= 0.08
 # Extra hold margin on the sample inputs, for the clock routes that the ECO changes (flow/eco.tcl)
 export FSE_ECO_PORT_HOLD_MARGIN ?= 0.2
+# Extra hold uncertainty in ns on the SRAMs' clock pins for the ECO's hold repair (flow/eco.tcl)
+export FSE_ECO_SRAM_HOLD_UNCERTAINTY ?= 0.1
 # Buffer that the ECO puts at an input pin which drives more than one cell (flow/port_buffers.tcl)
 export FSE_PORT_BUFFER = sg13g2_buf_8
 # Delay cell that the ECO puts in front of an endpoint that its hold repair leaves short of the

@@ -36,6 +36,8 @@ proc extract_routes { spef } {
   # fall back on, the resizer timed them by wire load models (EST-0027), and in run r10 the hold
   # repair then inserted 399 buffers, and 47 with this estimate (run e5).
   # The placement estimate stands for those nets; the extraction read after it holds for the rest.
+  # The estimate's wire capacitance is scaled for each corner as the extraction is (scale_wire_rc).
+  scale_wire_rc
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     set factor [dict get [list slow $::env(FSE_SPEF_CAP_SLOW) fast $::env(FSE_SPEF_CAP_FAST)] $corner]
@@ -44,6 +46,26 @@ proc extract_routes { spef } {
     puts -nonewline $channel [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF"]
     close $channel
     read_spef -corner $corner $scaled
+  }
+}
+
+# The platform's wire RC for the placement estimate, its capacitance scaled for each corner by the
+# factor of that corner's SPEF. Without it, a net that the repair changed was timed at the slow
+# corner by the nominal estimate among nets extracted 12% higher: in run r18 the repair reached
+# -0.742 ns and the route gave -1.007 ns, where u_regressor.filter_word[47], which drives loads that
+# the repair changed, was timed by the estimate at 165 fF and extracted at 216 fF after the route.
+proc scale_wire_rc { } {
+  set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set text [read $channel]
+  close $channel
+  foreach kind {signal clock} {
+    if { ![regexp -line "^set_wire_rc -$kind -resistance (\\S+) -capacitance (\\S+)\\s*$" $text -> resistance capacitance] } {
+      error "ECO: no set_wire_rc -$kind line in $::env(PLATFORM_DIR)/setRC.tcl"
+    }
+    foreach corner $::env(CORNERS) {
+      set factor [dict get [list slow $::env(FSE_SPEF_CAP_SLOW) fast $::env(FSE_SPEF_CAP_FAST)] $corner]
+      set_wire_rc -$kind -corner $corner -resistance $resistance -capacitance [expr { $capacitance * $factor }]
+    }
   }
 }
 
@@ -115,11 +137,19 @@ if { $::env(FSE_ECO_SETUP) } {
 set hold_ports [get_ports {smp_valid smp_data[*]}]
 set_input_delay {*}$core -min [expr { -$::env(FSE_ECO_PORT_HOLD_MARGIN) }] $hold_ports
 puts "ECO: minimum input delay -$::env(FSE_ECO_PORT_HOLD_MARGIN) ns on [llength $hold_ports] data inputs"
+# SRAM CLOCK PINS
+# The SRAMs' clock pins carry extra hold uncertainty for the repair, for the clock routes that
+# the ECO's new route changes: in run r18 the hold repair met its 0.08 ns margin, and sign-off
+# found -0.009 ns from u_sample_writer.wr_word[9] to SRAM 0's A_ADDR[7] at the fast corner after
+# the route, a shift of 0.089 ns.
+set sram_clock_pins [get_pins -hierarchical */A_CLK]
+set_clock_uncertainty -hold $::env(FSE_ECO_SRAM_HOLD_UNCERTAINTY) $sram_clock_pins
 repair_timing -hold -hold_margin $::env(FSE_ECO_HOLD_MARGIN) -verbose
 # Endpoints that the resizer leaves short of the margin get a delay cell of their own
 # (flow/hold_links.tcl).
 source $::env(FSE_FLOW)/hold_links.tcl
 repair_hold_links $::env(FSE_ECO_HOLD_MARGIN) $::env(FSE_HOLD_LINK_CELL) $::env(FSE_HOLD_LINK_SETUP) 3
+unset_clock_uncertainty -hold $sram_clock_pins
 
 # CELLS BELOW THE COLUMN
 source $::env(FSE_FLOW)/band_ports.tcl
