@@ -184,6 +184,11 @@ export FSE_PORT_BUFFER = sg13g2_buf_8
 export FSE_HOLD_LINK_CELL = sg13g2_dlygate4sd3_1
 export FSE_HOLD_LINK_SETUP = 1.0
 export FSE_ECO_SETUP ?= 1
+# Sizing on the extracted routes ahead of the ECO's repair (flow/extracted_sizing.tcl): passes, the
+# least stage delay in ns of a cell that is tried, and the least gain of total negative slack in ns
+export FSE_ECO_SIZE_PASSES ?= 2
+export FSE_ECO_SIZE_MIN_STAGE ?= 0.1
+export FSE_ECO_SIZE_MIN_GAIN ?= 0.001
 # Setup moves of the ECO's repair (flow/eco.tcl): sizing and pin swaps, no buffering
 export FSE_ECO_SETUP_MOVES ?= sizeup,swap
 export FSE_ECO_ANTENNA_ROUNDS = 2

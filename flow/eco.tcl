@@ -99,6 +99,19 @@ repair_clock_gate_enables -placement
 # Parasitics of the routes stand for every net the repair does not touch.
 extract_routes $::env(RESULTS_DIR)/5_2_eco_before.spef
 
+# Sizing on the extracted routes, while they are in place (flow/extracted_sizing.tcl)
+if { $::env(FSE_ECO_SETUP) } {
+  source $::env(FSE_FLOW)/extracted_sizing.tcl
+  set sized [size_on_extraction $::env(FSE_ECO_SIZE_PASSES) $::env(FSE_ECO_SIZE_MIN_STAGE) $::env(FSE_ECO_SIZE_MIN_GAIN)]
+  puts [format "ECO: %d cells sized on the extracted routes, setup %.3f ns" $sized [sta::worst_slack -max]]
+  # The masters were changed in the database, past the parasitics estimator, whose state the next
+  # global route then refused (EST-0104, inconsistent parasitics state, run x7). The routes are
+  # extracted again with the new masters and the estimate set up again under them.
+  extract_routes $::env(RESULTS_DIR)/5_2_eco_before.spef
+  puts [format "ECO: extracted again after the sizing, setup %.3f ns, hold %.3f ns" \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
 # ROUTING STATE
 # The global route of the unchanged design, so that the nets which the edits below change are
 # routed again incrementally against the others (flow/eco_route.tcl).
