@@ -119,3 +119,16 @@ r18,12e9e9f,24,global route after its repair,,,,-1.486,-278.6,0.033,0,,2565504,,
 r18,12e9e9f,24,detailed route (router database),,,,-1.132,-31.9,-0.062,,10,2565504,,closure.rst
 r18,12e9e9f,24,ECO (ECO's own extraction),,,,-1.007,-42.8,-0.009,,0,2565504,,closure.rst
 r18,12e9e9f,24,sign-off (SIGNOFF FAIL: electrical on a stale pending row and record; open: slack; with --record SIGNOFF OPEN),,,,-1.007,-42.8,-0.009,,0,2565504,59.0,closure.rst
+x1,b03b991,24,ECO on r18's router database with runs/patches/eco_routed_guides_x1.patch: the routed database's guides back on every net that the edits left (ECO's own extraction; 14 router markers left),,,,-1.045,-41.8,-0.033,,14,2565504,,closure.rst
+x2,b03b991,24,ECO on r18's router database with runs/patches/eco_routed_guides_x2.patch: as x1 but the clock nets keep the ECO's new guides (ECO's own extraction),,,,-0.975,-40.5,-0.003,,0,2565504,,closure.rst
+x3,b03b991,24,ECO on r18's router database with sizing rounds of repair_timing on the extracted routes (stopped: signal 11 in grt::GlobalRouter::addDirtyNet at the first sizing move),,,,,,,,,2565504,,closure.rst
+x4,b03b991,24,ECO as x3 with split moves (stopped as x3),,,,,,,,,2565504,,closure.rst
+x5,c826a4c,24,ECO on r18's router database (ECO's own extraction),,,,-0.984,-39.0,0.008,,0,2565504,,closure.rst
+x6,c826a4c,24,ECO as x5 with FSE_ECO_SETUP_MOVES=sizeup;swap;split (stopped after its repair matched x5's figure for figure),,,,,,,,,2565504,,closure.rst
+x7,4808000,24,ECO on r18's router database (ECO's own extraction),,,,-0.876,-41.3,0.004,,0,2565504,,closure.rst
+r19,c826a4c,24,placement,,,,-0.290,-12.5,,,,2565504,,closure.rst
+r19,c826a4c,24,clock tree,,,,-0.667,-33.9,0.050,,,2565504,,closure.rst
+r19,c826a4c,24,global route after its repair,,,,-1.486,-278.6,0.033,0,,2565504,,closure.rst
+r19,c826a4c,24,detailed route (router database),,,,-1.132,-31.9,-0.062,,10,2565504,,closure.rst
+r19,c826a4c,24,ECO (ECO's own extraction),,,,-0.984,-39.0,0.008,,0,2565504,,closure.rst
+r19,c826a4c,24,sign-off (SIGNOFF FAIL: electrical and record; open: slack),,,,-0.984,-39.0,0.008,,0,2565504,59.0,closure.rst
