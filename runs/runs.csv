@@ -132,3 +132,9 @@ r19,c826a4c,24,global route after its repair,,,,-1.486,-278.6,0.033,0,,2565504,,
 r19,c826a4c,24,detailed route (router database),,,,-1.132,-31.9,-0.062,,10,2565504,,closure.rst
 r19,c826a4c,24,ECO (ECO's own extraction),,,,-0.984,-39.0,0.008,,0,2565504,,closure.rst
 r19,c826a4c,24,sign-off (SIGNOFF FAIL: electrical and record; open: slack),,,,-0.984,-39.0,0.008,,0,2565504,59.0,closure.rst
+r20,4808000,24,placement,,,,-0.290,-12.5,,,,2565504,,closure.rst
+r20,4808000,24,clock tree,,,,-0.667,-33.9,0.050,,,2565504,,closure.rst
+r20,4808000,24,global route after its repair,,,,-1.486,-278.6,0.033,0,,2565504,,closure.rst
+r20,4808000,24,detailed route (router database),,,,-1.132,-31.9,-0.062,,10,2565504,,closure.rst
+r20,4808000,24,ECO (ECO's own extraction),,,,-0.876,-41.3,0.004,,0,2565504,,closure.rst
+r20,4808000,24,sign-off (SIGNOFF FAIL: electrical and record; open: slack; no --record run),,,,-0.876,-41.2,0.004,,0,2565504,59.1,closure.rst

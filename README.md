@@ -8,13 +8,13 @@ The specification is "Brioude-FSE block plan" (arithmetic, schedule, floorplan, 
 
 ## Status
 
-The block is not signed off. The latest layout from a clean clone is run r19 (runs/closure.rst, section "Runs x1 to x7 and r19"): `make signoff FSE_THREADS=7` from a clean clone of c826a4c with an empty build folder. Its setup misses by 0.984 ns, one SRAM write data pin is over slew by 0.022 ns, and the clock trunk count of our own script is not zero; hold is met at every corner in both modes, no pin is over capacitance, the padding and reserved-track counts are zero and every other sign-off group passes (table below). This checkout's flow adds the ECO's sizing on the extracted routes (commit 4808000, flow/extracted_sizing.tcl); the ECO of that flow on r18's router database, which r19's repeats figure for figure, is run x7: setup -0.876 ns and hold +0.004 ns by the ECO's own extraction, not signed off, and its layout from a clean clone is not recorded at this commit. Release 1.1 (commit b13a02a, run rel1, runs/release11.rst) is the last release, with run e5's database. The RTL was frozen at a735f81; the RTL changes since are design review C13, C16 and C17.
+The block is not signed off. The layout of this checkout's flow is run r19 (runs/closure.rst, section "Runs x1 to x7, r19 and r20"): `make signoff FSE_THREADS=7` from a clean clone of c826a4c with an empty build folder. Its setup misses by 0.984 ns, one SRAM write data pin is over slew by 0.022 ns, and the clock trunk count of our own script is not zero; hold is met at every corner in both modes, no pin is over capacitance, the padding and reserved-track counts are zero and every other sign-off group passes (table below). The flow of this checkout (d2622a6) runs the ECO as c826a4c does, so r19 is its layout. Run r20, `make signoff FSE_THREADS=7` from a clean clone of 4808000, with the ECO's sizing on the extracted routes switched on (flow/extracted_sizing.tcl, `FSE_ECO_SIZE_PASSES=2`), reached setup -0.876 ns with hold met, but its clk register skew rose to 0.423 ns, its trunk count to 2,668 and two SRAM write data pins were over slew, so that step is off by default until the cause of the skew is found (runs/closure.rst, Run r20). Release 1.1 (commit b13a02a, run rel1, runs/release11.rst) is the last release, with run e5's database. The RTL was frozen at a735f81; the RTL changes since are design review C13, C16 and C17.
 
 Figures of run r19 come from its own sign-off run (`signoff run signoff/fse.toml`, in `make signoff`) and the project's scripts on its final database. That run ended `SIGNOFF FAIL fse (not signed off): 26 passed; failed: electrical, record; open: slack`: electrical on the one slew pin, which had no pending row then, and record against r18's row in runs/signoff.csv on the count of excepted endpoints alone. `signoff run signoff/fse.toml --record` on r19's final database, with the pending rows of this checkout (setup and the one slew pin), then wrote r19's row in runs/signoff.csv and ended `SIGNOFF OPEN fse (not signed off): 26 passed; open: slack, electrical`.
 
 | target | specification | measured | run | commit | state |
 | --- | --- | --- | --- | --- | --- |
-| core clock, setup, func, slow corner | 7.14 ns | -0.984 ns, u_regressor.filter_word[47] to u_filter_lane_even.u_multiplier.im_re_high[18], 194 of 10,813 endpoints, TNS -39.04 ns (r13, RTL before C17: -0.644 ns; run x7, the ECO of this checkout on r18's router database: -0.876 ns by the ECO's extraction, not signed off) | r19 | c826a4c | open |
+| core clock, setup, func, slow corner | 7.14 ns | -0.984 ns, u_regressor.filter_word[47] to u_filter_lane_even.u_multiplier.im_re_high[18], 194 of 10,813 endpoints, TNS -39.04 ns (r13, RTL before C17: -0.644 ns; r20, with the ECO's sizing on the extracted routes switched on: -0.876 ns, clk register skew 0.423 ns) | r19 | c826a4c | open |
 | hold, both modes, every corner | met | met at every corner in both modes, worst +0.008 ns at the fast corner in func, u_sample_writer.wr_word[9] to SRAM 0's A_ADDR[7] | r19 | c826a4c | met |
 | slew, capacitance | Liberty and SDC limits | 1 pin over slew at the slow corner, u_slot_buffer.g_sram[5].u_sram.u_macro/A_DIN[35] 0.617 ns against 0.595 ns; none over capacitance | r19 | c826a4c | open |
 | clock pin slew | at most 150 ps (typical corner) | met (clocks group 16 of 16) | r19 | c826a4c | met |
@@ -44,7 +44,7 @@ The worst paths of r19's sign-off run are in runs/r19_paths.txt, and its layout,
 
 What is closed: the specification, the reference model and its vectors, the RTL, the testbench with coverage and mutants in CI, the read spacing proof, the four-state reset simulation, the constraints of both modes, the flow from RTL to GDS with its ECO stage and the hand-off views (with a SPEF for each corner), the integration trial, hold, capacitance, clock pin slew, the router's shorts, the reserved-track and padding counts, and releases 1.0 and 1.1 with their open items.
 
-What is open: setup, one pin over slew, the clock tree's skew (0.269 ns against about 0.25 ns) and the clock trunk count. runs/closure.rst gives the cause of each, as far as it is known, and what was tried. The flow's repairs hold every net to a transition of 0.8 ns (flow/fse_flow.sdc), so repair_design buffers the long nets of small drivers at placement, on the global routes and in the ECO; the tree stage builds a leaf for each SRAM clock pin and balances on a Metal4 and Metal5 wire estimate; the global route stage repairs slew, capacitance, setup (sizing and pin swaps) and hold on the global routes. The ECO stage sizes the cells of the failing paths on the extraction of the routes while they are in place, then repairs slew, capacitance, setup (sizing and pin swaps) and hold with the placement estimate, its capacitance scaled for each corner as the extraction is, under the extraction of every net that it does not change, with extra hold uncertainty on the SRAM clock pins; it puts a delay cell in front of any endpoint that its hold repair leaves short of the margin, gives an input pin that drives more than one cell a buffer, routes globally only the nets that its edits change, and routes every net again in detail. Setup is limited by the filter multiplier's first stage, whose flop has no stronger size, and the soft output's LLR product; the ECO's detailed route of every net moves the result by up to 0.24 ns against its repair and moves long SRAM data nets by up to 0.2 ns of transition, and the placement moves with any change of the netlist. Design review C14 is answered in the integration notes: two instances need a channel of at least 10.56 um between them, which the integration trial routes.
+What is open: setup, one pin over slew, the clock tree's skew (0.269 ns against about 0.25 ns) and the clock trunk count. runs/closure.rst gives the cause of each, as far as it is known, and what was tried. The flow's repairs hold every net to a transition of 0.8 ns (flow/fse_flow.sdc), so repair_design buffers the long nets of small drivers at placement, on the global routes and in the ECO; the tree stage builds a leaf for each SRAM clock pin and balances on a Metal4 and Metal5 wire estimate; the global route stage repairs slew, capacitance, setup (sizing and pin swaps) and hold on the global routes. The ECO stage repairs slew, capacitance, setup (sizing and pin swaps) and hold with the placement estimate, its capacitance scaled for each corner as the extraction is, under the extraction of every net that it does not change, with extra hold uncertainty on the SRAM clock pins; it puts a delay cell in front of any endpoint that its hold repair leaves short of the margin, gives an input pin that drives more than one cell a buffer, routes globally only the nets that its edits change, and routes every net again in detail. Setup is limited by the filter multiplier's first stage, whose flop has no stronger size, and the soft output's LLR product; the ECO's detailed route of every net moves the result by up to 0.24 ns against its repair and moves long SRAM data nets by up to 0.2 ns of transition, and the placement moves with any change of the netlist. Design review C14 is answered in the integration notes: two instances need a channel of at least 10.56 um between them, which the integration trial routes.
 
 ## Release
 
@@ -93,7 +93,7 @@ The project needs the machine's sign-off command `signoff` (the project's sign-o
 | `make count-rules count-rules-bad clock-figures` | manufacturability counts and clock figures on a database |
 | `make integration-trial integration-trial-bad` | two instances placed, powered, routed over and timed from the hand-off views alone, and each check's bad input |
 | `make unit-breakdown` | synthesis with the hierarchy kept, cells and area by unit against the flat synthesis |
-| `make flow-eco` | the ECO stage on the routed database (part of `make flow-route`; FSE_ECO=0 skips it, as in release 1.0): sizing of the failing paths' cells on the extraction of the routes in place (flow/extracted_sizing.tcl), then repair on the extracted parasitics with a corner-scaled estimate for changed nets (FSE_ECO_SETUP=0 for hold alone), legalization, an incremental global route of the changed nets against a global route of the design made before the edits, and a detailed route of every net along its guides, with antenna rounds |
+| `make flow-eco` | the ECO stage on the routed database (part of `make flow-route`; FSE_ECO=0 skips it, as in release 1.0): with `FSE_ECO_SIZE_PASSES=2`, sizing of the failing paths' cells on the extraction of the routes in place (flow/extracted_sizing.tcl, off by default), then repair on the extracted parasitics with a corner-scaled estimate for changed nets (FSE_ECO_SETUP=0 for hold alone), legalization, an incremental global route of the changed nets against a global route of the design made before the edits, and a detailed route of every net along its guides, with antenna rounds |
 | `make signoff-paths FSE_SIGNOFF_OUT=DIR` | the ten worst setup and hold endpoints of each mode and corner of a sign-off run, and the long stages of its worst path |
 | `make signoff` | rebuild from nothing to GDS and views, `signoff run` in full and the project's own scripts |
 | `make signoff-resume` | the same from the stages already built, rerunning only what changed |
