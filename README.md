@@ -37,7 +37,7 @@ Figures of run r19 come from its own sign-off run (`signoff run signoff/fse.toml
 | scan | eight chains, none across a domain | all eight shift on the final netlist; the netlist with two links swapped is refused | r19, `make scan-sim` | c826a4c | met |
 | pass-through latency | exactly two cycles | two cycles on RTL and both netlists (bench run `test=passthrough`) | r19 | c826a4c | met |
 | integration trial | two instances from the views alone | 14 of 14 checks pass, with the instances 10.56 um apart (design review C14); each damaged view refused, abutment among them | r19, `make integration-trial` | c826a4c | met |
-| CI | under 20 minutes | 8 passed, 0 failed on clean clones of 4808000 and 7ef6b52, 884 s and 897 s of steps, run at low priority beside a layout run | `bash .ci/run` | 7ef6b52 | met |
+| CI | under 20 minutes | 8 passed, 0 failed on a clean clone of d2622a6, 909 s of steps | `bash .ci/run` | d2622a6 | met |
 | sign-off | SIGNOFF PASS | `SIGNOFF FAIL fse (not signed off): 26 passed; failed: electrical, record; open: slack` in `make signoff` on r19's database; `signoff run signoff/fse.toml --record` on r19's final database, with the pending rows of this checkout (setup and the one slew pin), then wrote r19's row in runs/signoff.csv and ended `SIGNOFF OPEN fse (not signed off): 26 passed; open: slack, electrical`. Release run rel1 (e5's database, from a clean checkout of b13a02a): SIGNOFF OPEN, 27 passed, and SIGNOFF FAIL on slack and electrical under `--release` | r19 | c826a4c | open |
 
 The worst paths of r19's sign-off run are in runs/r19_paths.txt, and its layout, with fill, is runs/fse_r19.png, the picture above; r18's are runs/r18_paths.txt and runs/fse_r18.png; the release database's are runs/e5_paths.txt and runs/fse_e5.png.
