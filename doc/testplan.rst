@@ -137,14 +137,17 @@ The draw moves with the mutants that the check can prove equivalent in its time,
 Of the other survivors we judge these unreachable from the ports:
 
 - ``fse_sequencer`` line 336, ``rd_word`` not reset. It is loaded from the position in every cycle after the reset, and no read is issued before the engine advances, which is at least one commit later.
-- ``fse_config_sync`` line 43, the staged set copying the holding set in every cycle. The holding set changes only at a commit, and the request of that commit stages the same value within three cycles. They differ only when a slot start falls in those cycles while an earlier set is still staged. That needs the slot start to within a cycle, as below for line 197.
 - ``fse_config_sync`` line 109, the status data reloaded while a snapshot is in transfer. The ring then takes the newer snapshot in place of the older, which would have been replaced a few ring cycles later, sooner than ten register reads can see it. Every later read returns the same.
 
 - ``fse_sequencer`` line 157, bit 11 of ``word`` stuck at 0 in ``word - SAME_WINDOW``. That difference is used only at the last cycle of the tracking flush and of the reciprocal window, where the word is 63 + N/2 (69 at TAPS 24) and its bit 11 is always 0.
 - ``fse_sequencer`` line 373, the last stage of the control delay moving during a stall. The engine stalls in only two places: after a push into the FIFO, before cycle 0 of the next data window, and at a slot start while it waits for the writer. In both the lanes are at cycle N-3 of the window behind, and the mutant shows them cycle N-2 for one step in its place. At TAPS 24 that is cycle L+1, which only loads the word-0 register of the update lanes, and the next step loads it again with the right word. Clearing the enable clears the delay line.
-- ``fse_sequencer`` line 197, a slot start also at cycle 8 of the first window. It matters only for a set staged in the first eight cycles of a slot, which would then apply to that slot instead of the next. Both outcomes are allowed for a commit near a slot start unless the bench knows the staging cycle and the slot start to within a cycle, which the specification does not give (a commit is seen within three cycles, and the slot start follows the writer). A sweep of commits would only show where the RTL's own latency puts the change, so we do not hold the RTL to it.
 - ``fse_ring_node`` line 70, stage 2 of the node not cleared by a ring reset. After a reset of one ring cycle a byte taken before the reset is driven on ``ring_out_data`` for one cycle, with ``ring_out_strobe`` low. The specification leaves the data byte open while the node is cleared, so the bench does not judge it.
 - ``fse_soft_output`` line 319 (a clock gate enable stuck open) and the status copy's gate on the falling ring edge. They change only power, or move the arrival of a snapshot at the ring by half a ring cycle, which the specification does not fix.
+
+Two survivors are reachable at the ports and the bench does not catch them, so they stand as misses. "Brioude-FSE interface specification", Configuration transfer, gives both the clk edge at which a set is staged (the third or fourth after the commit executes) and the cycle in which a slot starts, so the slot that a commit near a slot start reaches is stated. The bench sends no commit placed to a clk cycle against a slot start:
+
+- ``fse_config_sync`` line 43, the staged set copying the holding set in every cycle. With set A committed well before the start of slot k and set B executing one or two clk cycles before that start, the specification gives A for slot k and B from slot k+1, since B is staged after the start. The mutant gives B for slot k. The test that it needs is a sweep of such commits at 24 and 36 taps, which the bench does not have.
+- ``fse_sequencer`` line 197, a slot start also at cycle 8 of the first window. A set staged in the first eight cycles of a slot then applies to that slot instead of the next, against the specification. The same sweep of commits across a slot start is the test that it needs.
 
 Coverage
 --------
@@ -159,5 +162,5 @@ Observations
 ------------
 
 - After a ring reset at the edge after a commit, the core took the set in every run so far, so the branch for a set not applied has not run.
-- Register bits outside a field are not written by the bench, because the register map does not say whether they read back.
-- A slot stopped by clearing the enable does not count in SLOT_COUNT. The specification does not say, so the bench only requires the count to rise by one over the fresh slot.
+- The specification's Registers section says that bits outside a field read as 0 and ignore writes. The bench writes only values inside each field, so it does not check this.
+- The specification's Status section says that a slot stopped by clearing the enable is not counted in SLOT_COUNT. ``test=config_alt`` requires only that the count rise by one over the fresh slot after the enable is set again. It does not check that the count read after the stop leaves out the stopped slot.

@@ -1074,7 +1074,7 @@ module fse_tb;
     endcase
   endfunction
 
-  // Values that stay inside each field, since the map gives no rule for bits outside it.
+  // Values that stay inside each field. The bench does not write the bits outside a field.
   function automatic logic [7:0] field_mask(input logic [6:0] address);
     case (address)
       CONTROL:   return 8'h01;

@@ -44,7 +44,7 @@ The worst paths of r19's sign-off run are in runs/r19_paths.txt, and its layout,
 
 What is closed: the specification, the reference model and its vectors, the RTL, the testbench with coverage and mutants in CI, the read spacing proof, the four-state reset simulation, the constraints of both modes, the flow from RTL to GDS with its ECO stage and the hand-off views (with a SPEF for each corner), the integration trial, hold, capacitance, clock pin slew, the router's shorts, the reserved-track and padding counts, and releases 1.0 and 1.1 with their open items.
 
-What is open: setup, one pin over slew, the clock tree's skew (0.269 ns against about 0.25 ns) and the clock trunk count. runs/closure.rst gives the cause of each, as far as it is known, and what was tried. The flow's repairs hold every net to a transition of 0.8 ns (flow/fse_flow.sdc), so repair_design buffers the long nets of small drivers at placement, on the global routes and in the ECO; the tree stage builds a leaf for each SRAM clock pin and balances on a Metal4 and Metal5 wire estimate; the global route stage repairs slew, capacitance, setup (sizing and pin swaps) and hold on the global routes. The ECO stage repairs slew, capacitance, setup (sizing and pin swaps) and hold with the placement estimate, its capacitance scaled for each corner as the extraction is, under the extraction of every net that it does not change, with extra hold uncertainty on the SRAM clock pins; it puts a delay cell in front of any endpoint that its hold repair leaves short of the margin, gives an input pin that drives more than one cell a buffer, routes globally only the nets that its edits change, and routes every net again in detail. Setup is limited by the filter multiplier's first stage, whose flop has no stronger size, and the soft output's LLR product; the ECO's detailed route of every net moves the result by up to 0.24 ns against its repair and moves long SRAM data nets by up to 0.2 ns of transition, and the placement moves with any change of the netlist. Design review C14 is answered in the integration notes: two instances need a channel of at least 10.56 um between them, which the integration trial routes.
+What is open: setup, one pin over slew, the clock tree's skew (0.269 ns against about 0.25 ns) and the clock trunk count. The testbench does not catch two mutants that are reachable at the ports, and does not check two register behaviours that the specification states ("Brioude-FSE testbench plan", Mutants and Observations). runs/closure.rst gives the cause of each, as far as it is known, and what was tried. The flow's repairs hold every net to a transition of 0.8 ns (flow/fse_flow.sdc), so repair_design buffers the long nets of small drivers at placement, on the global routes and in the ECO; the tree stage builds a leaf for each SRAM clock pin and balances on a Metal4 and Metal5 wire estimate; the global route stage repairs slew, capacitance, setup (sizing and pin swaps) and hold on the global routes. The ECO stage repairs slew, capacitance, setup (sizing and pin swaps) and hold with the placement estimate, its capacitance scaled for each corner as the extraction is, under the extraction of every net that it does not change, with extra hold uncertainty on the SRAM clock pins; it puts a delay cell in front of any endpoint that its hold repair leaves short of the margin, gives an input pin that drives more than one cell a buffer, routes globally only the nets that its edits change, and routes every net again in detail. Setup is limited by the filter multiplier's first stage, whose flop has no stronger size, and the soft output's LLR product; the ECO's detailed route of every net moves the result by up to 0.24 ns against its repair and moves long SRAM data nets by up to 0.2 ns of transition, and the placement moves with any change of the netlist. Design review C14 is answered in the integration notes: two instances need a channel of at least 10.56 um between them, which the integration trial routes.
 
 ## Release
 
