@@ -192,6 +192,16 @@ export FSE_ECO_SETUP ?= 1
 export FSE_ECO_SIZE_PASSES ?= 0
 export FSE_ECO_SIZE_MIN_STAGE ?= 0.1
 export FSE_ECO_SIZE_MIN_GAIN ?= 0.001
+# Capture clock delays of the ECO (flow/useful_skew.tcl): registers whose setup slack is below the
+# target get a delay cell on their clock pin, chosen so that the paths they launch keep OUT_KEEP
+# and their data and reset pins keep HOLD_KEEP (ns); their scan data pins are left to the hold
+# repair. In run r19 the worst endpoints had up to 5 ns of setup slack after them and 0.7 ns of
+# hold slack on their data pins at the fast corner. 0 rounds turn it off.
+export FSE_ECO_CAPTURE_ROUNDS ?= 3
+export FSE_ECO_CAPTURE_TARGET ?= 0.05
+export FSE_ECO_CAPTURE_OUT_KEEP ?= 0.5
+export FSE_ECO_CAPTURE_HOLD_KEEP ?= 0.15
+export FSE_ECO_CAPTURE_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1
 # Setup moves of the ECO's repair (flow/eco.tcl): sizing and pin swaps, no buffering
 export FSE_ECO_SETUP_MOVES ?= sizeup,swap
 export FSE_ECO_ANTENNA_ROUNDS = 2

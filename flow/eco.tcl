@@ -121,6 +121,15 @@ eco_global_route_before_edits
 global_route -start_incremental -allow_congestion
 source $::env(FSE_FLOW)/port_buffers.tcl
 puts "ECO: [buffer_bare_inputs $::env(FSE_PORT_BUFFER)] input pins given a buffer"
+# Registers at the ends of the worst setup paths capture later where the paths after them and
+# their hold allow (flow/useful_skew.tcl), ahead of the repairs, which see the new clock arrivals.
+if { $::env(FSE_ECO_SETUP) && $::env(FSE_ECO_CAPTURE_ROUNDS) > 0 } {
+  source $::env(FSE_FLOW)/useful_skew.tcl
+  set delays [delay_capture_clocks $::env(FSE_ECO_CAPTURE_TARGET) $::env(FSE_ECO_CAPTURE_OUT_KEEP) \
+    $::env(FSE_ECO_CAPTURE_HOLD_KEEP) $::env(FSE_ECO_CAPTURE_CELLS) 1 $::env(FSE_ECO_CAPTURE_ROUNDS)]
+  puts [format "ECO: %d capture clock delay cells, setup %.3f ns, hold %.3f ns" $delays \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+}
 # Slew and capacitance first: the extracted SRAM data-in nets carried more load than the
 # estimates that the placement repair saw. FSE_ECO_SETUP=0 leaves the hold repair alone, for a
 # routed design whose setup was repaired on its global routes.

@@ -126,16 +126,25 @@ foreach clock [all_clocks] {
   set name [get_name $clock]
   set registers {}
   set srams {}
+  set delayed {}
   foreach pin [all_registers -clock $clock -clock_pins] {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if { [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock] } {
       lappend srams $pin
+    } elseif { $driver ne "" && [string match skew_delay* [get_full_name $driver]] } {
+      lappend delayed $pin
     } else {
       lappend registers $pin
     }
   }
+  # Registers behind a capture delay cell of the ECO (flow/useful_skew.tcl) are late on purpose,
+  # so the tree's skew is taken over the others and the delayed ones are reported apart.
   latency_figures ${name}_${corner}_register $registers
   if { [llength $srams] > 0 } {
     latency_figures ${name}_${corner}_sram $srams
+  }
+  if { [llength $delayed] > 0 } {
+    latency_figures ${name}_${corner}_delayed $delayed
   }
 }
 
