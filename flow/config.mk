@@ -177,6 +177,10 @@ export FSE_ECO_HOLD_MARGIN ?= 0.08
 export FSE_ECO_PORT_HOLD_MARGIN ?= 0.2
 # Extra hold uncertainty in ns on the SRAMs' clock pins for the ECO's hold repair (flow/eco.tcl)
 export FSE_ECO_SRAM_HOLD_UNCERTAINTY ?= 0.1
+# Slew in ns at an SRAM input above which the ECO gives the driver a stronger cell
+# (flow/sram_input_slew.tcl); the ECO's route added up to 0.2 ns to such nets in run r19, and the
+# SRAM view allows 0.595 ns.
+export FSE_ECO_SRAM_SLEW ?= 0.38
 # Buffer that the ECO puts at an input pin which drives more than one cell (flow/port_buffers.tcl)
 export FSE_PORT_BUFFER = sg13g2_buf_8
 # Delay cell that the ECO puts in front of an endpoint that its hold repair leaves short of the

@@ -172,6 +172,10 @@ repair_timing -hold -hold_margin $::env(FSE_ECO_HOLD_MARGIN) -verbose
 # (flow/hold_links.tcl).
 source $::env(FSE_FLOW)/hold_links.tcl
 repair_hold_links $::env(FSE_ECO_HOLD_MARGIN) $::env(FSE_HOLD_LINK_CELL) $::env(FSE_HOLD_LINK_SETUP) 3
+# Drivers of SRAM inputs above FSE_ECO_SRAM_SLEW take a stronger cell (flow/sram_input_slew.tcl).
+source $::env(FSE_FLOW)/extracted_sizing.tcl
+source $::env(FSE_FLOW)/sram_input_slew.tcl
+puts "ECO: [size_sram_input_drivers $::env(FSE_ECO_SRAM_SLEW) $::env(FSE_ECO_HOLD_MARGIN) 2] SRAM input drivers made stronger"
 unset_clock_uncertainty -hold $sram_clock_pins
 
 # CELLS BELOW THE COLUMN
