@@ -291,6 +291,7 @@ Clock tree and padding
 
 - One tree for each clock. Trunk nets, from the root to the last buffer before the registers, route on Metal4 and Metal5 only, at twice the width and spacing. Leaf clusters have at most 8 sinks, the kit's fanout limit.
 - The SRAM clock pins are on the core tree, balanced to the flops. Clock gates are sg13g2_slgcp_1 behind ``fse_clock_gate``, one for each enable group: engine advance (which covers the tap bank), writer, tracker, soft output, pass-through and ring registers.
+- The tree is balanced, and the ECO stage then delays the clock of single registers on purpose. A register that ends a path short of setup, with slack to spare on the paths that it launches and on the hold of its data pins, gets a delay cell of its own in front of its clock pin (sg13g2_dlygate4sd3_1 down to sg13g2_buf_1, about 0.6 to 0.1 ns at the slow corner). Registers on port paths are never delayed, so the port budgets count from the balanced tree. The hold repair that follows mends the scan links into the delayed registers.
 - Flops, clock gates and every cell whose LEF has five or more pins, supply pins counted, get one site of padding on each side in every placement and legalization. That leaves only inverters, buffers, delay cells, ties and diodes unpadded. The padding and the count script share one query for the master list. Only fill cells go into padding sites, and the count takes a padded cell against any neighbour other than fill. The router's antenna repair places diodes beside the gate pins, also into padding sites, so the ECO stage legalizes every cell and, after each of its own antenna rounds, the diodes again with the other cells locked.
 
 Scan

@@ -173,14 +173,18 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # -0.152 ns at sign-off where the tree was not repaired again (run noeco). Each antenna round
 # there costs a detailed route of 30 to 60 minutes.
 export FSE_ECO_HOLD_MARGIN ?= 0.08
-# Extra hold margin on the sample inputs, for the clock routes that the ECO changes (flow/eco.tcl)
-export FSE_ECO_PORT_HOLD_MARGIN ?= 0.2
+# Extra hold margin on the sample inputs, for the clock routes that the ECO changes (flow/eco.tcl).
+# At 0.2 ns the hold repair of run y2 put a sg13g2_dlygate4sd3_1 (0.643 ns at the slow corner) on
+# smp_valid's shared input net, and the setup path from smp_valid to u_sample_writer.word_half then
+# missed by 0.663 ns while the hold paths through that cell had 0.489 ns to spare.
+export FSE_ECO_PORT_HOLD_MARGIN ?= 0.1
 # Extra hold uncertainty in ns on the SRAMs' clock pins for the ECO's hold repair (flow/eco.tcl)
 export FSE_ECO_SRAM_HOLD_UNCERTAINTY ?= 0.1
 # Slew in ns at an SRAM input above which the ECO gives the driver a stronger cell
-# (flow/sram_input_slew.tcl); the ECO's route added up to 0.2 ns to such nets in run r19, and the
-# SRAM view allows 0.595 ns.
-export FSE_ECO_SRAM_SLEW ?= 0.38
+# (flow/sram_input_slew.tcl). The SRAM view allows 0.595 ns. The ECO's route added up to 0.2 ns to
+# such nets in run r19, and in run y1, at a bound of 0.38 ns, SRAM 1's and 5's A_DIN[44] were left
+# below it and ended at 0.627 ns.
+export FSE_ECO_SRAM_SLEW ?= 0.30
 # Buffer that the ECO puts at an input pin which drives more than one cell (flow/port_buffers.tcl)
 export FSE_PORT_BUFFER = sg13g2_buf_8
 # Delay cell that the ECO puts in front of an endpoint that its hold repair leaves short of the
@@ -200,10 +204,12 @@ export FSE_ECO_SIZE_MIN_GAIN ?= 0.001
 # target get a delay cell on their clock pin, chosen so that the paths they launch keep OUT_KEEP
 # and their data and reset pins keep HOLD_KEEP (ns); their scan data pins are left to the hold
 # repair. In run r19 the worst endpoints had up to 5 ns of setup slack after them and 0.7 ns of
-# hold slack on their data pins at the fast corner. 0 rounds turn it off.
+# hold slack on their data pins at the fast corner. An OUT_KEEP of 0.25 ns lets a register whose
+# successor is delayed be delayed too, and took u_phase_tracker.operand_im[7] from -0.656 ns (0.5 ns,
+# run y1) to -0.589 ns (run y2). 0 rounds turn it off.
 export FSE_ECO_CAPTURE_ROUNDS ?= 3
 export FSE_ECO_CAPTURE_TARGET ?= 0.05
-export FSE_ECO_CAPTURE_OUT_KEEP ?= 0.5
+export FSE_ECO_CAPTURE_OUT_KEEP ?= 0.25
 export FSE_ECO_CAPTURE_HOLD_KEEP ?= 0.15
 export FSE_ECO_CAPTURE_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1
 # Setup moves of the ECO's repair (flow/eco.tcl): sizing and pin swaps, no buffering

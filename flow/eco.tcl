@@ -123,6 +123,7 @@ source $::env(FSE_FLOW)/port_buffers.tcl
 puts "ECO: [buffer_bare_inputs $::env(FSE_PORT_BUFFER)] input pins given a buffer"
 # Registers at the ends of the worst setup paths capture later where the paths after them and
 # their hold allow (flow/useful_skew.tcl), ahead of the repairs, which see the new clock arrivals.
+set ::capture_delayed_pins {}
 if { $::env(FSE_ECO_SETUP) && $::env(FSE_ECO_CAPTURE_ROUNDS) > 0 } {
   source $::env(FSE_FLOW)/useful_skew.tcl
   set delays [delay_capture_clocks $::env(FSE_ECO_CAPTURE_TARGET) $::env(FSE_ECO_CAPTURE_OUT_KEEP) \
@@ -160,12 +161,14 @@ if { $::env(FSE_ECO_SETUP) } {
 set hold_ports [get_ports {smp_valid smp_data[*]}]
 set_input_delay {*}$core -min [expr { -$::env(FSE_ECO_PORT_HOLD_MARGIN) }] $hold_ports
 puts "ECO: minimum input delay -$::env(FSE_ECO_PORT_HOLD_MARGIN) ns on [llength $hold_ports] data inputs"
-# SRAM CLOCK PINS
+# SRAM AND DELAYED CLOCK PINS
 # The SRAMs' clock pins carry extra hold uncertainty for the repair, for the clock routes that
 # the ECO's new route changes: in run r18 the hold repair met its 0.08 ns margin, and sign-off
 # found -0.009 ns from u_sample_writer.wr_word[9] to SRAM 0's A_ADDR[7] at the fast corner after
-# the route, a shift of 0.089 ns.
-set sram_clock_pins [get_pins -hierarchical */A_CLK]
+# the route, a shift of 0.089 ns. So do the clock pins behind a capture delay cell, whose clock
+# nets are new: in run y1 three scan links into such registers met the margin here and ended at
+# -0.071 ns after the route (u_sequencer.rd_word[7] to u_phase_tracker.u_rotator.re_im_low[18]).
+set sram_clock_pins [concat [get_pins -hierarchical */A_CLK] $::capture_delayed_pins]
 set_clock_uncertainty -hold $::env(FSE_ECO_SRAM_HOLD_UNCERTAINTY) $sram_clock_pins
 repair_timing -hold -hold_margin $::env(FSE_ECO_HOLD_MARGIN) -verbose
 # Endpoints that the resizer leaves short of the margin get a delay cell of their own

@@ -7,12 +7,13 @@
 # more than the keeps allow on the paths that it launches or on hold. Port registers are left
 # alone, since sign-off holds their clock arrival near the mean. The cell drives the register
 # alone, and the leaf buffer's net stays a leaf, so no clock trunk is added.
-# Returns the number of cells inserted.
+# Returns the number of cells inserted, and leaves the delayed clock pins in ::capture_delayed_pins.
 proc delay_capture_clocks { target out_keep hold_keep cells per_register rounds } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set inserted 0
   set delayed [dict create]
+  set ::capture_delayed_pins {}
   set ports [port_registers]
   puts "Capture delay: [dict size $ports] port registers left alone"
   for { set round 1 } { $round <= $rounds } { incr round } {
@@ -70,11 +71,12 @@ proc delay_capture_clocks { target out_keep hold_keep cells per_register rounds 
       set location [[sta::sta_to_db_inst [get_cells $name]] getLocation]
       set x [expr { double([lindex $location 0]) / $dbu }]
       set y [expr { double([lindex $location 1]) / $dbu }]
-      set buffer [insert_buffer -buffer_cell [lindex $cells 0] -net [get_nets -of_objects $clock_pin] \
-        -load_pins [list $clock_pin] -location [list $x $y] -buffer_name skew_delay]
+      set buffer [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [list $clock_pin] \
+        -location [list $x $y] -buffer_name skew_delay]
       incr inserted
       incr added
       dict incr delayed $name
+      lappend ::capture_delayed_pins $clock_pin
 
       # Weaker cells while the register loses too much after it or on hold
       set inst [sta::sta_to_db_inst $buffer]
