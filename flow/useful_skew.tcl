@@ -6,7 +6,8 @@
 # chosen from the strongest delay down, and a weaker one replaces it while the register would lose
 # more than the keeps allow on the paths that it launches or on hold. Port registers are left
 # alone, since sign-off holds their clock arrival near the mean. The cell drives the register
-# alone, and the leaf buffer's net stays a leaf, so no clock trunk is added.
+# alone, and a register is left alone where it is the last one on its leaf net, so that every
+# leaf net still feeds a register and no clock trunk is added.
 # Returns the number of cells inserted, and leaves the delayed clock pins in ::capture_delayed_pins.
 proc delay_capture_clocks { target out_keep hold_keep cells per_register rounds } {
   set block [ord::get_db_block]
@@ -64,6 +65,10 @@ proc delay_capture_clocks { target out_keep hold_keep cells per_register rounds 
       set hold [min_property $data slack_min]
       if { $setup >= $target || $out - $out_keep < 0.05 || $hold - $hold_keep < 0.05 } {
         puts [format "Capture delay: %s left, setup %.3f, after it %.3f, hold %.3f ns" $name $setup $out $hold]
+        continue
+      }
+      if { [direct_registers [get_nets -of_objects $clock_pin]] < 2 } {
+        puts "Capture delay: $name left, the last register on its clock net"
         continue
       }
       set late [get_property $clock_pin arrival_max_rise]
@@ -184,6 +189,20 @@ proc stage_kind { master } {
     return stop
   }
   return logic
+}
+
+# Register clock pins on a clock net. A net that feeds only delay cells would be a trunk net,
+# which the rules of the clock trunks keep on Metal4 and Metal5.
+proc direct_registers { net } {
+  set count 0
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    set lib_pin [lindex [get_lib_pins -quiet */[get_property $cell ref_name]/[get_property $load lib_pin_name]] 0]
+    if { $lib_pin ne "" && [get_property $lib_pin is_register_clock] } {
+      incr count
+    }
+  }
+  return $count
 }
 
 # Worst of a slack property over pins, in ns; pins with no path count as 1e3
