@@ -138,3 +138,13 @@ r20,4808000,24,global route after its repair,,,,-1.486,-278.6,0.033,0,,2565504,,
 r20,4808000,24,detailed route (router database),,,,-1.132,-31.9,-0.062,,10,2565504,,closure.rst
 r20,4808000,24,ECO (ECO's own extraction),,,,-0.876,-41.3,0.004,,0,2565504,,closure.rst
 r20,4808000,24,sign-off (SIGNOFF FAIL: electrical and record; open: slack; no --record run),,,,-0.876,-41.2,0.004,,0,2565504,59.1,closure.rst
+y1,115a25f,24,ECO on r19's router database (ECO's own extraction),,,,-0.656,-16.9,-0.071,,0,2565504,,closure.rst
+y2,115a25f with FSE_ECO_CAPTURE_OUT_KEEP=0.25,24,ECO on r19's router database (ECO's own extraction),,,,-0.632,-21.8,-0.077,,0,2565504,,closure.rst
+y3,cf8fe46 with FSE_ECO_SIZE_PASSES=2,24,ECO on r19's router database (ECO's own extraction),,,,-0.477,-19.8,0.009,,0,2565504,,closure.rst
+y4,0878174 with FSE_ECO_SIZE_PASSES=2,24,ECO on r19's router database (ECO's own extraction),,,,-0.447,-17.1,0.006,,0,2565504,,closure.rst
+r21,0878174,24,placement,,,,-0.290,-12.5,,,,2565504,,closure.rst
+r21,0878174,24,clock tree,,,,-0.667,-33.9,0.050,,,2565504,,closure.rst
+r21,0878174,24,global route after its repair,,,,-1.486,-278.6,0.033,0,,2565504,,closure.rst
+r21,0878174,24,detailed route (router database),,,,-1.132,-31.9,-0.062,,10,2565504,,closure.rst
+r21,0878174,24,ECO (ECO's own extraction),,,,-0.660,-20.9,-0.057,,0,2565504,,closure.rst
+r21,0878174,24,sign-off (SIGNOFF FAIL: electrical on a stale pending row and record; open: slack),,,,-0.660,-20.9,-0.057,,0,2565504,59.2,closure.rst

@@ -2,49 +2,49 @@
 
 Brioude-FSE is the fractionally spaced, decision-directed QPSK equalizer of one satellite path of the car radio receiver. It takes 12-bit I/Q samples at two samples per symbol (6 Msym/s), runs every 1,024-symbol slot from two SRAM halves in a training, a tracking and a data pass, and delivers two 6-bit LLRs per data symbol. A register ring on its own 20 MHz clock configures it, and the terrestrial demodulator's 128-bit bus passes through it in two register stages. It is one flat hard block, `fse`, in IHP SG13G2 at 140 MHz with eight RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs, and the receiver carries two instances of it.
 
-![layout of run r19, with fill](runs/fse_r19.png)
+![layout of run r21, with fill](runs/fse_r21.png)
 
 The specification is "Brioude-FSE block plan" (arithmetic, schedule, floorplan, clocking) and "Brioude-FSE interface specification" (ports, registers, ring frames, resets), both in doc/. "Brioude-FSE integration notes" tells the chip integrator how to place, power, clock and time the block, and "Brioude-FSE release notes" what release 1.0 holds. "Brioude-FSE design review" holds the review findings and what covers each one, "Brioude-FSE testbench plan" the bench runs, and "Brioude-FSE reference model and bench vectors" the model and its cases. runs/ has the run table and a record of each run that decided something.
 
 ## Status
 
-The block is not signed off. The layout of this checkout's flow is run r19 (runs/closure.rst, section "Runs x1 to x7, r19 and r20"): `make signoff FSE_THREADS=7` from a clean clone of c826a4c with an empty build folder. Its setup misses by 0.984 ns, one SRAM write data pin is over slew by 0.022 ns, and the clock trunk count of our own script is not zero; hold is met at every corner in both modes, no pin is over capacitance, the padding and reserved-track counts are zero and every other sign-off group passes (table below). The flow of this checkout (d2622a6) runs the ECO as c826a4c does, so r19 is its layout. Run r20, `make signoff FSE_THREADS=7` from a clean clone of 4808000, with the ECO's sizing on the extracted routes switched on (flow/extracted_sizing.tcl, `FSE_ECO_SIZE_PASSES=2`), reached setup -0.876 ns with hold met, but its clk register skew rose to 0.423 ns, its trunk count to 2,668 and two SRAM write data pins were over slew, so that step is off by default until the cause of the skew is found (runs/closure.rst, Run r20). Release 1.1 (commit b13a02a, run rel1, runs/release11.rst) is the last release, with run e5's database. The RTL was frozen at a735f81; the RTL changes since are design review C13, C16 and C17.
+The block is not signed off. The layout of this checkout's flow is run r21 (runs/closure.rst, section "Runs y1 to y4 and r21"): `make signoff FSE_THREADS=7` from a clean clone of 0878174 with an empty build folder. Its setup misses by 0.660 ns and one scan link misses hold by 0.057 ns at the fast corner; no pin is over slew or capacitance, the padding and reserved-track counts are zero, the clock trunk count of our own script is 2,534, and every other sign-off group passes (table below). Its ECO delays the clock of 200 registers that end failing setup paths (flow/useful_skew.tcl, design review C19). The same flow with the ECO's sizing on the extracted routes switched on (`FSE_ECO_SIZE_PASSES=2`) reached -0.447 ns with hold met in run y4, the ECO stage alone on the same router database; that sizing stays off by default while the skew that the trunks' new routes bring with it (0.412 ns in run y3) is not mended. Release 1.1 (commit b13a02a, run rel1, runs/release11.rst) is the last release, with run e5's database. The RTL was frozen at a735f81; the RTL changes since are design review C13, C16 and C17.
 
-Figures of run r19 come from its own sign-off run (`signoff run signoff/fse.toml`, in `make signoff`) and the project's scripts on its final database. That run ended `SIGNOFF FAIL fse (not signed off): 26 passed; failed: electrical, record; open: slack`: electrical on the one slew pin, which had no pending row then, and record against r18's row in runs/signoff.csv on the count of excepted endpoints alone. `signoff run signoff/fse.toml --record` on r19's final database, with the pending rows of this checkout (setup and the one slew pin), then wrote r19's row in runs/signoff.csv and ended `SIGNOFF OPEN fse (not signed off): 26 passed; open: slack, electrical`.
+Figures of run r21 come from its own sign-off run (`signoff run signoff/fse.toml`, in `make signoff`) and the project's scripts on its final database. That run ended `SIGNOFF FAIL fse (not signed off): 26 passed; failed: electrical, record; open: slack`: electrical only on the pending row of r19's slew pin, under which nothing failed any more, and record against r19's row in runs/signoff.csv on the setup slack, which moved from -0.984 to -0.660 ns. The pending rows of this checkout give r21's setup and hold misses and its trunk count.
 
 | target | specification | measured | run | commit | state |
 | --- | --- | --- | --- | --- | --- |
-| core clock, setup, func, slow corner | 7.14 ns | -0.984 ns, u_regressor.filter_word[47] to u_filter_lane_even.u_multiplier.im_re_high[18], 194 of 10,813 endpoints, TNS -39.04 ns (r13, RTL before C17: -0.644 ns; r20, with the ECO's sizing on the extracted routes switched on: -0.876 ns, clk register skew 0.423 ns) | r19 | c826a4c | open |
-| hold, both modes, every corner | met | met at every corner in both modes, worst +0.008 ns at the fast corner in func, u_sample_writer.wr_word[9] to SRAM 0's A_ADDR[7] | r19 | c826a4c | met |
-| slew, capacitance | Liberty and SDC limits | 1 pin over slew at the slow corner, u_slot_buffer.g_sram[5].u_sram.u_macro/A_DIN[35] 0.617 ns against 0.595 ns; none over capacitance | r19 | c826a4c | open |
-| clock pin slew | at most 150 ps (typical corner) | met (clocks group 16 of 16) | r19 | c826a4c | met |
-| clock tree, slow corner | skew about 0.25 ns or less | clk registers 3.014 to 3.283 ns, skew 0.269 ns; SRAMs skew 0.202 ns; ring_clk skew 0.088 ns; clk 0.187 ns at the fast corner | r19, `make clock-figures` | c826a4c | open |
-| clock trunks below Metal4 outside pin access | 0 | 2,578 shapes; three attempts, the best 331 with new spacing errors (run trunk5) | r19, `make count-rules` | c826a4c | open |
-| wires on reserved tracks | 0 | 0 | r19, `make count-rules` | c826a4c | met |
-| abutting padded cells | 0 | 0, counted between a padded cell and any neighbour other than fill; the damaged copy with a buffer against a flop is refused | r19, `make count-rules` | c826a4c | met |
-| routing | clean | clean (0 router violations after the ECO; routing group passes) | r19 | c826a4c | met |
-| DRC, LVS, antennas | clean | clean (drc 3 of 3 in 1,495 s, lvs 10 of 10, antenna 1 of 1) | r19 | c826a4c | met |
-| static IR drop | at most 3% per rail | 0.11% on VDD (1.34 mV) and 0.17% on VSS (1.99 mV) | r19 | c826a4c | met |
-| power on the bench workload | reported | 55.4 mW | r19 | c826a4c | reported |
-| outline | 1.6:1, 50% starting utilization | die 1286.40 x 2048.76 um (2.636 mm2), fixed at the freeze; 59.0% used | r19 | c826a4c | met |
-| cells | about 32,000 estimated | planned size 46,662 at synthesis (46,868 at the freeze, 46,968 with the pair capture registers of design review C16, 47,490 with the 64-bit erasure count of C17), 63,178 as placed and routed in r19; per unit in the block plan, section Planned size | r19 | c826a4c | planned size |
+| core clock, setup, func, slow corner | 7.14 ns | -0.660 ns, u_filter_lane_odd.sum_low_im[0] to u_phase_tracker.operand_im[7], 123 of 10,813 endpoints, TNS -20.91 ns (r13, RTL before C17: -0.644 ns; r19: -0.984 ns; y4, the ECO stage alone with its sizing on the extracted routes switched on: -0.447 ns) | r21 | 0878174 | open |
+| hold, both modes, every corner | met | 1 scan data pin misses, u_sequencer.rd_en to u_phase_tracker.operand_im[15]/SCD, -0.057 ns at the fast and -0.017 ns at the typical corner in both modes (r19: met) | r21 | 0878174 | open |
+| slew, capacitance | Liberty and SDC limits | none over slew or capacitance; worst slew SRAM 4's A_DIN[19] 0.511 ns against 0.595 ns | r21 | 0878174 | met |
+| clock pin slew | at most 150 ps (typical corner) | met (clocks group 16 of 16) | r21 | 0878174 | met |
+| clock tree, slow corner | skew about 0.25 ns or less | clk registers 3.012 to 3.286 ns, skew 0.275 ns; SRAMs skew 0.203 ns; ring_clk skew 0.085 ns; clk 0.193 ns at the fast corner; the 200 registers behind a capture delay cell at 3.163 to 3.752 ns, apart | r21, `make clock-figures` | 0878174 | open |
+| clock trunks below Metal4 outside pin access | 0 | 2,534 shapes; three attempts, the best 331 with new spacing errors (run trunk5) | r21, `make count-rules` | 0878174 | open |
+| wires on reserved tracks | 0 | 0 | r21, `make count-rules` | 0878174 | met |
+| abutting padded cells | 0 | 0, counted between a padded cell and any neighbour other than fill; the damaged copy with a buffer against a flop is refused | r21, `make count-rules` | 0878174 | met |
+| routing | clean | clean (0 router violations after the ECO; routing group passes) | r21 | 0878174 | met |
+| DRC, LVS, antennas | clean | clean (drc 3 of 3 in 1,386 s, lvs 10 of 10, antenna 1 of 1) | r21 | 0878174 | met |
+| static IR drop | at most 3% per rail | 0.11% on VDD (1.33 mV) and 0.17% on VSS (2.00 mV) | r21 | 0878174 | met |
+| power on the bench workload | reported | 55.9 mW | r21 | 0878174 | reported |
+| outline | 1.6:1, 50% starting utilization | die 1286.40 x 2048.76 um (2.636 mm2), fixed at the freeze; 59.2% used | r21 | 0878174 | met |
+| cells | about 32,000 estimated | planned size 46,662 at synthesis (46,868 at the freeze, 46,968 with the pair capture registers of design review C16, 47,490 with the 64-bit erasure count of C17), 63,486 as placed and routed in r21; per unit in the block plan, section Planned size | r21 | 0878174 | planned size |
 | TAPS | 24 to 36, nearest the planned size | 24 | synth-taps24 | 57f0a24 | set |
-| bench on RTL and netlists | every run passes | bench 16 of 16, gatesim 24 of 24, with the long `llr_ready` stall after `test=overrun`; `make bench-long-stall` passes at TAPS 24 and 36 and fails on the 16-bit count | r19 | c826a4c | met |
-| coverage, mutants | 90% lines and branches; mutants killed | coverage and mutants groups pass (e5: 99.5% lines, 97.9% branches, mutants 100%) | r19 | c826a4c | met |
-| equivalence, structure, crossings | pass | pass | r19 | c826a4c | met |
+| bench on RTL and netlists | every run passes | bench 16 of 16, gatesim 24 of 24, with the long `llr_ready` stall after `test=overrun`; `make bench-long-stall` passes at TAPS 24 and 36 and fails on the 16-bit count | r21 | 0878174 | met |
+| coverage, mutants | 90% lines and branches; mutants killed | coverage and mutants groups pass (e5: 99.5% lines, 97.9% branches, mutants 100%) | r21 | 0878174 | met |
+| equivalence, structure, crossings | pass | pass | r21 | 0878174 | met |
 | read spacing proof | TAPS 24, 28, 32, 36 | pass at all four, and the faulty sequencer fails | `make formal` in CI | 660db9d | met |
-| four-state reset | no control output unknown | 472 checks, none unknown; the damaged copy is refused | r19, `make reset-sim` | c826a4c | met |
-| scan | eight chains, none across a domain | all eight shift on the final netlist; the netlist with two links swapped is refused | r19, `make scan-sim` | c826a4c | met |
-| pass-through latency | exactly two cycles | two cycles on RTL and both netlists (bench run `test=passthrough`) | r19 | c826a4c | met |
-| integration trial | two instances from the views alone | 14 of 14 checks pass, with the instances 10.56 um apart (design review C14); each damaged view refused, abutment among them | r19, `make integration-trial` | c826a4c | met |
+| four-state reset | no control output unknown | 472 checks, none unknown; the damaged copy is refused | r21, `make reset-sim` | 0878174 | met |
+| scan | eight chains, none across a domain | all eight shift on the final netlist; the netlist with two links swapped is refused | r21, `make scan-sim` | 0878174 | met |
+| pass-through latency | exactly two cycles | two cycles on RTL and both netlists (bench run `test=passthrough`) | r21 | 0878174 | met |
+| integration trial | two instances from the views alone | 14 of 14 checks pass, with the instances 10.56 um apart (design review C14); each damaged view refused, abutment among them | r21, `make integration-trial` | 0878174 | met |
 | CI | under 20 minutes | 8 passed, 0 failed on a clean clone of d2622a6, 909 s of steps | `bash .ci/run` | d2622a6 | met |
-| sign-off | SIGNOFF PASS | `SIGNOFF FAIL fse (not signed off): 26 passed; failed: electrical, record; open: slack` in `make signoff` on r19's database; `signoff run signoff/fse.toml --record` on r19's final database, with the pending rows of this checkout (setup and the one slew pin), then wrote r19's row in runs/signoff.csv and ended `SIGNOFF OPEN fse (not signed off): 26 passed; open: slack, electrical`. Release run rel1 (e5's database, from a clean checkout of b13a02a): SIGNOFF OPEN, 27 passed, and SIGNOFF FAIL on slack and electrical under `--release` | r19 | c826a4c | open |
+| sign-off | SIGNOFF PASS | `SIGNOFF FAIL fse (not signed off): 26 passed; failed: electrical, record; open: slack` in `make signoff` on r21's database, electrical on a stale pending row and record on the moved setup slack. Release run rel1 (e5's database, from a clean checkout of b13a02a): SIGNOFF OPEN, 27 passed, and SIGNOFF FAIL on slack and electrical under `--release` | r21 | 0878174 | open |
 
-The worst paths of r19's sign-off run are in runs/r19_paths.txt, and its layout, with fill, is runs/fse_r19.png, the picture above; r18's are runs/r18_paths.txt and runs/fse_r18.png; the release database's are runs/e5_paths.txt and runs/fse_e5.png.
+The worst paths of r21's sign-off run are in runs/r21_paths.txt, and its layout, with fill, is runs/fse_r21.png, the picture above; r19's are runs/r19_paths.txt and runs/fse_r19.png; the release database's are runs/e5_paths.txt and runs/fse_e5.png.
 
-What is closed: the specification, the reference model and its vectors, the RTL, the testbench with coverage and mutants in CI, the read spacing proof, the four-state reset simulation, the constraints of both modes, the flow from RTL to GDS with its ECO stage and the hand-off views (with a SPEF for each corner), the integration trial, hold, capacitance, clock pin slew, the router's shorts, the reserved-track and padding counts, and releases 1.0 and 1.1 with their open items.
+What is closed: the specification, the reference model and its vectors, the RTL, the testbench with coverage and mutants in CI, the read spacing proof, the four-state reset simulation, the constraints of both modes, the flow from RTL to GDS with its ECO stage and the hand-off views (with a SPEF for each corner), the integration trial, slew, capacitance, clock pin slew, the router's shorts, the reserved-track and padding counts, and releases 1.0 and 1.1 with their open items.
 
-What is open: setup, one pin over slew, the clock tree's skew (0.269 ns against about 0.25 ns) and the clock trunk count. The testbench does not catch two mutants that are reachable at the ports, and does not check two register behaviours that the specification states ("Brioude-FSE testbench plan", Mutants and Observations). runs/closure.rst gives the cause of each, as far as it is known, and what was tried. The flow's repairs hold every net to a transition of 0.8 ns (flow/fse_flow.sdc), so repair_design buffers the long nets of small drivers at placement, on the global routes and in the ECO; the tree stage builds a leaf for each SRAM clock pin and balances on a Metal4 and Metal5 wire estimate; the global route stage repairs slew, capacitance, setup (sizing and pin swaps) and hold on the global routes. The ECO stage repairs slew, capacitance, setup (sizing and pin swaps) and hold with the placement estimate, its capacitance scaled for each corner as the extraction is, under the extraction of every net that it does not change, with extra hold uncertainty on the SRAM clock pins; it puts a delay cell in front of any endpoint that its hold repair leaves short of the margin, gives an input pin that drives more than one cell a buffer, routes globally only the nets that its edits change, and routes every net again in detail. Setup is limited by the filter multiplier's first stage, whose flop has no stronger size, and the soft output's LLR product; the ECO's detailed route of every net moves the result by up to 0.24 ns against its repair and moves long SRAM data nets by up to 0.2 ns of transition, and the placement moves with any change of the netlist. Design review C14 is answered in the integration notes: two instances need a channel of at least 10.56 um between them, which the integration trial routes.
+What is open: setup, hold on one scan link, the clock tree's skew (0.275 ns against about 0.25 ns) and the clock trunk count. The testbench does not catch two mutants that are reachable at the ports, and does not check two register behaviours that the specification states ("Brioude-FSE testbench plan", Mutants and Observations). runs/closure.rst gives the cause of each, as far as it is known, and what was tried. The flow's repairs hold every net to a transition of 0.8 ns (flow/fse_flow.sdc), so repair_design buffers the long nets of small drivers at placement, on the global routes and in the ECO; the tree stage builds a leaf for each SRAM clock pin and balances on a Metal4 and Metal5 wire estimate; the global route stage repairs slew, capacitance, setup (sizing and pin swaps) and hold on the global routes. The ECO stage repairs slew, capacitance, setup (sizing and pin swaps) and hold with the placement estimate, its capacitance scaled for each corner as the extraction is, under the extraction of every net that it does not change, with extra hold uncertainty on the SRAM clock pins and the delayed clock pins. Ahead of those repairs it gives each register that ends a failing setup path, and has slack to spare after it and on the hold of its data pins, a delay cell in front of its clock pin; after them it gives the drivers of SRAM inputs over 0.30 ns a stronger cell. It puts a delay cell in front of any endpoint that its hold repair leaves short of the margin, gives an input pin that drives more than one cell a buffer, routes globally only the nets that its edits change, and routes every net again in detail. Setup is limited by the filter sum's route to the phase tracker's operand register, which cannot be delayed while the paths after it miss; the ECO's detailed route of every net moves the result by up to 0.24 ns against its repair, clock arrivals included, and the placement moves with any change of the netlist. Design review C14 is answered in the integration notes: two instances need a channel of at least 10.56 um between them, which the integration trial routes.
 
 ## Release
 
@@ -93,7 +93,7 @@ The project needs the machine's sign-off command `signoff` (the project's sign-o
 | `make count-rules count-rules-bad clock-figures` | manufacturability counts and clock figures on a database |
 | `make integration-trial integration-trial-bad` | two instances placed, powered, routed over and timed from the hand-off views alone, and each check's bad input |
 | `make unit-breakdown` | synthesis with the hierarchy kept, cells and area by unit against the flat synthesis |
-| `make flow-eco` | the ECO stage on the routed database (part of `make flow-route`; FSE_ECO=0 skips it, as in release 1.0): with `FSE_ECO_SIZE_PASSES=2`, sizing of the failing paths' cells on the extraction of the routes in place (flow/extracted_sizing.tcl, off by default), then repair on the extracted parasitics with a corner-scaled estimate for changed nets (FSE_ECO_SETUP=0 for hold alone), legalization, an incremental global route of the changed nets against a global route of the design made before the edits, and a detailed route of every net along its guides, with antenna rounds |
+| `make flow-eco` | the ECO stage on the routed database (part of `make flow-route`; FSE_ECO=0 skips it, as in release 1.0): with `FSE_ECO_SIZE_PASSES=2`, sizing of the failing paths' cells on the extraction of the routes in place (flow/extracted_sizing.tcl, off by default), then capture clock delays for the registers that end failing setup paths (flow/useful_skew.tcl, `FSE_ECO_CAPTURE_ROUNDS=0` turns them off), repair on the extracted parasitics with a corner-scaled estimate for changed nets (FSE_ECO_SETUP=0 for hold alone), stronger drivers for SRAM inputs over `FSE_ECO_SRAM_SLEW` (flow/sram_input_slew.tcl), legalization, an incremental global route of the changed nets against a global route of the design made before the edits, and a detailed route of every net along its guides, with antenna rounds |
 | `make signoff-paths FSE_SIGNOFF_OUT=DIR` | the ten worst setup and hold endpoints of each mode and corner of a sign-off run, and the long stages of its worst path |
 | `make signoff` | rebuild from nothing to GDS and views, `signoff run` in full and the project's own scripts |
 | `make signoff-resume` | the same from the stages already built, rerunning only what changed |
