@@ -10,7 +10,7 @@ The specification is "Brioude-FSE block plan" (arithmetic, schedule, floorplan, 
 
 The block is not signed off. The layout of this checkout's flow is run r21 (runs/closure.rst, section "Runs y1 to y4 and r21"): `make signoff FSE_THREADS=7` from a clean clone of 0878174 with an empty build folder. Its setup misses by 0.660 ns and one scan link misses hold by 0.057 ns at the fast corner; no pin is over slew or capacitance, the padding and reserved-track counts are zero, the clock trunk count of our own script is 2,534, and every other sign-off group passes (table below). Its ECO delays the clock of 200 registers that end failing setup paths (flow/useful_skew.tcl, design review C19). The same flow with the ECO's sizing on the extracted routes switched on (`FSE_ECO_SIZE_PASSES=2`) reached -0.447 ns with hold met in run y4, the ECO stage alone on the same router database; that sizing stays off by default while the skew that the trunks' new routes bring with it (0.412 ns in run y3) is not mended. Release 1.1 (commit b13a02a, run rel1, runs/release11.rst) is the last release, with run e5's database. The RTL was frozen at a735f81; the RTL changes since are design review C13, C16 and C17.
 
-Figures of run r21 come from its own sign-off run (`signoff run signoff/fse.toml`, in `make signoff`) and the project's scripts on its final database. That run ended `SIGNOFF FAIL fse (not signed off): 26 passed; failed: electrical, record; open: slack`: electrical only on the pending row of r19's slew pin, under which nothing failed any more, and record against r19's row in runs/signoff.csv on the setup slack, which moved from -0.984 to -0.660 ns. The pending rows of this checkout give r21's setup and hold misses and its trunk count.
+Figures of run r21 come from its own sign-off run (`signoff run signoff/fse.toml`, in `make signoff`) and the project's scripts on its final database. That run ended `SIGNOFF FAIL fse (not signed off): 26 passed; failed: electrical, record; open: slack`: electrical only on the pending row of r19's slew pin, under which nothing failed any more, and record against r19's row in runs/signoff.csv on the setup slack, which moved from -0.984 to -0.660 ns. `signoff run signoff/fse.toml --record` on r21's final database, with the pending rows of this checkout (setup and the hold miss under slack, and the trunk count), then wrote r21's row in runs/signoff.csv and ended `SIGNOFF OPEN fse (not signed off): 27 passed; open: slack`.
 
 | target | specification | measured | run | commit | state |
 | --- | --- | --- | --- | --- | --- |
@@ -37,8 +37,8 @@ Figures of run r21 come from its own sign-off run (`signoff run signoff/fse.toml
 | scan | eight chains, none across a domain | all eight shift on the final netlist; the netlist with two links swapped is refused | r21, `make scan-sim` | 0878174 | met |
 | pass-through latency | exactly two cycles | two cycles on RTL and both netlists (bench run `test=passthrough`) | r21 | 0878174 | met |
 | integration trial | two instances from the views alone | 14 of 14 checks pass, with the instances 10.56 um apart (design review C14); each damaged view refused, abutment among them | r21, `make integration-trial` | 0878174 | met |
-| CI | under 20 minutes | 8 passed, 0 failed on a clean clone of d2622a6, 909 s of steps | `bash .ci/run` | d2622a6 | met |
-| sign-off | SIGNOFF PASS | `SIGNOFF FAIL fse (not signed off): 26 passed; failed: electrical, record; open: slack` in `make signoff` on r21's database, electrical on a stale pending row and record on the moved setup slack. Release run rel1 (e5's database, from a clean checkout of b13a02a): SIGNOFF OPEN, 27 passed, and SIGNOFF FAIL on slack and electrical under `--release` | r21 | 0878174 | open |
+| CI | under 20 minutes | 8 passed, 0 failed on a clean clone of c67889a, 809 s of steps | `bash .ci/run` | c67889a | met |
+| sign-off | SIGNOFF PASS | `SIGNOFF FAIL fse (not signed off): 26 passed; failed: electrical, record; open: slack` in `make signoff` on r21's database, electrical on a stale pending row and record on the moved setup slack; `signoff run signoff/fse.toml --record` on the same database with this checkout's pending rows wrote r21's row in runs/signoff.csv and ended `SIGNOFF OPEN fse (not signed off): 27 passed; open: slack`. Release run rel1 (e5's database, from a clean checkout of b13a02a): SIGNOFF OPEN, 27 passed, and SIGNOFF FAIL on slack and electrical under `--release` | r21 | 0878174 | open |
 
 The worst paths of r21's sign-off run are in runs/r21_paths.txt, and its layout, with fill, is runs/fse_r21.png, the picture above; r19's are runs/r19_paths.txt and runs/fse_r19.png; the release database's are runs/e5_paths.txt and runs/fse_e5.png.
 
