@@ -197,7 +197,7 @@ export FSE_ECO_SETUP ?= 1
 # Off (0 passes) by default: with 2 passes, run r20 reached setup -0.876 ns against r19's -0.984 ns,
 # and its clk register skew at the slow corner rose from 0.269 to 0.423 ns, for a cause not yet
 # found; FSE_ECO_SIZE_PASSES=2 on make's command line gives r20's flow.
-export FSE_ECO_SIZE_PASSES ?= 0
+export FSE_ECO_SIZE_PASSES ?= 2
 export FSE_ECO_SIZE_MIN_STAGE ?= 0.1
 export FSE_ECO_SIZE_MIN_GAIN ?= 0.001
 # Capture clock delays of the ECO (flow/useful_skew.tcl): registers whose setup slack is below the
