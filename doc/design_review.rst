@@ -193,4 +193,4 @@ The RTL, the bench and the trial runs changed the plan where it proved wrong. Ea
    * - C19
      - The plan balances one tree to every register. After the ECO's sizing the worst setup endpoints missed by up to 0.984 ns (run r19: the filter multiplier's first stage and the soft output's LLR product), while the paths that those registers launch had up to 5 ns to spare and their data pins 0.7 ns of hold slack at the fast corner. Sizing on the extracted routes reached -0.920 ns on the same database and no further.
      - in the ECO stage a register that misses setup, with slack after it and on the hold of its data pins, gets a delay cell of its own in front of its clock pin (flow/useful_skew.tcl). Port registers are never delayed, so the port budgets still count from the balanced tree, and the tree's skew is reported over the other registers
-     - runs/closure.rst, runs y1 to y4 and r21: setup -0.660 ns at sign-off in r21 against -0.984 ns in r19 on the same router database, with the skew of the other registers at 0.275 ns
+     - runs/closure.rst, runs y1 to y4, r21 and r22: setup -0.660 ns at sign-off in r21 and -0.447 ns in r22 (with sizing on the extracted routes) against -0.984 ns in r19 on the same router database

@@ -194,9 +194,8 @@ export FSE_HOLD_LINK_SETUP = 1.0
 export FSE_ECO_SETUP ?= 1
 # Sizing on the extracted routes ahead of the ECO's repair (flow/extracted_sizing.tcl): passes, the
 # least stage delay in ns of a cell that is tried, and the least gain of total negative slack in ns.
-# Off (0 passes) by default: with 2 passes, run r20 reached setup -0.876 ns against r19's -0.984 ns,
-# and its clk register skew at the slow corner rose from 0.269 to 0.423 ns, for a cause not yet
-# found; FSE_ECO_SIZE_PASSES=2 on make's command line gives r20's flow.
+# With it, run r22 reached setup -0.447 ns with hold met, against -0.660 ns and a hold miss without
+# it (run r21); its clk register skew rose to 0.421 ns, with the trunks' new routes.
 export FSE_ECO_SIZE_PASSES ?= 2
 export FSE_ECO_SIZE_MIN_STAGE ?= 0.1
 export FSE_ECO_SIZE_MIN_GAIN ?= 0.001

@@ -99,8 +99,8 @@ repair_clock_gate_enables -placement
 # Parasitics of the routes stand for every net the repair does not touch.
 extract_routes $::env(RESULTS_DIR)/5_2_eco_before.spef
 
-# Sizing on the extracted routes, while they are in place (flow/extracted_sizing.tcl). Off by
-# default (FSE_ECO_SIZE_PASSES = 0, flow/config.mk), when the stage runs as at commit c826a4c.
+# Sizing on the extracted routes, while they are in place (flow/extracted_sizing.tcl).
+# FSE_ECO_SIZE_PASSES = 0 leaves it out.
 if { $::env(FSE_ECO_SETUP) && $::env(FSE_ECO_SIZE_PASSES) > 0 } {
   source $::env(FSE_FLOW)/extracted_sizing.tcl
   set sized [size_on_extraction $::env(FSE_ECO_SIZE_PASSES) $::env(FSE_ECO_SIZE_MIN_STAGE) $::env(FSE_ECO_SIZE_MIN_GAIN)]

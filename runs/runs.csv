@@ -148,3 +148,6 @@ r21,0878174,24,global route after its repair,,,,-1.486,-278.6,0.033,0,,2565504,,
 r21,0878174,24,detailed route (router database),,,,-1.132,-31.9,-0.062,,10,2565504,,closure.rst
 r21,0878174,24,ECO (ECO's own extraction),,,,-0.660,-20.9,-0.057,,0,2565504,,closure.rst
 r21,0878174,24,sign-off (SIGNOFF FAIL: electrical on a stale pending row and record; open: slack),,,,-0.660,-20.9,-0.057,,0,2565504,59.2,closure.rst
+r22,5dec5b7,24,detailed route (router database),,,,-1.132,-31.9,-0.062,,10,2565504,,closure.rst
+r22,5dec5b7,24,ECO (ECO's own extraction),,,,-0.447,-17.1,0.006,,0,2565504,,closure.rst
+r22,5dec5b7,24,sign-off (SIGNOFF FAIL: electrical on a stale pending row and record; open: slack),,,,-0.447,-17.1,0.006,,0,2565504,59.2,closure.rst
