@@ -10,7 +10,7 @@ The specification is "Brioude-FSE block plan" (arithmetic, schedule, floorplan, 
 
 The block is not signed off. The layout of this checkout's flow is run r22 (runs/closure.rst, section "Runs y1 to y4, r21 and r22"): `make signoff FSE_THREADS=7` from a clean clone of 5dec5b7 with an empty build folder, whose flow this checkout runs. Its setup misses by 0.447 ns, and the clock trunk count of our own script is 2,579; hold is met at every corner in both modes, no pin is over slew or capacitance, the padding and reserved-track counts are zero, and every other sign-off group passes (table below). Its ECO sizes cells on the extracted routes and delays the clock of 190 registers that end failing setup paths (flow/useful_skew.tcl, design review C19). The clk register skew of the tree rose to 0.421 ns with the trunks' new routes in the ECO's route of every net (r21, the same flow without the sizing: 0.275 ns, setup -0.660 ns and one scan link at -0.057 ns hold). Release 1.1 (commit b13a02a, run rel1, runs/release11.rst) is the last release, with run e5's database. The RTL was frozen at a735f81; the RTL changes since are design review C13, C16 and C17.
 
-Figures of run r22 come from its own sign-off run (`signoff run signoff/fse.toml`, in `make signoff`) and the project's scripts on its final database. That run ended `SIGNOFF FAIL fse (not signed off): 26 passed; failed: electrical, record; open: slack`: electrical only on the pending row of r19's slew pin, under which nothing failed any more, and record against r19's row in runs/signoff.csv on the setup slack and the count of excepted endpoints. The pending rows of this checkout give r22's setup miss and trunk count.
+Figures of run r22 come from its own sign-off run (`signoff run signoff/fse.toml`, in `make signoff`) and the project's scripts on its final database. That run ended `SIGNOFF FAIL fse (not signed off): 26 passed; failed: electrical, record; open: slack`: electrical only on the pending row of r19's slew pin, under which nothing failed any more, and record against r19's row in runs/signoff.csv on the setup slack and the count of excepted endpoints. `signoff run signoff/fse.toml --record` on r22's final database, with the pending rows of this checkout (the setup miss and the trunk count), then wrote r22's row in runs/signoff.csv and ended `SIGNOFF OPEN fse (not signed off): 27 passed; open: slack`.
 
 | target | specification | measured | run | commit | state |
 | --- | --- | --- | --- | --- | --- |
@@ -37,8 +37,8 @@ Figures of run r22 come from its own sign-off run (`signoff run signoff/fse.toml
 | scan | eight chains, none across a domain | all eight shift on the final netlist; the netlist with two links swapped is refused | r22, `make scan-sim` | 5dec5b7 | met |
 | pass-through latency | exactly two cycles | two cycles on RTL and both netlists (bench run `test=passthrough`) | r22 | 5dec5b7 | met |
 | integration trial | two instances from the views alone | 14 of 14 checks pass, with the instances 10.56 um apart (design review C14); each damaged view refused, abutment among them | r22, `make integration-trial` | 5dec5b7 | met |
-| CI | under 20 minutes | 8 passed, 0 failed on a clean clone of c67889a, 809 s of steps | `bash .ci/run` | c67889a | met |
-| sign-off | SIGNOFF PASS | `SIGNOFF FAIL fse (not signed off): 26 passed; failed: electrical, record; open: slack` in `make signoff` on r22's database, electrical on a stale pending row and record against r19's row. Release run rel1 (e5's database, from a clean checkout of b13a02a): SIGNOFF OPEN, 27 passed, and SIGNOFF FAIL on slack and electrical under `--release` | r22 | 5dec5b7 | open |
+| CI | under 20 minutes | 8 passed, 0 failed on a clean clone of d2de6cc, 869 s of steps | `bash .ci/run` | d2de6cc | met |
+| sign-off | SIGNOFF PASS | `SIGNOFF FAIL fse (not signed off): 26 passed; failed: electrical, record; open: slack` in `make signoff` on r22's database, electrical on a stale pending row and record against r19's row; `signoff run signoff/fse.toml --record` on the same database with this checkout's pending rows wrote r22's row in runs/signoff.csv and ended `SIGNOFF OPEN fse (not signed off): 27 passed; open: slack`. Release run rel1 (e5's database, from a clean checkout of b13a02a): SIGNOFF OPEN, 27 passed, and SIGNOFF FAIL on slack and electrical under `--release` | r22 | 5dec5b7 | open |
 
 The worst paths of r22's sign-off run are in runs/r22_paths.txt, and its layout, with fill, is runs/fse_r22.png, the picture above; r21's are runs/r21_paths.txt and runs/fse_r21.png; the release database's are runs/e5_paths.txt and runs/fse_e5.png.
 
