@@ -17,6 +17,18 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set report $::env(REPORTS_DIR)/fse_eco.rpt
 
+# Clock routes that may be kept through the ECO, recorded before any edit
+# (flow/eco_clock_hold.tcl).
+if { $::env(FSE_ECO_CLOCK_HOLD) } {
+  source $::env(FSE_FLOW)/eco_clock_hold.tcl
+  lassign [record_clock_routes {clk ring_clk} $::env(FSE_ECO_CLOCK_DETOUR) \
+    $::env(FSE_ECO_CLOCK_DETOUR_ALLOWANCE)] candidates detoured
+  puts "ECO: $candidates routed clock nets may keep their routes, [llength $detoured] detoured ones are routed again"
+  foreach entry $detoured {
+    puts "ECO: detoured clock net $entry"
+  }
+}
+
 # Parasitics from the routes, read for every corner of the session.
 # Each corner reads the extraction with its capacitance scaled as the hand-off SPEF of that corner
 # (FSE_SPEF_CAP_SLOW and _FAST of flow/signoff.mk): with the nominal SPEF at both corners, the
@@ -214,7 +226,15 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before $inst [list [$inst getLocation] [$inst getOrient]]
 }
+# The clock buffers and inverters whose routes may be kept stay where they are
+# (flow/eco_clock_hold.tcl).
+set clock_locked {}
+if { $::env(FSE_ECO_CLOCK_HOLD) } {
+  set clock_locked [lock_clock_buffers]
+  puts "ECO: [llength $clock_locked] clock buffers and inverters locked for the legalization"
+}
 detailed_placement
+unlock_cells $clock_locked
 check_placement -verbose
 set shifted 0
 foreach inst [$block getInsts] {

@@ -123,10 +123,19 @@ proc eco_route { } {
   check_reserved_blockages
   puts "ECO: congestion marks taken off the guides of [clear_guide_congestion] nets"
 
-  # Trunks first, held until the antenna rounds have ended (flow/route_trunks.tcl)
+  # Trunks first, held until the antenna rounds have ended (flow/route_trunks.tcl), or the
+  # router's own clock routes held where the ECO left their nets unchanged
+  # (flow/eco_clock_hold.tcl); both hold through the same list.
   source $::env(FSE_FLOW)/route_trunks.tcl
+  if { $::env(FSE_TRUNK_ROUTE) && $::env(FSE_ECO_CLOCK_HOLD) } {
+    error "ECO: FSE_TRUNK_ROUTE and FSE_ECO_CLOCK_HOLD cannot both be on"
+  }
   if { $::env(FSE_TRUNK_ROUTE) } {
     route_clock_trunks 5_2_eco_trunks
+  }
+  if { $::env(FSE_ECO_CLOCK_HOLD) } {
+    lassign [hold_clock_routes {clk ring_clk} $::env(RESULTS_DIR)/5_2_route_pre_eco.odb] held changed
+    puts "ECO: $held clock nets held with the router's routes; $changed that the ECO changed go to the route"
   }
 
   set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \

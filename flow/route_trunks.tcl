@@ -93,10 +93,34 @@ proc import_trunk_wires { file nets } {
     set source [$routed_block findNet [$net getName]]
     if { $source ne "NULL" && [$source getWire] ne "NULL" } {
       [odb::dbWire_create $net] append [$source getWire]
+      # The wire's vias are read by number in this block's via table: the copy must name the
+      # same vias as the source.
+      if { [wire_via_names [$net getWire]] ne [wire_via_names [$source getWire]] } {
+        error "Wire copy: the vias of [$net getName] differ from those in $file"
+      }
     }
   }
   odb::dbDatabase_destroy $routed
   return $nets
+}
+
+# Names of a wire's vias, in order
+proc wire_via_names { wire } {
+  set names {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while { 1 } {
+    set op [$decoder next]
+    if { $op == $odb::dbWireDecoder_END_DECODE } {
+      break
+    }
+    if { $op == $odb::dbWireDecoder_TECH_VIA } {
+      lappend names [[$decoder getTechVia] getName]
+    } elseif { $op == $odb::dbWireDecoder_VIA } {
+      lappend names [[$decoder getVia] getName]
+    }
+  }
+  return $names
 }
 
 # The net's wire is copied into special wires, which the detailed router takes as fixed shapes,
@@ -155,10 +179,10 @@ proc release_clock_trunks { } {
       incr missing
     }
   }
-  puts "Trunk route: [llength $::held_trunks] nets released with the trunk route's wires,\
+  puts "Held clock nets: [llength $::held_trunks] released with the wires of [file tail $::held_database],\
     [llength $::held_pins] pins connected again, $missing without wires"
   if { $missing > 0 } {
-    error "Trunk route: $missing trunk nets lost their wires"
+    error "Held clock nets: $missing lost their wires"
   }
   set count [llength $::held_trunks]
   set ::held_trunks {}

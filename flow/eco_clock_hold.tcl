@@ -1,0 +1,164 @@
+# CLOCK ROUTES HELD THROUGH THE ECO (flow/eco.tcl, flow/eco_route.tcl)
+# The ECO's detailed route used to route every clock net again with the signal nets, and each
+# new route of a trunk moved the arrivals below it: on r19's router database the ECO of run r22
+# gave clk a register skew of 0.421 ns and that of run r21 0.275 ns, with the same tree and
+# cells. The router's own routes of the clock nets are therefore kept where the ECO leaves the
+# net as it was: same pins, and each of its cells with the same master, place and orientation.
+# They are held as special wires through the ECO's detailed route and antenna rounds (hold_wire
+# and release_clock_trunks, flow/route_trunks.tcl) and read back from the router's database.
+#
+# A net whose router route is a gross detour is routed again instead. On r19's router database
+# clknet_2_2_0_clk_regs, two pins 399 um apart, had 1,678 um of wire, and the 180 sequencer
+# registers below it arrived 0.35 ns after the rest of the tree (clk register skew 0.359 ns on
+# that database); the ECO's routes of the same net in runs r19 and r22 had 622 and 589 um.
+source $::env(FSE_FLOW)/route_trunks.tcl
+
+# Centre-line length in microns of a net's routed wire (segments only, vias not counted)
+proc wire_length_um { wire } {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set length 0
+  set previous {}
+  while { 1 } {
+    set op [$decoder next]
+    if { $op == $odb::dbWireDecoder_END_DECODE } {
+      break
+    }
+    if { $op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_SHORT ||
+         $op == $odb::dbWireDecoder_VWIRE } {
+      set previous {}
+    } elseif { $op == $odb::dbWireDecoder_JUNCTION } {
+      set previous [lrange [$decoder getPoint] 0 1]
+    } elseif { $op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT } {
+      set point [lrange [expr { $op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext] }] 0 1]
+      if { $previous ne "" } {
+        set length [expr { $length + abs([lindex $point 0] - [lindex $previous 0]) +
+          abs([lindex $point 1] - [lindex $previous 1]) }]
+      }
+      set previous $point
+    }
+  }
+  return [expr { double($length) / [[ord::get_db_block] getDbUnitsPerMicron] }]
+}
+
+# Half perimeter in microns of the box around a net's pins
+proc pin_box_um { net } {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if { $found } {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+        lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      }
+    }
+  }
+  if { [llength $xs] < 2 } {
+    return 0.0
+  }
+  set span [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  return [expr { double($span) / [[ord::get_db_block] getDbUnitsPerMicron] }]
+}
+
+# What the hold depends on: each pin of the net with its cell's master, place and orientation
+proc clock_net_signature { net } {
+  set pins [lmap iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]
+  }]
+  set ports [lmap bterm [$net getBTerms] { $bterm getName }]
+  return [list [lsort $pins] [lsort $ports]]
+}
+
+# Run on the router's database before any edit. A routed clock net becomes a candidate for the
+# hold unless its wire is longer than factor times its pin box plus allowance (in um). Sets
+# ::clock_hold_signatures and returns {candidates detoured}.
+proc record_clock_routes { ports factor allowance } {
+  lassign [clock_tree_nets $ports] trunks leaves
+  set ::clock_hold_signatures [dict create]
+  set detoured {}
+  foreach net [concat $trunks $leaves] {
+    set wire [$net getWire]
+    if { $wire eq "NULL" } {
+      continue
+    }
+    set length [wire_length_um $wire]
+    set box [pin_box_um $net]
+    if { $length > $factor * $box + $allowance } {
+      lappend detoured [format "%s (%.0f um of wire, pin box %.0f um)" [$net getName] $length $box]
+      continue
+    }
+    dict set ::clock_hold_signatures [$net getName] [clock_net_signature $net]
+  }
+  return [list [dict size $::clock_hold_signatures] $detoured]
+}
+
+# Clock tree buffers and inverters on candidate nets, locked for the ECO's legalization so that
+# their nets keep their routes. They have no placement padding (flow/padded_masters.tcl), so a
+# padded cell moved beside one keeps its own padding. Returns the cells locked.
+proc lock_clock_buffers { } {
+  set block [ord::get_db_block]
+  set locked {}
+  dict for {name signature} $::clock_hold_signatures {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { ([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]) &&
+           [$inst getPlacementStatus] eq "PLACED" } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  return [lsort -unique $locked]
+}
+
+proc unlock_cells { cells } {
+  foreach inst $cells {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Just ahead of the ECO's detailed route: each candidate net that is unchanged takes its wire
+# from the router's database and is held. Returns {held changed}.
+proc hold_clock_routes { ports database } {
+  lassign [clock_tree_nets $ports] trunks leaves
+  set unchanged {}
+  set changed 0
+  foreach net [concat $trunks $leaves] {
+    set name [$net getName]
+    if { ![dict exists $::clock_hold_signatures $name] } {
+      continue
+    }
+    if { [dict get $::clock_hold_signatures $name] ne [clock_net_signature $net] } {
+      incr changed
+      continue
+    }
+    lappend unchanged $net
+  }
+  set ::held_trunks {}
+  set ::held_guides [dict create]
+  set ::held_pins {}
+  set ::held_database $database
+  foreach net [import_trunk_wires $database $unchanged] {
+    if { [$net getWire] eq "NULL" } {
+      error "ECO: clock net [$net getName] has no wire in $database"
+    }
+    hold_wire $net
+    lappend ::held_trunks $net
+  }
+  return [list [llength $::held_trunks] $changed]
+}
