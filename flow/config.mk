@@ -214,7 +214,7 @@ export FSE_ECO_CAPTURE_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_
 # Setup moves of the ECO's repair (flow/eco.tcl): sizing and pin swaps, no buffering
 export FSE_ECO_SETUP_MOVES ?= sizeup,swap
 export FSE_ECO_ANTENNA_ROUNDS = 2
-# The router's clock routes kept through the ECO where their nets are unchanged
+# The router's clock routes, wires and guides, kept through the ECO where their nets are unchanged
 # (flow/eco_clock_hold.tcl); a route longer than DETOUR times its pin box plus ALLOWANCE um is a
 # detour and is routed again. 0 routes every clock net again.
 export FSE_ECO_CLOCK_HOLD ?= 1

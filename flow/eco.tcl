@@ -1,7 +1,8 @@
 # ECO ON THE ROUTED DATABASE
 # Timing repair with parasitics extracted from the detailed routes, legalization, a global route
 # of the nets that the repair and the legalization changed, and a new detailed route of every
-# signal net along the guides (flow/eco_route.tcl). flow/signoff.mk keeps the router's database as
+# signal net along the guides but the clock nets that keep the router's routes
+# (flow/eco_route.tcl, flow/eco_clock_hold.tcl). flow/signoff.mk keeps the router's database as
 # 5_2_route_pre_eco.odb; this stage reads it and writes 5_2_route.odb, from which the flow's fill
 # and finishing stages go on.
 source $::env(SCRIPTS_DIR)/load.tcl

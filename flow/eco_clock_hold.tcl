@@ -1,11 +1,17 @@
-# CLOCK ROUTES HELD THROUGH THE ECO (flow/eco.tcl, flow/eco_route.tcl)
+# CLOCK ROUTES KEPT THROUGH THE ECO (flow/eco.tcl, flow/eco_route.tcl)
 # The ECO's detailed route used to route every clock net again with the signal nets, and each
 # new route of a trunk moved the arrivals below it: on r19's router database the ECO of run r22
 # gave clk a register skew of 0.421 ns and that of run r21 0.275 ns, with the same tree and
 # cells. The router's own routes of the clock nets are therefore kept where the ECO leaves the
 # net as it was: same pins, and each of its cells with the same master, place and orientation.
-# They are held as special wires through the ECO's detailed route and antenna rounds (hold_wire
-# and release_clock_trunks, flow/route_trunks.tcl) and read back from the router's database.
+# Right before the ECO's detailed route such a net takes its wire and its guides back from the
+# router's database, as a normal net with its pins connected, and the detailed router routes the
+# other nets around it. On r19's router database with every other wire removed, two passes of the
+# detailed router left all 1,545 clock wires as they were, with 1,887 violations against 2,535
+# after the same passes of r22's ECO (run keep1, runs/closure.rst). Held as special wires with
+# their pins disconnected instead (hold_wire, flow/route_trunks.tcl), the same nets left 5,516
+# violations after ten passes, shorts and minimum areas on the disconnected Metal1 clock pins
+# among them (run z1).
 #
 # A net whose router route is a gross detour is routed again instead. On r19's router database
 # clknet_2_2_0_clk_regs, two pins 399 um apart, had 1,678 um of wire, and the 180 sequencer
@@ -68,7 +74,7 @@ proc pin_box_um { net } {
   return [expr { double($span) / [[ord::get_db_block] getDbUnitsPerMicron] }]
 }
 
-# What the hold depends on: each pin of the net with its cell's master, place and orientation
+# What keeping a route depends on: each pin of the net with its cell's master, place and orientation
 proc clock_net_signature { net } {
   set pins [lmap iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -79,8 +85,8 @@ proc clock_net_signature { net } {
   return [list [lsort $pins] [lsort $ports]]
 }
 
-# Run on the router's database before any edit. A routed clock net becomes a candidate for the
-# hold unless its wire is longer than factor times its pin box plus allowance (in um). Sets
+# Run on the router's database before any edit. A routed clock net becomes a candidate for
+# keeping its route unless its wire is longer than factor times its pin box plus allowance (in um). Sets
 # ::clock_hold_signatures and returns {candidates detoured}.
 proc record_clock_routes { ports factor allowance } {
   lassign [clock_tree_nets $ports] trunks leaves
@@ -132,9 +138,9 @@ proc unlock_cells { cells } {
   }
 }
 
-# Just ahead of the ECO's detailed route: each candidate net that is unchanged takes its wire
-# from the router's database and is held. Returns {held changed}.
-proc hold_clock_routes { ports database } {
+# Just ahead of the ECO's detailed route: each candidate net that is unchanged takes its wire and
+# its guides from the router's database. Returns {kept changed}.
+proc keep_clock_routes { ports database } {
   lassign [clock_tree_nets $ports] trunks leaves
   set unchanged {}
   set changed 0
@@ -149,16 +155,30 @@ proc hold_clock_routes { ports database } {
     }
     lappend unchanged $net
   }
-  set ::held_trunks {}
-  set ::held_guides [dict create]
-  set ::held_pins {}
-  set ::held_database $database
+  set tech [[ord::get_db] getTech]
+  set routed [odb::dbDatabase_create]
+  odb::read_db $routed $database
+  set routed_block [[$routed getChip] getBlock]
+  foreach net $unchanged {
+    set source [$routed_block findNet [$net getName]]
+    if { $source eq "NULL" || [llength [$source getGuides]] == 0 } {
+      error "ECO: clock net [$net getName] has no guides in $database"
+    }
+    $net clearGuides
+    foreach guide [$source getGuides] {
+      set via_layer [$guide getViaLayer]
+      set via_layer [expr { $via_layer eq "NULL" ? "NULL" : [$tech findLayer [$via_layer getName]] }]
+      set copy [odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] $via_layer \
+        [$guide getBox] 0]
+      $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+      $copy setIsJumper [$guide isJumper]
+    }
+  }
+  odb::dbDatabase_destroy $routed
   foreach net [import_trunk_wires $database $unchanged] {
     if { [$net getWire] eq "NULL" } {
       error "ECO: clock net [$net getName] has no wire in $database"
     }
-    hold_wire $net
-    lappend ::held_trunks $net
   }
-  return [list [llength $::held_trunks] $changed]
+  return [list [llength $unchanged] $changed]
 }

@@ -3,7 +3,7 @@
 # this session, so that the global router holds every net's route; the edits then run between
 # global_route -start_incremental and -end_incremental, which routes again only the nets that
 # they changed, against the demand of all the others. Every signal net is then routed in detail
-# along its guides.
+# along its guides, but the clock nets whose router routes are kept (flow/eco_clock_hold.tcl).
 #
 # Run r6's ECO routed every net again, globally and in detail, after its edits: its repair
 # estimated setup -0.058 ns and hold +0.080 ns on the extracted routes, and the new routes gave
@@ -124,8 +124,8 @@ proc eco_route { } {
   puts "ECO: congestion marks taken off the guides of [clear_guide_congestion] nets"
 
   # Trunks first, held until the antenna rounds have ended (flow/route_trunks.tcl), or the
-  # router's own clock routes held where the ECO left their nets unchanged
-  # (flow/eco_clock_hold.tcl); both hold through the same list.
+  # router's own clock routes kept where the ECO left their nets unchanged
+  # (flow/eco_clock_hold.tcl).
   source $::env(FSE_FLOW)/route_trunks.tcl
   if { $::env(FSE_TRUNK_ROUTE) && $::env(FSE_ECO_CLOCK_HOLD) } {
     error "ECO: FSE_TRUNK_ROUTE and FSE_ECO_CLOCK_HOLD cannot both be on"
@@ -134,8 +134,8 @@ proc eco_route { } {
     route_clock_trunks 5_2_eco_trunks
   }
   if { $::env(FSE_ECO_CLOCK_HOLD) } {
-    lassign [hold_clock_routes {clk ring_clk} $::env(RESULTS_DIR)/5_2_route_pre_eco.odb] held changed
-    puts "ECO: $held clock nets held with the router's routes; $changed that the ECO changed go to the route"
+    lassign [keep_clock_routes {clk ring_clk} $::env(RESULTS_DIR)/5_2_route_pre_eco.odb] kept changed
+    puts "ECO: $kept clock nets keep the router's routes; $changed that the ECO changed go to the route"
   }
 
   set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
