@@ -132,6 +132,17 @@ if { $::env(FSE_ECO_SETUP) && $::env(FSE_ECO_SIZE_PASSES) > 0 } {
 source $::env(FSE_FLOW)/eco_route.tcl
 eco_global_route_before_edits
 global_route -start_incremental -allow_congestion
+# The global route sets the parasitics of every net from its own routes: on r19's router
+# database the clock arrivals at u_filter_sum.hold_valid went from 1.498 to 1.190 ns at the fast
+# corner with it (run view1), so the repairs below saw that path's hold at +0.174 ns, and it
+# ended at -0.033 ns after the ECO of run z3, where the extraction had read -0.030 ns before it.
+# The extraction is read again, so that the edits see the routes of every net they do not change
+# and the global route's estimate only on the nets they change.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco_before_$corner.spef
+}
+puts [format "ECO: extraction read again after the global route, setup %.3f ns, hold %.3f ns" \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
 source $::env(FSE_FLOW)/port_buffers.tcl
 puts "ECO: [buffer_bare_inputs $::env(FSE_PORT_BUFFER)] input pins given a buffer"
 # Registers at the ends of the worst setup paths capture later where the paths after them and
