@@ -215,10 +215,11 @@ export FSE_ECO_CAPTURE_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_
 export FSE_ECO_SETUP_MOVES ?= sizeup,swap
 export FSE_ECO_ANTENNA_ROUNDS = 2
 # The router's clock routes, wires and guides, kept through the ECO where their nets are unchanged
-# (flow/eco_clock_hold.tcl); a route longer than DETOUR times its pin box plus ALLOWANCE um is a
-# detour and is routed again. 0 routes every clock net again.
+# (flow/eco_clock_hold.tcl); with DETOUR above 0, a route longer than DETOUR times its pin box
+# plus ALLOWANCE um is a detour and is routed again (off: at 2.0 the trunk count rose by 123 in
+# run z3). FSE_ECO_CLOCK_HOLD=0 routes every clock net again.
 export FSE_ECO_CLOCK_HOLD ?= 1
-export FSE_ECO_CLOCK_DETOUR ?= 2.0
+export FSE_ECO_CLOCK_DETOUR ?= 0
 export FSE_ECO_CLOCK_DETOUR_ALLOWANCE ?= 50
 # The ECO's global route: 60 extra iterations left an overflow of 44 and 200 left 34 (runs release and
 # ecogrt, before the channel buffers moved out of the channels they do not serve).

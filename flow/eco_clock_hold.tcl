@@ -13,10 +13,14 @@
 # violations after ten passes, shorts and minimum areas on the disconnected Metal1 clock pins
 # among them (run z1).
 #
-# A net whose router route is a gross detour is routed again instead. On r19's router database
-# clknet_2_2_0_clk_regs, two pins 399 um apart, had 1,678 um of wire, and the 180 sequencer
-# registers below it arrived 0.35 ns after the rest of the tree (clk register skew 0.359 ns on
-# that database); the ECO's routes of the same net in runs r19 and r22 had 622 and 589 um.
+# A net whose router route is a gross detour can be routed again instead (FSE_ECO_CLOCK_DETOUR,
+# flow/config.mk). On r19's router database clknet_2_2_0_clk_regs, two pins 399 um apart, had
+# 1,678 um of wire, and the 180 sequencer registers below it arrived 0.35 ns after the rest of
+# the tree (clk register skew 0.359 ns on that database); the ECO's routes of the same net in
+# runs r19 and r22 had 622 and 589 um. Routing the four nets over twice their pin box again
+# (run z3) took the clk register skew to 0.333 ns and the SRAM skew from 0.224 to 0.178 ns, but
+# their new routes had 20 to 32 trunk shapes below Metal4 each where the router's had 5 to 11,
+# and the trunk count rose from 2,519 to 2,642, so it is off by default.
 source $::env(FSE_FLOW)/route_trunks.tcl
 
 # Centre-line length in microns of a net's routed wire (segments only, vias not counted)
@@ -86,7 +90,7 @@ proc clock_net_signature { net } {
 }
 
 # Run on the router's database before any edit. A routed clock net becomes a candidate for
-# keeping its route unless its wire is longer than factor times its pin box plus allowance (in um). Sets
+# keeping its route unless factor is above 0 and its wire is longer than factor times its pin box plus allowance (in um). Sets
 # ::clock_hold_signatures and returns {candidates detoured}.
 proc record_clock_routes { ports factor allowance } {
   lassign [clock_tree_nets $ports] trunks leaves
@@ -99,7 +103,7 @@ proc record_clock_routes { ports factor allowance } {
     }
     set length [wire_length_um $wire]
     set box [pin_box_um $net]
-    if { $length > $factor * $box + $allowance } {
+    if { $factor > 0 && $length > $factor * $box + $allowance } {
       lappend detoured [format "%s (%.0f um of wire, pin box %.0f um)" [$net getName] $length $box]
       continue
     }
