@@ -220,6 +220,9 @@ export FSE_ECO_ANTENNA_ROUNDS = 2
 # run z3). FSE_ECO_CLOCK_HOLD=0 routes every clock net again.
 export FSE_ECO_CLOCK_HOLD ?= 1
 export FSE_ECO_CLOCK_DETOUR ?= 0
+# The routes of the SRAMs' input nets kept too where the ECO leaves them unchanged
+# (flow/eco_clock_hold.tcl); off in the flow of run r26, tried in run z6.
+export FSE_ECO_KEEP_SRAM_NETS ?= 0
 export FSE_ECO_CLOCK_DETOUR_ALLOWANCE ?= 50
 # The ECO's global route: 60 extra iterations left an overflow of 44 and 200 left 34 (runs release and
 # ecogrt, before the channel buffers moved out of the channels they do not serve).

@@ -22,8 +22,13 @@ set report $::env(REPORTS_DIR)/fse_eco.rpt
 # (flow/eco_clock_hold.tcl).
 if { $::env(FSE_ECO_CLOCK_HOLD) } {
   source $::env(FSE_FLOW)/eco_clock_hold.tcl
+  set kept_signal_nets {}
+  if { $::env(FSE_ECO_KEEP_SRAM_NETS) } {
+    set kept_signal_nets [sram_input_nets]
+    puts "ECO: [llength $kept_signal_nets] SRAM input nets may keep their routes with the clock nets"
+  }
   lassign [record_clock_routes {clk ring_clk} $::env(FSE_ECO_CLOCK_DETOUR) \
-    $::env(FSE_ECO_CLOCK_DETOUR_ALLOWANCE)] candidates detoured
+    $::env(FSE_ECO_CLOCK_DETOUR_ALLOWANCE) $kept_signal_nets] candidates detoured
   puts "ECO: $candidates routed clock nets may keep their routes, [llength $detoured] detoured ones are routed again"
   foreach entry $detoured {
     puts "ECO: detoured clock net $entry"

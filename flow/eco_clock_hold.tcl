@@ -92,11 +92,12 @@ proc clock_net_signature { net } {
 # Run on the router's database before any edit. A routed clock net becomes a candidate for
 # keeping its route unless factor is above 0 and its wire is longer than factor times its pin box plus allowance (in um). Sets
 # ::clock_hold_signatures and returns {candidates detoured}.
-proc record_clock_routes { ports factor allowance } {
+proc record_clock_routes { ports factor allowance { extra_nets {} } } {
   lassign [clock_tree_nets $ports] trunks leaves
   set ::clock_hold_signatures [dict create]
+  set ::kept_extra_nets [lmap net $extra_nets { $net getName }]
   set detoured {}
-  foreach net [concat $trunks $leaves] {
+  foreach net [concat $trunks $leaves $extra_nets] {
     set wire [$net getWire]
     if { $wire eq "NULL" } {
       continue
@@ -120,7 +121,7 @@ proc lock_clock_buffers { } {
   set locked {}
   dict for {name signature} $::clock_hold_signatures {
     set net [$block findNet $name]
-    if { $net eq "NULL" } {
+    if { $net eq "NULL" || [lsearch -exact $::kept_extra_nets $name] >= 0 } {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -159,6 +160,20 @@ proc keep_clock_routes { ports database } {
     }
     lappend unchanged $net
   }
+  # Signal nets recorded with the clock nets (sram_input_nets)
+  set block [ord::get_db_block]
+  foreach name $::kept_extra_nets {
+    set net [$block findNet $name]
+    if { $net eq "NULL" || ![dict exists $::clock_hold_signatures $name] ||
+         [lsearch -exact $unchanged $net] >= 0 } {
+      continue
+    }
+    if { [dict get $::clock_hold_signatures $name] ne [clock_net_signature $net] } {
+      incr changed
+      continue
+    }
+    lappend unchanged $net
+  }
   set tech [[ord::get_db] getTech]
   set routed [odb::dbDatabase_create]
   odb::read_db $routed $database
@@ -185,4 +200,24 @@ proc keep_clock_routes { ports database } {
     }
   }
   return [list [llength $unchanged] $changed]
+}
+
+# The nets on the SRAMs' inputs other than their clocks. The ECO's new route of such a net can
+# be much longer than the router's: in run z5 the net of SRAM 2's and 6's A_DIN[42] (a pin off
+# the routing grid, DRT-0418), 322 um of wire from the router, got 763 um, and the pins' slew
+# rose to 0.651 ns against the SRAM view's 0.595 ns, while its driver and loads stood where they
+# had been. FSE_ECO_KEEP_SRAM_NETS=1 keeps such nets' routes with the clock nets'.
+proc sram_input_nets { } {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "A_CLK" } {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  return [lsort -unique $nets]
 }
