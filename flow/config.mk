@@ -214,15 +214,17 @@ export FSE_ECO_CAPTURE_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_
 # Setup moves of the ECO's repair (flow/eco.tcl): sizing and pin swaps, no buffering
 export FSE_ECO_SETUP_MOVES ?= sizeup,swap
 export FSE_ECO_ANTENNA_ROUNDS = 2
-# The router's clock routes, wires and guides, kept through the ECO where their nets are unchanged
-# (flow/eco_clock_hold.tcl); with DETOUR above 0, a route longer than DETOUR times its pin box
-# plus ALLOWANCE um is a detour and is routed again (off: at 2.0 the trunk count rose by 123 in
-# run z3). FSE_ECO_CLOCK_HOLD=0 routes every clock net again.
-export FSE_ECO_CLOCK_HOLD ?= 1
+# FSE_ECO_CLOCK_HOLD=1 keeps the router's clock routes, wires and guides, through the ECO where
+# their nets are unchanged (flow/eco_clock_hold.tcl); with DETOUR above 0, a route longer than
+# DETOUR times its pin box plus ALLOWANCE um is a detour and is routed again (at 2.0 the trunk
+# count rose by 123 in run z3). FSE_ECO_KEEP_SRAM_NETS=1 keeps the SRAMs' input nets' routes too.
+# FSE_ECO_EXTRACTION_AFTER_GRT=1 reads the extraction again after the ECO's global route
+# (flow/eco.tcl). All three are off, so that the flow is that of run r22, the layout of record;
+# runs z5, z6 and r26 in runs/closure.rst give what they change.
+export FSE_ECO_CLOCK_HOLD ?= 0
 export FSE_ECO_CLOCK_DETOUR ?= 0
-# The routes of the SRAMs' input nets kept too where the ECO leaves them unchanged
-# (flow/eco_clock_hold.tcl); off in the flow of run r26, tried in run z6.
 export FSE_ECO_KEEP_SRAM_NETS ?= 0
+export FSE_ECO_EXTRACTION_AFTER_GRT ?= 0
 export FSE_ECO_CLOCK_DETOUR_ALLOWANCE ?= 50
 # The ECO's global route: 60 extra iterations left an overflow of 44 and 200 left 34 (runs release and
 # ecogrt, before the channel buffers moved out of the channels they do not serve).

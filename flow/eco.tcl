@@ -141,13 +141,16 @@ global_route -start_incremental -allow_congestion
 # database the clock arrivals at u_filter_sum.hold_valid went from 1.498 to 1.190 ns at the fast
 # corner with it (run view1), so the repairs below saw that path's hold at +0.174 ns, and it
 # ended at -0.033 ns after the ECO of run z3, where the extraction had read -0.030 ns before it.
-# The extraction is read again, so that the edits see the routes of every net they do not change
-# and the global route's estimate only on the nets they change.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco_before_$corner.spef
+# With FSE_ECO_EXTRACTION_AFTER_GRT=1 the extraction is read again, so that the edits see the
+# routes of every net they do not change and the global route's estimate only on the nets they
+# change. It is off in the flow of run r22, whose edits were timed on the global route's estimate.
+if { $::env(FSE_ECO_EXTRACTION_AFTER_GRT) } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco_before_$corner.spef
+  }
+  puts [format "ECO: extraction read again after the global route, setup %.3f ns, hold %.3f ns" \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
 }
-puts [format "ECO: extraction read again after the global route, setup %.3f ns, hold %.3f ns" \
-  [sta::worst_slack -max] [sta::worst_slack -min]]
 source $::env(FSE_FLOW)/port_buffers.tcl
 puts "ECO: [buffer_bare_inputs $::env(FSE_PORT_BUFFER)] input pins given a buffer"
 # Registers at the ends of the worst setup paths capture later where the paths after them and
@@ -251,7 +254,9 @@ if { $::env(FSE_ECO_CLOCK_HOLD) } {
   puts "ECO: [llength $clock_locked] clock buffers and inverters locked for the legalization"
 }
 detailed_placement
-unlock_cells $clock_locked
+foreach inst $clock_locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 set shifted 0
 foreach inst [$block getInsts] {

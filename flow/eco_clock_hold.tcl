@@ -137,12 +137,6 @@ proc lock_clock_buffers { } {
   return [lsort -unique $locked]
 }
 
-proc unlock_cells { cells } {
-  foreach inst $cells {
-    $inst setPlacementStatus PLACED
-  }
-}
-
 # Just ahead of the ECO's detailed route: each candidate net that is unchanged takes its wire and
 # its guides from the router's database. Returns {kept changed}.
 proc keep_clock_routes { ports database } {
