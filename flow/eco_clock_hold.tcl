@@ -110,31 +110,43 @@ proc record_clock_routes { ports factor allowance { extra_nets {} } } {
     }
     dict set ::clock_hold_signatures [$net getName] [clock_net_signature $net]
   }
-  return [list [dict size $::clock_hold_signatures] $detoured]
-}
-
-# Clock tree buffers and inverters on candidate nets, locked for the ECO's legalization so that
-# their nets keep their routes. They have no placement padding (flow/padded_masters.tcl), so a
-# padded cell moved beside one keeps its own padding. Returns the cells locked.
-proc lock_clock_buffers { } {
-  set block [ord::get_db_block]
-  set locked {}
-  dict for {name signature} $::clock_hold_signatures {
-    set net [$block findNet $name]
-    if { $net eq "NULL" || [lsearch -exact $::kept_extra_nets $name] >= 0 } {
+  # The clock buffers and inverters that stand on the candidate clock nets now, with their places
+  set ::clock_hold_cells [dict create]
+  foreach net [concat $trunks $leaves] {
+    if { ![dict exists $::clock_hold_signatures [$net getName]] } {
       continue
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if { ([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]) &&
-           [$inst getPlacementStatus] eq "PLACED" } {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+      if { [string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] } {
+        dict set ::clock_hold_cells [$inst getName] [list $master [$inst getLocation] [$inst getOrient]]
       }
     }
   }
-  return [lsort -unique $locked]
+  return [list [dict size $::clock_hold_signatures] $detoured]
+}
+
+# The clock buffers and inverters recorded by record_clock_routes that are still as they were,
+# locked for the ECO's legalization so that their nets keep their routes. Cells that the ECO
+# added to those nets are left to the legalization: in run r26, which locked every buffer on the
+# candidate nets, eight capture delay cells stayed unlegalized in R0 on MX rows with their VDD
+# pins off the rails, and the final report stopped (PSM-0069). The locked cells have no
+# placement padding (flow/padded_masters.tcl), so a padded cell moved beside one keeps its own
+# padding. Returns the cells locked.
+proc lock_clock_buffers { } {
+  set block [ord::get_db_block]
+  set locked {}
+  dict for {name state} $::clock_hold_cells {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED" ||
+         [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] ne $state } {
+      continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  return $locked
 }
 
 # Just ahead of the ECO's detailed route: each candidate net that is unchanged takes its wire and
