@@ -194,3 +194,11 @@ The RTL, the bench and the trial runs changed the plan where it proved wrong. Ea
      - The plan balances one tree to every register. After the ECO's sizing the worst setup endpoints missed by up to 0.984 ns (run r19: the filter multiplier's first stage and the soft output's LLR product), while the paths that those registers launch had up to 5 ns to spare and their data pins 0.7 ns of hold slack at the fast corner. Sizing on the extracted routes reached -0.920 ns on the same database and no further.
      - in the ECO stage a register that misses setup, with slack after it and on the hold of its data pins, gets a delay cell of its own in front of its clock pin (flow/useful_skew.tcl). Port registers are never delayed, so the port budgets still count from the balanced tree, and the tree's skew is reported over the other registers
      - runs/closure.rst, runs y1 to y4, r21 and r22: setup -0.660 ns at sign-off in r21 and -0.447 ns in r22 (with sizing on the extracted routes) against -0.984 ns in r19 on the same router database
+   * - C20
+     - The ECO stage routed every net again, clock nets included. Each new route of the trunks moved the arrivals below them, so that the same tree gave clk a register skew of 0.269 ns (r19), 0.275 ns (r21) and 0.421 ns (r22), and trunk counts from 2,534 to 2,668 in runs r19 to r22. In r22 four slot buffer registers arrived 0.2 ns after the body of the tree behind a trunk net that the ECO gave 1,616 um of wire, where the router had given it 1,225 um.
+     - with ``FSE_ECO_CLOCK_HOLD=1`` the ECO keeps the detailed router's routes of the clock nets that it leaves as they were (same pins, and each cell with the same master, place and orientation): it locks the clock buffers and inverters in its legalization and gives each such net its wire and guides back just before its own detailed route, as a normal net (flow/eco_clock_hold.tcl). Held as special wires with their pins disconnected instead, the same nets left the router at 5,516 violations after ten passes (run z1). Off by default: the flow with it and C21 (runs z5 and r26) misses setup by more than r22, the layout of record.
+     - runs/closure.rst, runs keep1, z1, z3, z5, z6 and r26: in z5 1,440 clock nets kept their routes, the trunk count was 2,535 (router's database 2,519) and the clk register skew 0.353 ns
+   * - C21
+     - The ECO stage is written to time its edits on the extraction of the routes, with an estimate only for the nets that it changes. Its global route, made before the edits so that they are routed incrementally, replaced the parasitics of every net with its own estimate, so every edit after it was timed on that estimate: a hold path that the extraction read at -0.030 ns read +0.174 ns there, the hold repair left it alone, and it ended at -0.033 ns (run z3).
+     - with ``FSE_ECO_EXTRACTION_AFTER_GRT=1`` the ECO reads the extraction again right after its global route (flow/eco.tcl). Off by default with C20, for the same reason.
+     - runs/closure.rst, runs view1 and z5: in a session, reading the extraction again gave -0.030 ns and a hold repair +0.090 ns on that path; z5 ended at hold +0.076 ns after the ECO's route

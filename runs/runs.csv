@@ -151,3 +151,11 @@ r21,0878174,24,sign-off (SIGNOFF FAIL: electrical on a stale pending row and rec
 r22,5dec5b7,24,detailed route (router database),,,,-1.132,-31.9,-0.062,,10,2565504,,closure.rst
 r22,5dec5b7,24,ECO (ECO's own extraction),,,,-0.447,-17.1,0.006,,0,2565504,,closure.rst
 r22,5dec5b7,24,sign-off (SIGNOFF FAIL: electrical on a stale pending row and record; open: slack),,,,-0.447,-17.1,0.006,,0,2565504,59.2,closure.rst
+z1,b948ce5,24,ECO on r19's router database with the router's clock routes held as special wires (stopped: 5516 router violations after ten passes),,,,,,,,5516,2565504,,closure.rst
+keep1,7b3fc49,24,two detailed-route passes on r19's router database with every wire but the clock nets' removed (all 1545 clock wires kept; router markers after the second pass),,,,,,,,1887,2565504,,closure.rst
+z3,7b3fc49,24,ECO on r19's router database with the clock routes kept and four detours routed again (ECO's own extraction),,,,-0.545,-17.3,-0.033,,0,2565504,59.3,closure.rst
+z5,d7b4252,24,ECO on r19's router database with the clock routes kept and the extraction read again after the ECO's global route (ECO's own extraction),,,,-0.505,-13.9,0.076,,0,2565504,59.2,closure.rst
+z6,15e6ba1 with FSE_ECO_KEEP_SRAM_NETS=1,24,ECO on r19's router database with the clock and SRAM input routes kept and the extraction read again after the ECO's global route (ECO's own extraction),,,,-0.521,-14.6,0.067,,0,2565504,59.2,closure.rst
+r26,d7b4252,24,detailed route (router database),,,,-1.132,-31.9,-0.062,,10,2565504,,closure.rst
+r26,d7b4252,24,ECO (ECO's own extraction),,,,-0.505,-13.9,0.076,,0,2565504,,closure.rst
+r26,d7b4252,24,final report (stopped: PSM-0069 on eight capture delay cells off the rails; no sign-off),,,,,,,,,2565504,,closure.rst

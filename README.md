@@ -8,7 +8,7 @@ The specification is "Brioude-FSE block plan" (arithmetic, schedule, floorplan, 
 
 ## Status
 
-The block is not signed off. The layout of this checkout's flow is run r22 (runs/closure.rst, section "Runs y1 to y4, r21 and r22"): `make signoff FSE_THREADS=7` from a clean clone of 5dec5b7 with an empty build folder, whose flow this checkout runs. Its setup misses by 0.447 ns, and the clock trunk count of our own script is 2,579; hold is met at every corner in both modes, no pin is over slew or capacitance, the padding and reserved-track counts are zero, and every other sign-off group passes (table below). Its ECO sizes cells on the extracted routes and delays the clock of 190 registers that end failing setup paths (flow/useful_skew.tcl, design review C19). The clk register skew of the tree rose to 0.421 ns with the trunks' new routes in the ECO's route of every net (r21, the same flow without the sizing: 0.275 ns, setup -0.660 ns and one scan link at -0.057 ns hold). Release 1.1 (commit b13a02a, run rel1, runs/release11.rst) is the last release, with run e5's database. The RTL was frozen at a735f81; the RTL changes since are design review C13, C16 and C17.
+The block is not signed off. The layout of this checkout's flow is run r22 (runs/closure.rst, section "Runs y1 to y4, r21 and r22"): `make signoff FSE_THREADS=7` from a clean clone of 5dec5b7 with an empty build folder, whose flow this checkout runs. Its setup misses by 0.447 ns, and the clock trunk count of our own script is 2,579; hold is met at every corner in both modes, no pin is over slew or capacitance, the padding and reserved-track counts are zero, and every other sign-off group passes (table below). Its ECO sizes cells on the extracted routes and delays the clock of 190 registers that end failing setup paths (flow/useful_skew.tcl, design review C19). The clk register skew of the tree rose to 0.421 ns with the trunks' new routes in the ECO's route of every net (r21, the same flow without the sizing: 0.275 ns, setup -0.660 ns and one scan link at -0.057 ns hold). The ECO can keep the detailed router's clock routes and read the extraction again after its global route (design review C20 and C21); both are off, since the ECO with them reached setup -0.505 ns on r19's router database (run z5, hold +0.076 ns, 2,535 trunk shapes, clk register skew 0.353 ns) against r22's -0.447 ns, and its clean run r26 stopped in the final report on a defect of the clock buffer lock, since mended (runs/closure.rst, section "Runs keep1, z1, z3, view1, z5, z6 and r26"). Release 1.1 (commit b13a02a, run rel1, runs/release11.rst) is the last release, with run e5's database. The RTL was frozen at a735f81; the RTL changes since are design review C13, C16 and C17.
 
 Figures of run r22 come from its own sign-off run (`signoff run signoff/fse.toml`, in `make signoff`) and the project's scripts on its final database. That run ended `SIGNOFF FAIL fse (not signed off): 26 passed; failed: electrical, record; open: slack`: electrical only on the pending row of r19's slew pin, under which nothing failed any more, and record against r19's row in runs/signoff.csv on the setup slack and the count of excepted endpoints. `signoff run signoff/fse.toml --record` on r22's final database, with the pending rows of this checkout (the setup miss and the trunk count), then wrote r22's row in runs/signoff.csv and ended `SIGNOFF OPEN fse (not signed off): 27 passed; open: slack`.
 
@@ -18,8 +18,8 @@ Figures of run r22 come from its own sign-off run (`signoff run signoff/fse.toml
 | hold, both modes, every corner | met | met at every corner in both modes, worst +0.006 ns at the fast corner (r21: one scan data pin at -0.057 ns) | r22 | 5dec5b7 | met |
 | slew, capacitance | Liberty and SDC limits | none over slew or capacitance; worst slew SRAM 5's A_DIN[35] 0.595 ns against 0.5952 ns | r22 | 5dec5b7 | met |
 | clock pin slew | at most 150 ps (typical corner) | met (clocks group 16 of 16) | r22 | 5dec5b7 | met |
-| clock tree, slow corner | skew about 0.25 ns or less | clk registers 2.966 to 3.387 ns, skew 0.421 ns; SRAMs skew 0.137 ns; clk 0.305 ns at the fast corner; the 190 registers behind a capture delay cell at 3.209 to 3.742 ns, apart (r21: 0.275 ns) | r22, `make clock-figures` | 5dec5b7 | open |
-| clock trunks below Metal4 outside pin access | 0 | 2,579 shapes (r21: 2,534); three attempts, the best 331 with new spacing errors (run trunk5) | r22, `make count-rules` | 5dec5b7 | open |
+| clock tree, slow corner | skew about 0.25 ns or less | clk registers 2.966 to 3.387 ns, skew 0.421 ns; SRAMs skew 0.137 ns; clk 0.305 ns at the fast corner; the 190 registers behind a capture delay cell at 3.209 to 3.742 ns, apart (r21: 0.275 ns; the ECO alone with the router's clock routes kept, z5: 0.353 ns, and with the SRAM input routes kept too, z6: 0.338 ns) | r22, `make clock-figures` | 5dec5b7 | open |
+| clock trunks below Metal4 outside pin access | 0 | 2,579 shapes (r21: 2,534; the ECO alone with the router's clock routes kept, z5: 2,535); three attempts, the best 331 with new spacing errors (run trunk5) | r22, `make count-rules` | 5dec5b7 | open |
 | wires on reserved tracks | 0 | 0 | r22, `make count-rules` | 5dec5b7 | met |
 | abutting padded cells | 0 | 0, counted between a padded cell and any neighbour other than fill; the damaged copy with a buffer against a flop is refused | r22, `make count-rules` | 5dec5b7 | met |
 | routing | clean | clean (0 router violations after the ECO; routing group passes) | r22 | 5dec5b7 | met |
@@ -44,7 +44,7 @@ The worst paths of r22's sign-off run are in runs/r22_paths.txt, and its layout,
 
 What is closed: the specification, the reference model and its vectors, the RTL, the testbench with coverage and mutants in CI, the read spacing proof, the four-state reset simulation, the constraints of both modes, the flow from RTL to GDS with its ECO stage and the hand-off views (with a SPEF for each corner), the integration trial, hold, slew, capacitance, clock pin slew, the router's shorts, the reserved-track and padding counts, and releases 1.0 and 1.1 with their open items.
 
-What is open: setup, the clock tree's skew (0.421 ns against about 0.25 ns) and the clock trunk count. The testbench does not catch two mutants that are reachable at the ports, and does not check two register behaviours that the specification states ("Brioude-FSE testbench plan", Mutants and Observations). runs/closure.rst gives the cause of each, as far as it is known, and what was tried. The flow's repairs hold every net to a transition of 0.8 ns (flow/fse_flow.sdc), so repair_design buffers the long nets of small drivers at placement, on the global routes and in the ECO; the tree stage builds a leaf for each SRAM clock pin and balances on a Metal4 and Metal5 wire estimate; the global route stage repairs slew, capacitance, setup (sizing and pin swaps) and hold on the global routes. The ECO stage repairs slew, capacitance, setup (sizing and pin swaps) and hold with the placement estimate, its capacitance scaled for each corner as the extraction is, under the extraction of every net that it does not change, with extra hold uncertainty on the SRAM clock pins and the delayed clock pins. Ahead of those repairs it gives each register that ends a failing setup path, and has slack to spare after it and on the hold of its data pins, a delay cell in front of its clock pin; after them it gives the drivers of SRAM inputs over 0.30 ns a stronger cell. It puts a delay cell in front of any endpoint that its hold repair leaves short of the margin, gives an input pin that drives more than one cell a buffer, routes globally only the nets that its edits change, and routes every net again in detail. Setup is limited by the filter sum's route to the phase tracker's operand register, which cannot be delayed while the paths after it miss; the ECO's detailed route of every net moves the result by up to 0.24 ns against its repair, clock arrivals included, and the placement moves with any change of the netlist. Design review C14 is answered in the integration notes: two instances need a channel of at least 10.56 um between them, which the integration trial routes.
+What is open: setup, the clock tree's skew (0.421 ns against about 0.25 ns) and the clock trunk count. The testbench does not catch two mutants that are reachable at the ports, and does not check two register behaviours that the specification states ("Brioude-FSE testbench plan", Mutants and Observations). runs/closure.rst gives the cause of each, as far as it is known, and what was tried. The flow's repairs hold every net to a transition of 0.8 ns (flow/fse_flow.sdc), so repair_design buffers the long nets of small drivers at placement, on the global routes and in the ECO; the tree stage builds a leaf for each SRAM clock pin and balances on a Metal4 and Metal5 wire estimate; the global route stage repairs slew, capacitance, setup (sizing and pin swaps) and hold on the global routes. The ECO stage sizes the failing paths' cells on the extraction of the routes in place; its global route then replaces every net's parasitics with its own estimate, and the repairs after it (slew, capacitance, setup by sizing and pin swaps, and hold, with extra hold uncertainty on the SRAM clock pins and the delayed clock pins) read that estimate (design review C21; `FSE_ECO_EXTRACTION_AFTER_GRT=1` reads the extraction again, which r22's flow did not). Ahead of those repairs it gives each register that ends a failing setup path, and has slack to spare after it and on the hold of its data pins, a delay cell in front of its clock pin; after them it gives the drivers of SRAM inputs over 0.30 ns a stronger cell. It puts a delay cell in front of any endpoint that its hold repair leaves short of the margin, gives an input pin that drives more than one cell a buffer, routes globally only the nets that its edits change, and routes every net again in detail. Setup is limited by the filter sum's route to the phase tracker's operand register, which cannot be delayed while the paths after it miss; the ECO's detailed route of every net moves the result against its repair, clock arrivals included (the same tree gave clk register skew 0.269 to 0.421 ns in r19 to r22, design review C20), and the placement moves with any change of the netlist. Design review C14 is answered in the integration notes: two instances need a channel of at least 10.56 um between them, which the integration trial routes.
 
 ## Release
 
@@ -93,7 +93,7 @@ The project needs the machine's sign-off command `signoff` (the project's sign-o
 | `make count-rules count-rules-bad clock-figures` | manufacturability counts and clock figures on a database |
 | `make integration-trial integration-trial-bad` | two instances placed, powered, routed over and timed from the hand-off views alone, and each check's bad input |
 | `make unit-breakdown` | synthesis with the hierarchy kept, cells and area by unit against the flat synthesis |
-| `make flow-eco` | the ECO stage on the routed database (part of `make flow-route`; FSE_ECO=0 skips it, as in release 1.0): sizing of the failing paths' cells on the extraction of the routes in place (flow/extracted_sizing.tcl, `FSE_ECO_SIZE_PASSES=0` leaves it out), then capture clock delays for the registers that end failing setup paths (flow/useful_skew.tcl, `FSE_ECO_CAPTURE_ROUNDS=0` turns them off), repair on the extracted parasitics with a corner-scaled estimate for changed nets (FSE_ECO_SETUP=0 for hold alone), stronger drivers for SRAM inputs over `FSE_ECO_SRAM_SLEW` (flow/sram_input_slew.tcl), legalization, an incremental global route of the changed nets against a global route of the design made before the edits, and a detailed route of every net along its guides, with antenna rounds |
+| `make flow-eco` | the ECO stage on the routed database (part of `make flow-route`; FSE_ECO=0 skips it, as in release 1.0): sizing of the failing paths' cells on the extraction of the routes in place (flow/extracted_sizing.tcl, `FSE_ECO_SIZE_PASSES=0` leaves it out), then capture clock delays for the registers that end failing setup paths (flow/useful_skew.tcl, `FSE_ECO_CAPTURE_ROUNDS=0` turns them off), repair on the extracted parasitics with a corner-scaled estimate for changed nets (FSE_ECO_SETUP=0 for hold alone), stronger drivers for SRAM inputs over `FSE_ECO_SRAM_SLEW` (flow/sram_input_slew.tcl), legalization, an incremental global route of the changed nets against a global route of the design made before the edits, and a detailed route of every net along its guides, with antenna rounds. `FSE_ECO_CLOCK_HOLD=1` keeps the detailed router's routes of the clock nets that the ECO leaves unchanged and locks the clock buffers in its legalization (flow/eco_clock_hold.tcl), `FSE_ECO_KEEP_SRAM_NETS=1` keeps those of the SRAM input nets too, and `FSE_ECO_EXTRACTION_AFTER_GRT=1` reads the extraction again after the ECO's global route, whose estimate the repairs otherwise read; all three are off (design review C20 and C21; runs z5, z6 and r26) |
 | `make signoff-paths FSE_SIGNOFF_OUT=DIR` | the ten worst setup and hold endpoints of each mode and corner of a sign-off run, and the long stages of its worst path |
 | `make signoff` | rebuild from nothing to GDS and views, `signoff run` in full and the project's own scripts |
 | `make signoff-resume` | the same from the stages already built, rerunning only what changed |
