@@ -37,7 +37,7 @@ Figures of run r22 come from its own sign-off run (`signoff run signoff/fse.toml
 | scan | eight chains, none across a domain | all eight shift on the final netlist; the netlist with two links swapped is refused | r22, `make scan-sim` | 5dec5b7 | met |
 | pass-through latency | exactly two cycles | two cycles on RTL and both netlists (bench run `test=passthrough`) | r22 | 5dec5b7 | met |
 | integration trial | two instances from the views alone | 14 of 14 checks pass, with the instances 10.56 um apart (design review C14); each damaged view refused, abutment among them | r22, `make integration-trial` | 5dec5b7 | met |
-| CI | under 20 minutes | 8 passed, 0 failed on a clean clone of d2de6cc, 869 s of steps | `bash .ci/run` | d2de6cc | met |
+| CI | under 20 minutes | 8 passed, 0 failed on a clean clone of 0df7f35, 798 s of steps, at low priority beside two ECO runs | `bash .ci/run` | 0df7f35 | met |
 | sign-off | SIGNOFF PASS | `SIGNOFF FAIL fse (not signed off): 26 passed; failed: electrical, record; open: slack` in `make signoff` on r22's database, electrical on a stale pending row and record against r19's row; `signoff run signoff/fse.toml --record` on the same database with this checkout's pending rows wrote r22's row in runs/signoff.csv and ended `SIGNOFF OPEN fse (not signed off): 27 passed; open: slack`. Release run rel1 (e5's database, from a clean checkout of b13a02a): SIGNOFF OPEN, 27 passed, and SIGNOFF FAIL on slack and electrical under `--release` | r22 | 5dec5b7 | open |
 
 The worst paths of r22's sign-off run are in runs/r22_paths.txt, and its layout, with fill, is runs/fse_r22.png, the picture above; r21's are runs/r21_paths.txt and runs/fse_r21.png; the release database's are runs/e5_paths.txt and runs/fse_e5.png.
