@@ -197,7 +197,7 @@ The RTL, the bench and the trial runs changed the plan where it proved wrong. Ea
    * - C20
      - The ECO stage routed every net again, clock nets included. Each new route of the trunks moved the arrivals below them, so that the same tree gave clk a register skew of 0.269 ns (r19), 0.275 ns (r21) and 0.421 ns (r22), and trunk counts from 2,534 to 2,668 in runs r19 to r22. In r22 four slot buffer registers arrived 0.2 ns after the body of the tree behind a trunk net that the ECO gave 1,616 um of wire, where the router had given it 1,225 um.
      - with ``FSE_ECO_CLOCK_HOLD=1`` the ECO keeps the detailed router's routes of the clock nets that it leaves as they were (same pins, and each cell with the same master, place and orientation): it locks the clock buffers and inverters in its legalization and gives each such net its wire and guides back just before its own detailed route, as a normal net (flow/eco_clock_hold.tcl). Held as special wires with their pins disconnected instead, the same nets left the router at 5,516 violations after ten passes (run z1). Off by default: the flow with it and C21 (runs z5 and r26) misses setup by more than r22, the layout of record.
-     - runs/closure.rst, runs keep1, z1, z3, z5, z6 and r26: in z5 1,440 clock nets kept their routes, the trunk count was 2,535 (router's database 2,519) and the clk register skew 0.353 ns
+     - runs/closure.rst, runs keep1, z1, z3, z5, z6 and r26: in z5 1,440 clock nets kept their routes, the trunk count was 2,535 (router's database 2,519) and the clk register skew 0.353 ns; with the mended lock and the SRAM input routes kept (z8) 2,556 and 0.351 ns at setup -0.562 ns
    * - C21
      - The ECO stage is written to time its edits on the extraction of the routes, with an estimate only for the nets that it changes. Its global route, made before the edits so that they are routed incrementally, replaced the parasitics of every net with its own estimate, so every edit after it was timed on that estimate: a hold path that the extraction read at -0.030 ns read +0.174 ns there, the hold repair left it alone, and it ended at -0.033 ns (run z3).
      - with ``FSE_ECO_EXTRACTION_AFTER_GRT=1`` the ECO reads the extraction again right after its global route (flow/eco.tcl). Off by default with C20, for the same reason.

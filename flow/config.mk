@@ -220,7 +220,7 @@ export FSE_ECO_ANTENNA_ROUNDS = 2
 # count rose by 123 in run z3). FSE_ECO_KEEP_SRAM_NETS=1 keeps the SRAMs' input nets' routes too.
 # FSE_ECO_EXTRACTION_AFTER_GRT=1 reads the extraction again after the ECO's global route
 # (flow/eco.tcl). All three are off, so that the flow is that of run r22, the layout of record;
-# runs z5, z6 and r26 in runs/closure.rst give what they change.
+# runs z5 to z8 and r26 in runs/closure.rst give what they change.
 export FSE_ECO_CLOCK_HOLD ?= 0
 export FSE_ECO_CLOCK_DETOUR ?= 0
 export FSE_ECO_KEEP_SRAM_NETS ?= 0

@@ -159,3 +159,5 @@ z6,15e6ba1 with FSE_ECO_KEEP_SRAM_NETS=1,24,ECO on r19's router database with th
 r26,d7b4252,24,detailed route (router database),,,,-1.132,-31.9,-0.062,,10,2565504,,closure.rst
 r26,d7b4252,24,ECO (ECO's own extraction),,,,-0.505,-13.9,0.076,,0,2565504,,closure.rst
 r26,d7b4252,24,final report (stopped: PSM-0069 on eight capture delay cells off the rails; no sign-off),,,,,,,,,2565504,,closure.rst
+z7,0b7f7fc,24,ECO on r19's router database with the options of design review C20 and C21 off (ECO's own extraction),,,,-0.447,-17.1,0.006,,0,2565504,,closure.rst
+z8,c5c6f2b with FSE_ECO_CLOCK_HOLD=1 FSE_ECO_KEEP_SRAM_NETS=1 FSE_ECO_EXTRACTION_AFTER_GRT=1,24,ECO on r19's router database with the mended clock buffer lock (ECO's own extraction),,,,-0.562,-17.4,0.069,,0,2565504,59.2,closure.rst

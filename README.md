@@ -8,7 +8,7 @@ The specification is "Brioude-FSE block plan" (arithmetic, schedule, floorplan, 
 
 ## Status
 
-The block is not signed off. The layout of this checkout's flow is run r22 (runs/closure.rst, section "Runs y1 to y4, r21 and r22"): `make signoff FSE_THREADS=7` from a clean clone of 5dec5b7 with an empty build folder, whose flow this checkout runs. Its setup misses by 0.447 ns, and the clock trunk count of our own script is 2,579; hold is met at every corner in both modes, no pin is over slew or capacitance, the padding and reserved-track counts are zero, and every other sign-off group passes (table below). Its ECO sizes cells on the extracted routes and delays the clock of 190 registers that end failing setup paths (flow/useful_skew.tcl, design review C19). The clk register skew of the tree rose to 0.421 ns with the trunks' new routes in the ECO's route of every net (r21, the same flow without the sizing: 0.275 ns, setup -0.660 ns and one scan link at -0.057 ns hold). The ECO can keep the detailed router's clock routes and read the extraction again after its global route (design review C20 and C21); both are off, since the ECO with them reached setup -0.505 ns on r19's router database (run z5, hold +0.076 ns, 2,535 trunk shapes, clk register skew 0.353 ns) against r22's -0.447 ns, and its clean run r26 stopped in the final report on a defect of the clock buffer lock, since mended (runs/closure.rst, section "Runs keep1, z1, z3, view1, z5, z6 and r26"). Release 1.1 (commit b13a02a, run rel1, runs/release11.rst) is the last release, with run e5's database. The RTL was frozen at a735f81; the RTL changes since are design review C13, C16 and C17.
+The block is not signed off. The layout of this checkout's flow is run r22 (runs/closure.rst, section "Runs y1 to y4, r21 and r22"): `make signoff FSE_THREADS=7` from a clean clone of 5dec5b7 with an empty build folder, whose flow this checkout runs. Its setup misses by 0.447 ns, and the clock trunk count of our own script is 2,579; hold is met at every corner in both modes, no pin is over slew or capacitance, the padding and reserved-track counts are zero, and every other sign-off group passes (table below). Its ECO sizes cells on the extracted routes and delays the clock of 190 registers that end failing setup paths (flow/useful_skew.tcl, design review C19). The clk register skew of the tree rose to 0.421 ns with the trunks' new routes in the ECO's route of every net (r21, the same flow without the sizing: 0.275 ns, setup -0.660 ns and one scan link at -0.057 ns hold). The ECO can keep the detailed router's clock routes and read the extraction again after its global route (design review C20 and C21); both are off, since the ECO with them reached setup -0.505 ns on r19's router database (run z5, hold +0.076 ns, 2,535 trunk shapes, clk register skew 0.353 ns) against r22's -0.447 ns, and its clean run r26 stopped in the final report on a defect of the clock buffer lock, since mended (with the mend and the SRAM input routes kept, z8: -0.562 ns; with the options off, z7 repeats r22's ECO figure for figure; runs/closure.rst, section "Runs keep1, z1, z3, view1, z5 to z8 and r26"). Release 1.1 (commit b13a02a, run rel1, runs/release11.rst) is the last release, with run e5's database. The RTL was frozen at a735f81; the RTL changes since are design review C13, C16 and C17.
 
 Figures of run r22 come from its own sign-off run (`signoff run signoff/fse.toml`, in `make signoff`) and the project's scripts on its final database. That run ended `SIGNOFF FAIL fse (not signed off): 26 passed; failed: electrical, record; open: slack`: electrical only on the pending row of r19's slew pin, under which nothing failed any more, and record against r19's row in runs/signoff.csv on the setup slack and the count of excepted endpoints. `signoff run signoff/fse.toml --record` on r22's final database, with the pending rows of this checkout (the setup miss and the trunk count), then wrote r22's row in runs/signoff.csv and ended `SIGNOFF OPEN fse (not signed off): 27 passed; open: slack`.
 
